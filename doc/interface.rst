@@ -1,0 +1,246 @@
+Cleome-MPS interface
+====================
+
+Cleome-MPS takes antenna samples on one stream, search jobs on a second, and sends path reports on a third. Every port is synchronous to the rising edge of ``clk``. A transfer on a valid/ready stream takes place at a rising edge at which both valid and ready are 1. Once a source asserts valid, it must keep valid and data unchanged until the transfer. Ready may change at any cycle.
+
+The sizing parameter ``LANES`` (package ``mps_pkg``) is 32 in this release. Where a rule below depends on it, it is written in terms of ``LANES`` (``L`` in formulas).
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Clock, 1.0625 GHz in mode ``func``, 100 MHz in mode ``shift``
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low, held for at least 4 cycles
+   * - ``smp_valid``, ``smp_data``
+     - in
+     - 1, 32
+     - Antenna samples, one chip per transfer
+   * - ``smp_ready``
+     - out
+     - 1
+     - Sample buffer can take a chip
+   * - ``cfg_valid``, ``cfg_data``
+     - in
+     - 1, 64
+     - Configuration packet words
+   * - ``cfg_ready``
+     - out
+     - 1
+     - Decoder can take a word
+   * - ``rpt_valid``, ``rpt_data``
+     - out
+     - 1, 64
+     - Path, profile, job-end and error reports
+   * - ``rpt_ready``
+     - in
+     - 1
+     - Finger manager takes the report
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, 0 in mode ``func``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - Scan chains
+
+Reset
+-----
+
+``rst_n`` is registered twice at the top and once more in each partition. Call E0 the first rising edge at which ``rst_n`` is sampled 1 after a reset. From the first edge that samples ``rst_n`` low up to and including edge E0+2, ``smp_ready``, ``cfg_ready`` and ``rpt_valid`` are 0. ``smp_ready`` and ``cfg_ready`` are 1 in the cycle that follows edge E0+2, so the first transfer on either port can take place at edge E0+3. A reset ends every job, running or pending, clears the staging set, the sample count, the pass parity, the candidate lists and every pointer, and drops reports that have not been transferred. The contents of the SRAMs are not cleared. Every lane clock gate is enabled while reset is asserted.
+
+Samples
+-------
+
+Each transfer carries one chip: two antennas, each with an on-time sample and a sample half a chip later. Every value is 4-bit two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[3:0]``, ``[7:4]``
+     - Antenna 0 on-time I, Q
+   * - ``[11:8]``, ``[15:12]``
+     - Antenna 0 late I, Q
+   * - ``[19:16]``, ``[23:20]``
+     - Antenna 1 on-time I, Q
+   * - ``[27:24]``, ``[31:28]``
+     - Antenna 1 late I, Q
+
+The sample count C is the number of chips accepted since reset, modulo 2\ :sup:`24`. Chip number c (the chip accepted when C was c) is stored at word ``c[11:2]`` of the sample buffer, which holds 4,096 chips. The chips held are the 4,096 accepted before the last four-chip word boundary, so a chip is held until chip ``c + 4096`` rounded down to a multiple of 4 is accepted.
+
+``smp_ready`` is 0 when accepting the next chip would begin a word that overwrites a chip of a protected window. A window is protected from the cycle after its start command is accepted until the job's last chip has been replayed. With W the start of the word being filled (C rounded down to a multiple of 4), ``smp_ready`` is 0 while, for some protected job with start S and length N x M, ``(W - 4096 - S) mod 2^24 < N x M``.
+
+Configuration words
+-------------------
+
+Bits ``[63:60]`` give the word type. Fields not listed are written as 0 and ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Word
+     - Fields
+   * - 1
+     - Seed state
+     - ``[59:58]`` partition p, ``[49:25]`` y state, ``[24:0]`` x state
+   * - 2
+     - Seed position
+     - ``[59:58]`` partition p, ``[55:32]`` scrambling code number n, ``[31:16]`` base offset B (chips), ``[15:0]`` code index I (even, below 38,400)
+   * - 3
+     - Job window
+     - ``[23:0]`` start chip S (a multiple of 4), ``[25:24]`` coherent length code (0 to 3 for N = 64, 128, 256, 512), ``[32:26]`` noncoherent count M (1 to 64), ``[37:33]`` passes W
+   * - 4
+     - Job paths
+     - ``[23:0]`` threshold T, ``[31:24]`` minimum separation D (half chips), ``[35:32]`` finger count F (1 to 8), ``[40:36]`` path-table slot, ``[41]`` profile flag
+   * - 5
+     - Start
+     - none
+
+Words of types 1 to 4 are written into a staging set and overwrite any earlier word of the same type (and partition). A start word is checked against the staging set. The checks are made in this order, and the first that fails gives the error code of the report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Check
+   * - 1
+     - Since the last start word, a word of type 3 and of type 4 and, for each of the four partitions, a word of type 1 and of type 2 have been accepted
+   * - 2
+     - S is a multiple of 4, 1 <= M <= 64, N x M <= 4,096, W >= 1, W x 2 x L <= 1,024, 1 <= F <= 8
+   * - 3
+     - Each partition's code index is even and below 38,400
+   * - 4
+     - The window is written and still held: ``N x M <= (W - S) mod 2^24 <= 4096``, with W the start of the word being filled
+
+A word of type 0 or 6 to 15 is dropped with an error report of code 5. A start word that passes every check makes the job pending. A start word that fails sends one error report and starts nothing. Either way, the staging set is marked empty, so the next start needs a complete set again.
+
+A start word that is accepted while a job is pending waits in the decoder, with ``cfg_ready`` at 0, until the pending job has started. The checks are made when it leaves that wait, and a window that passes is protected from the next cycle on. ``cfg_ready`` is also 0 while an error report is waiting to be sent, so at most one error report is outstanding.
+
+Jobs
+----
+
+A job replays chips S to S + N x M - 1, one per cycle, W times. Each replay is a pass, and each pass consists of M coherent rounds of N chips. Passes follow each other with no idle cycle. A pending job starts in the cycle after the running job's last chip, with no idle cycle, when all of these hold. Otherwise it starts in the first cycle in which they do.
+
+- The job before it did not ask for a profile, or that profile has been sent.
+- No earlier job that uses the same path-table slot still has reports to send.
+
+With every queued job at N >= 64 and no profile, jobs therefore follow each other with no idle cycle as long as ``rpt_ready`` is 1, at 4 x L hypotheses per cycle.
+
+Code
+----
+
+Partition p despreads against the uplink long scrambling code of 3GPP TS 25.213, section 4.3.2.2. Its generator holds the 25-bit states x and y, with bit b the sequence value b chips ahead, and steps them once per chip:
+
+- ``x[24] <= x[3] ^ x[0]``, ``y[24] <= y[3] ^ y[2] ^ y[1] ^ y[0]``, and every other bit b takes bit b+1.
+- ``c1 = x[0] ^ y[0]`` and ``c2 = x[4] ^ x[7] ^ x[18] ^ y[4] ^ y[6] ^ y[17]``.
+- The chip at code index i is ``cr = c1(i)`` and ``ci = c1(i) ^ i[0] ^ c2(2 x floor(i/2))``, where bit value 0 stands for +1 and 1 for -1.
+- After index 38,399 the index returns to 0, x is reloaded with ``{1'b1, n}`` and y with all ones.
+
+The seed words give the state at code index I. In pass w of a job, the chip at position j of the pass (0 <= j < N x M) meets code index ``I + w x L + j + k`` (modulo 38,400) in lane k. The despread of a sample with value ``a + jb`` against chip ``cr, ci`` is ``(a x cr + b x ci) + j(b x cr - a x ci)``.
+
+Energies, bins and profile
+--------------------------
+
+Lane k of a partition sums the despread values of each coherent round in 15-bit accumulators, one for each antenna, sample phase, and I or Q. At the end of the round each sum is shifted right arithmetically by ``log2(N/64)``, the eight results are squared, and for each sample phase the four squares are added into a 24-bit energy. Over the M rounds of a pass the energies of a bin are added, saturating at 2\ :sup:`24` - 1.
+
+Bin ``b = 2 x (w x L + k) + h`` holds pass w, lane k and phase h, with h = 1 for the on-time and h = 0 for the late sample. A bin lies at offset ``2 x B + b`` half chips, an 18-bit value. Bins 0 to 2 x W x L - 1 are used.
+
+On the last round of each pass, the bin of the larger of lane k's two energies (the on-time bin if they are equal) enters the partition's list of the eight largest. A new entry goes below entries of equal energy. The top merges the four lists of a job into eight paths, largest energy first. Equal energies keep the order of partition number, then list position.
+
+Paths and reports
+-----------------
+
+Finger assignment walks the eight paths in order. A path is kept when its energy is at least T, its offset differs by at least D from that of every path kept before it, and fewer than F paths have been kept. Each kept path is reported. If the job asked for a profile, every used bin of partition 0, then 1, 2 and 3 follows in ascending bin order. A job-end report closes the job.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type ``[63:60]``
+     - Report
+     - Fields
+   * - 1
+     - Path
+     - ``[59:55]`` slot, ``[54:52]`` rank among kept paths, ``[51:50]`` partition, ``[41:24]`` offset, ``[23:0]`` energy
+   * - 2
+     - Job end
+     - ``[59:55]`` slot, ``[51:48]`` paths kept, ``[47:24]`` cycle stamp of the job's last chip, ``[23:0]`` cycle stamp of its first chip
+   * - 3
+     - Error
+     - ``[59:56]`` code, ``[55:52]`` type of the word that gave it
+   * - 4
+     - Profile
+     - ``[59:55]`` slot, ``[51:50]`` partition, ``[33:24]`` bin, ``[23:0]`` energy
+
+The cycle stamp is a 24-bit count of cycles since reset, taken in the cycle in which a chip is presented at ``dl_in`` of ``u_part0``. A job's first and last chips are those of its first and last passes, so for a job with no idle cycle, last minus first is W x N x M - 1, and the first chip of the next job is stamped one after the last of this one.
+
+Reports of one job keep the order above, and jobs are reported in the order they started. An error report is sent ahead of any path, profile or job-end report that is waiting. The order between error reports and the reports of a job is otherwise free.
+
+Partition ports
+---------------
+
+``mps_part`` has the ports below. Each is registered at the partition boundary, except ``dl_out``, which is the last delay-line stage itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - Clock and registered reset from the top
+   * - ``dl_in_sample``, ``dl_in_tag``
+     - in
+     - 32, 2
+     - Delay line from the previous partition or the replay
+   * - ``dl_out_sample``, ``dl_out_tag``
+     - out
+     - 32, 2
+     - Last stage of the delay line
+   * - ``cg_code``
+     - in
+     - 4
+     - Code chip of pair A ``[1:0]`` and pair B ``[3:2]``, each as ``{ci, cr}``
+   * - ``cg_job``
+     - in
+     - 1
+     - First chip of a job, aligned with ``dl_in``
+   * - ``cl_cmd``
+     - in
+     - 2
+     - 0 none, 1 read the next list entry, 2 read the next profile bin
+   * - ``cl_valid``, ``cl_data``
+     - out
+     - 1, 34
+     - Answer to ``cl_cmd``, ``{bin[9:0], energy[23:0]}``
+   * - ``cl_done``
+     - out
+     - 1
+     - A complete candidate list is waiting to be read
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - Scan
+
+The tag is 0 for idle, 1 for a chip, 2 for the first chip of a coherent round, and 3 for the first chip of a pass. ``cg_code`` and ``cg_job`` are aligned with ``dl_in``: in the cycle in which ``dl_in`` carries chip j of pass w, ``cg_code`` carries code index ``I + w x L + j`` on the pair of that pass.
+
+Passes use pair A and pair B alternately. A parity that reset sets to 0 and each pass start toggles selects the pair, so the first pass after reset uses pair A. A lane keeps its own copy of the parity and selects with it inverted while the tag at its tap is a pass start.
+
+A lane ends a round when a tag of 0, 2 or 3 reaches its tap after a chip. A tag of 2 or 3 also starts a new round with that chip. Each command on ``cl_cmd`` is answered with ``cl_valid`` exactly three cycles later. A list entry leaves its list when it is read, and after the eighth the list is free for the job after next. A profile read returns the energy of the next bin, from bin 0 upward, of the partition's last job.
