@@ -125,7 +125,7 @@ Words of types 1 to 4 are written into a staging set and overwrite any earlier w
    * - 3
      - Each partition's code index is even and below 38,400
    * - 4
-     - The window is written and still held: ``N x M <= (W - S) mod 2^24 <= 4096``, with W the start of the word being filled
+     - The window is written and still held: ``N x M <= (W - S) mod 2^24 <= 4096``, with W the start of the word being filled, and ``(W - S) mod 2^24 <= W`` while fewer than 4,096 chips have been accepted since reset
 
 A word of type 0 or 6 to 15 is dropped with an error report of code 5. A start word that passes every check makes the job pending. A start word that fails sends one error report and starts nothing. Either way, the staging set is marked empty, so the next start needs a complete set again.
 

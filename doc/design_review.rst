@@ -1,0 +1,89 @@
+Cleome-MPS design review
+========================
+
+The plan was reviewed against the requirements before design work began, by working concrete cases through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R10 come from the first review. S1 to S5 come from a second review of the revised plan. Each row gives the failing case, its severity, the fix now in *Cleome-MPS design* and *Cleome-MPS interface* (or the reason for none), and the testbench run, model test or sign-off check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The lane's pass-parity flop toggled at every pass tag and was never aligned with the generator. After a job with W = 1, the next job's first pass was despread against pair B while the generator sent it on pair A, so every energy of that job was noise. The first chip of each pass also used the old pair, because the flop changes after the tag cycle.
+     - serious
+     - The pass parity counts every pass since reset, across jobs, in the generators and in every lane, and reset clears both. During a pass tag a lane selects with its flop inverted.
+     - Bench run ``parity`` (W = 1 then W = 2, back to back), energies and reports against the model
+   * - R2
+     - With bin = 2 x lane + phase and the late phase as 1, bins 20 to 23 tested code advances 10, 9.5, 11 and 10.5 chips. One path at advance 10 lit bins 20, 21 and 23 and got two fingers 1.5 chips apart. Two paths at 10 and 8.5 chips gave bins 20 and 19, and the second was dropped by the separation rule.
+     - serious
+     - Bin b = 2 x (w x L + k) + h with h = 1 on-time and 0 late, so bins are monotonic in half chips. The offset is 2 x B + b, with the partition's base offset B in its seed-position word.
+     - Model unit test of the bin axis. Bench run ``paths`` (one path, and two paths 1.5 chips apart across a partition boundary)
+   * - R3
+     - The throughput figure, counted from the first chip into ``u_part0`` to the last dump, could reach only 128 x 4,096 / 4,223 = 124.2. A job could start only after every list had been read, about 150 cycles after its predecessor's last chip, so back-to-back jobs with N = 64, M = 4, W = 1 gave about 81 hypotheses per cycle.
+     - serious
+     - Jobs follow each other with no idle cycle: one pending job whose seeds load into the waiting LFSR pairs, two candidate lists per partition used by alternate jobs, and ``cg_job`` marking a job's first chip. The figure is counted over three back-to-back jobs in the window in which every lane holds a chip, with 4 x L as the ideal.
+     - Bench run ``workload``, ``FIGURE hypotheses_per_cycle`` at least 128 at 32 lanes
+   * - R4
+     - Lanes ended a round only at a round or pass tag. After a job's last chip the tag is idle and the lane clock was gated off, so the last round of the last pass never reached the banks or the list, and the next job's first tag took stale sums as a finished pass.
+     - serious
+     - An idle tag after a chip ends the round, and a tag after idle only starts one. The gate enable covers a round still being integrated. The controller follows job, pass and round from the tags and ``cg_job`` at stage 0.
+     - Bench runs ``idle_end`` (one job, then idle) and ``workload`` (jobs back to back)
+   * - R5
+     - The synchronous reset reached gated flops only through an enabled clock gate. At power-up about one lane in eight had its gate off while reset was held, so its accumulators and parity kept random values and the lane despread against the wrong pair in every later job.
+     - serious
+     - Every lane clock gate is enabled while reset is asserted. The delay-line stages are not gated. Reset is held for at least four cycles.
+     - Sign-off ``gatesim`` (random starts and all ones). Bench run ``reset`` (reset in mid-job)
+   * - R6
+     - A sample window was protected only while its job ran and was never checked. A second job on the window of a finished W = 1 job replayed chips 2,048 to 4,095 newer than the rest. A start whose window was not yet written held ``smp_ready`` low, waiting for chips that never came.
+     - serious
+     - S is an absolute chip count. The running and the pending windows are protected from the cycle after their start word passes. A start whose window is not wholly written and held is refused with error 4.
+     - Bench run ``window`` (two jobs on one window with fast input, and a start on an unwritten window: error report, no job, samples still flowing)
+   * - R7
+     - The job-start rule ignored the profile readout and ``rpt_`` back-pressure. A profile job with ``rpt_ready`` low for 10,000 cycles had its energy map rewritten by the next job. A next job on the same slot overwrote paths not yet reported. After a rejected parameter word, a start word ran a job with the previous parameters.
+     - serious
+     - Checks apply to the whole staging set at the start word, which needs a complete set since the last start. A profile job holds the next job until its map has been sent. A job waits while an earlier job on its slot has reports to send. The finger parameters travel with the job.
+     - Bench runs ``profile`` (``rpt_ready`` held low, then a second job), ``errors`` (a rejected word, then a start) and ``random``
+   * - R8
+     - With an odd L (25 to 47 were allowed), pass w's last lane and pass w + 1's lane 0 shared a bank address (L = 33: bins 64 and 66 at bank 0, address 16), so the first round of the next pass overwrote an energy of the map.
+     - moderate
+     - L is 24, 32, 40 or 48.
+     - Model unit test of the bin-to-bank map at each allowed L
+   * - R9
+     - At about 1.7 W/mm\ :sup:`2` (57 mW of SRAMs and about 42,000 flops on 0.07 mm\ :sup:`2`), one source point per bump at a 50 um pitch gave 2.7% of drop against a top share of 2.0%, while the partition, fed at its M5 pins everywhere, needed far less than its 1.0%.
+     - moderate
+     - The shares are 0.5% in the partition and 2.5% in the top. The top's sources are points along the M9 straps under each bump, at a pitch of at most 50 um.
+     - Sign-off ``ir`` at both levels
+   * - R10
+     - The chain hop hold estimate took 25 ps of OCV for every hop. For ``u_part1`` to ``u_part2`` the common clock point is the H centre, which gives about 31 ps at SS.
+     - moderate
+     - The hop hold budget counts 25 to 31 ps by hop, and the receiving partition's hold delay is sized for the worst.
+     - Flat timing at SS and FF, hold on the 102 hop bits
+   * - S1
+     - The seed words carried no scrambling code number, and nothing restarted the code at the frame boundary. A seed at code index 38,336 with N = 128 passed index 38,399 after 64 chips, and the LFSRs kept stepping while the code restarts, so the rest of the job was despread against the wrong code.
+     - serious
+     - The seed-position word carries the code number n and the code index I. Each LFSR pair and the look-ahead reload x with {1, n} and y with all ones after index 38,399.
+     - Bench run ``frame``. Model unit test of the code generator across the frame boundary
+   * - S2
+     - A seed at an odd code index left the pair without the c2 of the even index before it, so the imaginary chip at the start of every pass was wrong. A code index of 38,400 or more never met the frame restart.
+     - moderate
+     - A seed must be the state at an even code index. An odd index, or one of 38,400 or more, is refused with error 3 at the start word.
+     - Bench run ``errors``
+   * - S3
+     - With a job running and another pending, a third start word was neither queued nor refused. Checked on arrival, its window was not protected until it could start and could be overwritten first. Taken as the pending job, it replaced a job that then never ran and was never reported.
+     - serious
+     - The start word waits in the decoder with ``cfg_ready`` at 0 until the pending job has started. Its checks, the window check included, are made when it leaves the wait, and its window is protected from the next cycle.
+     - Bench run ``pending``
+   * - S4
+     - Counted from the ``clk`` pin, the port budgets would lose the 430 ps insertion delay. An output would keep 941 - 380 - 430 - 30 = 101 ps for its clock-to-output and wire, and an input with a minimum delay of 0 would need about 430 ps of hold delay.
+     - none
+     - Does not apply. The budgets count from the mean clock arrival at the port registers, as ``at_mean_arrival`` defines them, so the insertion delay is outside them. The timing budget gained input and output rows at SS and FF for the top's ports, the hold side with a minimum input delay of 0.
+     - Sign-off ``sdc`` and ``clocks`` (budgets and port registers against the mean). Flat timing at SS and FF
+   * - S5
+     - With a job able to start only after the list it will use had been read, and lists read after the job's last pass in every partition, 64-chip jobs (N = 64, M = 1, W = 1) back to back made job J + 2 wait for job J's list in ``u_part3``. It started about 215 cycles after job J instead of 128, which gave about 76 hypotheses per cycle instead of 128.
+     - serious
+     - The top reads each partition's list into a buffer of its own as soon as that partition's list is complete, so the list is free at least 129 - L cycles before the job after next inserts into it. No job waits for a list, and the peak sorter keeps three path sets to keep up.
+     - Bench runs ``short_jobs`` and ``workload``

@@ -1,0 +1,518 @@
+Cleome-MPS design
+=================
+
+Cleome-MPS is the multipath searcher of a base-station baseband SoC. It correlates buffered antenna samples against the WCDMA uplink long scrambling code at 4 x L chip offsets per cycle, adds up the energy of each offset over several coherent rounds, and reports the strongest paths to the RAKE finger manager. It is built in ASAP7 for 1.0625 GHz (941 ps) as one top level, ``mps_top``, and four copies of one hardened correlator partition, ``mps_part``, named ``u_part0`` to ``u_part3`` in chain order. The ports, packets and reports are specified in *Cleome-MPS interface*, and this document does not repeat them.
+
+L is the sizing parameter ``LANES`` of the package ``mps_pkg``, the number of lanes in each partition. It is 32 in this release. It can be set to 24, 40 or 48 after trial synthesis, and throughput scales with it. It must be a multiple of 8, because the collector works in groups of eight lanes and an odd count would put two bins on one bank address. All four copies of the partition are the same GDS, instantiated with no parameter override.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Planned cells
+     - SRAMs
+   * - top
+     - ``mps_top``
+     - 1
+     - 15,000
+     - 4 x ``fakeram_256x128`` (sample buffer), 1 x ``fakeram_256x64`` (path table)
+   * - partition
+     - ``mps_part``
+     - 4
+     - 26,000
+     - 4 x ``fakeram7_256x32`` (energy banks)
+
+The block therefore holds about 119,000 cells and 21 SRAMs.
+
+Data flow
+---------
+
+Samples arrive on ``smp_``, one chip per transfer, and are packed four to a 128-bit word into the sample buffer, which holds the last 4,096 chips. A job names a window of the buffer (start chip S and N x M chips) and a number of passes W. In each pass the replay reads the window once, one chip per cycle, into the delay line, which runs through ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3`` in turn with L stages in each.
+
+Lane k of a partition despreads the chip at its stage against the code chip that the top broadcasts to the partition, and sums N chips coherently. At the end of each round the partition's energy unit squares the sums and adds them into one bin per lane and sample phase in the energy banks. On the last round of each pass the stronger bin of each lane enters the partition's list of the eight strongest candidates. As soon as a partition has finished a job, the top reads its list. The peak sorter merges the four lists into the job's slot of the path table, and finger assignment reports the paths that pass the job's threshold and separation rules on ``rpt_``.
+
+A cycle in which all 4 x L lanes hold a chip tests 4 x L hypotheses. Rounds, passes and jobs follow each other with no idle cycle for as long as jobs are queued, and the block sustains 128 hypotheses per cycle at 32 lanes for any N of 64 or more.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - Level
+     - Unit
+     - Contents and pipeline
+   * - partition
+     - Delay line
+     - L stages of 34 bits (sample and tag). Stage 0 is the ``dl_in`` register, stage L-1 drives ``dl_out``. The stages are never clock-gated.
+   * - partition
+     - Lanes
+     - Lane k works on stage k. It holds eight 15-bit accumulators (two antennas, two sample phases, I and Q), a pass-parity flop and the selected code chip.
+   * - partition
+     - Clock gates
+     - One ``ICGx1_ASAP7_75t_R`` per lane behind the wrapper ``clock_gate``.
+   * - partition
+     - Collector
+     - A registered 8:1 select for each group of eight lanes, then a registered final select. It takes one lane a cycle.
+   * - partition
+     - Energy unit
+     - Scale, square and add, in registered steps. It gives an on-time and a late 24-bit energy per lane.
+   * - partition
+     - Banks
+     - Four ``fakeram7_256x32`` with their read-add-write logic, 1,024 bins.
+   * - partition
+     - Candidate lists
+     - Two sorted lists of eight entries (24-bit energy, 10-bit bin), used by alternate jobs.
+   * - partition
+     - Controller
+     - Follows the tags and ``cg_job`` at stage 0 and knows the job, pass and round of each lane as it reaches the collector. Answers ``cl_cmd``.
+   * - top
+     - Reset
+     - Two registers on ``rst_n``, driving the top and the partitions.
+   * - top
+     - Sample buffer
+     - The packer, four ``fakeram_256x128`` with buffer words interleaved across them, and a holding register for a write that meets a replay read.
+   * - top
+     - Replay
+     - Reads the running job's window one word at a time and shifts one chip a cycle, with its tag, into ``dl_in`` of ``u_part0``.
+   * - top
+     - Decoder
+     - The staging set, the start checks, the waiting start word and the error reports.
+   * - top
+     - Job control
+     - The running and the pending job, pass and round counts, tags, ``cg_job``, cycle stamps and window protection.
+   * - top
+     - Code generators
+     - One per partition, each with LFSR pairs A and B and a look-ahead register.
+   * - top
+     - Candidate reader
+     - Four buffers of eight entries, one per partition, filled over ``cl_``. It also reads the profile.
+   * - top
+     - Peak sorter
+     - Merges the buffers into three sets of eight paths and writes each job's set into its slot.
+   * - top
+     - Path table
+     - One ``fakeram_256x64``, 32 slots of eight paths.
+   * - top
+     - Finger assignment
+     - Walks a slot and keeps paths by threshold, minimum separation and finger count.
+   * - top
+     - Reports
+     - Path, profile, job-end and error reports onto ``rpt_``.
+
+A chip that enters ``dl_in`` of ``u_part0`` in cycle t is at stage k of partition p in cycle t + p x L + k. The hop from stage L-1 of one partition to stage 0 of the next is the next stage, flop to flop with no logic, and the chain is 4 x L stages long. A register added in a hop would shift all later offsets, and none is allowed.
+
+Delay-line tags
+---------------
+
+The tag travels with the sample from stage to stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag
+     - Meaning
+     - Effect at a lane
+   * - 0
+     - idle
+     - After a chip, ends the round. Otherwise nothing.
+   * - 1
+     - chip
+     - Adds the chip to the round.
+   * - 2
+     - first chip of a round
+     - Ends the round in progress, if any, and starts a new one with this chip.
+   * - 3
+     - first chip of a pass
+     - As tag 2, and toggles the lane's pass parity.
+
+The first chip of a job carries tag 3, and the top also marks it on the partition's ``cg_job``, aligned with ``dl_in``. A lane that sees a tag after idle only starts a round. Because lane k lags lane 0 by exactly k cycles, the controller tells the job, pass and round of every lane's sums from the tags and ``cg_job`` at stage 0. The idle tag that follows the last chip of a job ends the last round, so the last pass reaches the banks and the list even when no job follows.
+
+Code generation
+---------------
+
+Each partition despreads against the uplink long scrambling code of 3GPP TS 25.213, section 4.3.2.2, started from the partition's seed. The top holds one generator per partition. Generator p runs p x L cycles behind generator 0, because the partition's chips arrive that much later, and it sends its chips on ``cg_code`` aligned with the partition's ``dl_in``. The recurrences, the chip formula and the code index of each lane are given in *Cleome-MPS interface*, section Code.
+
+Pairs
+  For L - 1 cycles after a pass starts, the tail lanes still hold chips of the old pass while the head lanes work on the new one. Each generator therefore runs two LFSR pairs, A and B, each with x and y registers and a code index, and sends the chips of both. The pair of the current pass carries index I + w x L + j while ``dl_in`` carries chip j of pass w. The other pair continues the previous pass for the tail lanes and then waits.
+
+Pass parity
+  The first pass after reset uses pair A, and passes alternate from there, counted across jobs. The generators and the lanes keep the same parity, and reset clears both. A lane toggles its parity flop at each pass tag at its tap. During the tag it selects with the flop inverted, that is, with the value that the flop takes at the next edge, so the first chip of a pass already uses the new pair.
+
+Look-ahead
+  Pass w + 1 starts L chips further along the code than pass w. A look-ahead register is loaded with the start state of each pass and steps L times during it, and then holds the start state of the next pass before that pass begins. A pass of at least 64 chips leaves time for this at any allowed L. At the pass boundary the waiting pair is loaded from the look-ahead. At the first pass of a job it is loaded from the job's seed instead, which lets a pending job follow the running one with no idle cycle.
+
+Frame restart
+  The code index runs from 0 to 38,399. The seed-position word of each partition carries the scrambling code number n and the code index I of its seed state. Each pair and the look-ahead keep a code index and, on the step after index 38,399, reload x with {1, n} and y with all ones and restart at index 0. A window can therefore cross a frame boundary anywhere, in any pass. The seed state must be that of code n at index I. The block cannot check this.
+
+Even code index
+  The imaginary chip at an odd index uses c2 of the even index before it, which a pair loaded at an odd index has never produced. A seed must therefore be the state at an even index. Pass starts (I + w x L, with L even) and the frame restart are then at even indices too. A start word whose staging set holds an odd code index, or one of 38,400 or more, is refused with error 3 and starts nothing.
+
+Energies, bins and banks
+------------------------
+
+At the end of a round the collector takes each lane's sums in the cycle after its last chip. Because lanes finish one cycle apart, the collector takes one lane a cycle with no stall. The energy unit shifts each sum right by log2(N/64), squares the eight values and adds the four squares of each sample phase. A despread term lies in -16 to 16, so 512 chips stay within the 15-bit accumulators, and after the shift every value lies within -1,024 to 1,024, so the sum of four squares fits in 24 bits.
+
+Bin b = 2 x (w x L + k) + h holds pass w, lane k and phase h, with h = 1 for the on-time sample and 0 for the late one. Lane k's late sample tests a code advance half a chip below its on-time sample, so b is twice the code advance plus one, in half chips, and the bins of all passes form one monotonic axis. The offset 2 x B + b adds the partition's base offset B from its seed-position word, so the minimum separation is measured on one axis across the four partitions.
+
+Bin b lives in bank {k[0], h} at address b / 4. Lanes reach the energy unit one cycle apart and alternate k[0], and each bank therefore receives one read-modify-write every two cycles. A bank reads in one cycle and writes in the next, each bank with its own phase. The read data (218 ps from the SRAM), its wire and a 24-bit saturating add fit in the read cycle and are registered, and the sum is written in the bank's next free cycle, three cycles after the read. The first round of a pass writes without reading. A bin is read again only in the next round, at least 64 cycles later, so no bypass is needed. At N = 64 the energy unit and each bank port are busy L/64 of the cycles (50% at 32 lanes, 75% at 48). Bins 0 to 2 x W x L - 1 are used, which is why the decoder refuses W x 2 x L above 1,024.
+
+Candidate lists and readout
+---------------------------
+
+On the last round of each pass, the larger energy of each lane's two bins (the on-time bin if equal) enters the partition's list of eight, one insertion per cycle, below entries of equal energy. Each partition has two lists, used by alternate jobs. The controller switches lists at each job's first chip. When the last lane of a job's last pass has been inserted, the list is complete and ``cl_done`` is set.
+
+The top's candidate reader reads each partition's list as soon as it is complete, with eight reads on ``cl_cmd`` that are answered three cycles later, into a buffer of its own for that partition. After the eighth read the list is free. The list then waits only for the job after next, and that job's first insertion is far off:
+
+- Let the last chip of job J leave the replay in cycle e. Its list in partition p is complete at about e + p x L + L + d, with d the pipeline from a lane to the list.
+- Job J + 1 has at least 64 chips, as does the first pass of job J + 2. Job J + 2 therefore makes its first insertion in partition p no earlier than e + 129 + p x L + d.
+- The list is therefore free for 129 - L cycles (97 at 32 lanes, 81 at 48) before it is needed, against the 11 cycles of the read.
+
+No job waits for a candidate list, and queued 64-chip jobs run with no idle cycle.
+
+The peak sorter merges a full buffer into its job's set of eight paths, one entry per cycle, below entries of equal energy, and the buffer is then free again. Because partitions finish in chain order, a job's entries merge in the order of partition number and then list position. The four lists of a job complete over 3 x L cycles (at most 144), while jobs start at least 64 cycles apart, so up to three jobs can be merging at once, and the sorter keeps three sets, used in turn. After the last partition's list, the set is written into the job's slot of the path table, and the job joins the queue of the finger assignment.
+
+Finger assignment takes jobs in the order they started. It walks the slot from the strongest path, applies the job's threshold T, minimum separation D and finger count F, and sends the reports in the order given in *Cleome-MPS interface*, section Paths and reports. A job's T, D, F, slot, profile flag and cycle stamps travel with it. If the job asked for a profile, the reader then reads every used bin of partitions 0 to 3 with ``cl_cmd`` = 2, and issues each read only when the report path has room for its answer.
+
+Jobs and configuration
+----------------------
+
+You configure a job with packet words on ``cfg_``: a seed-state and a seed-position word for each partition, a job-window word, a job-paths word and a start word. The formats, the checks and their error codes are given in *Cleome-MPS interface*, section Configuration words. Words of types 1 to 4 go into the staging set, and a later word of the same type and partition replaces an earlier one. A start word is checked against the whole staging set, and the first check that fails gives the error code. A start word that passes makes the job pending. A start word that fails sends one error report and starts nothing. Either way the staging set is marked empty, and the next start needs a complete set again. ``cfg_ready`` is 0 while an error report waits to be sent.
+
+At most one job runs and one is pending. A pending job starts in the cycle after the running job's last chip, when both of these hold, and otherwise in the first cycle in which they do:
+
+- The running job did not ask for a profile, or its profile has been sent, because the next job rewrites the banks.
+- No earlier job that uses the same path-table slot still has reports to send.
+
+At the pending job's first chip, each generator loads the job's seed into its waiting pair, and ``cg_job`` marks the chip to the partitions in turn.
+
+If you send a start word while a job is pending, the decoder holds it with ``cfg_ready`` at 0 until the pending job has started. Its checks, the window check included, are made when it leaves the wait. If it passes, it becomes the pending job, and its window is protected from the next cycle. While the word waits, its window is not protected, and the sample stream can overwrite it, in which case the job is refused with error 4.
+
+A window is protected from the cycle after its start word passes the checks until the job's last chip has been replayed. At most two windows are protected at a time, those of the running and the pending job. ``smp_ready`` is 0 while accepting the next chip would begin a buffer word that overwrites a chip of a protected window (the exact rule is in *Cleome-MPS interface*, section Samples). The replay reads one of the four sample SRAMs in one cycle of every four, and the packer writes at most one word every four cycles. Replay reads have priority, and a write that meets a read waits one cycle in the holding register.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and you must hold it low for at least four cycles. The top registers it twice and drives the four partitions, and each partition registers it once more before its fan-out. No flop has an asynchronous reset, since the ASAP7 scan flops have none. Every lane clock gate is enabled while reset is asserted, so that the gated flops are cleared.
+
+A reset ends the running and the pending job and drops a start word waiting in the decoder. It empties the staging set and clears the sample count, the cycle count, the pass parity in the generators and in the lanes, the partitions' candidate lists, the reader's buffers, the sorter's sets and all pointers. Reports that have not been transferred are dropped. The SRAM contents are not cleared.
+
+Let E0 be the first rising edge that samples ``rst_n`` high. The top's logic runs from edge E0+2 and the partitions' from edge E0+3. ``smp_ready``, ``cfg_ready`` and ``rpt_valid`` are forced to 0 from the first register stage and fall at the first edge that samples ``rst_n`` low. ``smp_ready`` and ``cfg_ready`` are set at edge E0+2, so the first sample or configuration word is transferred at edge E0+3 at the earliest, when the logic behind both ports is out of reset. No job can reach a partition before then.
+
+Clocks, modes and scan
+----------------------
+
+There is one clock, ``clk``, and no asynchronous domain. Both modes run on the same pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - ``scan_en``
+   * - ``func``
+     - 941 ps (1.0627 GHz)
+     - 0
+   * - ``shift``
+     - 10 ns (100 MHz)
+     - 1
+
+Scan is full. Each partition has eight chains. Top chain i starts at ``scan_in[i]`` on the west edge, runs through the top's flops of chain i, then through chain i of ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3``, and ends at ``scan_out[i]`` on the east edge. The chains follow the delay line. Each scan hop between partitions therefore joins neighbours and gets the same hold treatment as a chain hop. With about 42,000 flops in the block, a chain holds about 5,300 flops and a load takes about 53 us in mode ``shift``.
+
+Each lane is clock-gated. Its gate is enabled while a chip is at the lane's tap or still being integrated, and during reset, and its test enable is ``scan_en``. Lanes that hold no job are therefore stopped. The delay-line stages are never gated, because a gated stage could not take the first chip of a job from the stage before it. The collector, energy unit, banks and lists run ungated.
+
+Floorplan
+---------
+
+The partitions sit 2 x 2 around a central cross. Its wide arm is a horizontal band across the die that holds all the top's logic and SRAMs, and its narrow arm is a plain channel between the two partition columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Orientation
+   * - ``u_part0``
+     - southwest
+     - R0
+   * - ``u_part1``
+     - northwest
+     - MX
+   * - ``u_part2``
+     - northeast
+     - R180
+   * - ``u_part3``
+     - southeast
+     - MY
+
+In each copy the partition's north edge faces the band and its east edge faces the channel, which puts its northeast corner at the centre of the die. ``dl_in`` sits on the north edge and ``dl_out`` on the east edge, both at that corner, and the three chain hops meet at the centre. ``u_part0`` to ``u_part1`` and ``u_part2`` to ``u_part3`` cross the band beside the channel (about 100 um), and ``u_part1`` to ``u_part2`` crosses the channel at the band's top edge (about 15 um). The clock pin is at the southwest corner, samples and packets enter on the west edge, and reports leave on the east edge.
+
+Inside the partition the lanes run around the perimeter in delay-line order, from ``dl_in`` at the northeast corner west along the north side, down the west side, east along the south side and back up to ``dl_out``. At 32 lanes each lane gets about 13 um of the 430 um perimeter. The collector, energy unit, bank logic, lists and the four banks, in two facing pairs, fill the middle. The ``clk`` pin is at the middle of the north edge, and ``rst_n``, ``cg_``, ``cl_`` and scan pins are on the inner half of the north edge.
+
+Along the band, from west to east, lie the input pins, the packer and the four sample SRAMs in two facing pairs with the write and replay logic between them, the decoder, then the job control and the four code generators near the centre, each beside its partition's ``cg_`` pins, with the replay's last register beside ``u_part0``'s ``dl_in``. The candidate reader, peak sorter, finger assignment, the path table and the output pins follow to the east. SRAM pins face logic, and each SRAM keeps room for hold buffers on its inputs.
+
+The sizes below use an average cell area of 0.18 um\ :sup:`2`, taking about a third of the cells as scan flops (``SDFHx1_ASAP7_75t_R``, 0.36 um\ :sup:`2`) and the rest at about 0.09 um\ :sup:`2` on average. This estimate will be replaced by the synthesized area, and the outline will follow it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Item
+     - Arithmetic
+     - Result
+   * - Partition cells
+     - 26,000 x 0.18 um\ :sup:`2`
+     - 4,680 um\ :sup:`2`
+   * - Energy banks
+     - 4 x 8.36 x 42 um
+     - 1,404 um\ :sup:`2`
+   * - Partition outline at 54%
+     - (4,680 + 1,404) / 0.54 = 11,268 um\ :sup:`2`
+     - 128 x 88 um (54.0%)
+   * - Band height
+     - 84 um of sample SRAM + 2 x 6 um of rows, halo and hop crossings
+     - 96 um
+   * - Channel
+     - limit 12 um
+     - 10 um
+   * - Core
+     - (2 x 128 + 10) x (2 x 88 + 96)
+     - 266 x 272 um
+   * - Die
+     - core + 2 x 2.16 um (eight rows) on each axis
+     - 270.3 x 276.3 um
+   * - Aspect ratio
+     - 276.3 / 270.3 (height over width), limit 1.0 to 1.2
+     - 1.02
+   * - Band SRAMs
+     - 4 x 16.72 x 84 + 16.72 x 42 um
+     - 6,320 um\ :sup:`2`
+   * - Band use
+     - (6,320 + 15,000 x 0.18) / (266 x 96)
+     - 35%
+
+The band's height is set by the standing sample SRAMs, not by its area. The space left takes the hop repeaters, the hold buffers and the clock tree. The sample buffer uses about 120 um of the band from the west edge (a 12 um input zone, four SRAMs of 16.72 um and two 20 um gaps between the facing pairs), and the path table sits 14 um from the east edge. The partition's north edge carries 96 pins over 128 um and its east edge 34.
+
+Clock tree
+----------
+
+A scripted trunk runs from the clock pin at the southwest corner north on M7 over ``u_part0`` to the middle of the band, then east on M6 to the centre of the die. From there an H on M6 and M7 reaches the four partition ``clk`` pins, which lie at the middle of each partition's band edge. The bar runs along the middle of the band to 69 um each side of the centre, and the legs run 48 um north and south to the pins. Each tap is therefore 117 um from the centre through the same buffers, and the H is symmetric. The top's own flops and SRAMs get their tree from the H centre, with an insertion delay that matches the partitions' (60 + 250 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Length
+     - Budget at SS
+   * - Trunk, pin to die centre
+     - 138 um north + 127 um east
+     - 120 ps
+   * - H, centre to a partition tap
+     - 69 um + 48 um
+     - 60 ps
+   * - Partition, tap to farthest clock pin
+     - up to 64 + 88 um
+     - 250 ps
+   * - Total
+     -
+     - 430 ps of 595 ps, 165 ps to spare
+
+The four taps must match within 15 ps at SS and at FF. The H gives each tap the same length, the same buffers and the same layers, and the copies of the partition share one internal tree. The taps therefore differ only by their surroundings. Flat timing gives the table of tap arrivals at both corners. Skew across both levels must stay within 100 ps.
+
+Timing budgets
+--------------
+
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, all with 5% OCV, 30 ps setup and 8 ps hold uncertainty. The figures below use ``SDFHx1_ASAP7_75t_R``: clock-to-output 93 ps at SS and 45 ps at FF into 3 fF (115 and 54 ps into 5 fF, and 40 ps at FF into 1.5 fF), setup 36 and 18 ps, hold 6 and 8 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Path
+     - Budget at SS
+     - Total
+   * - Logic between flops
+     - about 600 ps of cells and wire + 115 + 36 + 30, with the rest for local skew
+     - 781 ps
+   * - Bank read, add and register
+     - 218 ps x 1.10 (the SRAM Liberty is a typical view only) + 40 ps wire + 250 ps add and saturate + 36 + 30
+     - 596 ps
+   * - Code broadcast from the ``cg_`` register to L lanes
+     - 115 + 250 ps of buffering + 36 + 30
+     - 431 ps
+   * - Chain hop, setup
+     - 115 + 100 ps hold delay + 70 ps of hop + 36 + 30 + 46 ps of clock difference
+     - 397 ps
+
+Chain hop hold
+~~~~~~~~~~~~~~
+
+A chain hop is timed between two partition taps. The launching and capturing partitions share the clock only up to the end of an H leg, or up to the H centre for ``u_part1`` to ``u_part2``. For the hops within one leg, OCV acts on about 250 ps on each side: the leg (about 25 ps) and the partition's tree up to the chain flops (about 225 ps, because they lie 64 um from the tap and the farthest flop 152 um). For ``u_part1`` to ``u_part2`` the table takes the whole H and the partition's full 250 ps, 310 ps on each side. The OCV is taken at its SS size, which is more than it is at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold at FF (ps)
+     - ``u_part0`` to ``u_part1``
+     - ``u_part1`` to ``u_part2``
+     - ``u_part2`` to ``u_part3``
+   * - OCV, 5% of the uncommon tree on both sides
+     - 25
+     - 31
+     - 25
+   * - Hold uncertainty
+     - 8
+     - 8
+     - 8
+   * - Tap mismatch
+     - 15
+     - 15
+     - 15
+   * - Hold time of stage 0
+     - 8
+     - 8
+     - 8
+   * - Needed after the launching edge
+     - 56
+     - 62
+     - 56
+   * - Clock-to-output of stage L-1
+     - 40
+     - 40
+     - 40
+   * - Hold delay needed in the receiving partition
+     - 16
+     - 22
+     - 16
+
+The hold delay is put inside the partition, between ``dl_in`` and stage 0, where all four copies carry it, and the top keeps each hop as wire and repeaters. The partition's input budget below makes the partition's hold repair place at least 35 + 8 + 8 = 51 ps there at FF, which leaves 29 ps or more on every hop for the skew between the partition's first and last stages. That skew is the same in every copy. Scan hops in mode ``shift`` get the same treatment at ``scan_in``.
+
+Top ports
+~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers, as the sign-off command's ``at_mean_arrival`` defines them, so the 430 ps of insertion delay is outside them. The port registers are kept within 30 ps of that mean. The inside figures are derated delays, and every minimum port delay is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 36 30
+
+   * - Ports (budget)
+     - Corner
+     - Setup: delay left inside
+     - Hold: delay needed inside
+   * - ``smp_``, ``rpt_ready``, ``rst_n`` in (470 ps)
+     - SS
+     - 941 - 470 - 30 - 36 - 30 = 375 ps
+     - 0 + 8 + 6 + 30 = 44 ps
+   * -
+     - FF
+     - 941 - 470 - 30 - 18 - 30 = 393 ps
+     - 0 + 8 + 8 + 30 = 46 ps
+   * - ``cfg_`` in (420 ps)
+     - SS
+     - 941 - 420 - 30 - 36 - 30 = 425 ps
+     - 44 ps
+   * -
+     - FF
+     - 941 - 420 - 30 - 18 - 30 = 443 ps
+     - 46 ps
+   * - outputs (380 ps)
+     - SS
+     - 941 - 380 - 30 - 30 = 501 ps, 386 ps after a clock-to-output of 115 ps
+     - 8 + 30 = 38 ps, covered by the clock-to-output of 93 ps
+   * -
+     - FF
+     - 501 ps, 447 ps after a clock-to-output of 54 ps
+     - 38 ps, covered by the clock-to-output of 45 ps
+
+The input hold figures are met by the input buffer and, where needed, hold buffers that repair places. In mode ``shift`` each port has 4.0 ns of the 10 ns period outside, which leaves more than 5 ns inside.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Each partition port is registered at the boundary. The inside of an input is therefore a buffer (and, on ``dl_in``, the hold delay) and the inside of an output is its register's clock-to-output. The orientations put each pin group on the same side of the band or channel in every copy, so one set of budgets holds in all four placements. It is sized for the longest outside path on the setup side and the shortest on the hold side. The budgets count from the mean clock arrival at the partition's port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input max
+     - Input min
+     - Output max
+     - Output min
+   * - ``rst_n``
+     - 400 ps
+     - -35 ps
+     -
+     -
+   * - ``dl_in_sample``, ``dl_in_tag``, ``scan_in``
+     - 350 ps
+     - -35 ps
+     -
+     -
+   * - ``cg_code``, ``cg_job``, ``cl_cmd``
+     - 300 ps
+     - -35 ps
+     -
+     -
+   * - ``scan_en``
+     - 600 ps (``func``), 4,500 ps (``shift``)
+     - -35 ps
+     -
+     -
+   * - ``dl_out_sample``, ``dl_out_tag``, ``scan_out``
+     -
+     -
+     - 750 ps
+     - 10 ps
+   * - ``cl_valid``, ``cl_data``, ``cl_done``
+     -
+     -
+     - 600 ps
+     - 10 ps
+
+The outside of an input is the launching register's clock-to-output, the wire, and up to 46 ps of clock difference (31 ps of OCV and 15 ps of tap mismatch, or the match between the top's tree and the taps):
+
+- ``dl_in``: 115 ps + 70 ps for the 100 um hop + 46 ps = 231 ps, within 350 ps. The replay into ``u_part0`` starts beside its pins.
+- ``cg_``, ``cl_cmd``: 115 ps + 30 ps + 46 ps = 191 ps, within 300 ps. Each generator and the reader sit beside their partition's pins.
+- ``rst_n``: 115 ps + 100 ps of buffered fan-out to four partitions + 46 ps = 261 ps, within 400 ps.
+- Minimum: 40 ps of clock-to-output at FF less 46 ps is -6 ps, which the -35 ps budget covers with 29 ps to spare.
+
+The outside of an output is the wire, the receiving side's inside and setup, and the clock difference:
+
+- ``dl_out``: 70 ps + 100 ps of hold delay at SS + 36 ps + 46 ps = 252 ps, within 750 ps. Inside, 941 - 750 - 30 - 30 = 131 ps covers a clock-to-output of 115 ps. This is the tightest partition budget, so the last stage and the last scan flop must drive their pins directly.
+- ``cl_``: 30 ps + 36 ps + 46 ps = 112 ps, within 600 ps, with 281 ps inside.
+- Minimum: the receiving side needs 10 ps, which the clock-to-output of 40 ps covers.
+
+Across a hop the two budgets leave room for each other. With the sending partition at its 131 ps limit and the receiving one at 941 - 350 - 30 - 30 = 531 ps including setup, a hop of up to 941 - 30 - 46 - 131 - 531 = 203 ps of wire still meets setup. Flat timing on extracted parasitics across both levels proves every one of these figures.
+
+Power grid and IR drop
+----------------------
+
+The partition's grid is M1 and M2 rails with M5 straps, which are its supply pins and cross the banks' M4 supply bars. The top has rails in the band, M6 and M7 straps that reach the partitions' M5 pins and the band, and an M8 and M9 mesh. M8 and M9 carry power only. The top's sources are points along the M9 straps under each bump pad, on a bump pitch of at most 50 um, because one point per bump would overstate the drop.
+
+The drops of the two levels add, so the 3% limit on static drop is shared out between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.7 V
+     - SRAM power
+     - Fed from
+   * - ``mps_part``
+     - 0.5%
+     - 3.5 mV
+     - 4 x 2 mW = 8 mW
+     - M5 pins across its whole area
+   * - ``mps_top``
+     - 2.5%
+     - 17.5 mV
+     - 4 x 5 mW + 5 mW = 25 mW
+     - points on the M9 straps under the bumps
+
+The SRAMs of the block count 4 x 8 + 25 = 57 mW. The partition is small and fed at its M5 pins everywhere, and needs far less than its share, while the top carries the whole block's current, about 125 mW at an estimated 1.7 W/mm\ :sup:`2` over 0.075 mm\ :sup:`2`, from the bumps to the partitions' pins. The logic's power will come from the workload run.
