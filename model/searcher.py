@@ -260,6 +260,7 @@ class Searcher:
     def reset(self, offset):
         """Reset with `offset` chips of the stream accepted before it."""
         self.offset = offset
+        self.filled = False
         self.staging = {}
         self.received = set()
         self.outcomes = []
@@ -329,7 +330,8 @@ class Searcher:
             if index % 2 or index >= FRAME_CHIPS:
                 return ERROR_CODE_INDEX
 
-        if not window_ready(start, length * rounds, count):
+        self.filled = self.filled or count >= BUFFER_CHIPS
+        if not window_ready(start, length * rounds, count, self.filled):
             return ERROR_WINDOW
         return 0
 
@@ -359,9 +361,16 @@ def window_distance(start, count):
     return (word_start(count) - start) & COUNT_MASK
 
 
-def window_ready(start, chips, count):
-    """The window is wholly written and still held at this sample count."""
-    return chips <= window_distance(start, count) <= BUFFER_CHIPS
+def window_ready(start, chips, count, filled=True):
+    """The window is wholly written and still held at this sample count.
+
+    Until the buffer has been filled once since reset, a window must also
+    lie after the reset, since the buffer still holds older chips.
+    """
+    distance = window_distance(start, count)
+    if not filled and distance > word_start(count):
+        return False
+    return chips <= distance <= BUFFER_CHIPS
 
 
 def window_blocks(start, chips, count):

@@ -316,3 +316,11 @@ def test_transactions_after_reset():
                                                  reports[partition] & 0xFFFFFF)
                             for partition in range(4)]
     assert reports[-1] == searcher.job_end_report(5, 4, 127, 0)
+
+
+def test_window_before_reset_refused():
+    # A start just below 2^24 looks held by the modular distance alone
+    start = 2**24 - 256
+    assert window_ready(start, 64, 1024)
+    assert not window_ready(start, 64, 1024, filled=False)
+    assert window_ready(0, 64, 1024, filled=False)
