@@ -1,0 +1,593 @@
+// Cleome-MPS top-level testbench
+
+module mps_top_tb;
+
+  import mps_pkg::*;
+
+  localparam int RESET_CYCLES = 6;
+  localparam int DRAIN_CYCLES = 500;
+  localparam longint STAMP_MOD = 64'd1 << 24;
+
+  // Ports
+  logic clk;
+  logic rst_n;
+  logic smp_valid;
+  logic [31:0] smp_data;
+  logic smp_ready;
+  logic cfg_valid;
+  logic [63:0] cfg_data;
+  logic cfg_ready;
+  logic rpt_valid;
+  logic [63:0] rpt_data;
+  logic rpt_ready;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  mps_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .smp_valid(smp_valid),
+    .smp_data(smp_data),
+    .smp_ready(smp_ready),
+    .cfg_valid(cfg_valid),
+    .cfg_data(cfg_data),
+    .cfg_ready(cfg_ready),
+    .rpt_valid(rpt_valid),
+    .rpt_data(rpt_data),
+    .rpt_ready(rpt_ready),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Case data
+  string test;
+  string case_dir;
+  logic [95:0] loaded[$];
+  logic [31:0] chips[$];
+  logic [95:0] entries[$];
+  logic [63:0] expected_reports[$];
+  logic [63:0] expected_errors[$];
+  int last_reset_entry;
+  longint watchdog_limit;
+
+  // Run options
+  int period_ps;
+  real sample_delay;
+  real rise_delay;
+  real drive_delay;
+  real fall_delay;
+  bit random_ready;
+  bit gapless_jobs;
+  bit workload;
+
+  // Stimulus state
+  longint cycle;
+  int chips_accepted;
+  int entry;
+  int start_words;
+  bit resetting;
+  bit first_reset;
+  int reset_left;
+  bit pausing;
+  int pause_left;
+  int rpt_hold_left;
+  int smp_hold_left;
+  bit smp_fired;
+  bit cfg_fired;
+  logic [15:0] lfsr;
+
+  // Port check state
+  bit reset_seen;
+  bit in_reset;
+  bit e0_seen;
+  longint e0;
+  bit quiet_due;
+  bit ready_due;
+  bit rpt_held;
+  logic [63:0] rpt_held_data;
+
+  // Report check state
+  int report_index;
+  int error_index;
+  int jobs_ended;
+  longint first_stamps[$];
+  longint last_stamps[$];
+  longint last_report_cycle;
+  int drain_left;
+  bit failed;
+  event never;
+
+  // Stop the run on the first fault. The caller then waits forever, because code after $finish still
+  // runs in the same time step and could print a verdict.
+  task automatic fail(input string message);
+    if (!failed) begin
+      failed = 1;
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+      $finish;
+    end
+    @(never);
+  endtask
+
+  // Read one case file, skipping comments and blank lines
+  task automatic load(input string name, input int digits);
+    int fd;
+    int line_number;
+    int count;
+    string line;
+    logic [95:0] value;
+    bit bad;
+    byte c;
+
+    loaded.delete();
+    fd = $fopen({case_dir, "/", name}, "r");
+    if (fd == 0)
+      fail($sformatf("cannot open %s/%s", case_dir, name));
+    line_number = 0;
+    while ($fgets(line, fd) != 0) begin
+      line_number++;
+      value = '0;
+      count = 0;
+      bad = 0;
+      for (int i = 0; i < line.len(); i++) begin
+        c = line[i];
+        if (c == "/" && i + 1 < line.len() && line[i+1] == "/")
+          break;
+        if (c >= "0" && c <= "9")
+          value = {value[91:0], 4'(c - "0")};
+        else if (c >= "a" && c <= "f")
+          value = {value[91:0], 4'(c - "a" + 10)};
+        else if (c >= "A" && c <= "F")
+          value = {value[91:0], 4'(c - "A" + 10)};
+        else if (c == " " || c == "\t" || c == "\n" || c == "\r") begin
+          if (count > 0)
+            break;
+          continue;
+        end
+        else
+          bad = 1;
+        count++;
+      end
+      if (bad || (count != 0 && count != digits))
+        fail($sformatf("%s/%s line %0d: expected %0d hex digits: %s", case_dir, name, line_number, digits, line));
+      if (count != 0)
+        loaded.push_back(value);
+    end
+    $fclose(fd);
+  endtask
+
+  // Decode a report for messages
+  function automatic string describe(input logic [63:0] r);
+    case (r[63:60])
+      4'd1: return $sformatf("%h (path slot %0d rank %0d partition %0d offset %0d energy %0d)",
+                             r, r[59:55], r[54:52], r[51:50], r[41:24], r[23:0]);
+      4'd2: return $sformatf("%h (job end slot %0d paths %0d last stamp %0d first stamp %0d)",
+                             r, r[59:55], r[51:48], r[47:24], r[23:0]);
+      4'd3: return $sformatf("%h (error code %0d word type %0d)", r, r[59:56], r[55:52]);
+      4'd4: return $sformatf("%h (profile slot %0d partition %0d bin %0d energy %0d)",
+                             r, r[59:55], r[51:50], r[33:24], r[23:0]);
+      default: return $sformatf("%h (type %0d)", r, r[63:60]);
+    endcase
+  endfunction
+
+  // Job length of a window word
+  function automatic longint job_chips(input logic [63:0] window);
+    return longint'(64 << window[25:24]) * longint'(window[32:26]) * longint'(window[37:33]);
+  endfunction
+
+  // Load the case and size the watchdog
+  task automatic setup();
+    real period_ns;
+    int low_ps;
+    int high_ps;
+    logic [63:0] window;
+
+    // Read the options
+    if (!$value$plusargs("test=%s", test))
+      fail("no +test=NAME given");
+    case_dir = {"tests/cases/", test};
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      fail("no +period_ns=PERIOD given");
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    if (period_ps < 4)
+      fail($sformatf("clock period of %0d ps is too short", period_ps));
+    low_ps = period_ps - period_ps / 2;
+    high_ps = period_ps / 2;
+    sample_delay = (low_ps / 2) / 1000.0;
+    rise_delay = (low_ps - low_ps / 2) / 1000.0;
+    drive_delay = (high_ps / 2) / 1000.0;
+    fall_delay = (high_ps - high_ps / 2) / 1000.0;
+    random_ready = 0;
+    if ($test$plusargs("rpt_random=1"))
+      random_ready = 1;
+    gapless_jobs = test == "short_jobs";
+    workload = test == "workload";
+
+    // Read the case
+    load("smp.hex", 8);
+    foreach (loaded[i])
+      chips.push_back(loaded[i][31:0]);
+    load("cfg.hex", 24);
+    entries = loaded;
+    load("rpt.hex", 16);
+    foreach (loaded[i])
+      expected_reports.push_back(loaded[i][63:0]);
+    load("err.hex", 16);
+    foreach (loaded[i])
+      expected_errors.push_back(loaded[i][63:0]);
+
+    // Allow every chip, job, hold and report twice its own time
+    watchdog_limit = 20000 + 2 * chips.size() + 4 * (expected_reports.size() + expected_errors.size());
+    last_reset_entry = -1;
+    window = '0;
+    foreach (entries[i]) begin
+      if (entries[i][63:60] == 4'd15) begin
+        if (entries[i][59:56] == 4'd1)
+          last_reset_entry = i;
+        else if (entries[i][59:56] < 4'd5)
+          watchdog_limit += entries[i][31:0];
+        else
+          fail($sformatf("cfg.hex entry %0d: unknown directive %0d", i, entries[i][59:56]));
+      end
+      else if (entries[i][63:60] == 4'd3)
+        window = entries[i][63:0];
+      else if (entries[i][63:60] == 4'd5)
+        watchdog_limit += 2 * job_chips(window);
+    end
+
+    $display("test %s: %0d chips, %0d configuration entries, %0d reports and %0d errors expected, clock %0d ps",
+             test, chips.size(), entries.size(), expected_reports.size(), expected_errors.size(), period_ps);
+    if (random_ready)
+      $display("random back-pressure on rpt_ready");
+  endtask
+
+  // Count of chips to offer before the next reset directive
+  function automatic longint chip_limit();
+    for (int i = entry; i < entries.size(); i++)
+      if (entries[i][63:60] == 4'd15 && entries[i][59:56] == 4'd1)
+        return longint'(entries[i][95:64]);
+    return longint'(chips.size());
+  endfunction
+
+  // Compare a job-end report and keep its stamps. Only the span of the stamps is compared, because
+  // their absolute values depend on the latency of the design.
+  task automatic check_job_end(input logic [63:0] actual, input logic [63:0] expected);
+    longint first;
+    longint last;
+    longint span;
+    longint gap;
+
+    first = longint'(actual[23:0]);
+    last = longint'(actual[47:24]);
+    span = (last - first + STAMP_MOD) % STAMP_MOD;
+    if (actual[63:48] != expected[63:48] || span != longint'(expected[47:24]))
+      fail($sformatf("report %0d: expected %s, got %s (last - first must be %0d, is %0d)",
+                     report_index, describe(expected), describe(actual), expected[47:24], span));
+    // Check the stamps against the time since reset and the job before
+    if (cycle - e0 < STAMP_MOD && last > cycle - e0)
+      fail($sformatf("job end %s stamps a chip %0d cycles after reset, but the report left at cycle %0d after reset",
+                     describe(actual), last, cycle - e0));
+    if (jobs_ended > 0) begin
+      gap = (first - last_stamps[jobs_ended-1] + STAMP_MOD) % STAMP_MOD;
+      if (gap == 0 || gap >= STAMP_MOD / 2)
+        fail($sformatf("job %0d starts at stamp %0d, not after the last chip %0d of the job before",
+                       jobs_ended + 1, first, last_stamps[jobs_ended-1]));
+      if (gapless_jobs && gap != 1)
+        fail($sformatf("job %0d starts at stamp %0d, %0d idle cycles after the job before ended at %0d",
+                       jobs_ended + 1, first, gap - 1, last_stamps[jobs_ended-1]));
+    end
+    first_stamps.push_back(first);
+    last_stamps.push_back(last);
+    jobs_ended++;
+    $display("cycle %0d: job %0d ended, slot %0d, %0d paths, stamps %0d to %0d, reports %0d of %0d and errors %0d of %0d matched",
+             cycle, jobs_ended, actual[59:55], actual[51:48], first, last,
+             report_index + 1, expected_reports.size(), error_index, expected_errors.size());
+  endtask
+
+  // Compare a transferred report with its stream
+  task automatic check_report(input logic [63:0] actual);
+    logic [63:0] expected;
+
+    last_report_cycle = cycle;
+    if (actual[63:60] == 4'd3) begin
+      if (error_index >= expected_errors.size())
+        fail($sformatf("unexpected error report %s", describe(actual)));
+      expected = expected_errors[error_index];
+      if (actual != expected)
+        fail($sformatf("error report %0d: expected %s, got %s", error_index, describe(expected), describe(actual)));
+      error_index++;
+      $display("cycle %0d: error report %0d of %0d matched, %s", cycle, error_index, expected_errors.size(), describe(actual));
+    end
+    else if (actual[63:60] == 4'd1 || actual[63:60] == 4'd2 || actual[63:60] == 4'd4) begin
+      if (report_index >= expected_reports.size())
+        fail($sformatf("unexpected report %s", describe(actual)));
+      expected = expected_reports[report_index];
+      if (actual[63:60] == 4'd2 && expected[63:60] == 4'd2)
+        check_job_end(actual, expected);
+      else if (actual != expected)
+        fail($sformatf("report %0d: expected %s, got %s", report_index, describe(expected), describe(actual)));
+      report_index++;
+    end
+    else
+      fail($sformatf("report of unknown type %s", describe(actual)));
+  endtask
+
+  // Measure the throughput from the first chip at the last stage of u_part3 to the last chip at the
+  // first stage of u_part0. A chip stamped s is at stage k (of 4 x LANES) in cycle s + k + 1, and an
+  // idle cycle between jobs leaves one stage empty in each cycle that it passes through the window.
+  task automatic report_workload();
+    longint lanes;
+    longint window_start;
+    longint window_end;
+    longint lane_chips;
+    longint low;
+    longint high;
+    real figure;
+
+    if (jobs_ended == 0)
+      fail("no job ended, so there is no throughput figure");
+    lanes = 4 * LANES;
+    window_start = lanes;
+    window_end = (last_stamps[jobs_ended-1] - first_stamps[0] + STAMP_MOD) % STAMP_MOD + 1;
+    if (window_end < window_start)
+      fail($sformatf("the jobs ran %0d chips, too few to fill the %0d lanes", window_end, lanes));
+
+    // Count the chips in the stages, stage by stage
+    lane_chips = 0;
+    for (int j = 0; j < jobs_ended; j++) begin
+      for (longint k = 0; k < lanes; k++) begin
+        low = (first_stamps[j] - first_stamps[0] + STAMP_MOD) % STAMP_MOD + k + 1;
+        high = (last_stamps[j] - first_stamps[0] + STAMP_MOD) % STAMP_MOD + k + 1;
+        if (low < window_start)
+          low = window_start;
+        if (high > window_end)
+          high = window_end;
+        if (high >= low)
+          lane_chips += high - low + 1;
+      end
+    end
+    figure = real'(lane_chips) / real'(window_end - window_start + 1);
+    $display("workload: %0d lane-chips in %0d cycles, stamps %0d to %0d", lane_chips,
+             window_end - window_start + 1, first_stamps[0], last_stamps[jobs_ended-1]);
+    $display("FIGURE hypotheses_per_cycle %0.2f", figure);
+    $display("FIGURE cycles %0d", last_report_cycle - e0);
+  endtask
+
+  // Check the outputs that the coming edge samples, then take its transfers
+  task automatic sample();
+    bit smp_fire;
+    bit cfg_fire;
+    bit rpt_fire;
+    bit compare;
+
+    cycle++;
+
+    // Check the reset behaviour
+    if (quiet_due && (smp_ready || cfg_ready || rpt_valid))
+      fail($sformatf("smp_ready %0d, cfg_ready %0d, rpt_valid %0d must be 0 from reset through edge E0+2",
+                     smp_ready, cfg_ready, rpt_valid));
+    if (ready_due && !(smp_ready && cfg_ready))
+      fail($sformatf("smp_ready %0d, cfg_ready %0d must be 1 after edge E0+2", smp_ready, cfg_ready));
+
+    // Check that no word is taken while an error report waits
+    if (reset_seen && !quiet_due && rpt_valid && rpt_data[63:60] == 4'd3 && cfg_ready)
+      fail($sformatf("cfg_ready is 1 while error report %s waits", describe(rpt_data)));
+
+    // Check the held report
+    if (rpt_held && !quiet_due && !(rpt_valid && rpt_data == rpt_held_data))
+      fail($sformatf("report %s changed to valid %0d data %s before it was taken",
+                     describe(rpt_held_data), rpt_valid, describe(rpt_data)));
+
+    // Take the transfers
+    smp_fire = smp_valid && smp_ready;
+    cfg_fire = cfg_valid && cfg_ready;
+    rpt_fire = rpt_valid && rpt_ready;
+    compare = reset_seen && !resetting && entry > last_reset_entry;
+    if (smp_fire)
+      chips_accepted++;
+    if (cfg_fire) begin
+      if (cfg_data[63:60] == 4'd5) begin
+        start_words++;
+        $display("cycle %0d: start word %0d taken after %0d chips", cycle, start_words, chips_accepted);
+      end
+      entry++;
+    end
+    if (rpt_fire && compare)
+      check_report(rpt_data);
+    smp_fired = smp_fire;
+    cfg_fired = cfg_fire;
+
+    // Follow the reset
+    if (!rst_n) begin
+      reset_seen = 1;
+      in_reset = 1;
+      e0_seen = 0;
+      if (resetting && reset_left > 0)
+        reset_left--;
+    end
+    else if (in_reset) begin
+      in_reset = 0;
+      e0_seen = 1;
+      e0 = cycle;
+    end
+    quiet_due = in_reset || (e0_seen && cycle - e0 < 2);
+    ready_due = e0_seen && cycle - e0 == 2;
+    rpt_held = reset_seen && rpt_valid && !rpt_ready;
+    rpt_held_data = rpt_data;
+
+    // Watch for a hang
+    if (cycle > watchdog_limit)
+      fail($sformatf("watchdog: entry %0d of %0d, %0d chips taken, reports %0d of %0d and errors %0d of %0d matched",
+                     entry, entries.size(), chips_accepted, report_index, expected_reports.size(),
+                     error_index, expected_errors.size()));
+
+    // Finish once every entry is done and every report has come
+    if (!resetting && entry == entries.size() && report_index == expected_reports.size()
+        && error_index == expected_errors.size()) begin
+      if (drain_left == DRAIN_CYCLES)
+        $display("cycle %0d: every report matched, watching %0d more cycles", cycle, DRAIN_CYCLES);
+      if (rpt_valid && !rpt_fire)
+        fail($sformatf("report %s beyond the expected ones", describe(rpt_data)));
+      drain_left--;
+      if (drain_left == 0) begin
+        $display("%0d chips, %0d words, %0d start words, %0d jobs, %0d reports and %0d errors matched",
+                 chips_accepted, entries.size(), start_words, jobs_ended, report_index, error_index);
+        if (workload)
+          report_workload();
+        $display("BENCH PASS");
+        $finish;
+        @(never);
+      end
+    end
+  endtask
+
+  // Drive the inputs for the coming edge
+  task automatic drive();
+    logic [95:0] item;
+    bit smp_busy;
+
+    // Drop what was taken
+    if (cfg_fired)
+      cfg_valid = 0;
+    if (smp_fired)
+      smp_valid = 0;
+    smp_busy = smp_valid;
+
+    // End a reset
+    if (resetting && reset_left == 0) begin
+      resetting = 0;
+      rst_n = 1;
+      if (!first_reset)
+        entry++;
+      first_reset = 0;
+      $display("cycle %0d: reset released", cycle);
+    end
+
+    // Walk the configuration entries
+    while (!resetting && !cfg_valid && entry < entries.size()) begin
+      item = entries[entry];
+      if (chips_accepted < item[95:64])
+        break;
+      if (item[63:60] != 4'd15) begin
+        cfg_valid = 1;
+        cfg_data = item[63:0];
+        break;
+      end
+      // Reset once no chip is on offer
+      if (item[59:56] == 4'd1) begin
+        if (smp_busy)
+          break;
+        resetting = 1;
+        reset_left = RESET_CYCLES;
+        rst_n = 0;
+        $display("cycle %0d: reset after %0d chips", cycle, chips_accepted);
+        break;
+      end
+      else if (item[59:56] == 4'd2) begin
+        rpt_hold_left = item[31:0];
+        entry++;
+      end
+      else if (item[59:56] == 4'd3) begin
+        if (!pausing) begin
+          pausing = 1;
+          pause_left = item[31:0];
+        end
+        if (pause_left > 0) begin
+          pause_left--;
+          break;
+        end
+        pausing = 0;
+        entry++;
+      end
+      else if (item[59:56] == 4'd4) begin
+        smp_hold_left = item[31:0];
+        entry++;
+      end
+    end
+
+    // Offer the next chip
+    if (!smp_valid && !resetting && smp_hold_left == 0 && chips_accepted < chip_limit()) begin
+      smp_valid = 1;
+      smp_data = chips[chips_accepted];
+    end
+    if (smp_hold_left > 0)
+      smp_hold_left--;
+
+    // Fill idle data with noise
+    lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+    if (!smp_valid)
+      smp_data = {lfsr, ~lfsr};
+    if (!cfg_valid)
+      cfg_data = {lfsr, 16'h0, ~lfsr, lfsr ^ 16'h5a5a};
+
+    // Set report back-pressure
+    if (rpt_hold_left > 0) begin
+      rpt_ready = 0;
+      rpt_hold_left--;
+    end
+    else if (random_ready)
+      rpt_ready = lfsr[1:0] != 2'b00;
+    else
+      rpt_ready = 1;
+  endtask
+
+  initial begin
+
+    // Start in reset
+    clk = 0;
+    rst_n = 0;
+    smp_valid = 0;
+    smp_data = '0;
+    cfg_valid = 0;
+    cfg_data = '0;
+    rpt_ready = 1;
+    scan_en = 0;
+    scan_in = '0;
+    failed = 0;
+    cycle = 0;
+    chips_accepted = 0;
+    entry = 0;
+    start_words = 0;
+    resetting = 1;
+    first_reset = 1;
+    reset_left = RESET_CYCLES;
+    pausing = 0;
+    pause_left = 0;
+    rpt_hold_left = 0;
+    smp_hold_left = 0;
+    smp_fired = 0;
+    cfg_fired = 0;
+    lfsr = 16'hace1;
+    reset_seen = 0;
+    in_reset = 0;
+    e0_seen = 0;
+    e0 = 0;
+    quiet_due = 0;
+    ready_due = 0;
+    rpt_held = 0;
+    rpt_held_data = '0;
+    report_index = 0;
+    error_index = 0;
+    jobs_ended = 0;
+    last_report_cycle = 0;
+    drain_left = DRAIN_CYCLES;
+
+    // Load the case
+    setup();
+
+    // Run the clock. Inputs change in the high phase and outputs are read in the low phase, so
+    // neither races the rising edge.
+    forever begin
+      #(sample_delay);
+      sample();
+      #(rise_delay);
+      clk = 1;
+      #(drive_delay);
+      drive();
+      #(fall_delay);
+      clk = 0;
+    end
+  end
+
+endmodule
