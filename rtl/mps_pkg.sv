@@ -42,4 +42,33 @@ package mps_pkg;
   localparam logic [1:0] CL_PROFILE = 2'd2;
   localparam int CL_LATENCY = 3;
 
+  // Path table and the job record kept in its spare bits
+  localparam int SLOTS = 32;
+  localparam int SLOT_W = 5;
+  localparam int PATHS = 8;
+  localparam int PASSES_W = 5;
+  localparam int RECORD_W = 90;
+  localparam int RECORD_THRESHOLD = 0;
+  localparam int RECORD_SEPARATION = 24;
+  localparam int RECORD_FINGERS = 32;
+  localparam int RECORD_PASSES = 36;
+  localparam int RECORD_PROFILE = 41;
+  localparam int RECORD_FIRST = 42;
+  localparam int RECORD_LAST = 66;
+  localparam int CHUNK_W = 20;
+
+  // Jobs in flight at the top, sized for 64-chip jobs back to back
+  // A path set is in use for about 3 x LANES + 19 cycles, from the first
+  // answer of u_part0 to its last write, and a job record for about
+  // 4 x LANES + 99 cycles, from the job's start to that write. The sizes
+  // below add 6 and 24 cycles of margin.
+  localparam int PATH_SETS = (3 * LANES + 25) / 64 + 1;
+  localparam int JOB_RECORDS = (4 * LANES + 123) / 64 + 1;
+
+  // Report types
+  localparam logic [3:0] REPORT_PATH = 4'd1;
+  localparam logic [3:0] REPORT_END = 4'd2;
+  localparam logic [3:0] REPORT_ERROR = 4'd3;
+  localparam logic [3:0] REPORT_PROFILE = 4'd4;
+
 endpackage

@@ -1,0 +1,352 @@
+// Configuration decoder
+
+module top_config
+  import mps_pkg::*;
+#(
+  localparam int ADDRESS_W = $clog2(BUFFER_CHIPS / 4),
+  localparam int CHIP_W = ADDRESS_W + 2,
+  localparam int COUNT_WORD_W = COUNT_W - 2,
+  localparam int WINDOW_WORD_W = ADDRESS_W + 1
+)
+(
+  input  logic                          clk,
+  input  logic                          reset_n,
+  input  logic                          port_open,
+  input  logic                          cfg_valid,
+  input  logic [63:0]                   cfg_data,
+  output logic                          cfg_ready,
+  input  logic [COUNT_WORD_W-1:0]       fill_word,
+  input  logic                          fill_step,
+  input  logic                          filled,
+  input  logic                          window_free,
+  input  logic                          window_free_next,
+  output logic                          hold_samples,
+  output logic                          window_start,
+  output logic [COUNT_WORD_W-1:0]       window_base,
+  output logic [WINDOW_WORD_W-1:0]      window_words,
+  output logic                          window_edge,
+  output logic                          error_valid,
+  output logic [3:0]                    error_code,
+  output logic [3:0]                    error_type,
+  input  logic                          error_sent,
+  input  logic                          take,
+  output logic                          pending_valid,
+  output logic [CHIP_W-1:0]             pending_chip,
+  output logic [CHIP_W-1:0]             pending_pass_last,
+  output logic [1:0]                    pending_length_code,
+  output logic [PASSES_W-1:0]           pending_passes,
+  output logic [PASSES_W-1:0]           pending_passes_last,
+  output logic [ENERGY_W-1:0]           pending_threshold,
+  output logic [7:0]                    pending_separation,
+  output logic [3:0]                    pending_fingers,
+  output logic [SLOT_W-1:0]             pending_slot,
+  output logic                          pending_profile,
+  output logic [PARTS-1:0][LFSR_W-1:0]  pending_x,
+  output logic [PARTS-1:0][LFSR_W-1:0]  pending_y,
+  output logic [PARTS-1:0][23:0]        pending_code_number,
+  output logic [PARTS-1:0][CODE_INDEX_W-1:0] pending_index,
+  output logic [PARTS-1:0][15:0]        pending_base
+);
+
+  localparam logic [3:0] WORD_STATE = 4'd1;
+  localparam logic [3:0] WORD_POSITION = 4'd2;
+  localparam logic [3:0] WORD_WINDOW = 4'd3;
+  localparam logic [3:0] WORD_PATHS = 4'd4;
+  localparam logic [3:0] WORD_START = 4'd5;
+  localparam int PASSES_MAX = BINS / (2 * LANES);
+  localparam logic [COUNT_WORD_W-1:0] BUFFER_WORDS = COUNT_WORD_W'(BUFFER_CHIPS / 4);
+
+  logic                             accept;
+  logic                             arriving_start;
+  logic                             arriving_bad;
+  logic                             word_valid;
+  // Bits 57:56 belong to no word format and are ignored.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0]                      word;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]                       word_type;
+  logic [1:0]                       word_part;
+  logic                             is_stage;
+  logic                             is_start;
+  logic                             check;
+  logic                             waiting;
+  logic                             start_ripe;
+  logic                             start_next;
+  logic                             error_create;
+  logic                             error_next;
+  logic                             error_wait;
+  logic [6:0]                       word_rounds;
+  logic [PASSES_W-1:0]              word_passes;
+  logic [1:0]                       word_code;
+  logic [3:0]                       word_fingers;
+  logic [CODE_INDEX_W-1:0]          word_index;
+
+  logic [PARTS-1:0]                 have_state;
+  logic [PARTS-1:0]                 have_position;
+  logic                             have_window;
+  logic                             have_paths;
+  logic [PARTS-1:0]                 index_ok;
+  logic                             window_ok;
+  logic                             paths_ok;
+  logic [COUNT_WORD_W-1:0]          stage_start;
+  logic [COUNT_WORD_W-1:0]          stage_start_less;
+  logic [COUNT_WORD_W-1:0]          stage_edge;
+  logic [COUNT_WORD_W-1:0]          stage_edge_less;
+  logic [1:0]                       stage_chip_low;
+  logic [1:0]                       stage_length_code;
+  logic [WINDOW_WORD_W-1:0]         stage_words;
+  logic [CHIP_W-1:0]                stage_pass_last;
+  logic [PASSES_W-1:0]              stage_passes;
+  logic [ENERGY_W-1:0]              stage_threshold;
+  logic [7:0]                       stage_separation;
+  logic [3:0]                       stage_fingers;
+  logic [SLOT_W-1:0]                stage_slot;
+  logic                             stage_profile;
+  logic [PARTS-1:0][LFSR_W-1:0]     stage_x;
+  logic [PARTS-1:0][LFSR_W-1:0]     stage_y;
+  logic [PARTS-1:0][23:0]           stage_code_number;
+  logic [PARTS-1:0][CODE_INDEX_W-1:0] stage_index;
+  logic [PARTS-1:0][15:0]           stage_base;
+
+  logic                             complete;
+  logic                             fields_ok;
+  logic                             seeds_ok;
+  logic [COUNT_WORD_W-1:0]          distance_before;
+  logic [COUNT_WORD_W-1:0]          distance_after;
+  logic                             held_before;
+  logic                             held_after;
+  logic                             window_held;
+  logic                             pass;
+  logic [3:0]                       check_code;
+
+  // Register the port
+  assign accept = cfg_valid & cfg_ready;
+  assign arriving_start = accept & (cfg_data[63:60] == WORD_START);
+  assign arriving_bad = accept & ((cfg_data[63:60] == 4'd0) || (cfg_data[63:60] > WORD_START));
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      word <= cfg_data;
+    end
+  end
+
+  assign word_type = word[63:60];
+  assign word_part = word[59:58];
+  assign is_stage = (word_type >= WORD_STATE) && (word_type <= WORD_PATHS);
+  assign is_start = word_type == WORD_START;
+
+  // Check a start word once no job is pending and a window slot is free
+  // A start word is checked no earlier than its second cycle in the
+  // register, so that the sample stop below never waits for the pins.
+  assign waiting = word_valid & is_start & ~check;
+  assign check = word_valid & is_start & start_ripe & ~pending_valid & window_free;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      word_valid <= 1'b0;
+      start_ripe <= 1'b0;
+    end else begin
+      word_valid <= accept | waiting;
+      start_ripe <= waiting;
+    end
+  end
+
+  // Predict the check, and stop samples during it
+  // With no transfer in the check cycle, the count that the window check
+  // sees is the one that protection starts from.
+  assign start_next = arriving_start | waiting;
+  assign hold_samples = waiting & ~(pending_valid & ~take) & window_free_next;
+
+  // Keep cfg_ready low while a start word waits or an error is outstanding
+  assign error_next = (error_wait & ~error_sent) | error_create;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      error_wait <= 1'b0;
+    end else begin
+      error_wait <= error_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cfg_ready <= port_open & ~start_next & ~arriving_bad & ~error_next;
+  end
+
+  // Fields of the staged words
+  assign word_code = word[25:24];
+  assign word_rounds = word[32:26];
+  assign word_passes = word[37:33];
+  assign word_fingers = word[35:32];
+  assign word_index = word[15:0];
+
+  // Fill the staging set
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      have_state <= '0;
+      have_position <= '0;
+      have_window <= 1'b0;
+      have_paths <= 1'b0;
+    end else if (check) begin
+      have_state <= '0;
+      have_position <= '0;
+      have_window <= 1'b0;
+      have_paths <= 1'b0;
+    end else if (word_valid) begin
+      case (word_type)
+        WORD_STATE: have_state[word_part] <= 1'b1;
+        WORD_POSITION: have_position[word_part] <= 1'b1;
+        WORD_WINDOW: have_window <= 1'b1;
+        WORD_PATHS: have_paths <= 1'b1;
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid && word_type == WORD_STATE) begin
+      stage_x[word_part] <= word[24:0];
+      stage_y[word_part] <= word[49:25];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid && word_type == WORD_POSITION) begin
+      stage_code_number[word_part] <= word[55:32];
+      stage_base[word_part] <= word[31:16];
+      stage_index[word_part] <= word_index;
+      index_ok[word_part] <= ~word_index[0] & (word_index < CODE_INDEX_W'(FRAME_CHIPS));
+    end
+  end
+
+  // Check the window fields as they arrive
+  // N x M <= 4,096 is M <= 64 >> code, and the pass length and window size
+  // are kept in the forms the replay and the protection use.
+  always_ff @(posedge clk) begin
+    if (word_valid && word_type == WORD_WINDOW) begin
+      stage_start <= word[23:2];
+      stage_start_less <= word[23:2] - 1'b1;
+      stage_edge <= word[23:2] + BUFFER_WORDS;
+      stage_edge_less <= word[23:2] + BUFFER_WORDS - 1'b1;
+      stage_chip_low <= word[1:0];
+      stage_length_code <= word_code;
+      stage_words <= WINDOW_WORD_W'({word_rounds, 4'b0} << word_code);
+      stage_pass_last <= CHIP_W'(({word_rounds, 6'b0} << word_code) - 1'b1);
+      stage_passes <= word_passes;
+      window_ok <= (word[1:0] == 2'd0) & (word_rounds != '0) & (word_rounds <= (7'd64 >> word_code))
+                 & (word_passes != '0) & (word_passes <= PASSES_W'(PASSES_MAX));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid && word_type == WORD_PATHS) begin
+      stage_threshold <= word[23:0];
+      stage_separation <= word[31:24];
+      stage_fingers <= word_fingers;
+      stage_slot <= word[40:36];
+      stage_profile <= word[41];
+      paths_ok <= (word_fingers != '0) & (word_fingers <= 4'd8);
+    end
+  end
+
+  // Run the checks in their order
+  // The window must lie within the last buffer of complete words, and
+  // before the buffer has been filled once it must also start after reset.
+  // The word being filled is fill_word + fill_step, so the distance is
+  // taken both ways and chosen by fill_step.
+  assign complete = &have_state & &have_position & have_window & have_paths;
+  assign fields_ok = window_ok & paths_ok;
+  assign seeds_ok = &index_ok;
+  assign distance_before = fill_word - stage_start;
+  assign distance_after = fill_word - stage_start_less;
+  assign held_before = (distance_before >= COUNT_WORD_W'(stage_words)) & (distance_before <= BUFFER_WORDS);
+  assign held_after = (distance_after >= COUNT_WORD_W'(stage_words)) & (distance_after <= BUFFER_WORDS);
+  assign window_held = (fill_step ? held_after : held_before) & (filled | (distance_before <= fill_word));
+
+  always_comb begin
+    pass = 1'b0;
+    if (!complete) begin
+      check_code = 4'd1;
+    end else if (!fields_ok) begin
+      check_code = 4'd2;
+    end else if (!seeds_ok) begin
+      check_code = 4'd3;
+    end else if (!window_held) begin
+      check_code = 4'd4;
+    end else begin
+      check_code = 4'd0;
+      pass = 1'b1;
+    end
+  end
+
+  // Report a bad word type or a failed start
+  // The report is registered here because the report port is at the far
+  // side of the die.
+  assign error_create = word_valid & (check ? ~pass : ~is_stage & ~is_start);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      error_valid <= 1'b0;
+    end else begin
+      error_valid <= error_create;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (error_create) begin
+      error_code <= check ? check_code : 4'd5;
+      error_type <= word_type;
+    end
+  end
+
+  // Protect the window of a passing start
+  // A window that begins exactly one buffer behind the word being filled
+  // must already stop the next chip. The stop is made for every start
+  // checked with that distance, since waiting for the other checks would
+  // make the path too long, and a failed start loses only one cycle.
+  assign window_start = check & pass;
+  assign window_base = stage_edge;
+  assign window_words = stage_words;
+  assign window_edge = check & (fill_word == (fill_step ? stage_edge_less : stage_edge));
+
+  // Hold the pending job
+  // The fields are copied at every check, which keeps the check result off
+  // their enables. Only a pass makes them valid.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pending_valid <= 1'b0;
+    end else if (window_start) begin
+      pending_valid <= 1'b1;
+    end else if (take) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check) begin
+      pending_chip <= {stage_start[ADDRESS_W-1:0], stage_chip_low};
+      pending_pass_last <= stage_pass_last;
+      pending_length_code <= stage_length_code;
+      pending_passes <= stage_passes;
+      pending_passes_last <= stage_passes - 1'b1;
+      pending_threshold <= stage_threshold;
+      pending_separation <= stage_separation;
+      pending_fingers <= stage_fingers;
+      pending_slot <= stage_slot;
+      pending_profile <= stage_profile;
+      pending_x <= stage_x;
+      pending_y <= stage_y;
+      pending_code_number <= stage_code_number;
+      pending_index <= stage_index;
+      pending_base <= stage_base;
+    end
+  end
+
+  // Check the decoder's own rules
+  always @(posedge clk) begin
+    if (reset_n) begin
+      assert (!window_start || !pending_valid);
+      assert (!error_create || !error_wait);
+    end
+  end
+
+endmodule

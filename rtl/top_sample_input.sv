@@ -1,0 +1,184 @@
+// Sample input, packer and window protection
+
+module top_sample_input
+  import mps_pkg::*;
+#(
+  localparam int WORD_W = 4 * SAMPLE_W,
+  localparam int ADDRESS_W = $clog2(BUFFER_CHIPS / 4),
+  localparam int COUNT_WORD_W = COUNT_W - 2,
+  localparam int WINDOW_WORD_W = ADDRESS_W + 1
+)
+(
+  input  logic                      clk,
+  input  logic                      reset_n,
+  input  logic                      port_open,
+  input  logic                      smp_valid,
+  input  logic [SAMPLE_W-1:0]       smp_data,
+  output logic                      smp_ready,
+  output logic [COUNT_WORD_W-1:0]   fill_word,
+  output logic                      fill_step,
+  output logic                      filled,
+  output logic                      write_valid,
+  output logic [ADDRESS_W-1:0]      write_address,
+  output logic [WORD_W-1:0]         write_word,
+  input  logic                      hold,
+  input  logic                      window_start,
+  input  logic [COUNT_WORD_W-1:0]   window_base,
+  input  logic [WINDOW_WORD_W-1:0]  window_words,
+  input  logic                      window_edge,
+  input  logic                      window_end,
+  output logic                      window_free,
+  output logic                      window_free_next
+);
+
+  logic                                 take;
+  logic                                 chip_valid;
+  logic [SAMPLE_W-1:0]                  chip;
+  logic [COUNT_W-1:0]                   count;
+  logic                                 filled_before;
+  logic                                 step_taken;
+  logic [2:0][SAMPLE_W-1:0]             packed_chips;
+  logic [1:0]                           window_valid;
+  logic [1:0][COUNT_WORD_W-1:0]         window_base_q;
+  logic [1:0][WINDOW_WORD_W-1:0]        window_words_q;
+  logic                                 window_oldest;
+  logic                                 window_slot;
+  logic [1:0]                           window_block;
+  logic [1:0]                           window_block_step;
+  logic                                 ready;
+  logic                                 ready_idle;
+  logic                                 ready_taken;
+
+  // Register the port
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      chip_valid <= 1'b0;
+    end else begin
+      chip_valid <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      chip <= smp_data;
+    end
+  end
+
+  // Count the chips one cycle behind the port
+  // The count leaves out the chip in the port register, which is chip
+  // number count, so the pin never reaches the adder.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      count <= '0;
+      filled_before <= 1'b0;
+    end else begin
+      if (chip_valid) begin
+        count <= count + 1'b1;
+      end
+      filled_before <= filled;
+    end
+  end
+
+  // Give the word being filled as the count's word plus fill_step
+  assign fill_word = count[COUNT_W-1:2];
+  assign fill_step = chip_valid & (count[1:0] == 2'd3);
+  assign filled = filled_before | count[ADDRESS_W+2];
+
+  // Pack four chips into a buffer word
+  for (genvar i = 0; i < 3; i++) begin : g_pack
+    always_ff @(posedge clk) begin
+      if (chip_valid && count[1:0] == 2'(i)) begin
+        packed_chips[i] <= chip;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_step) begin
+      write_word <= {chip, packed_chips[2], packed_chips[1], packed_chips[0]};
+      write_address <= count[ADDRESS_W+1:2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= fill_step;
+    end
+  end
+
+  // Keep the running and the pending window
+  // A slot is released at the job's last chip, and the oldest slot is always
+  // the first to go.
+  assign window_free = ~&window_valid;
+  assign window_free_next = window_free | window_end;
+  assign window_slot = window_valid[window_oldest] ? ~window_oldest : window_oldest;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      window_valid <= '0;
+      window_oldest <= 1'b0;
+    end else begin
+      if (window_end) begin
+        window_valid[window_oldest] <= 1'b0;
+        window_oldest <= ~window_oldest;
+      end
+      if (window_start) begin
+        window_valid[window_slot] <= 1'b1;
+      end
+    end
+  end
+
+  // Keep free slots loaded with the window being checked
+  // The start of a window then only sets its valid bit.
+  for (genvar i = 0; i < 2; i++) begin : g_load
+    always_ff @(posedge clk) begin
+      if (!window_valid[i]) begin
+        window_base_q[i] <= window_base;
+        window_words_q[i] <= window_words;
+      end
+    end
+  end
+
+  // Test the next word against each window, for both possible words
+  // The base is the window start plus one buffer, in words, so a distance
+  // below the window length means that the next word would overwrite it.
+  for (genvar i = 0; i < 2; i++) begin : g_window
+    logic [COUNT_WORD_W-1:0] distance;
+    logic [COUNT_WORD_W-1:0] length;
+
+    assign distance = count[COUNT_W-1:2] - window_base_q[i];
+    assign length = COUNT_WORD_W'(window_words_q[i]);
+    assign window_block[i] = window_valid[i] & (distance < length);
+    assign window_block_step[i] = window_valid[i] & ((distance < length - 1'b1) | (&distance));
+  end
+
+  // Register ready for the word that the next cycle fills
+  // That word is one past the count's word when the chip in the port
+  // register, this cycle's transfer, or both, complete a word. Only the
+  // choice between the two results waits for the pin.
+  assign step_taken = chip_valid ? (count[1:0] == 2'd2) : (count[1:0] == 2'd3);
+  assign ready = ~hold & ~window_edge;
+  assign ready_idle = ready & ~(fill_step ? |window_block_step : |window_block);
+  assign ready_taken = ready & ~((fill_step | step_taken) ? |window_block_step : |window_block);
+
+  top_ready_port u_ready (
+    .clk         (clk),
+    .open        (port_open),
+    .valid       (smp_valid),
+    .ready_idle  (ready_idle),
+    .ready_taken (ready_taken),
+    .ready       (smp_ready),
+    .take        (take)
+  );
+
+  // Check the slot bookkeeping
+  always @(posedge clk) begin
+    if (reset_n) begin
+      assert (!window_end || |window_valid);
+      assert (!window_start || window_free);
+    end
+  end
+
+endmodule
