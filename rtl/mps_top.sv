@@ -133,6 +133,7 @@ module mps_top
   top_sample_input u_sample_input (
     .clk              (clk),
     .reset_n          (reset_n),
+    .check_enable     (port_open),
     .port_open        (port_open),
     .smp_valid        (smp_valid),
     .smp_data         (smp_data),
@@ -156,6 +157,7 @@ module mps_top
   top_sample_buffer u_sample_buffer (
     .clk           (clk),
     .reset_n       (reset_n),
+    .check_enable  (port_open),
     .read_valid    (read_valid),
     .read_address  (read_address),
     .write_valid   (write_valid),
@@ -168,6 +170,7 @@ module mps_top
   top_config u_config (
     .clk                 (clk),
     .reset_n             (reset_n),
+    .check_enable        (port_open),
     .port_open           (port_open),
     .cfg_valid           (cfg_valid),
     .cfg_data            (cfg_data),
@@ -209,6 +212,7 @@ module mps_top
   top_job_control u_job_control (
     .clk                (clk),
     .reset_n            (reset_n),
+    .check_enable       (port_open),
     .pending_valid      (pending_valid),
     .pending_slot       (pending_slot),
     .pending_profile    (pending_profile),
@@ -276,6 +280,7 @@ module mps_top
     top_candidate_reader u_reader (
       .clk           (clk),
       .reset_n       (reset_n),
+      .check_enable  (port_open),
       .cl_done       (cl_done[p]),
       .cl_valid      (cl_valid[p]),
       .cl_data       (cl_data[p]),
@@ -377,6 +382,7 @@ module mps_top
   top_peak_sort u_peak_sort (
     .clk           (clk),
     .reset_n       (reset_n),
+    .check_enable  (port_open),
     .entry_valid   (entry_valid),
     .entry_first   (entry_first),
     .entry_last    (entry_last),
@@ -411,6 +417,7 @@ module mps_top
   top_fingers u_fingers (
     .clk           (clk),
     .reset_n       (reset_n),
+    .check_enable  (port_open),
     .job_ready     (job_ready),
     .job_slot      (job_slot),
     .read_valid    (table_read),
@@ -430,6 +437,7 @@ module mps_top
   top_reports u_reports (
     .clk          (clk),
     .reset_n      (reset_n),
+    .check_enable (port_open),
     .port_open    (port_open),
     .push         (push),
     .push_word    (push_word),

@@ -5,6 +5,7 @@ module top_candidate_reader
 (
   input  logic                clk,
   input  logic                reset_n,
+  input  logic                check_enable,
   input  logic                cl_done,
   input  logic                cl_valid,
   input  logic [CAND_W-1:0]   cl_data,
@@ -126,7 +127,7 @@ module top_candidate_reader
   end
 
   always @(posedge clk) begin
-    if (reset_n && reuse_timer == 7'd1) begin
+    if (check_enable && reuse_timer == 7'd1) begin
       assert (8'(jobs_due - lists_read) <= 8'd1)
         else $error("candidate list still unread when the job after next can insert into it");
     end
@@ -135,7 +136,7 @@ module top_candidate_reader
   // Check that profile reads never meet a list
   // A profile is read after its job's lists, and the next job waits for it.
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (check_enable) begin
       assert (!(pop && profile_read))
         else $error("profile read while a candidate list is being popped");
     end

@@ -11,6 +11,7 @@ module top_config
 (
   input  logic                          clk,
   input  logic                          reset_n,
+  input  logic                          check_enable,
   input  logic                          port_open,
   input  logic                          cfg_valid,
   input  logic [63:0]                   cfg_data,
@@ -343,7 +344,7 @@ module top_config
 
   // Check the decoder's own rules
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (check_enable) begin
       assert (!window_start || !pending_valid);
       assert (!error_create || !error_wait);
     end

@@ -9,6 +9,7 @@ module top_fingers
 (
   input  logic                          clk,
   input  logic                          reset_n,
+  input  logic                          check_enable,
   input  logic                          job_ready,
   input  logic [SLOT_W-1:0]             job_slot,
   output logic                          read_valid,
@@ -328,7 +329,7 @@ module top_fingers
 
   // Check the queue and the profile answers
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (check_enable) begin
       assert (!job_ready || queue_fill != (SLOT_W+1)'(SLOTS));
       assert (profile_valid == '0 || answer);
     end

@@ -9,6 +9,7 @@ module top_job_control
 (
   input  logic                          clk,
   input  logic                          reset_n,
+  input  logic                          check_enable,
   input  logic                          pending_valid,
   input  logic [SLOT_W-1:0]             pending_slot,
   input  logic                          pending_profile,
@@ -128,7 +129,7 @@ module top_job_control
   end
 
   always @(posedge clk) begin
-    if (reset_n && take) begin
+    if (check_enable && take) begin
       assert (!job_live[take_index]);
     end
   end

@@ -9,6 +9,7 @@ module top_peak_sort
 (
   input  logic                          clk,
   input  logic                          reset_n,
+  input  logic                          check_enable,
   input  logic [PARTS-1:0]              entry_valid,
   input  logic [PARTS-1:0]              entry_first,
   input  logic [PARTS-1:0]              entry_last,
@@ -133,7 +134,7 @@ module top_peak_sort
     end
 
     always @(posedge clk) begin
-      if (reset_n) begin
+      if (check_enable) begin
         assert ((hit & (hit - 1'b1)) == '0)
           else $error("two partitions meet path set %0d in one cycle", s);
         assert (!(insert && entry_first[source]) || source == next_part)

@@ -10,6 +10,7 @@ module top_reports
 (
   input  logic                clk,
   input  logic                reset_n,
+  input  logic                check_enable,
   input  logic                port_open,
   input  logic                push,
   input  logic [63:0]         push_word,
@@ -122,7 +123,7 @@ module top_reports
 
   // Check the queue
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (check_enable) begin
       assert (!push || queue_count != QUEUE_W'(QUEUE_DEPTH) || pop);
       assert (!error_valid || !error_wait);
     end

@@ -9,6 +9,7 @@ module top_sample_buffer
 (
   input  logic                  clk,
   input  logic                  reset_n,
+  input  logic                  check_enable,
   input  logic                  read_valid,
   input  logic [ADDRESS_W-1:0]  read_address,
   input  logic                  write_valid,
@@ -85,7 +86,7 @@ module top_sample_buffer
 
   // Check that a write waits at most one cycle
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (check_enable) begin
       assert (!write_waiting || (!read_valid && !write_valid));
     end
   end

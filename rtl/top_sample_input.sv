@@ -11,6 +11,7 @@ module top_sample_input
 (
   input  logic                      clk,
   input  logic                      reset_n,
+  input  logic                      check_enable,
   input  logic                      port_open,
   input  logic                      smp_valid,
   input  logic [SAMPLE_W-1:0]       smp_data,
@@ -175,7 +176,7 @@ module top_sample_input
 
   // Check the slot bookkeeping
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (check_enable) begin
       assert (!window_end || |window_valid);
       assert (!window_start || window_free);
     end

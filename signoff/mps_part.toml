@@ -1,0 +1,34 @@
+include = "signoff/mps_part.limits.toml"
+design = "designs/mps_part.json"
+
+[files]
+synth = "build/flow/mps_part/results/asap7/mps_part/base/1_2_yosys.v"
+
+# Modes on the one clock pin
+[[mode]]
+name = "func"
+sdc = ["constraints/mps_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mps_part.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# Top-level macros that the bench simulates around the partition
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Scan chains are stitched by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
