@@ -44,6 +44,7 @@
       "rtl/top_path_list.sv",
       "rtl/top_path_table.sv",
       "rtl/top_peak_sort.sv",
+      "rtl/top_ready_port.sv",
       "rtl/top_replay.sv",
       "rtl/top_reports.sv",
       "rtl/top_reset.sv",

@@ -27,6 +27,7 @@
     "rtl/top_path_list.sv",
     "rtl/top_path_table.sv",
     "rtl/top_peak_sort.sv",
+    "rtl/top_ready_port.sv",
     "rtl/top_replay.sv",
     "rtl/top_reports.sv",
     "rtl/top_reset.sv",
@@ -77,7 +78,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "mps_part"
   ],
   "platform": "asap7",
   "flow": {

@@ -143,7 +143,7 @@ def parity(lanes):
 
 
 def paths(lanes):
-    case = Case("paths", lanes, 1728, seed=3)
+    case = Case("paths", lanes, 2880, seed=3)
     last = 2 * lanes
 
     # One strong path, its neighbours kept out by the separation
@@ -176,6 +176,32 @@ def paths(lanes):
     seeds = case.random_seeds(1)
     case.job(1664, seeds, 1536, 64, 1, 1, threshold=0, separation=1, fingers=8, slot=7)
     case.start(1728, kept=[(0, 2 * lane + 1) for lane in range(8)], ordered=True)
+
+    # Six kept paths spread over more than 1,024 half chips either way, then path 7 dropped
+    # 6 half chips from the third kept one and path 8 kept 6 half chips from the dropped
+    # one. Path 8 lies 1,028 half chips above the sixth kept path. This job is also the
+    # first of its path set after the saturated job, whose strongest path must not stay.
+    seeds = tuple(case.seed(code, index, 20_000 + shift) for code, index, shift in
+                  ((0x1A2B3C, 20_000, 520), (0x2B3C4D, 24_000, 0), (0x3C4D5E, 28_000, 517),
+                   (0x4D5E6F, 32_000, 514)))
+    planned = [(0, 1, 1.6), (1, 11, 1.55), (2, 21, 1.5), (3, 41, 1.45), (0, 51, 1.4),
+               (1, 51, 1.35), (2, 51, 1.35), (3, 51, 1.15)]
+    case.signal(1728, 512, seeds, [(partition, bin_number, amplitude * np.exp(0.9j * number))
+                                   for number, (partition, bin_number, amplitude)
+                                   in enumerate(planned)])
+    case.job(2304, seeds, 1728, 64, 8, 1, threshold=0, separation=10, fingers=8, slot=8)
+    case.start(2304, kept=[(0, 1), (1, 11), (0, 51), (3, 41), (2, 21), (1, 51), (3, 51)],
+               ordered=True)
+
+    # Partition 2 alone fills the eight paths, so the bottom of its list is reported
+    seeds = case.random_seeds(1)
+    planned = [(2, 39), (2, 15), (2, 3), (2, 57), (2, 27), (2, 45), (2, 9), (2, 33)]
+    amplitudes = np.linspace(1.8, 1.2, len(planned))
+    case.signal(2240, 512, seeds, [(partition, bin_number, amplitude * np.exp(1.3j * number))
+                                   for number, ((partition, bin_number), amplitude)
+                                   in enumerate(zip(planned, amplitudes))])
+    case.job(2816, seeds, 2240, 64, 8, 1, threshold=0, separation=0, fingers=8, slot=9)
+    case.start(2816, kept=planned)
     return case
 
 
@@ -213,12 +239,25 @@ def reset(lanes):
     seeds = case.random_seeds(1)
     case.job(1344, seeds, 0, 64, 1, 1, threshold=30_000, separation=2, fingers=4, slot=2)
     case.start(1344)
-    case.job(1344, seeds, 64, 64, 1, 1, threshold=30_000, separation=2, fingers=4, slot=3)
+    staged = staged_words(seeds, 64, 64, 1, 1, threshold=30_000, separation=2, fingers=4, slot=3)
+    case.words(1344, staged)
     case.start(1344)
 
-    # Reset in the middle of the long job, then a start with no words and a fresh job
+    # Reset in the middle of the long job, while the last start waits unchecked on a complete
+    # set. Neither that set without its job paths word nor a start with no words may start
+    # a job.
     case.reset(boundary)
+    case.words(boundary, staged[:-1])
     case.start(boundary, verdict=ERROR_INCOMPLETE)
+    case.start(boundary, verdict=ERROR_INCOMPLETE)
+
+    # Refuse the last chips before the reset, although their distance alone looks held
+    seeds = case.random_seeds(1)
+    case.job(boundary + 128, seeds, (1 << 24) - 64, 64, 1, 1, threshold=0, separation=1,
+             fingers=2, slot=4)
+    case.start(boundary + 128, verdict=ERROR_WINDOW)
+
+    # Fresh job with a profile
     seeds = case.random_seeds(2)
     case.signal(0, 256, seeds, case.random_paths(2, 2))
     case.job(boundary, seeds, 0, 64, 4, 2, threshold=30_000, separation=2, fingers=6, slot=0,
@@ -231,14 +270,15 @@ def window(lanes):
     end = 5632
     case = Case("window", lanes, end, seed=6)
 
-    # Two jobs on one window, long enough for the input to reach it again
+    # Two jobs on one window. The input reaches the window again before the third pass of
+    # the second job, so it must wait for that pass.
     code, index, base = 0x2468AC, 9000, 40_000
     seeds = case.contiguous_seeds(code, index, base, 1)
     case.signal(0, 1024, seeds, case.random_paths(1, 2))
     case.job(0, seeds, 0, 256, 4, 1, threshold=30_000, separation=2, fingers=4, slot=0)
     case.start(1152)
-    seeds = case.contiguous_seeds(code, index, base, 2)
-    case.job(1152, seeds, 0, 512, 2, 2, threshold=30_000, separation=2, fingers=6, slot=1)
+    seeds = case.contiguous_seeds(code, index, base, 3)
+    case.job(1152, seeds, 0, 512, 2, 3, threshold=30_000, separation=2, fingers=6, slot=1)
     case.start(1152)
 
     # Window not yet written, then written
@@ -292,7 +332,7 @@ def short_jobs(lanes):
 
 
 def frame(lanes):
-    case = Case("frame", lanes, 512, seed=9)
+    case = Case("frame", lanes, 704, seed=9)
     span = 2 * lanes
 
     # Every partition crosses the end of the frame inside a pass
@@ -322,11 +362,17 @@ def frame(lanes):
                                   for number, (partition, bin_number) in enumerate(planned)])
     case.job(512, seeds, 256, 64, 2, 2, threshold=50_000, separation=2, fingers=8, slot=7)
     case.start(512, kept=planned)
+
+    # Code indexes from 16,384 up in every partition, over three passes
+    seeds = case.contiguous_seeds(0x2A5A3C, 16_384, 9000, 3)
+    case.signal(512, 128, seeds, case.random_paths(3, 2))
+    case.job(704, seeds, 512, 64, 2, 3, threshold=50_000, separation=2, fingers=8, slot=8)
+    case.start(704)
     return case
 
 
 def pending(lanes):
-    case = Case("pending", lanes, 2304, seed=10)
+    case = Case("pending", lanes, 2816, seed=10)
 
     # A runs, B waits, and C waits in the decoder for an unwritten window
     plan = ((0, 128, 4, 4, 640), (512, 64, 4, 1, 896), (1536, 64, 4, 1, 896))
@@ -336,6 +382,17 @@ def pending(lanes):
         case.job(wait if number else 0, seeds, start, length, rounds, passes, threshold=30_000,
                  separation=2, fingers=4, slot=10 + number)
         case.start(wait)
+
+    # Hold the reports while jobs fill slot 29 and each slot one bit away from it. The last
+    # job reuses the slot of C, so it must wait for the reports of C.
+    case.hold_reports(2816, 1200)
+    for number, slot in enumerate((29, 28, 31, 25, 21, 13, 12)):
+        start = 2304 + 64 * number
+        seeds = case.random_seeds(1)
+        case.signal(start, 64, seeds, case.random_paths(1, 2))
+        case.job(2816, seeds, start, 64, 1, 1, threshold=20_000, separation=2, fingers=8,
+                 slot=slot)
+        case.start(2816)
     return case
 
 
