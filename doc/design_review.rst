@@ -25,7 +25,7 @@ The plan was reviewed against the requirements before design work began, by work
    * - R3
      - The throughput figure, counted from the first chip into ``u_part0`` to the last dump, could reach only 128 x 4,096 / 4,223 = 124.2. A job could start only after every list had been read, about 150 cycles after its predecessor's last chip, so back-to-back jobs with N = 64, M = 4, W = 1 gave about 81 hypotheses per cycle.
      - serious
-     - Jobs follow each other with no idle cycle: one pending job whose seeds load into the waiting LFSR pairs, two candidate lists per partition used by alternate jobs, and ``cg_job`` marking a job's first chip. The figure is counted over three back-to-back jobs in the window in which every lane holds a chip, with 4 x L as the ideal.
+     - Jobs follow each other with no idle cycle: one pending job whose seeds load into the waiting LFSR pairs, a sorted list and a holding list per partition, so the next job can insert while the top reads the last one, and ``cg_job`` marking a job's first chip. The figure is counted over three back-to-back jobs in the window in which every lane holds a chip, with 4 x L as the ideal.
      - Bench run ``workload``, ``FIGURE hypotheses_per_cycle`` at least 128 at 32 lanes
    * - R4
      - Lanes ended a round only at a round or pass tag. After a job's last chip the tag is idle and the lane clock was gated off, so the last round of the last pass never reached the banks or the list, and the next job's first tag took stale sums as a finished pass.

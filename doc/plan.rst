@@ -163,17 +163,17 @@ Bin b lives in bank {k[0], h} at address b / 4. Lanes reach the energy unit one 
 Candidate lists and readout
 ---------------------------
 
-On the last round of each pass, the larger energy of each lane's two bins (the on-time bin if equal) enters the partition's list of eight, one insertion per cycle, below entries of equal energy. Each partition has two lists, used by alternate jobs. The controller switches lists at each job's first chip. When the last lane of a job's last pass has been inserted, the list is complete and ``cl_done`` is set.
+On the last round of each pass, the larger energy of each lane's two bins (the on-time bin if equal) enters the partition's sorted list of eight, one insertion per cycle, below entries of equal energy. When the last lane of a job's last pass has been inserted, the list is complete. It then moves into a holding list, from which the top reads it, and the sorted list is free for the next job. ``cl_done`` is 1 while a complete list waits to be read. If the job's last chip is in stage 0 in cycle T, ``cl_done`` first rises in cycle T + L + 10 (42 at 32 lanes), one cycle after the job's last bank write.
 
-The top's candidate reader reads each partition's list as soon as it is complete, with eight reads on ``cl_cmd`` that are answered three cycles later, into a buffer of its own for that partition. After the eighth read the list is free. The list then waits only for the job after next, and that job's first insertion is far off:
+The top's candidate reader reads each partition's list as soon as ``cl_done`` rises, with eight reads on ``cl_cmd`` that are answered three cycles later, and merges the answers straight into the job's set of eight paths in the peak sorter. It never waits on ``rpt_``. The list must be read before the job after next makes its first insertion, and it is, with room to spare:
 
-- Let the last chip of job J leave the replay in cycle e. Its list in partition p is complete at about e + p x L + L + d, with d the pipeline from a lane to the list.
-- Job J + 1 has at least 64 chips, as does the first pass of job J + 2. Job J + 2 therefore makes its first insertion in partition p no earlier than e + 129 + p x L + d.
-- The list is therefore free for 129 - L cycles (97 at 32 lanes, 81 at 48) before it is needed, against the 11 cycles of the read.
+- Let the last chip of job J be at ``u_part0.dl_in`` in cycle e. Its list in partition p is complete at e + (p + 1) x L + 10, and the reader has taken all eight entries within 12 cycles more.
+- Job J + 1 has at least 64 chips, as does the first round of job J + 2. Job J + 2 therefore makes its first insertion in partition p no earlier than 129 - L cycles after job J's last one.
+- The list is therefore free 117 - L cycles before it is needed. The testbench measured 93, 85, 77 and 69 cycles at 24, 32, 40 and 48 lanes with ``rpt_ready`` held low, and an assertion in the reader fires if a list is still unread when its reuse could begin.
 
 No job waits for a candidate list, and queued 64-chip jobs run with no idle cycle.
 
-The peak sorter merges a full buffer into its job's set of eight paths, one entry per cycle, below entries of equal energy, and the buffer is then free again. Because partitions finish in chain order, a job's entries merge in the order of partition number and then list position. The four lists of a job complete over 3 x L cycles (at most 144), while jobs start at least 64 cycles apart, so up to three jobs can be merging at once, and the sorter keeps three sets, used in turn. After the last partition's list, the set is written into the job's slot of the path table, and the job joins the queue of the finger assignment.
+A job's entries merge in the order of partition number and then list position, because partitions finish in chain order, and a new entry goes below entries of equal energy. The four lists of a job complete over 3 x L cycles, while jobs start at least 64 cycles apart, so a set of paths is busy for about 3 x L + 19 cycles. The sorter keeps two sets at up to 32 lanes and three above. After the last partition's list, the set is written into the job's slot of the path table, and the job joins the queue of the finger assignment.
 
 Finger assignment takes jobs in the order they started. It walks the slot from the strongest path, applies the job's threshold T, minimum separation D and finger count F, and sends the reports in the order given in *Cleome-MPS interface*, section Paths and reports. A job's T, D, F, slot, profile flag and cycle stamps travel with it. If the job asked for a profile, the reader then reads every used bin of partitions 0 to 3 with ``cl_cmd`` = 2, and issues each read only when the report path has room for its answer.
 
