@@ -1,0 +1,134 @@
+# Cleome-MPS build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+FLOW_WORK ?= build/flow
+STAMPS := $(FLOW_WORK)/stamps
+export TMPDIR := /tmp
+
+# The platform overwrites DONT_USE_CELLS, so it is given here
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+LEVELS := $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
+STAGES := synth floorplan gp place cts route final
+
+# ORFS steps of each stage, run unconditionally once its stamp is stale
+synth_steps := do-yosys-canonicalize do-yosys do-1_synth
+floorplan_steps := do-floorplan
+gp_steps := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+place_steps := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+cts_steps := do-cts
+route_steps := do-route
+final_steps := do-finish
+
+# Stage inputs beside the previous stage
+mps_part_rtl := rtl/mps_pkg.sv $(wildcard rtl/part_*.sv) rtl/clock_gate.sv rtl/sram_256x32.sv rtl/mps_part.sv
+mps_top_rtl := $(wildcard rtl/*.sv)
+synth_inputs = $($(1)_rtl) constraints/$(1).sdc
+floorplan_inputs = $(wildcard flow/common/scan.tcl flow/common/layer_rc.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/$(1)/macros.tcl flow/$(1)/lanes.tcl flow/$(1)/pdn.tcl)
+gp_inputs = $(wildcard flow/$(1)/scan_stitch.tcl)
+place_inputs =
+cts_inputs = $(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl) constraints/$(1).sdc
+route_inputs =
+final_inputs =
+
+synth_after :=
+floorplan_after := synth
+gp_after := floorplan
+place_after := gp
+cts_after := place
+route_after := cts
+final_after := route
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/$(FLOW_WORK)/$(1) \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE)' $(ORFS_EXTRA)
+
+# Each stage keeps a hash of its inputs' content, comment lines aside, and
+# reruns when that changes, whatever the files' dates. A stage that reruns
+# makes every later stage stale through its own hash.
+define stage_rules
+$(STAMPS)/$(1)/$(2).hash: FORCE $(if $($(2)_after),$(STAMPS)/$(1)/$($(2)_after).done)
+	@mkdir -p $$(@D)
+	@{ grep -h -v -E '^\s*(#|//|$$$$)' flow/$(1)/config.mk $(call $(2)_inputs,$(1)); \
+	   $(if $($(2)_after),cat $(STAMPS)/$(1)/$($(2)_after).done;) echo '$(DONT_USE)'; \
+	   $(if $(ORFS_EXTRA),echo '$(ORFS_EXTRA)';) } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(STAMPS)/$(1)/$(2).done: $(STAMPS)/$(1)/$(2).hash $(if $($(2)_after),$(STAMPS)/$(1)/$($(2)_after).done)
+	@echo "== $(1) $(2)"
+	@start=$$$$(date +%s); \
+	$$(call orfs,$(1)) $($(2)_steps) && \
+	echo "$(1) $(2) $$$$(( $$$$(date +%s) - start )) s" >> $(STAMPS)/$(1)/runtime.txt
+	@cp $$< $$@
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(STAMPS)/$(1)/$(2).done
+endef
+
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+# Figures and a picture of a placed level
+define level_rules
+.PHONY: $(1)-report $(1)-picture
+$(1)-report: $(STAMPS)/$(1)/place.done
+	REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc REPORT_ROUTE=1 \
+	  $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/placed_report.tcl RUN_LOG_NAME_STEM=placed_report
+	grep '^figure' $(FLOW_WORK)/$(1)/logs/asap7/$(1)/base/placed_report.log
+
+$(1)-picture: $(STAMPS)/$(1)/place.done
+	PICTURE_ODB=$(FLOW_WORK)/$(1)/results/asap7/$(1)/base/3_place.odb PICTURE_PNG=$(FLOW_WORK)/$(1)/$(1)_placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+.PHONY: FORCE
+FORCE:
+
+# CI: the partition through global placement, then its checks. CI places
+# without timing and routability passes, in a work folder of its own: the
+# checks ask for constraints, macros and supplies, not for quality.
+CI_LEVEL := mps_part
+CI_WORK := build/flow-ci
+CI_RESULTS = $(CI_WORK)/$(CI_LEVEL)/results/asap7/$(CI_LEVEL)/base
+CI_SDC ?= constraints/$(CI_LEVEL).sdc
+
+.PHONY: ci-flow ci-flow-check
+ci-flow:
+	$(MAKE) --no-print-directory FLOW_WORK=$(CI_WORK) \
+	  ORFS_EXTRA='GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0' $(CI_LEVEL)-gp
+	$(MAKE) --no-print-directory FLOW_WORK=$(CI_WORK) ci-flow-check
+
+# In shift, scan_en stays free: OpenSTA passes no edge through a clock gate
+# whose SE is held at 1, and would call the gated registers unclocked.
+ci-flow-check: FLOW_WORK := $(CI_WORK)
+ci-flow-check:
+	@mkdir -p $(CI_WORK)/checks
+	@for mode in func:0 shift:1; do \
+	  free=$${mode#*:}; mode=$${mode%:*}; \
+	  echo "== flow checks, mode $$mode"; \
+	  SIGNOFF_MODE=$$mode SCAN_EN_FREE=$$free CHECK_SDC=$(CI_SDC) \
+	  CHECK_ODB=$(CI_RESULTS)/3_3_place_gp.odb CHECK_CONFIG=flow/$(CI_LEVEL)/config.mk \
+	  $(call orfs,$(CI_LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/common/check_flow.tcl \
+	    > $(CI_WORK)/checks/check_$$mode.log 2>&1; status=$$?; \
+	  grep -E '^(check|FLOW CHECK)' $(CI_WORK)/checks/check_$$mode.log; \
+	  if grep -E "WARNING STA-[0-9]+\] ([a-z ]+ '[^']*' not found|no valid objects)" $(CI_WORK)/checks/check_$$mode.log; then \
+	    echo "FLOW CHECK FAIL: a constraint matches nothing (mode $$mode)"; exit 1; fi; \
+	  if [ $$status -ne 0 ] || ! grep -q '^FLOW CHECK PASS' $(CI_WORK)/checks/check_$$mode.log; then \
+	    echo "FLOW CHECK FAIL (mode $$mode), see $(CI_WORK)/checks/check_$$mode.log"; exit 1; fi; \
+	done
+	CHECK_ODB=$(CI_RESULTS)/3_3_place_gp.odb CHECK_CONFIG=flow/$(CI_LEVEL)/config.mk \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+# Floorplan and scan targets on the placed partition
+.PHONY: check-floorplan
+check-floorplan:
+	CHECK_ODB=$(FLOW_WORK)/mps_part/results/asap7/mps_part/base/3_place.odb CHECK_CONFIG=flow/mps_part/config.mk CHECK_STAGE=legal \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(addprefix $(FLOW_WORK)/,$(LEVELS)) $(STAMPS)

@@ -1,0 +1,70 @@
+# mps_part constraints
+
+# Mode and options
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
+if {$mode ni {func shift}} { error "mps_part.sdc: unknown mode $mode" }
+set scan_en_free [expr {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)}]
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+
+# Clock
+set period [dict get {func 941 shift 10000} $mode]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {$tree_built} { set_propagated_clock [get_clocks clk] }
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the banks by 10% because their Liberty is a typical view only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+
+# Hold scan_en at its mode value for sign-off. The flow leaves it free
+# (SCAN_EN_FREE=1) so that shift paths are timed and get hold repair.
+if {!$scan_en_free} {
+  set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
+}
+
+# Drivers and loads
+set inputs [all_inputs]
+set outputs [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+set_load 5 $outputs
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Reset
+set_input_delay {*}$outside -min -35 [get_ports rst_n]
+set_input_delay {*}$outside -max 400 [get_ports rst_n]
+
+# Delay line
+set_input_delay {*}$outside -min -35 [get_ports {dl_in_sample[*] dl_in_tag[*]}]
+set_input_delay {*}$outside -max 400 [get_ports {dl_in_sample[*] dl_in_tag[*]}]
+set_output_delay {*}$outside -min 10 [get_ports {dl_out_sample[*] dl_out_tag[*]}]
+set_output_delay {*}$outside -max 700 [get_ports {dl_out_sample[*] dl_out_tag[*]}]
+
+# Code
+set_input_delay {*}$outside -min -35 [get_ports {cg_code[*] cg_job}]
+set_input_delay {*}$outside -max 300 [get_ports {cg_code[*] cg_job}]
+
+# Candidates
+set_input_delay {*}$outside -min -35 [get_ports {cl_cmd[*]}]
+set_input_delay {*}$outside -max 300 [get_ports {cl_cmd[*]}]
+set_output_delay {*}$outside -min 10 [get_ports {cl_valid cl_data[*] cl_done}]
+set_output_delay {*}$outside -max 600 [get_ports {cl_valid cl_data[*] cl_done}]
+
+# Scan
+set_input_delay {*}$outside -min -35 [get_ports scan_en]
+set_input_delay {*}$outside -max [dict get {func 300 shift 4500} $mode] [get_ports scan_en]
+set_input_delay {*}$outside -min -35 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 400 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -min 10 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 700 [get_ports {scan_out[*]}]

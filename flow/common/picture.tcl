@@ -1,0 +1,19 @@
+# Layout picture
+
+# Draw PICTURE_ODB into PICTURE_PNG, cells and macros without wires
+read_db $::env(PICTURE_ODB)
+set view {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/Pins" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Nets/*" visible false
+  set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+  save_image -resolution [expr {$height / 900.0}] $::env(PICTURE_PNG)
+}
+gui::show $view false

@@ -1,0 +1,58 @@
+# Partition abstract for one corner
+
+set corner $::env(ABSTRACT_CORNER)
+set part_db $::env(ABSTRACT_SOURCE_DB)
+set out_dir $::env(ABSTRACT_DIR)
+file mkdir $out_dir
+puts "Abstract of $part_db, corner $corner"
+
+# Database and the Liberty of this corner alone, because with both corners
+# loaded the fast view gets the slow clock-to-output.
+read_db $part_db
+foreach lib_file $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib_file
+}
+
+# Stage of the database, from its name
+regexp {^(\d)_} [file tail $part_db] -> stage
+set ::clock_tree_built [expr {$stage >= 4}]
+
+# Read the partition SDC without its driving cells, because
+# write_timing_model counts the clock port's driver into every arc.
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell { args } {
+  puts "Abstract: dropped a set_driving_cell"
+}
+read_sdc $::env(PART_SDC)
+rename set_driving_cell ""
+rename set_driving_cell_kept set_driving_cell
+
+# Parasitics as the stage gives them
+source $::env(LAYER_PARASITICS_FILE)
+set spef [file rootname $part_db].spef
+if { $stage >= 6 && [file exists $spef] } {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+if { $stage >= 4 } {
+  set_propagated_clock [all_clocks]
+}
+
+# Leave the source latency out of the model
+set_clock_latency -source 0 [all_clocks]
+
+# Record the internal clock insertion for the top's own tree
+set insertion 0.0
+if { $stage >= 4 } {
+  set insertion [mean_clock_arrival clk]
+}
+set out [open $out_dir/mps_part_$corner.insertion w]
+puts $out $insertion
+close $out
+puts "Internal clock insertion at $corner: $insertion ps"
+
+# Write the views
+write_timing_model -library_name mps_part_$corner -cell_name mps_part $out_dir/mps_part_$corner.lib
+write_abstract_lef -bloat_occupied_layers $out_dir/mps_part.lef
+puts "Wrote $out_dir/mps_part_$corner.lib and $out_dir/mps_part.lef"

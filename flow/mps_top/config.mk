@@ -1,0 +1,80 @@
+# mps_top flow settings
+
+export DESIGN_NAME = mps_top
+export DESIGN_NICKNAME = mps_top
+export PLATFORM = asap7
+
+TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+
+# Partition abstract, one Liberty view a corner
+export PART_ABSTRACT_DIR ?= $(PROJECT_ROOT)/build/flow-top/abstract
+PART_LEF = $(PART_ABSTRACT_DIR)/mps_part.lef
+PART_SLOW_LIB = $(PART_ABSTRACT_DIR)/mps_part_slow.lib
+PART_FAST_LIB = $(PART_ABSTRACT_DIR)/mps_part_fast.lib
+
+# SRAMs of the sample buffer and the path table
+SRAM_LEFS = $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram_256x64.lef
+SRAM_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(PART_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PART_SLOW_LIB)
+
+# Design
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/mps_pkg.sv \
+                       $(PROJECT_ROOT)/rtl/mps_top.sv \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/top_*.sv)) \
+                       $(PROJECT_ROOT)/rtl/sram_256x128.sv \
+                       $(PROJECT_ROOT)/rtl/sram_256x64.sv
+export SDC_FILE = $(PROJECT_ROOT)/constraints/mps_top.sdc
+export TOP_SDC = $(SDC_FILE)
+
+# Time the shift paths in the flow so that they get hold repair
+export SCAN_EN_FREE = 1
+
+# Libraries
+# LVT first gives the flops and clock buffers. SLVT is left out, so the
+# 25% SLVT limit holds by construction.
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PART_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PART_FAST_LIB)
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/common/layer_rc.tcl
+
+# Synthesis
+export ADDER_MAP_FILE :=
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/bumps.tcl
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/htree.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Internal clock insertion of the partition from the plan, used until its
+# abstract is written from a database with a clock tree
+export PART_INSERTION_PS = 250
+
+# Repair margins
+# Hold repair aims 15 ps past zero, as in the partition, for the flat-timing
+# loss and the parasitics that global route estimates low at the fast corner.
+export HOLD_SLACK_MARGIN = 15
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
