@@ -132,3 +132,8 @@ check-floorplan:
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(addprefix $(FLOW_WORK)/,$(LEVELS)) $(STAMPS)
+
+# Continuous integration: model, cases, bench, mutants, flow and early checks
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -4,6 +4,39 @@ design = "designs/mps_part.json"
 [files]
 synth = "build/flow/mps_part/results/asap7/mps_part/base/1_2_yosys.v"
 
+# Port budgets, one set for all four placements (plan, section Partition port budgets)
+[[timing.port]]
+name = "*"
+input_ns = [-0.035, 0.300]
+output_ns = [0.010, 0.600]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "dl_in_*"
+input_ns = [-0.035, 0.400]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [-0.035, 0.400]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [-0.035, 0.400]
+
+[[timing.port]]
+name = "dl_out_*"
+output_ns = [0.010, 0.700]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.010, 0.700]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [-0.035, 4.500]
+
 # Modes on the one clock pin
 [[mode]]
 name = "func"
