@@ -50,13 +50,14 @@ echo "ci: starting the mps_part flow through global placement"
 make --no-print-directory ci-flow > "$out/flow.log" 2>&1 &
 flow_pid=$!
 
-# Start the top's synthesis for its early constraint check
+# Start the top's synthesis for its early constraint check; the netlist
+# is all it needs, so the steps stop before the database that wants a LEF
 echo "ci: starting the mps_top synthesis"
 python3 scripts/part_stub_lib.py "$out/mps_part_stub.lib" > "$out/top_synth.log" 2>&1 &&
   make --no-print-directory -f /opt/orfs/flow/Makefile DESIGN_CONFIG="$PWD/flow/mps_top/config.mk" \
     WORK_HOME="$PWD/$out/top" NUM_CORES=2 PART_LEF= \
     PART_SLOW_LIB="$PWD/$out/mps_part_stub.lib" PART_FAST_LIB="$PWD/$out/mps_part_stub.lib" \
-    DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' synth >> "$out/top_synth.log" 2>&1 &
+    DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' do-yosys-canonicalize do-yosys >> "$out/top_synth.log" 2>&1 &
 top_pid=$!
 
 # Model, cases and the four-state reset check

@@ -1,0 +1,70 @@
+First placement of both levels
+==============================
+
+The partition ran through synthesis, floorplan, placement and a clock-tree trial with its own hooks (``make mps_part-cts``, 8 threads). The top ran through detailed placement on an abstract of the placed partition (``flow/mps_top/top.mk``, 4 threads). Timing figures are OpenROAD's estimates before routing, at SS with 5% OCV and 30 ps setup uncertainty.
+
+Partition
+---------
+
+Flat synthesis gave 67,436 cells (7,093 flops). Hierarchical synthesis gave 83,775, over the size bar of 78,000, so the flow synthesizes flat. The kit's adder map cut the count to 57,801 but missed the bank read path by 367 ps before placement, so the map stays empty and adders are built as prefix trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Standard-cell area
+     - Utilization
+     - Setup WNS / TNS (SS)
+     - Hold WNS
+   * - Synthesis
+     - 67,436
+     - 9,626 um2 with banks
+     - 53.9% at start
+     - 
+     - 
+   * - Placed
+     - 65,083
+     - 8,611 um2
+     - 57%
+     - +3.8 ps / 0
+     - -44.9 ps (ideal clocks)
+   * - Clock tree and repair
+     - 69,620
+     - 9,104 um2
+     - 59.3%
+     - +0.3 ps / 0
+     - +12.5 ps FF, +30.6 ps SS
+
+The die is 164.3 x 112.4 um. Cells are 30% LVT and 70% RVT, with no SLVT. A global route of the placed design has no overflow (M2 52%, M3 48%, 38% in all). After the tree, the mean clock arrival is 283 ps at SS and 161 ps at FF, and 2,692 hold buffers take 2.16% of the standard-cell area. The scan check finds 8 chains of 886 or 887 flops, every flop on one.
+
+Inclusive regions without groups had no effect on the lanes, which clustered in four groups of eight around the collector, 40 to 65 um apart. With a group for each lane and the logic of its input cone, the lanes lie in ring order from the northeast corner, within 7 um along the ring. The regions are removed after global placement.
+
+Open after this run: ``dl_out`` has only 8.6 ps of setup slack against its 700 ps output budget; setup after the tree reads +0.3 ps in a fresh session, below the flow's 20 ps margin; the clock insertion of 283 ps is above the plan's 250 ps; the tree builder puts the 32 lane clock gates on a low-latency branch of their own, and the skew between registers has not been checked.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 342.95 x 343.17 um (aspect ratio 1.00)
+   * - Band
+     - 113.8 um high
+   * - Channel between partition columns
+     - 9.99 um
+   * - Placed cells
+     - 31,925 and 3,891 taps
+   * - Setup WNS / TNS at SS
+     - -220.7 ps / -186.6 ns
+   * - Hold WNS
+     - -31.5 ps (before the tree)
+   * - Global route overflow
+     - 0 (4.95% usage)
+
+The top's setup misses by 221 ps after placement. The paths and their cause are not yet analysed, and no fix has been tried.
+
+Not run: routing, GDS and sign-off of either level, IR drop, and flat timing.
