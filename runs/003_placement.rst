@@ -67,4 +67,27 @@ Top
 
 The top's setup misses by 221 ps after placement. The paths and their cause are not yet analysed, and no fix has been tried.
 
+A clock-tree trial of the top with the scripted H-tree (``flow/mps_top/htree.tcl``) followed. The four partition taps arrive within 1.5 ps of each other at both corners, far inside the 15 ps target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - SS rise (early : late)
+     - FF rise (early : late)
+   * - ``u_part0/clk``
+     - 271.7 : 307.1 ps
+     - 190.9 : 215.3 ps
+   * - ``u_part1/clk``
+     - 271.2 : 306.5 ps
+     - 190.4 : 214.7 ps
+   * - ``u_part2/clk``
+     - 270.2 : 305.4 ps
+     - 189.4 : 213.6 ps
+   * - ``u_part3/clk``
+     - 270.7 : 306.1 ps
+     - 190.0 : 214.3 ps
+
+With the partition's own 283 ps at SS, its registers are clocked at about 555 ps, under the 595 ps limit. The top's own tree has a mean arrival of 468.7 ps and a latest of 570.9 ps at SS. After the tree, setup at SS reads -290.5 ps (TNS -766 ns) and hold +15.0 ps, so the top's setup is the main open item of the next run.
+
 Not run: routing, GDS and sign-off of either level, IR drop, and flat timing.

@@ -71,6 +71,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # abstract is written from a database with a clock tree
 export PART_INSERTION_PS = 250
 
+# The specification's limit on clock insertion at any flop or SRAM, in ps
+export INSERTION_LIMIT_PS = 595
+
 # Repair margins
 # Hold repair aims 15 ps past zero, as in the partition, for the flat-timing
 # loss and the parasitics that global route estimates low at the fast corner.

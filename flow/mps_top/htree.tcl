@@ -103,7 +103,6 @@ proc tree_buffer { name net x y {loads {}} {cell ""} } {
 }
 
 # Clock port and the four partition taps
-set ::tree_buffers {}
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 lassign [centre [$clock_port getBBox]] port_x port_y
@@ -135,7 +134,7 @@ set west_x [expr {($tap_x(0) + $tap_x(1)) / 2}]
 set east_x [expr {($tap_x(2) + $tap_x(3)) / 2}]
 set centre_x [expr {($west_x + $east_x) / 2}]
 set centre_y [expr {($tap_y(0) + $tap_y(1) + $tap_y(2) + $tap_y(3)) / 4}]
-puts [format "H centre %.3f %.3f um, arms %.3f um, legs %.3f and %.3f um" \
+puts [format "H centre %.3f %.3f um, arms %.3f um, bar %.3f and %.3f um" \
   [um $centre_x] [um $centre_y] [um [expr {$east_x - $centre_x}]] \
   [um [expr {$tap_y(1) - $centre_y}]] [um [expr {$centre_y - $tap_y(0)}]]]
 
@@ -153,6 +152,7 @@ utl::info FLW 952 "Clock tree: [llength $::sram_clocks] SRAMs held off the tree.
 
 # Trunk buffers along the south edge of the band, the first where the trunk
 # enters the band over u_part0
+set ::tree_buffers {}
 set inset [expr {3 * $dbu}]
 set south_y [expr {$tap_y(0) + $inset}]
 set north_y [expr {$tap_y(1) - $inset}]

@@ -76,21 +76,47 @@ if { [file exists $insertion_file] } {
 # arrivals not yet computed crashes the session.
 report_worst_slack -max
 
+# Latest clock arrival at the top's own registers and SRAMs
+proc own_latest {} {
+  set pins [get_pins -hierarchical */CLK]
+  foreach cell [get_cells -filter "ref_name =~ fakeram*" *] {
+    lappend pins [get_pins [get_full_name $cell]/clk]
+  }
+  set latest 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival != "" } {
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  return $latest
+}
+
 # Delay the top's own tree by whole buffers, so that its registers are
-# clocked with the partitions' registers rather than well ahead of them
+# clocked with the partitions' registers rather than well ahead of them.
+# Stop short of the specification's insertion limit, less 15 ps for routing.
 set tap_sum 0.0
 foreach cell [get_cells -filter "ref_name == mps_part" *] {
   set tap_sum [expr {$tap_sum + [get_property [get_pins [get_full_name $cell]/clk] arrival_max_rise]}]
 }
 set target [expr {$tap_sum / 4 + $insertion}]
+set limit [expr {$::env(INSERTION_LIMIT_PS) - 15.0}]
 set own_buffer [lindex $::tree_buffers end]
+set step 30.0
 for {set added 0} {$added < 8} {incr added} {
   set own_mean [mean_clock_arrival clk slow]
-  set before_pin [get_pins $own_buffer/A]
-  puts [format "Own tree mean arrival %.1f ps, partition registers %.1f ps" $own_mean $target]
+  set latest [own_latest]
+  puts [format "Own tree mean arrival %.1f ps, latest %.1f ps, partition registers %.1f ps" \
+    $own_mean $latest $target]
   if { $own_mean > $target - 15.0 } {
     break
   }
+  if { $latest + $step > $limit } {
+    utl::warn FLW 962 [format "Own tree left %.1f ps ahead of the partition registers by the insertion limit." \
+      [expr {$target - $own_mean}]]
+    break
+  }
+  set before_pin [get_pins $own_buffer/A]
   set box [[[ord::get_db_block] findInst $own_buffer] getBBox]
   set net [get_full_name [get_nets -of_objects $before_pin]]
 
@@ -100,6 +126,7 @@ for {set added 0} {$added < 8} {incr added} {
     [list $before_pin] BUFx4_ASAP7_75t_L
   set_dont_touch [get_cells [list $own_buffer [lindex $::tree_buffers end]]]
   estimate_parasitics -placement
+  set step [expr {[mean_clock_arrival clk slow] - $own_mean}]
 }
 
 # Repair setup and hold, then legalize

@@ -1,0 +1,62 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is OpenROAD's estimate at SS with 5% OCV and 30 ps setup uncertainty, before routing unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area
+   * - 001
+     - both
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9,626 um2 (partition, with banks)
+   * - 002
+     - top
+     - RTL mutants and coverage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 003
+     - ``mps_part``
+     - placement
+     - +3.8 ps
+     - 0
+     - -44.9 ps (ideal clocks)
+     - 0
+     - not run
+     - 8,611 um2
+   * - 003
+     - ``mps_part``
+     - clock tree and repair
+     - +0.3 ps
+     - 0
+     - +12.5 ps FF
+     - 0
+     - not run
+     - 9,104 um2
+   * - 003
+     - ``mps_top``
+     - placement
+     - -220.7 ps
+     - -186.6 ns
+     - -31.5 ps (before the tree)
+     - 0
+     - not run
+     - 4,703 um2
