@@ -65,7 +65,16 @@ Top
    * - Global route overflow
      - 0 (4.95% usage)
 
-The top's setup misses by 221 ps after placement. The paths and their cause are not yet analysed, and no fix has been tried.
+The flow's -220.7 ps is not the functional figure. The flow leaves ``scan_en`` free so that shift paths get hold repair, and its 470 ps input budget then reaches 6,330 scan-enable pins. Timed as sign-off times mode ``func`` (``scan_en`` held at 0 by case analysis, the same placed database, ``estimate_parasitics -placement``), the top reads:
+
+::
+
+   figure func_setup_wns_slow_ps -25.1
+   figure func_hold_wns_slow_ps 19.4
+   figure func_setup_tns_ps -394.2
+   u_config.word[16]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  887.61  912.75  -25.14 (VIOLATED)
+
+Setup at SS is therefore within 5% of the period at both levels after placement (-25.1 ps at the top, +3.8 ps in the partition). The worst paths run from ``cfg_valid``, after its 420 ps budget, through a buffer tree to the enables of the 64 bits of the decoder's word register. Registering ``cfg_valid`` once more before it fans out, or splitting the enable, is the fix for the next run.
 
 A clock-tree trial of the top with the scripted H-tree (``flow/mps_top/htree.tcl``) followed. The four partition taps arrive within 1.5 ps of each other at both corners, far inside the 15 ps target:
 
@@ -88,6 +97,6 @@ A clock-tree trial of the top with the scripted H-tree (``flow/mps_top/htree.tcl
      - 270.7 : 306.1 ps
      - 190.0 : 214.3 ps
 
-With the partition's own 283 ps at SS, its registers are clocked at about 555 ps, under the 595 ps limit. The top's own tree has a mean arrival of 468.7 ps and a latest of 570.9 ps at SS. After the tree, setup at SS reads -290.5 ps (TNS -766 ns) and hold +15.0 ps, so the top's setup is the main open item of the next run.
+With the partition's own 283 ps at SS, its registers are clocked at about 555 ps, under the 595 ps limit. The top's own tree has a mean arrival of 468.7 ps and a latest of 570.9 ps at SS. After the tree, the flow reads setup at SS as -290.5 ps (TNS -766 ns), again with ``scan_en`` free, and hold +15.0 ps with 3,410 hold buffers (4.8% of the standard-cell area). On functional endpoints 155 flops fail, worst -87 ps, in three groups: ``rpt_ready`` into the report queue, ``cfg_valid`` into the decoder, and the decoder into partition 1's code generator. The trunk takes 174 ps and the H 132 ps (120 and 60 planned), and the top's own registers are clocked about 85 ps ahead of the partitions' registers, close to the 100 ps skew limit.
 
 Not run: routing, GDS and sign-off of either level, IR drop, and flat timing.

@@ -53,9 +53,9 @@ Each run that decided something has a record beside this table. Timing is OpenRO
      - 9,104 um2
    * - 003
      - ``mps_top``
-     - placement
-     - -220.7 ps
-     - -186.6 ns
+     - placement (mode func, ``scan_en`` at 0)
+     - -25.1 ps
+     - -0.39 ns
      - -31.5 ps (before the tree)
      - 0
      - not run

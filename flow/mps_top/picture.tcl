@@ -29,6 +29,9 @@ foreach inst [$block getInsts] {
 
 # Signal pins
 foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       puts $out "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"

@@ -4,7 +4,7 @@ Cleome-MPS is the multipath searcher of a WCDMA base-station baseband SoC. It bu
 
 ![Placed top: four partitions around the central band with the sample buffer SRAMs (west) and the path table (east)](runs/mps_top_placed.png)
 
-The picture is the top after detailed placement on a placed-partition abstract (run 003). The design is **not signed off**. Both levels are placed at full size and the RTL passes its testbench. The partition meets setup at SS after placement, but the top misses by 221 ps, and the flow has not yet routed either level. No full `signoff run` has been made, so `signoff/pending` does not exist yet. The figures below come from the commit that carries this README.
+The picture is the top after detailed placement on a placed-partition abstract (run 003). The design is **not signed off**. Both levels are placed at full size and the RTL passes its testbench. Setup at SS after placement is within 5% of the period at both levels, and the flow has not yet routed either level. No full `signoff run` has been made, so `signoff/pending` does not exist yet. The figures below come from the commit that carries this README.
 
 ## Status
 
@@ -29,12 +29,12 @@ Figures come from commit-tagged runs in `runs/`; where nothing was measured, the
 | Partition about 26,000 cells (estimate) | 67,432 synthesized, 65,083 placed; within the sign-off size bar of 78,000 | 001, 003 |
 | Top about 15,000 cells (estimate) | 31,713 synthesized | 001 |
 | Starting utilization 54% in the partition | 54% set; 52.8% standard cells after placement | 003 |
-| Setup at SS with 5% OCV, 30 ps uncertainty | partition +0.3 ps after the clock tree and repair (estimate before routing); top -220.7 ps after placement and -290.5 ps after its tree trial, not yet analysed | 003 |
-| Hold at SS and FF, 8 ps uncertainty | partition +30.6 ps SS, +12.5 ps FF after repair (estimate before routing); top not repaired | 003 |
+| Setup at SS with 5% OCV, 30 ps uncertainty | partition +0.3 ps after the clock tree and repair (estimate before routing); top -25.1 ps after placement in mode func (decoder enable paths from `cfg_valid`), -87 ps on functional endpoints after its tree trial | 003 |
+| Hold at SS and FF, 8 ps uncertainty | partition +30.6 ps SS, +12.5 ps FF after repair; top +15.0 ps after its tree trial (estimates before routing) | 003 |
 | Input 470/420 ps, output 380 ps | in the SDC; early checks pass at both levels | CI early |
 | SLVT at most 25% of cells | 0% (LVT and RVT only) | 003 |
 | Insertion at most 595 ps, skew at most 100 ps, taps within 15 ps | taps within 1.5 ps at SS and FF (H-tree trial); partition registers at about 555 ps at SS, top's own flops latest 570.9 ps; skew across both levels not yet measured | 003 |
-| Hold buffers at most 10% of cell area | partition 2.16% after its tree trial; top not measured | 003 |
+| Hold buffers at most 10% of cell area | partition 2.16%, top 4.8% after their tree trials | 003 |
 | Static IR drop at most 3% | not run | |
 | Channel at most 12 um, aspect ratio 1.0 to 1.2 | 9.99 um; die 342.95 x 343.17 um (1.00) | 003 |
 | Layers M1-M5 partition, M1-M7 top, M8-M9 power | set in the flows; nothing routed yet | |
