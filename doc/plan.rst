@@ -294,6 +294,27 @@ The sizes below use an average cell area of 0.18 um\ :sup:`2`, taking about a th
      - (6,320 + 15,000 x 0.18) / (266 x 96)
      - 35%
 
+The first synthesis replaced the estimate (run 001 and run 003). The partition synthesizes to 67,436 cells and 9,626 um\ :sup:`2` with its banks, so at 54% it is 164.3 x 112.4 um, and its placed standard cells fill 57% of the core. Four such copies with a 96 um band would give an aspect ratio of 0.95, below the limit, so the top's floorplan grows the band until the die is square.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Measured (run 003)
+   * - Partition outline
+     - 164.3 x 112.4 um
+   * - Die
+     - 342.95 x 343.17 um, aspect ratio 1.00
+   * - Band height
+     - 113.8 um
+   * - Channel
+     - 9.99 um
+   * - Top cells placed
+     - 31,925, 17.4% of the band's rows
+
+A partition with an aspect ratio of at least 0.73 would bring the band back to 96 um on a die of about 328 x 336 um. The partition's width and height are also not multiples of the site and track pitches (0.432 and 2.16 um), so the mirrored copies cannot sit on both grids at once. Both are open for the next floorplan.
+
 The band's height is set by the standing sample SRAMs, not by its area. The space left takes the hop repeaters, the hold buffers and the clock tree. The sample buffer uses about 120 um of the band from the west edge (a 12 um input zone, four SRAMs of 16.72 um and two 20 um gaps between the facing pairs), and the path table sits 14 um from the east edge. The partition's north edge carries 96 pins over 128 um and its east edge 34.
 
 Clock tree
