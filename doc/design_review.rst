@@ -71,7 +71,7 @@ The plan was reviewed against the requirements before design work began, by work
      - A seed at an odd code index left the pair without the c2 of the even index before it, so the imaginary chip at the start of every pass was wrong. A code index of 38,400 or more never met the frame restart.
      - moderate
      - A seed must be the state at an even code index. An odd index, or one of 38,400 or more, is refused with error 3 at the start word.
-     - Bench run ``errors``
+     - Bench runs ``frame`` and ``errors``
    * - S3
      - With a job running and another pending, a third start word was neither queued nor refused. Checked on arrival, its window was not protected until it could start and could be overwritten first. Taken as the pending job, it replaced a job that then never ran and was never reported.
      - serious
@@ -85,5 +85,5 @@ The plan was reviewed against the requirements before design work began, by work
    * - S5
      - With a job able to start only after the list it will use had been read, and lists read after the job's last pass in every partition, 64-chip jobs (N = 64, M = 1, W = 1) back to back made job J + 2 wait for job J's list in ``u_part3``. It started about 215 cycles after job J instead of 128, which gave about 76 hypotheses per cycle instead of 128.
      - serious
-     - The top reads each partition's list into a buffer of its own as soon as that partition's list is complete, so the list is free at least 129 - L cycles before the job after next inserts into it. No job waits for a list, and the peak sorter keeps three path sets to keep up.
+     - The top reads each partition's list as soon as that partition's list is complete and merges it straight into the job's path set, so the list is free 117 - L cycles before the job after next inserts into it (69 cycles measured at 48 lanes). No job waits for a list. The peak sorter keeps two path sets at up to 32 lanes and three above, and an assertion in the reader fires if a list is still unread when its reuse could begin.
      - Bench runs ``short_jobs`` and ``workload``
