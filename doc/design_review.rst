@@ -75,7 +75,7 @@ The plan was reviewed against the requirements before design work began, by work
    * - S3
      - With a job running and another pending, a third start word was neither queued nor refused. Checked on arrival, its window was not protected until it could start and could be overwritten first. Taken as the pending job, it replaced a job that then never ran and was never reported.
      - serious
-     - The start word waits in the decoder with ``cfg_ready`` at 0 until the pending job has started. Its checks, the window check included, are made when it leaves the wait, and its window is protected from the next cycle.
+     - The start word waits in the decoder until the pending job has started, with ``cfg_ready`` at 0 after the one word that its port register can still take. Its checks, the window check included, are made when it leaves the wait, and its window is protected from the next cycle.
      - Bench run ``pending``
    * - S4
      - Counted from the ``clk`` pin, the port budgets would lose the 430 ps insertion delay. An output would keep 941 - 380 - 430 - 30 = 101 ps for its clock-to-output and wire, and an input with a minimum delay of 0 would need about 430 ps of hold delay.

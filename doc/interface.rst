@@ -129,7 +129,7 @@ Words of types 1 to 4 are written into a staging set and overwrite any earlier w
 
 A word of type 0 or 6 to 15 is dropped with an error report of code 5. A start word that passes every check makes the job pending. A start word that fails sends one error report and starts nothing. Either way, the staging set is marked empty, so the next start needs a complete set again.
 
-A start word that is accepted while a job is pending waits in the decoder, with ``cfg_ready`` at 0, until the pending job has started. The checks are made when it leaves that wait, and a window that passes is protected from the next cycle on. ``cfg_ready`` is also 0 while an error report is waiting to be sent, so at most one error report is outstanding.
+The decoder registers each word before it reads its type, so ``cfg_ready`` can still be 1 in the cycle after a start word or a word of an unknown type has been transferred, and one more word can be transferred in that cycle. That word takes effect only after the word ahead of it has been checked or its error report has been sent. A start word that is accepted while a job is pending waits in the decoder until the pending job has started, and apart from that one cycle ``cfg_ready`` is 0 until then. The checks are made when it leaves that wait, and a window that passes is protected from the next cycle on. ``cfg_ready`` is also 0 while an error report is waiting to be sent, so at most one error report is outstanding.
 
 Jobs
 ----
@@ -188,7 +188,7 @@ Finger assignment walks the eight paths in order. A path is kept when its energy
 
 The cycle stamp is a 24-bit count of cycles since reset, taken in the cycle in which a chip is presented at ``dl_in`` of ``u_part0``. A job's first and last chips are those of its first and last passes, so for a job with no idle cycle, last minus first is W x N x M - 1, and the first chip of the next job is stamped one after the last of this one.
 
-Reports of one job keep the order above, and jobs are reported in the order they started. An error report is sent ahead of any path, profile or job-end report that is waiting. The order between error reports and the reports of a job is otherwise free.
+Reports of one job keep the order above, and jobs are reported in the order they started. An error report is sent ahead of every path, profile or job-end report that is waiting, except for at most two that have already been loaded into the output registers. The order between error reports and the reports of a job is otherwise free.
 
 Partition ports
 ---------------

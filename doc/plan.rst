@@ -189,7 +189,7 @@ At most one job runs and one is pending. A pending job starts in the cycle after
 
 At the pending job's first chip, each generator loads the job's seed into its waiting pair, and ``cg_job`` marks the chip to the partitions in turn.
 
-If you send a start word while a job is pending, the decoder holds it with ``cfg_ready`` at 0 until the pending job has started. Its checks, the window check included, are made when it leaves the wait. If it passes, it becomes the pending job, and its window is protected from the next cycle. While the word waits, its window is not protected, and the sample stream can overwrite it, in which case the job is refused with error 4.
+If you send a start word while a job is pending, the decoder holds it until the pending job has started, and ``cfg_ready`` is 0 from the cycle after next until then (the decoder registers each word before it reads the type, so one more word can be taken and waits behind it). Its checks, the window check included, are made when it leaves the wait. If it passes, it becomes the pending job, and its window is protected from the next cycle. While the word waits, its window is not protected, and the sample stream can overwrite it, in which case the job is refused with error 4.
 
 A window is protected from the cycle after its start word passes the checks until the job's last chip has been replayed. At most two windows are protected at a time, those of the running and the pending job. ``smp_ready`` is 0 while accepting the next chip would begin a buffer word that overwrites a chip of a protected window (the exact rule is in *Cleome-MPS interface*, section Samples). The replay reads one of the four sample SRAMs in one cycle of every four, and the packer writes at most one word every four cycles. Replay reads have priority, and a write that meets a read waits one cycle in the holding register.
 

@@ -30,6 +30,7 @@ module mps_top
   // Reset and sample input
   logic                               reset_n;
   logic                               port_open;
+  logic                               port_live;
   logic [COUNT_WORD_W-1:0]            fill_word;
   logic                               fill_step;
   logic                               filled;
@@ -58,11 +59,12 @@ module mps_top
   logic [3:0]                         pending_fingers;
   logic [SLOT_W-1:0]                  pending_slot;
   logic                               pending_profile;
-  logic [PARTS-1:0][LFSR_W-1:0]       pending_x;
-  logic [PARTS-1:0][LFSR_W-1:0]       pending_y;
-  logic [PARTS-1:0][23:0]             pending_code_number;
-  logic [PARTS-1:0][CODE_INDEX_W-1:0] pending_index;
   logic [PARTS-1:0][15:0]             pending_base;
+  logic                               seed_copy;
+  logic [PARTS-1:0][LFSR_W-1:0]       seed_x;
+  logic [PARTS-1:0][LFSR_W-1:0]       seed_y;
+  logic [PARTS-1:0][23:0]             seed_code_number;
+  logic [PARTS-1:0][CODE_INDEX_W-1:0] seed_index;
 
   // Replay
   logic                               replay_free;
@@ -126,7 +128,8 @@ module mps_top
     .clk       (clk),
     .rst_n     (rst_n),
     .reset_n   (reset_n),
-    .port_open (port_open)
+    .port_open (port_open),
+    .port_live (port_live)
   );
 
   // Samples
@@ -135,6 +138,7 @@ module mps_top
     .reset_n          (reset_n),
     .check_enable     (port_open),
     .port_open        (port_open),
+    .port_live        (port_live),
     .smp_valid        (smp_valid),
     .smp_data         (smp_data),
     .smp_ready        (smp_ready),
@@ -172,6 +176,7 @@ module mps_top
     .reset_n             (reset_n),
     .check_enable        (port_open),
     .port_open           (port_open),
+    .port_live           (port_live),
     .cfg_valid           (cfg_valid),
     .cfg_data            (cfg_data),
     .cfg_ready           (cfg_ready),
@@ -201,11 +206,12 @@ module mps_top
     .pending_fingers     (pending_fingers),
     .pending_slot        (pending_slot),
     .pending_profile     (pending_profile),
-    .pending_x           (pending_x),
-    .pending_y           (pending_y),
-    .pending_code_number (pending_code_number),
-    .pending_index       (pending_index),
-    .pending_base        (pending_base)
+    .pending_base        (pending_base),
+    .seed_copy           (seed_copy),
+    .seed_x              (seed_x),
+    .seed_y              (seed_y),
+    .seed_code_number    (seed_code_number),
+    .seed_index          (seed_index)
   );
 
   // Job control
@@ -265,11 +271,12 @@ module mps_top
     ) u_code_gen (
       .clk              (clk),
       .reset_n          (reset_n),
+      .seed_copy        (seed_copy),
       .seed_load        (take),
-      .seed_x           (pending_x[p]),
-      .seed_y           (pending_y[p]),
-      .seed_code_number (pending_code_number[p]),
-      .seed_index       (pending_index[p]),
+      .seed_x           (seed_x[p]),
+      .seed_y           (seed_y[p]),
+      .seed_code_number (seed_code_number[p]),
+      .seed_index       (seed_index[p]),
       .pass_load        (pass_load),
       .look_ahead       (look_ahead),
       .job_mark         (job_mark),
@@ -438,7 +445,7 @@ module mps_top
     .clk          (clk),
     .reset_n      (reset_n),
     .check_enable (port_open),
-    .port_open    (port_open),
+    .port_live    (port_live),
     .push         (push),
     .push_word    (push_word),
     .push_last    (push_last),

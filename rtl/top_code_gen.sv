@@ -8,6 +8,7 @@ module top_code_gen
 (
   input  logic                     clk,
   input  logic                     reset_n,
+  input  logic                     seed_copy,
   input  logic                     seed_load,
   input  logic [LFSR_W-1:0]        seed_x,
   input  logic [LFSR_W-1:0]        seed_y,
@@ -21,6 +22,11 @@ module top_code_gen
 );
 
   logic                       parity;
+  logic [LFSR_W-1:0]          pending_x;
+  logic [LFSR_W-1:0]          pending_y;
+  logic [23:0]                pending_code_number;
+  logic [CODE_INDEX_W-1:0]    pending_index;
+  logic                       pending_load;
   logic [LFSR_W-1:0]          ahead_x;
   logic [LFSR_W-1:0]          ahead_y;
   logic [23:0]                ahead_code_number;
@@ -63,16 +69,38 @@ module top_code_gen
     );
   end
 
-  // Hold the start of the next pass
-  // A job's seed replaces it when the job starts, three cycles before its
-  // first pass loads. Otherwise the pass pair is copied once it is LANES
-  // chips into its pass.
+  // Keep the seed of the pending job
+  // The decoder's staged seeds are copied one cycle after each check, and
+  // the start is registered here as well, because the decoder and the job
+  // control are far away. A job starts one cycle after its check at the
+  // earliest, so the copy is in place when the registered start uses it.
   always_ff @(posedge clk) begin
-    if (seed_load) begin
-      ahead_x <= seed_x;
-      ahead_y <= seed_y;
-      ahead_code_number <= seed_code_number;
-      ahead_index <= seed_index;
+    if (seed_copy) begin
+      pending_x <= seed_x;
+      pending_y <= seed_y;
+      pending_code_number <= seed_code_number;
+      pending_index <= seed_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pending_load <= 1'b0;
+    end else begin
+      pending_load <= seed_load;
+    end
+  end
+
+  // Hold the start of the next pass
+  // A job's seed replaces it one cycle after the job starts, two cycles
+  // before its first pass loads. Otherwise the pass pair is copied once it
+  // is LANES chips into its pass.
+  always_ff @(posedge clk) begin
+    if (pending_load) begin
+      ahead_x <= pending_x;
+      ahead_y <= pending_y;
+      ahead_code_number <= pending_code_number;
+      ahead_index <= pending_index;
     end else if (look_ahead) begin
       ahead_x <= pair_x[~parity];
       ahead_y <= pair_y[~parity];

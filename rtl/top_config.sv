@@ -13,6 +13,7 @@ module top_config
   input  logic                          reset_n,
   input  logic                          check_enable,
   input  logic                          port_open,
+  input  logic                          port_live,
   input  logic                          cfg_valid,
   input  logic [63:0]                   cfg_data,
   output logic                          cfg_ready,
@@ -42,11 +43,12 @@ module top_config
   output logic [3:0]                    pending_fingers,
   output logic [SLOT_W-1:0]             pending_slot,
   output logic                          pending_profile,
-  output logic [PARTS-1:0][LFSR_W-1:0]  pending_x,
-  output logic [PARTS-1:0][LFSR_W-1:0]  pending_y,
-  output logic [PARTS-1:0][23:0]        pending_code_number,
-  output logic [PARTS-1:0][CODE_INDEX_W-1:0] pending_index,
-  output logic [PARTS-1:0][15:0]        pending_base
+  output logic [PARTS-1:0][15:0]        pending_base,
+  output logic                          seed_copy,
+  output logic [PARTS-1:0][LFSR_W-1:0]  seed_x,
+  output logic [PARTS-1:0][LFSR_W-1:0]  seed_y,
+  output logic [PARTS-1:0][23:0]        seed_code_number,
+  output logic [PARTS-1:0][CODE_INDEX_W-1:0] seed_index
 );
 
   localparam logic [3:0] WORD_STATE = 4'd1;
@@ -57,9 +59,15 @@ module top_config
   localparam int PASSES_MAX = BINS / (2 * LANES);
   localparam logic [COUNT_WORD_W-1:0] BUFFER_WORDS = COUNT_WORD_W'(BUFFER_CHIPS / 4);
 
-  logic                             accept;
-  logic                             arriving_start;
-  logic                             arriving_bad;
+  logic                             registered_ready;
+  logic                             port_new;
+  logic                             port_held;
+  logic                             port_valid;
+  logic [63:0]                      port_word;
+  logic [3:0]                       port_type;
+  logic                             port_stage;
+  logic                             move;
+  logic                             arriving;
   logic                             word_valid;
   // Bits 57:56 belong to no word format and are ignored.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -71,8 +79,6 @@ module top_config
   logic                             is_start;
   logic                             check;
   logic                             waiting;
-  logic                             start_ripe;
-  logic                             start_next;
   logic                             error_create;
   logic                             error_next;
   logic                             error_wait;
@@ -121,13 +127,44 @@ module top_config
   logic [3:0]                       check_code;
 
   // Register the port
-  assign accept = cfg_valid & cfg_ready;
-  assign arriving_start = accept & (cfg_data[63:60] == WORD_START);
-  assign arriving_bad = accept & ((cfg_data[63:60] == 4'd0) || (cfg_data[63:60] > WORD_START));
+  // cfg_valid reaches one register only, and the word register is enabled
+  // by cfg_ready alone. It takes the pins in every ready cycle, which is
+  // harmless because cfg_ready is 1 only when the word held there moves on.
+  // A word that cannot move is marked in a second register.
+  assign cfg_ready = registered_ready & port_live;
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      word <= cfg_data;
+    port_new <= cfg_valid & cfg_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      port_held <= 1'b0;
+    end else begin
+      port_held <= port_valid & ~move;
+    end
+  end
+
+  assign port_valid = port_new | port_held;
+
+  always_ff @(posedge clk) begin
+    if (registered_ready) begin
+      port_word <= cfg_data;
+    end
+  end
+
+  assign port_type = port_word[63:60];
+  assign port_stage = (port_type >= WORD_STATE) && (port_type <= WORD_PATHS);
+
+  // Move the word to the decoder register
+  // A start word or a bad word stays alone in the decoder until it has
+  // been handled, and no word moves while an error report is outstanding.
+  assign move = port_valid & (~word_valid | is_stage) & ~error_wait;
+  assign arriving = move & (port_type == WORD_START);
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      word <= port_word;
     end
   end
 
@@ -137,28 +174,28 @@ module top_config
   assign is_start = word_type == WORD_START;
 
   // Check a start word once no job is pending and a window slot is free
-  // A start word is checked no earlier than its second cycle in the
-  // register, so that the sample stop below never waits for the pins.
   assign waiting = word_valid & is_start & ~check;
-  assign check = word_valid & is_start & start_ripe & ~pending_valid & window_free;
+  assign check = word_valid & is_start & ~pending_valid & window_free;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       word_valid <= 1'b0;
-      start_ripe <= 1'b0;
     end else begin
-      word_valid <= accept | waiting;
-      start_ripe <= waiting;
+      word_valid <= move | waiting;
     end
   end
 
   // Predict the check, and stop samples during it
   // With no transfer in the check cycle, the count that the window check
-  // sees is the one that protection starts from.
-  assign start_next = arriving_start | waiting;
-  assign hold_samples = waiting & ~(pending_valid & ~take) & window_free_next;
+  // sees is the one that protection starts from. A start word is checked
+  // at the earliest in the cycle after it moves, so the stop can be
+  // predicted from the port register.
+  assign hold_samples = (arriving | waiting) & ~(pending_valid & ~take) & window_free_next;
 
-  // Keep cfg_ready low while a start word waits or an error is outstanding
+  // Keep cfg_ready low while the next word could not move on
+  // A word can arrive in each ready cycle before the port register is
+  // seen, so ready is set only when the port register is empty or moves a
+  // staging word now, and the decoder holds no start or bad word.
   assign error_next = (error_wait & ~error_sent) | error_create;
 
   always_ff @(posedge clk) begin
@@ -170,7 +207,8 @@ module top_config
   end
 
   always_ff @(posedge clk) begin
-    cfg_ready <= port_open & ~start_next & ~arriving_bad & ~error_next;
+    registered_ready <= port_open & ~(error_wait & ~error_sent) & ~(word_valid & ~is_stage)
+                      & ~(port_valid & ~(move & port_stage));
   end
 
   // Fields of the staged words
@@ -334,19 +372,34 @@ module top_config
       pending_fingers <= stage_fingers;
       pending_slot <= stage_slot;
       pending_profile <= stage_profile;
-      pending_x <= stage_x;
-      pending_y <= stage_y;
-      pending_code_number <= stage_code_number;
-      pending_index <= stage_index;
       pending_base <= stage_base;
     end
   end
+
+  // Send the seeds to the code generators one cycle after the check
+  // Each generator copies them into its own pending register, since the
+  // generators sit far from the decoder. The staging set cannot change in
+  // that cycle, because the decoder register is empty after a check.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      seed_copy <= 1'b0;
+    end else begin
+      seed_copy <= check;
+    end
+  end
+
+  assign seed_x = stage_x;
+  assign seed_y = stage_y;
+  assign seed_code_number = stage_code_number;
+  assign seed_index = stage_index;
 
   // Check the decoder's own rules
   always @(posedge clk) begin
     if (check_enable) begin
       assert (!window_start || !pending_valid);
       assert (!error_create || !error_wait);
+      assert (!seed_copy || !word_valid);
+      assert (!port_valid || !registered_ready || move);
     end
   end
 

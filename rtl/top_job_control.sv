@@ -35,6 +35,7 @@ module top_job_control
   logic [SLOTS-1:0]                     slot_busy;
   logic                                 profile_wait;
   logic [STAMP_W-1:0]                   cycle_count;
+  logic                                 record_write;
   logic [JOB_W-1:0]                     take_index;
   logic [JOB_W-1:0]                     replay_index;
   logic [JOBS-1:0][SLOT_W-1:0]          job_slot;
@@ -74,12 +75,23 @@ module top_job_control
   end
 
   // Step the record pointers in job order
+  // Records are written one cycle after the start, from a registered copy
+  // of it, so that take does not reach the wide record enables. The pending
+  // fields change at the earliest one cycle after a start.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      record_write <= 1'b0;
+    end else begin
+      record_write <= take;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       take_index <= '0;
       replay_index <= '0;
     end else begin
-      if (take) begin
+      if (record_write) begin
         take_index <= (take_index == JOB_W'(JOBS - 1)) ? '0 : take_index + 1'b1;
       end
       if (dl_last) begin
@@ -91,7 +103,7 @@ module top_job_control
   // Write the record at the start and stamp it at dl_in of u_part0
   for (genvar i = 0; i < JOBS; i++) begin : g_record
     always_ff @(posedge clk) begin
-      if (take && take_index == JOB_W'(i)) begin
+      if (record_write && take_index == JOB_W'(i)) begin
         job_slot[i] <= pending_slot;
         job_base[i] <= pending_base;
         job_params[i][RECORD_THRESHOLD +: ENERGY_W] <= pending_threshold;
@@ -119,7 +131,7 @@ module top_job_control
       job_live <= '0;
     end else begin
       for (int i = 0; i < JOBS; i++) begin
-        if (take && take_index == JOB_W'(i)) begin
+        if (record_write && take_index == JOB_W'(i)) begin
           job_live[i] <= 1'b1;
         end else if (record_done && record_index == JOB_W'(i)) begin
           job_live[i] <= 1'b0;
@@ -129,7 +141,7 @@ module top_job_control
   end
 
   always @(posedge clk) begin
-    if (check_enable && take) begin
+    if (check_enable && record_write) begin
       assert (!job_live[take_index]);
     end
   end

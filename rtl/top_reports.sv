@@ -11,7 +11,7 @@ module top_reports
   input  logic                clk,
   input  logic                reset_n,
   input  logic                check_enable,
-  input  logic                port_open,
+  input  logic                port_live,
   input  logic                push,
   input  logic [63:0]         push_word,
   input  logic                push_last,
@@ -35,11 +35,19 @@ module top_reports
   logic                           error_wait;
   logic [3:0]                     error_code_q;
   logic [3:0]                     error_type_q;
-  logic                           load;
+  logic                           head;
+  logic                           head_before;
+  logic                           consumed;
+  logic                           tail;
+  logic [1:0]                     buffer_valid;
+  logic [1:0][63:0]               buffer_word;
+  logic [1:0]                     buffer_last;
+  logic [1:0]                     buffer_free;
+  logic [3:0]                     sent_type;
+  logic [SLOT_W-1:0]              sent_slot;
+  logic                           fill;
   logic                           take_error;
   logic                           pop;
-  logic                           sent;
-  logic                           rpt_last;
 
   // Queue the words of the job reports
   always_ff @(posedge clk) begin
@@ -83,27 +91,67 @@ module top_reports
     end
   end
 
-  // Load the port register when it is empty or taken, errors first
-  assign load = ~rpt_valid | rpt_ready;
-  assign take_error = load & error_wait;
-  assign pop = load & ~error_wait & (queue_count != '0);
+  // Drive the port from two buffers
+  // rpt_ready reaches the head register only. The port shows the head
+  // buffer, and a transfer moves the head to the other one, so a report
+  // can leave in every cycle.
+  assign rpt_valid = port_live & buffer_valid[head];
+  assign rpt_data = buffer_word[head];
 
   always_ff @(posedge clk) begin
-    rpt_valid <= port_open & (~load | error_wait | (queue_count != '0));
+    if (!reset_n) begin
+      head <= 1'b0;
+    end else begin
+      head <= head ^ (rpt_valid & rpt_ready);
+    end
+  end
+
+  // Find the buffer that left at the last edge
+  always_ff @(posedge clk) begin
+    head_before <= head;
+  end
+
+  assign consumed = head ^ head_before;
+
+  // Refill the buffers in turn, errors first
+  // A buffer that left at the last edge counts as free, so the refill
+  // keeps pace with one transfer per cycle.
+  for (genvar i = 0; i < 2; i++) begin : g_free
+    assign buffer_free[i] = ~buffer_valid[i] | (consumed & (head_before == 1'(i)));
+  end
+
+  assign fill = buffer_free[tail] & (error_wait | (queue_count != '0));
+  assign take_error = fill & error_wait;
+  assign pop = fill & ~error_wait;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      buffer_valid <= '0;
+      tail <= 1'b0;
+    end else begin
+      if (consumed) begin
+        buffer_valid[head_before] <= 1'b0;
+      end
+      if (fill) begin
+        buffer_valid[tail] <= 1'b1;
+        tail <= ~tail;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (take_error) begin
-      rpt_data <= {REPORT_ERROR, error_code_q, error_type_q, 52'd0};
-      rpt_last <= 1'b0;
+      buffer_word[tail] <= {REPORT_ERROR, error_code_q, error_type_q, 52'd0};
+      buffer_last[tail] <= 1'b0;
     end else if (pop) begin
-      rpt_data <= queue_word[queue_read];
-      rpt_last <= queue_last[queue_read];
+      buffer_word[tail] <= queue_word[queue_read];
+      buffer_last[tail] <= queue_last[queue_read];
     end
   end
 
   // Tell the decoder and the job control what has left
-  assign sent = rpt_valid & rpt_ready;
+  assign sent_type = head_before ? buffer_word[1][63:60] : buffer_word[0][63:60];
+  assign sent_slot = head_before ? buffer_word[1][59:55] : buffer_word[0][59:55];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -111,14 +159,14 @@ module top_reports
       job_end_sent <= 1'b0;
       profile_sent <= 1'b0;
     end else begin
-      error_sent <= sent & (rpt_data[63:60] == REPORT_ERROR);
-      job_end_sent <= sent & (rpt_data[63:60] == REPORT_END);
-      profile_sent <= sent & rpt_last;
+      error_sent <= consumed & (sent_type == REPORT_ERROR);
+      job_end_sent <= consumed & (sent_type == REPORT_END);
+      profile_sent <= consumed & buffer_last[head_before];
     end
   end
 
   always_ff @(posedge clk) begin
-    job_end_slot <= rpt_data[59:55];
+    job_end_slot <= sent_slot;
   end
 
   // Check the queue
@@ -126,6 +174,7 @@ module top_reports
     if (check_enable) begin
       assert (!push || queue_count != QUEUE_W'(QUEUE_DEPTH) || pop);
       assert (!error_valid || !error_wait);
+      assert (!consumed || buffer_valid[head_before]);
     end
   end
 

@@ -4,7 +4,8 @@ module top_reset (
   input  logic clk,
   input  logic rst_n,
   output logic reset_n,
-  output logic port_open
+  output logic port_open,
+  output logic port_live
 );
 
   logic first_n;
@@ -15,9 +16,11 @@ module top_reset (
     reset_n <= first_n;
   end
 
-  // Open the ports only when the pin and both registers are high
-  // The pin itself is included so that the ready and valid outputs fall at
-  // the first edge that samples rst_n low, two edges before the logic resets.
-  assign port_open = rst_n & first_n & reset_n;
+  // Open the ports once both registers are high
+  // The ready and valid outputs are gated with the first register as well,
+  // so that they fall at the first edge that samples rst_n low, two edges
+  // before the logic resets, while the pin itself drives that register only.
+  assign port_open = first_n & reset_n;
+  assign port_live = first_n;
 
 endmodule

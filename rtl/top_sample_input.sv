@@ -13,6 +13,7 @@ module top_sample_input
   input  logic                      reset_n,
   input  logic                      check_enable,
   input  logic                      port_open,
+  input  logic                      port_live,
   input  logic                      smp_valid,
   input  logic [SAMPLE_W-1:0]       smp_data,
   output logic                      smp_ready,
@@ -32,10 +33,14 @@ module top_sample_input
   output logic                      window_free_next
 );
 
+  localparam int COUNT_HALF = COUNT_W / 2;
+  localparam logic [COUNT_HALF-1:0] LOW_BEFORE_FULL = {{(COUNT_HALF-1){1'b1}}, 1'b0};
+
   logic                                 take;
   logic                                 chip_valid;
   logic [SAMPLE_W-1:0]                  chip;
   logic [COUNT_W-1:0]                   count;
+  logic                                 count_low_full;
   logic                                 filled_before;
   logic                                 step_taken;
   logic [2:0][SAMPLE_W-1:0]             packed_chips;
@@ -51,6 +56,9 @@ module top_sample_input
   logic                                 ready_taken;
 
   // Register the port
+  // The chip register follows smp_ready rather than the transfer, so that
+  // smp_valid reaches only chip_valid and the ready register. A chip is
+  // used only in the cycle after its transfer.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       chip_valid <= 1'b0;
@@ -60,21 +68,27 @@ module top_sample_input
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (smp_ready) begin
       chip <= smp_data;
     end
   end
 
   // Count the chips one cycle behind the port
   // The count leaves out the chip in the port register, which is chip
-  // number count, so the pin never reaches the adder.
+  // number count, so the pin never reaches the adder. The upper half steps
+  // on a registered flag of a full lower half, which keeps the carry short.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       count <= '0;
+      count_low_full <= 1'b0;
       filled_before <= 1'b0;
     end else begin
       if (chip_valid) begin
-        count <= count + 1'b1;
+        count[COUNT_HALF-1:0] <= count[COUNT_HALF-1:0] + 1'b1;
+        count_low_full <= count[COUNT_HALF-1:0] == LOW_BEFORE_FULL;
+        if (count_low_full) begin
+          count[COUNT_W-1:COUNT_HALF] <= count[COUNT_W-1:COUNT_HALF] + 1'b1;
+        end
       end
       filled_before <= filled;
     end
@@ -167,6 +181,7 @@ module top_sample_input
   top_ready_port u_ready (
     .clk         (clk),
     .open        (port_open),
+    .live        (port_live),
     .valid       (smp_valid),
     .ready_idle  (ready_idle),
     .ready_taken (ready_taken),
@@ -179,6 +194,7 @@ module top_sample_input
     if (check_enable) begin
       assert (!window_end || |window_valid);
       assert (!window_start || window_free);
+      assert (count_low_full == &count[COUNT_HALF-1:0]);
     end
   end
 
