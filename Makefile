@@ -19,19 +19,25 @@ gp_steps := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 place_steps := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 cts_steps := do-cts
 route_steps := do-route
-final_steps := do-finish
+final_steps := do-finish do-gds
+
+# Partition views for the top, one session a corner
+ABSTRACT := $(FLOW_WORK)/abstract
+ABSTRACT_CORNERS := slow typical fast
 
 # Stage inputs beside the previous stage
 mps_part_rtl := rtl/mps_pkg.sv $(wildcard rtl/part_*.sv) rtl/clock_gate.sv rtl/sram_256x32.sv rtl/mps_part.sv
-mps_top_rtl := $(wildcard rtl/*.sv)
+mps_top_rtl := rtl/mps_pkg.sv rtl/mps_top.sv $(wildcard rtl/top_*.sv) rtl/sram_256x128.sv rtl/sram_256x64.sv
 synth_inputs = $($(1)_rtl) constraints/$(1).sdc
-floorplan_inputs = $(wildcard flow/common/scan.tcl flow/common/layer_rc.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/$(1)/macros.tcl flow/$(1)/lanes.tcl flow/$(1)/pdn.tcl)
+floorplan_inputs = $(wildcard flow/common/scan.tcl flow/common/layer_rc.tcl $(addprefix flow/$(1)/,floorplan.tcl pins.tcl macros.tcl lanes.tcl pdn.tcl scan_swap.tcl tapcell.tcl bumps.tcl))
 gp_inputs = $(wildcard flow/$(1)/scan_stitch.tcl)
 place_inputs =
-cts_inputs = $(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl) constraints/$(1).sdc
-route_inputs =
-final_inputs =
+cts_inputs = $(wildcard $(addprefix flow/$(1)/,pre_cts.tcl htree.tcl post_cts.tcl)) constraints/$(1).sdc
+route_inputs = flow/common/pre_grt.tcl
+final_inputs = $(wildcard flow/$(1)/final_report.tcl)
 
+# The top starts from the partition's views
+mps_top_synth_after := mps_part/abstract
 synth_after :=
 floorplan_after := synth
 gp_after := floorplan
@@ -44,20 +50,23 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/$(FLOW_WORK)/$(1) \
   NUM_CORES=$(NUM_CORES) \
+  PART_ABSTRACT_DIR=$(CURDIR)/$(ABSTRACT) \
+  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/common/pre_grt.tcl \
   DONT_USE_CELLS='$(DONT_USE)' $(ORFS_EXTRA)
 
 # Each stage keeps a hash of its inputs' content, comment lines aside, and
 # reruns when that changes, whatever the files' dates. A stage that reruns
 # makes every later stage stale through its own hash.
 define stage_rules
-$(STAMPS)/$(1)/$(2).hash: FORCE $(if $($(2)_after),$(STAMPS)/$(1)/$($(2)_after).done)
+$(STAMPS)/$(1)/$(2).hash: FORCE $(if $($(2)_after),$(STAMPS)/$(1)/$($(2)_after).done) $(if $($(1)_$(2)_after),$(STAMPS)/$($(1)_$(2)_after).done)
 	@mkdir -p $$(@D)
 	@{ grep -h -v -E '^\s*(#|//|$$$$)' flow/$(1)/config.mk $(call $(2)_inputs,$(1)); \
-	   $(if $($(2)_after),cat $(STAMPS)/$(1)/$($(2)_after).done;) echo '$(DONT_USE)'; \
+	   $(if $($(2)_after),cat $(STAMPS)/$(1)/$($(2)_after).done;) \
+	   $(if $($(1)_$(2)_after),cat $(STAMPS)/$($(1)_$(2)_after).done;) echo '$(DONT_USE)'; \
 	   $(if $(ORFS_EXTRA),echo '$(ORFS_EXTRA)';) } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(STAMPS)/$(1)/$(2).done: $(STAMPS)/$(1)/$(2).hash $(if $($(2)_after),$(STAMPS)/$(1)/$($(2)_after).done)
+$(STAMPS)/$(1)/$(2).done: $(STAMPS)/$(1)/$(2).hash $(if $($(2)_after),$(STAMPS)/$(1)/$($(2)_after).done) $(if $($(1)_$(2)_after),$(STAMPS)/$($(1)_$(2)_after).done)
 	@echo "== $(1) $(2)"
 	@start=$$$$(date +%s); \
 	$$(call orfs,$(1)) $($(2)_steps) && \
@@ -69,6 +78,54 @@ $(1)-$(2): $(STAMPS)/$(1)/$(2).done
 endef
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+# Timing ECO on the routed database, in a flow variant of its own, so that
+# the routed stages stay as they are. Its 6_final is the level's result.
+define eco_rules
+$(STAMPS)/$(1)/eco.hash: FORCE $(STAMPS)/$(1)/final.done
+	@{ grep -h -v -E '^\s*(#|//|$$$$)' flow/common/eco.tcl constraints/$(1).sdc; \
+	   cat $(STAMPS)/$(1)/final.done; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(STAMPS)/$(1)/eco.done: $(STAMPS)/$(1)/eco.hash $(STAMPS)/$(1)/final.done
+	@echo "== $(1) eco"
+	@start=$$$$(date +%s); \
+	$$(call orfs,$(1)) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(CURDIR)/$(FLOW_WORK)/$(1)/results/asap7/$(1)/base \
+	  ECO_SDC=$(CURDIR)/constraints/$(1).sdc RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run && \
+	$$(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds && \
+	echo "$(1) eco $$$$(( $$$$(date +%s) - start )) s" >> $(STAMPS)/$(1)/runtime.txt
+	@cp $$< $$@
+
+.PHONY: $(1)-eco
+$(1)-eco: $(STAMPS)/$(1)/eco.done
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
+
+# Write the partition's views from its final database, one session a corner,
+# because with several corners loaded the fast view gets the slow delays
+PART_FINAL := $(FLOW_WORK)/mps_part/results/asap7/mps_part/eco/6_final.odb
+
+$(STAMPS)/mps_part/abstract.hash: FORCE $(STAMPS)/mps_part/eco.done
+	@{ grep -h -v -E '^\s*(#|//|$$)' flow/mps_top/abstract.tcl constraints/mps_part.sdc; \
+	   cat $(STAMPS)/mps_part/eco.done; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/mps_part/abstract.done: $(STAMPS)/mps_part/abstract.hash $(STAMPS)/mps_part/eco.done
+	@echo "== mps_part abstract"
+	@mkdir -p $(ABSTRACT)
+	@pids=""; for corner in $(ABSTRACT_CORNERS); do \
+	  $(call orfs,mps_part) WORK_HOME=$(CURDIR)/$(ABSTRACT)/work \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_SOURCE_DB=$(CURDIR)/$(PART_FINAL) ABSTRACT_DIR=$(CURDIR)/$(ABSTRACT) \
+	    RUN_SCRIPT=$(CURDIR)/flow/mps_top/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run \
+	    > $(ABSTRACT)/abstract_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h 'clock insertion' $(ABSTRACT)/abstract_*.log; exit $$status
+	@cp $< $@
+
+.PHONY: mps_part-abstract
+mps_part-abstract: $(STAMPS)/mps_part/abstract.done
 
 # Figures and a picture of a placed level
 define level_rules
@@ -137,3 +194,11 @@ clean-flow:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Own checks and reports of both levels
+-include flow/common/checks.mk flow/common/flat.mk flow/common/scan_sim.mk
+
+# Sign-off of both levels from the sources, with one verdict line an item
+.PHONY: signoff
+signoff:
+	NUM_CORES=$(NUM_CORES) scripts/signoff.sh

@@ -2,7 +2,9 @@ include = "signoff/mps_part.limits.toml"
 design = "designs/mps_part.json"
 
 [files]
-synth = "build/flow/mps_part/results/asap7/mps_part/base/1_2_yosys.v"
+synth = "$base/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # Port budgets, one set for all four placements (plan, section Partition port budgets)
 [[timing.port]]
@@ -65,3 +67,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+[vars]
+results = "build/flow/mps_part/results/asap7/mps_part/eco"
+base = "build/flow/mps_part/results/asap7/mps_part/base"

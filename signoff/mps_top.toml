@@ -2,7 +2,9 @@ include = "signoff/mps_top.limits.toml"
 design = "designs/mps_top.json"
 
 [files]
-synth = "build/flow-top/results/asap7/mps_top/base/1_2_yosys.v"
+synth = "$base/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # Modes on the one clock pin
 [[mode]]
@@ -35,7 +37,11 @@ reason = "scan flops are swapped in and stitched after synthesis"
 [[macro]]
 name = "mps_part"
 lef = "$abstract/mps_part.lef"
+gds = "$part/6_final.gds"
 lib = { slow = "$abstract/mps_part_slow.lib", typical = "$abstract/mps_part_typical.lib", fast = "$abstract/mps_part_fast.lib" }
 
 [vars]
-abstract = "build/flow-top/abstract"
+results = "build/flow/mps_top/results/asap7/mps_top/eco"
+base = "build/flow/mps_top/results/asap7/mps_top/base"
+part = "build/flow/mps_part/results/asap7/mps_part/eco"
+abstract = "build/flow/abstract"

@@ -9,7 +9,12 @@ puts "Abstract of $part_db, corner $corner"
 # Database and the Liberty of this corner alone, because with both corners
 # loaded the fast view gets the slow clock-to-output.
 read_db $part_db
-foreach lib_file $::env([string toupper $corner]_LIB_FILES) {
+if { $corner eq "typical" } {
+  set lib_files [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+} else {
+  set lib_files $::env([string toupper $corner]_LIB_FILES)
+}
+foreach lib_file $lib_files {
   read_liberty $lib_file
 }
 
@@ -54,5 +59,10 @@ puts "Internal clock insertion at $corner: $insertion ps"
 
 # Write the views
 write_timing_model -library_name mps_part_$corner -cell_name mps_part $out_dir/mps_part_$corner.lib
-write_abstract_lef -bloat_occupied_layers $out_dir/mps_part.lef
-puts "Wrote $out_dir/mps_part_$corner.lib and $out_dir/mps_part.lef"
+puts "Wrote $out_dir/mps_part_$corner.lib"
+
+# Write the LEF in the slow session only, since the corners run side by side
+if { $corner eq "slow" } {
+  write_abstract_lef -bloat_occupied_layers $out_dir/mps_part.lef
+  puts "Wrote $out_dir/mps_part.lef"
+}

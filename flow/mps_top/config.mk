@@ -9,7 +9,7 @@ PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 
 # Partition abstract, one Liberty view a corner
-export PART_ABSTRACT_DIR ?= $(PROJECT_ROOT)/build/flow-top/abstract
+export PART_ABSTRACT_DIR ?= $(PROJECT_ROOT)/build/flow/abstract
 PART_LEF = $(PART_ABSTRACT_DIR)/mps_part.lef
 PART_SLOW_LIB = $(PART_ABSTRACT_DIR)/mps_part_slow.lib
 PART_FAST_LIB = $(PART_ABSTRACT_DIR)/mps_part_fast.lib
@@ -57,6 +57,11 @@ export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/bumps.tcl
 export MAX_ROUTING_LAYER = M7
+
+# Routing
+# Clock nets go on M6 and M7: the trunk runs north on M7 and along the band
+# on M6, and the H uses both, above the partitions' own M1 to M5.
+export CLOCK_ROUTING_LAYERS = M6-M7
 
 # Placement
 export PLACE_DENSITY = 0.55

@@ -1,0 +1,416 @@
+# Flat timing of mps_top and its partitions
+
+set corners {SS FF}
+set copies {u_part0 u_part1 u_part2 u_part3}
+set lib_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
+set lib_families {AO_VT_CORNER_nldm_211120.lib.gz INVBUF_VT_CORNER_nldm_220122.lib.gz
+  OA_VT_CORNER_nldm_211120.lib.gz SEQ_VT_CORNER_nldm_220123.lib SIMPLE_VT_CORNER_nldm_211120.lib.gz}
+set macros {fakeram7_256x32 fakeram_256x128 fakeram_256x64}
+
+# Read settings from the environment
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+
+set work [setting FLAT_WORK build/flat]
+set part_netlist [setting FLAT_PART_NETLIST build/signoff/mps_part/layout/final.v]
+set top_netlist [setting FLAT_TOP_NETLIST build/signoff/mps_top/layout/final.v]
+set budget_file [setting FLAT_BUDGETS signoff/mps_part.toml]
+set no_parasitics [expr {[setting FLAT_NO_PARASITICS 0] ne "0"}]
+foreach corner $corners {
+  set part_spef($corner) [setting FLAT_PART_SPEF_$corner build/signoff/mps_part/parasitics/$corner.spef]
+  set top_spef($corner) [setting FLAT_TOP_SPEF_$corner build/signoff/mps_top/parasitics/$corner.spef]
+}
+
+# Stop with a failure, never a silent pass
+proc give_up {reason} {
+  set corner [setting FLAT_CORNER ""]
+  puts "FLAT [expr {$corner eq "" ? "" : "$corner "}]FAIL: $reason"
+  exit 1
+}
+
+proc ps {seconds} { format %.1f [expr {$seconds * 1e12}] }
+
+# Check that every input exists
+set inputs [list $part_netlist $top_netlist $budget_file]
+if {!$no_parasitics} {
+  foreach corner $corners { lappend inputs $part_spef($corner) $top_spef($corner) }
+}
+foreach path $inputs {
+  if {![file readable $path]} { give_up "missing input $path" }
+}
+
+# Read budget rows from the partition's sign-off configuration
+proc toml_value {text} {
+  set text [string trim [regsub {\s+#[^"]*$} $text ""]]
+  if {[regexp {^"(.*)"$} $text -> word]} { return $word }
+  if {[string index $text 0] eq "\[" && [string index $text end] ne "\]"} { give_up "an array over several lines is not read: $text" }
+  if {[regexp {^\[(.*)\]$} $text -> items]} {
+    set values {}
+    foreach item [split $items ,] {
+      set item [string trim $item]
+      if {$item eq ""} continue
+      lappend values [string trim $item {"}]
+    }
+    return $values
+  }
+  return $text
+}
+
+proc toml_tables {path table} {
+  set rows {}
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set inside 0
+  set seen 0
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {!$seen && [regexp {^include\s*=\s*(.*)$} $line -> value]} {
+      foreach included [toml_value $value] { lappend rows {*}[toml_tables $included $table] }
+      continue
+    }
+    if {[string index $line 0] eq "\["} {
+      if {$inside} { lappend rows $current }
+      set inside [expr {$line eq "\[\[$table\]\]"}]
+      set current {}
+      set seen 1
+      continue
+    }
+    if {$inside && [regexp {^(\w+)\s*=\s*(.*)$} $line -> key value]} {
+      dict set current $key [toml_value $value]
+    }
+  }
+  if {$inside} { lappend rows $current }
+  return $rows
+}
+
+proc in_mode {row mode} {
+  if {![dict exists $row modes]} { return 1 }
+  expr {$mode in [dict get $row modes]}
+}
+
+proc is_wide {row} {
+  expr {(![dict exists $row name] || [dict get $row name] eq "*") && ![dict exists $row modes]}
+}
+
+# A named row after the catch-all tightens it and is tried first
+proc port_rows {path} {
+  set found {}
+  foreach row [toml_tables $path timing.port] {
+    foreach key [dict keys $row] {
+      if {$key ni {name modes input_ns output_ns driver load_ff optional}} {
+        give_up "$path: timing.port key $key is not handled by this script"
+      }
+    }
+    foreach key {input_ns output_ns} {
+      if {![dict exists $row $key] || [is_wide $row]} continue
+      set wide -1
+      for {set index 0} {$index < [llength $found]} {incr index} {
+        set other [lindex $found $index]
+        if {[is_wide $other] && [dict exists $other $key]} { set wide $index; break }
+      }
+      if {$wide < 0} continue
+      lassign [dict get [lindex $found $wide] $key] low high
+      lassign [dict get $row $key] row_low row_high
+      set tight [dict create $key [list [expr {min($low, $row_low)}] [expr {max($high, $row_high)}]]]
+      foreach part {name modes} {
+        if {[dict exists $row $part]} { dict set tight $part [dict get $row $part] }
+      }
+      set found [linsert $found $wide $tight]
+    }
+    lappend found $row
+  }
+  return $found
+}
+
+proc budget_of {rows port key mode} {
+  foreach row $rows {
+    if {![dict exists $row $key] || ![in_mode $row $mode]} continue
+    set names [expr {[dict exists $row name] ? [dict get $row name] : "*"}]
+    foreach name $names {
+      if {[string match $name $port]} { return [dict get $row $key] }
+    }
+  }
+  return {}
+}
+
+# Take the clock uncertainty of the partition's own timing
+proc uncertainty_of {path mode} {
+  foreach row [toml_tables $path timing.clock] {
+    if {[in_mode $row $mode] && [dict exists $row uncertainty_ns]} { return [dict get $row uncertainty_ns] }
+  }
+  give_up "$path gives no clock uncertainty for mode $mode"
+}
+
+set port_rows [port_rows $budget_file]
+lassign [uncertainty_of $budget_file func] hold_uncertainty setup_uncertainty
+
+# Margin of every partition pin against its budget. The partition's own
+# timing starts an input delay, and ends an output delay, at the clock
+# arrival of a reference register near its registers' mean, and takes that
+# arrival late on max paths and early on min paths. So, with A the data
+# arrival at the pin, R_late the copy's mean late clock arrival at its
+# registers at SS and R_early the mean early one at FF:
+#   input [min, max]:   A_SS - R_late <= max
+#                       A_FF - R_early >= min
+#   output [min, max]:  A_SS - R_late <= period - setup uncertainty - max
+#                       A_FF - R_early >= hold uncertainty - min
+# An input budget is the outside's delay up to the pin, and an output budget
+# the outside's share after it, with the uncertainty on the partition's side.
+# A is taken at the partition's own cells on the pin's net, so the short wire
+# between pin and cell is added to an input and left out of an output.
+proc copy_clock_arrival {copy} {
+  set early_total 0.0
+  set late_total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -rise_clock clk] {
+    if {![string match $copy/* [get_full_name $pin]]} continue
+    if {[regexp {^(ICG|fakeram)} [get_property [$pin instance] ref_name]]} continue
+    set vertex [lindex [$pin vertices] 0]
+    set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+    set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$early eq "NULL" || $late eq "NULL"} continue
+    set early_total [expr {$early_total + [$early arrival]}]
+    set late_total [expr {$late_total + [$late arrival]}]
+    incr count
+  }
+  if {!$count} { give_up "no clocked register found in $copy" }
+  return [list [expr {$early_total / $count}] [expr {$late_total / $count}] $count]
+}
+
+proc pin_arrival {copy pin side} {
+  set direction [get_property $pin direction]
+  set found {}
+  set held ""
+  set cells 0
+  set pins [$pin connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {![$other is_leaf] || ![string match $copy/* [get_full_name $other]]} continue
+    if {$direction eq "input" ? ![$other is_load] : ![$other is_driver]} continue
+    incr cells
+    set value [sta::pin_sim_logic_value $other]
+    if {$value in {0 1}} { set held $value; continue }
+    set path [sta::vertex_worst_arrival_path [lindex [$other vertices] 0] $side]
+    if {$path eq "NULL"} continue
+    lappend found [$path arrival]
+  }
+  $pins finish
+  if {[llength $found]} { return [tcl::mathfunc::$side {*}$found] }
+  if {$held ne ""} { return "held $held" }
+  if {!$cells} { return "unused" }
+  return ""
+}
+
+proc budget_margins {corner side out} {
+  global copies port_rows hold_uncertainty setup_uncertainty
+  set period [[sta::find_clock clk] period]
+  set file [open $out w]
+  foreach copy $copies {
+    lassign [copy_clock_arrival $copy] early late count
+    set mean [expr {$side eq "max" ? $late : $early}]
+    puts "budgets: $copy clock arrival at $count registers, mean early [ps $early] ps, late [ps $late] ps at $corner"
+    foreach pin [get_pins $copy/*] {
+      set port [$pin port_name]
+      if {$port eq "clk"} continue
+      set direction [get_property $pin direction]
+      set group [regsub {\[\d+\]$} $port ""]
+      set key [expr {$direction eq "input" ? "input_ns" : "output_ns"}]
+      set budget [budget_of $port_rows $port $key func]
+      if {![llength $budget]} {
+        puts $file [list $copy $port $group $direction $side "no budget" {}]
+        continue
+      }
+      lassign $budget low high
+      set arrival [pin_arrival $copy $pin $side]
+      if {$arrival eq "" || [string match held* $arrival] || $arrival eq "unused"} {
+        puts $file [list $copy $port $group $direction $side [expr {$arrival eq "" ? "no arrival" : $arrival}] $budget]
+        continue
+      }
+      set relative [expr {$arrival - $mean}]
+      if {$direction eq "input"} {
+        set margin [expr {$side eq "max" ? $high * 1e-9 - $relative : $relative - $low * 1e-9}]
+      } elseif {$side eq "max"} {
+        set margin [expr {$period - $setup_uncertainty * 1e-9 - $high * 1e-9 - $relative}]
+      } else {
+        set margin [expr {$relative - ($hold_uncertainty - $low) * 1e-9}]
+      }
+      puts $file [list $copy $port $group $direction $side $margin $budget]
+    }
+  }
+  close $file
+}
+
+# One corner in this process
+proc time_corner {corner} {
+  global lib_dir lib_families macros part_netlist top_netlist copies no_parasitics part_spef top_spef work
+  set failures {}
+  sta::set_thread_count 1
+  suppress_msg 1212
+
+  # Read the corner's libraries
+  puts "flat $corner: reading libraries"
+  foreach vt {LVT RVT} {
+    foreach family $lib_families {
+      set path $lib_dir/asap7sc7p5t_[string map [list VT $vt CORNER $corner] $family]
+      if {![file readable $path]} { give_up "missing library $path" }
+      read_liberty $path
+    }
+  }
+  foreach macro $macros { read_liberty $lib_dir/$macro.lib }
+
+  # Link the top over its partitions
+  puts "flat $corner: reading $part_netlist and $top_netlist"
+  read_verilog $part_netlist
+  read_verilog $top_netlist
+  if {![link_design mps_top]} { give_up "mps_top does not link" }
+  foreach copy $copies {
+    set cell [get_cells -quiet $copy]
+    if {![llength $cell] || [get_property $cell ref_name] ne "mps_part"} { give_up "$top_netlist holds no mps_part $copy" }
+    if {![llength [get_cells -quiet $copy/*]]} { give_up "$copy is empty: is mps_part defined in $top_netlist too?" }
+  }
+
+  # Read parasitics, each copy from the partition's own SPEF. Read the top's
+  # first: OpenSTA joins a copy's nets to the top's nets at its pins only in
+  # that order, and a top SPEF read later replaces the copy's share.
+  if {$no_parasitics} {
+    puts "flat $corner: no parasitics read (FLAT_NO_PARASITICS)"
+  } else {
+    set reads [list $top_spef($corner) ""]
+    foreach copy $copies { lappend reads $part_spef($corner) $copy }
+    foreach {spef path} $reads {
+      puts "flat $corner: reading $spef[expr {$path eq "" ? "" : " into $path"}]"
+      set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+      sta::set_path_divider $divider
+      if {$path eq ""} { read_spef $spef } else { read_spef -path $path $spef }
+      sta::set_path_divider /
+    }
+    with_output_to_variable report { report_parasitic_annotation }
+    puts $report
+    if {![regexp {Found (\d+) unannotated drivers} $report -> missing]
+        || ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
+      give_up "report_parasitic_annotation could not be read"
+    }
+    if {$missing + $partial > 0} { lappend failures "$missing drivers without parasitics, $partial partly without" }
+  }
+
+  # Constrain mode func with propagated clocks and 5% OCV
+  puts "flat $corner: reading constraints/mps_top.sdc in mode func"
+  set ::env(SIGNOFF_MODE) func
+  set ::env(SCAN_EN_FREE) 0
+  set ::clock_tree_built 1
+  read_sdc constraints/mps_top.sdc
+  set_propagated_clock [all_clocks]
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late 1.05 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late 1.05 -net_delay
+
+  # Report setup at SS and hold at both corners
+  set checks [expr {$corner eq "SS" ? {setup max hold min} : {hold min}}]
+  foreach {check side} $checks {
+    set worst [sta::worst_slack_cmd $side]
+    set total [sta::total_negative_slack_cmd $side]
+    set failing [sta::endpoint_violation_count $side]
+    puts "\nflat $corner: $check, 10 worst paths"
+    report_checks -path_delay $side -group_path_count 10 -format summary
+    if {$worst > 1e-6} { give_up "no constrained $check path" }
+    set verdict [expr {$worst >= 0 ? "PASS" : "FAIL"}]
+    puts [format "check %-5s %s  worst %s ps  total %s ps  failing endpoints %d  %s" \
+      $check $corner [ps $worst] [ps $total] $failing $verdict]
+    if {$verdict ne "PASS"} { lappend failures "$check at $corner" }
+  }
+
+  # Measure the partition pins, latest at SS and earliest at FF
+  set side [expr {$corner eq "SS" ? "max" : "min"}]
+  puts "\nflat $corner: measuring partition pins against $::budget_file ($side bound)"
+  budget_margins $corner $side $work/budget_$corner.txt
+
+  if {[llength $failures]} { puts "FLAT $corner FAIL: [join $failures {, }]"; exit 1 }
+  puts "FLAT $corner PASS"
+}
+
+# Run one corner only, as the loop below asks each process to
+if {[setting FLAT_CORNER ""] ne ""} {
+  time_corner $::env(FLAT_CORNER)
+  exit 0
+}
+
+# Time each corner in a process of its own
+file mkdir $work
+set failures {}
+foreach corner $corners {
+  file delete $work/budget_$corner.txt
+  set ::env(FLAT_CORNER) $corner
+  set log [open $work/flat_$corner.log w]
+  set started [clock seconds]
+  set child [open "|[list [info nameofexecutable] -no_init -exit [info script]] 2>@1" r]
+  set last ""
+  while {[gets $child line] >= 0} {
+    puts $line
+    puts $log $line
+    set last $line
+  }
+  if {[catch {close $child}] || $last ne "FLAT $corner PASS"} {
+    set reason [expr {[regexp {^FLAT \S+ FAIL: (.*)$} $last -> reason] ? $reason : "$corner did not finish"}]
+    if {$reason ni $failures} { lappend failures $reason }
+  }
+  close $log
+  puts "flat $corner: [expr {[clock seconds] - $started}] s, log $work/flat_$corner.log"
+}
+unset ::env(FLAT_CORNER)
+
+# Combine the budget margins of both corners by copy and port group
+set rows {}
+foreach corner $corners {
+  if {![file readable $work/budget_$corner.txt]} { lappend failures "no budget margins from $corner"; continue }
+  set file [open $work/budget_$corner.txt]
+  while {[gets $file line] >= 0} { lappend rows $line }
+  close $file
+}
+foreach copy [expr {[llength $rows] ? $copies : {}}] {
+  puts "\nbudgets of $copy (margin in ps, worst pin)"
+  puts [format "  %-15s %-6s %-12s %-26s %-26s" group dir "budget ps" "max at SS" "min at FF"]
+  set copy_failures 0
+  set groups {}
+  foreach row $rows {
+    lassign $row row_copy port group direction side margin budget
+    if {$row_copy ne $copy} continue
+    dict set groups $group direction $direction
+    dict set groups $group budget $budget
+    if {![string is double -strict $margin]} {
+      if {[string match held* $margin] || $margin eq "unused"} {
+        if {![dict exists $groups $group $side]} { dict set groups $group $side $margin }
+        continue
+      }
+      dict set groups $group $side "$margin $port"
+      incr copy_failures
+      continue
+    }
+    set worst [expr {[dict exists $groups $group $side,margin] ? [dict get $groups $group $side,margin] : ""}]
+    if {$worst eq "" || $margin < $worst} {
+      dict set groups $group $side,margin $margin
+      dict set groups $group $side "[ps $margin] $port"
+    }
+    if {$margin < 0} { incr copy_failures }
+  }
+  foreach group [lsort [dict keys $groups]] {
+    set fields [dict get $groups $group]
+    set budget [lmap bound [dict get $fields budget] { format %.0f [expr {$bound * 1e3}] }]
+    set max [expr {[dict exists $fields max] ? [dict get $fields max] : "-"}]
+    set min [expr {[dict exists $fields min] ? [dict get $fields min] : "-"}]
+    puts [format "  %-15s %-6s %-12s %-26s %-26s" $group [dict get $fields direction] [join $budget ..] $max $min]
+  }
+  puts "budgets $copy: [expr {$copy_failures ? "FAIL at $copy_failures pins" : "PASS"}]"
+  if {$copy_failures} { lappend failures "budgets of $copy" }
+}
+
+if {$no_parasitics} { lappend failures "no parasitics" }
+if {[llength $failures]} {
+  puts "FLAT FAIL: [join $failures {, }]"
+  exit 1
+}
+puts "FLAT PASS"

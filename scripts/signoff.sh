@@ -1,0 +1,79 @@
+#!/usr/bin/env bash
+# Cleome-MPS sign-off of both levels
+set -uo pipefail
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+cores=${NUM_CORES:-8}
+out=build/reports
+mkdir -p "$out"
+verdicts=()
+failed=0
+
+# Keep one verdict line for an item
+verdict() {
+  verdicts+=("$(printf '%-22s %s' "$1" "$2")")
+  case "$2" in
+    PASS*|OPEN*) ;;
+    *) failed=1 ;;
+  esac
+}
+
+# Run an own check and take its last PASS or FAIL line
+own() {
+  local name=$1
+  shift
+  echo "signoff: running $name"
+  "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  local line
+  line=$(grep -E '(PASS|FAIL)' "$out/$name.log" | tail -n 1)
+  if [ $status -eq 0 ] && [ -n "$line" ] && ! grep -q FAIL <<< "$line"; then
+    verdict "$name" "PASS  $line"
+  else
+    verdict "$name" "FAIL  ${line:-no verdict} (exit $status, log $out/$name.log)"
+  fi
+}
+
+# Run the sign-off command on one level and take its verdict line
+level() {
+  local name=$1
+  echo "signoff: running signoff on $name"
+  signoff run "signoff/$name.toml" -j "$cores" ${SIGNOFF_RECORD:+--record} > "$out/signoff_$name.log" 2>&1
+  local line
+  line=$(grep -E '^SIGNOFF ' "$out/signoff_$name.log" | tail -n 1)
+  case "$line" in
+    "SIGNOFF PASS"*) verdict "signoff $name" "PASS" ;;
+    "SIGNOFF OPEN"*) verdict "signoff $name" "OPEN  (every miss is in signoff/pending)" ;;
+    *) verdict "signoff $name" "FAIL  ${line:-no verdict} (log $out/signoff_$name.log)" ;;
+  esac
+}
+
+# Build both levels to GDS
+echo "signoff: building mps_part and mps_top to GDS"
+if ! make --no-print-directory NUM_CORES="$cores" mps_part-eco mps_part-abstract mps_top-eco > "$out/build.log" 2>&1; then
+  tail -n 40 "$out/build.log"
+  echo "VERDICT build FAIL (log $out/build.log)"
+  exit 1
+fi
+verdict build "PASS"
+
+# Judge the partition first, since the top's levels check reads its run
+level mps_part
+level mps_top
+
+# Own checks of what the command does not measure
+own reset_x scripts/reset_x.sh
+own scan_mps_part make --no-print-directory scan-sim-mps_part
+own scan_mps_top make --no-print-directory scan-sim-mps_top
+own targets_mps_part make --no-print-directory check-targets-mps_part
+own targets_mps_top make --no-print-directory check-targets-mps_top
+own clocks_mps_part make --no-print-directory clock-report-mps_part
+own clocks_mps_top make --no-print-directory clock-report-mps_top
+own flat_timing make --no-print-directory flat-sta
+
+# Print one verdict line an item
+echo
+for line in "${verdicts[@]}"; do
+  echo "VERDICT $line"
+done
+exit $failed
