@@ -39,7 +39,8 @@ module mps_top
   logic [WORD_W-1:0]                  write_word;
   logic                               hold_samples;
   logic                               window_start;
-  logic [COUNT_WORD_W-1:0]            window_base;
+  logic [COUNT_WORD_W-1:0]            window_distance;
+  logic                               window_low_full;
   logic [WINDOW_WORD_W-1:0]           window_words;
   logic                               window_edge;
   logic                               window_end;
@@ -150,7 +151,8 @@ module mps_top
     .write_word       (write_word),
     .hold             (hold_samples),
     .window_start     (window_start),
-    .window_base      (window_base),
+    .window_distance  (window_distance),
+    .window_low_full  (window_low_full),
     .window_words     (window_words),
     .window_edge      (window_edge),
     .window_end       (window_end),
@@ -187,7 +189,8 @@ module mps_top
     .window_free_next    (window_free_next),
     .hold_samples        (hold_samples),
     .window_start        (window_start),
-    .window_base         (window_base),
+    .window_distance     (window_distance),
+    .window_low_full     (window_low_full),
     .window_words        (window_words),
     .window_edge         (window_edge),
     .error_valid         (error_valid),

@@ -24,7 +24,8 @@ module top_config
   input  logic                          window_free_next,
   output logic                          hold_samples,
   output logic                          window_start,
-  output logic [COUNT_WORD_W-1:0]       window_base,
+  output logic [COUNT_WORD_W-1:0]       window_distance,
+  output logic                          window_low_full,
   output logic [WINDOW_WORD_W-1:0]      window_words,
   output logic                          window_edge,
   output logic                          error_valid,
@@ -58,6 +59,9 @@ module top_config
   localparam logic [3:0] WORD_START = 4'd5;
   localparam int PASSES_MAX = BINS / (2 * LANES);
   localparam logic [COUNT_WORD_W-1:0] BUFFER_WORDS = COUNT_WORD_W'(BUFFER_CHIPS / 4);
+  localparam logic [COUNT_WORD_W-1:0] BUFFER_WORDS_LESS = BUFFER_WORDS - 1'b1;
+  localparam int HALF = COUNT_WORD_W / 2;
+  localparam logic [HALF-1:0] LOW_BEFORE_FULL = {{(HALF-1){1'b1}}, 1'b0};
 
   logic                             registered_ready;
   logic                             port_new;
@@ -96,12 +100,22 @@ module top_config
   logic                             window_ok;
   logic                             paths_ok;
   logic [COUNT_WORD_W-1:0]          stage_start;
-  logic [COUNT_WORD_W-1:0]          stage_start_less;
-  logic [COUNT_WORD_W-1:0]          stage_edge;
-  logic [COUNT_WORD_W-1:0]          stage_edge_less;
+  logic [COUNT_WORD_W-1:0]          stage_distance;
+  logic                             stage_low_full;
+  logic [COUNT_WORD_W-1:0]          load_step;
+  logic [COUNT_WORD_W-1:0]          load_start;
+  logic [COUNT_WORD_W-1:0]          load_sum;
+  logic [COUNT_WORD_W-2:0]          load_carry;
+  logic [COUNT_WORD_W-1:0]          load_carry_word;
+  logic [HALF:0]                    load_low;
+  logic [COUNT_WORD_W-HALF-1:0]     load_high;
+  logic [COUNT_WORD_W-HALF-1:0]     load_high_carry;
+  logic [COUNT_WORD_W-1:0]          load_distance;
+  logic                             load_low_full;
   logic [1:0]                       stage_chip_low;
   logic [1:0]                       stage_length_code;
   logic [WINDOW_WORD_W-1:0]         stage_words;
+  logic [WINDOW_WORD_W-1:0]         stage_words_less;
   logic [CHIP_W-1:0]                stage_pass_last;
   logic [PASSES_W-1:0]              stage_passes;
   logic [ENERGY_W-1:0]              stage_threshold;
@@ -118,9 +132,8 @@ module top_config
   logic                             complete;
   logic                             fields_ok;
   logic                             seeds_ok;
-  logic [COUNT_WORD_W-1:0]          distance_before;
-  logic [COUNT_WORD_W-1:0]          distance_after;
   logic                             held_before;
+  logic                             held_since_reset;
   logic                             held_after;
   logic                             window_held;
   logic                             pass;
@@ -263,16 +276,49 @@ module top_config
   always_ff @(posedge clk) begin
     if (word_valid && word_type == WORD_WINDOW) begin
       stage_start <= word[23:2];
-      stage_start_less <= word[23:2] - 1'b1;
-      stage_edge <= word[23:2] + BUFFER_WORDS;
-      stage_edge_less <= word[23:2] + BUFFER_WORDS - 1'b1;
       stage_chip_low <= word[1:0];
       stage_length_code <= word_code;
       stage_words <= WINDOW_WORD_W'({word_rounds, 4'b0} << word_code);
+      stage_words_less <= WINDOW_WORD_W'(({word_rounds, 4'b0} << word_code) - 1'b1);
       stage_pass_last <= CHIP_W'(({word_rounds, 6'b0} << word_code) - 1'b1);
       stage_passes <= word_passes;
       window_ok <= (word[1:0] == 2'd0) & (word_rounds != '0) & (word_rounds <= (7'd64 >> word_code))
                  & (word_passes != '0) & (word_passes <= PASSES_W'(PASSES_MAX));
+    end
+  end
+
+  // Track the distance from the window start to the word being filled
+  // The distance is taken when the window word is in the decoder and then
+  // steps with the count, so the check and the protection compare a
+  // register instead of subtracting from the count. The load adds
+  // fill_word, the inverted start and 1 + fill_step in carry-save form,
+  // and then adds the halves with a carry select.
+  assign load_step = COUNT_WORD_W'({fill_step, ~fill_step});
+  assign load_start = ~word[23:2];
+  assign load_sum = fill_word ^ load_start ^ load_step;
+  assign load_carry = (fill_word[COUNT_WORD_W-2:0] & load_start[COUNT_WORD_W-2:0])
+                    | (fill_word[COUNT_WORD_W-2:0] & load_step[COUNT_WORD_W-2:0])
+                    | (load_start[COUNT_WORD_W-2:0] & load_step[COUNT_WORD_W-2:0]);
+  assign load_carry_word = {load_carry, 1'b0};
+  assign load_low = {1'b0, load_sum[HALF-1:0]} + {1'b0, load_carry_word[HALF-1:0]};
+  assign load_high = load_sum[COUNT_WORD_W-1:HALF] + load_carry_word[COUNT_WORD_W-1:HALF];
+  assign load_high_carry = load_sum[COUNT_WORD_W-1:HALF] - ~load_carry_word[COUNT_WORD_W-1:HALF];
+  assign load_distance = {load_low[HALF] ? load_high_carry : load_high, load_low[HALF-1:0]};
+  assign load_low_full = &(load_sum[HALF-1:0] ^ load_carry_word[HALF-1:0]);
+
+  // Step the distance in halves
+  // The upper half steps on a registered flag of a full lower half, as the
+  // sample count does.
+  always_ff @(posedge clk) begin
+    if (word_valid && word_type == WORD_WINDOW) begin
+      stage_distance <= load_distance;
+      stage_low_full <= load_low_full;
+    end else if (fill_step) begin
+      stage_distance[HALF-1:0] <= stage_distance[HALF-1:0] + 1'b1;
+      stage_low_full <= stage_distance[HALF-1:0] == LOW_BEFORE_FULL;
+      if (stage_low_full) begin
+        stage_distance[COUNT_WORD_W-1:HALF] <= stage_distance[COUNT_WORD_W-1:HALF] + 1'b1;
+      end
     end
   end
 
@@ -291,15 +337,18 @@ module top_config
   // The window must lie within the last buffer of complete words, and
   // before the buffer has been filled once it must also start after reset.
   // The word being filled is fill_word + fill_step, so the distance is
-  // taken both ways and chosen by fill_step.
+  // tested both ways and chosen by fill_step. The test one word on treats a
+  // distance of all ones as outside, which matters only for an empty
+  // window, and that fails the field check first.
+  // Until the buffer has been filled, the count's word is below one buffer,
+  // so the test against it needs only the lower bits of the distance.
   assign complete = &have_state & &have_position & have_window & have_paths;
   assign fields_ok = window_ok & paths_ok;
   assign seeds_ok = &index_ok;
-  assign distance_before = fill_word - stage_start;
-  assign distance_after = fill_word - stage_start_less;
-  assign held_before = (distance_before >= COUNT_WORD_W'(stage_words)) & (distance_before <= BUFFER_WORDS);
-  assign held_after = (distance_after >= COUNT_WORD_W'(stage_words)) & (distance_after <= BUFFER_WORDS);
-  assign window_held = (fill_step ? held_after : held_before) & (filled | (distance_before <= fill_word));
+  assign held_since_reset = (stage_distance[COUNT_WORD_W-1:ADDRESS_W] == '0) & (stage_distance[ADDRESS_W-1:0] <= fill_word[ADDRESS_W-1:0]);
+  assign held_before = (stage_distance >= COUNT_WORD_W'(stage_words)) & (stage_distance <= BUFFER_WORDS);
+  assign held_after = (stage_distance >= COUNT_WORD_W'(stage_words_less)) & (stage_distance <= BUFFER_WORDS_LESS);
+  assign window_held = (fill_step ? held_after : held_before) & (filled | held_since_reset);
 
   always_comb begin
     pass = 1'b0;
@@ -343,9 +392,10 @@ module top_config
   // checked with that distance, since waiting for the other checks would
   // make the path too long, and a failed start loses only one cycle.
   assign window_start = check & pass;
-  assign window_base = stage_edge;
+  assign window_distance = stage_distance;
+  assign window_low_full = stage_low_full;
   assign window_words = stage_words;
-  assign window_edge = check & (fill_word == (fill_step ? stage_edge_less : stage_edge));
+  assign window_edge = check & (stage_distance == (fill_step ? BUFFER_WORDS_LESS : BUFFER_WORDS));
 
   // Hold the pending job
   // The fields are copied at every check, which keeps the check result off
@@ -400,6 +450,8 @@ module top_config
       assert (!error_create || !error_wait);
       assert (!seed_copy || !word_valid);
       assert (!port_valid || !registered_ready || move);
+      assert (!have_window || stage_distance == fill_word - stage_start);
+      assert (!have_window || stage_low_full == &stage_distance[HALF-1:0]);
     end
   end
 

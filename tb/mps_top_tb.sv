@@ -7,6 +7,13 @@ module mps_top_tb;
   localparam int RESET_CYCLES = 6;
   localparam int DRAIN_CYCLES = 500;
   localparam longint STAMP_MOD = 64'd1 << 24;
+  localparam longint BUFFER_CHIPS = 4096;
+
+  // Leave smp_ready free for this many cycles where a protection begins or ends, because the
+  // decoder's check latency and the replay latency are not part of the port contract.
+  localparam int START_SLACK = 8;
+  localparam int END_EARLY = 8;
+  localparam int END_LATE = 8;
 
   // Ports
   logic clk;
@@ -87,6 +94,18 @@ module mps_top_tb;
   bit ready_due;
   bit rpt_held;
   logic [63:0] rpt_held_data;
+
+  // Ready check state, one reset at a time
+  longint sample_count;
+  longint trace_start;
+  bit ready_trace[$];
+  longint count_trace[$];
+  longint word_cycles[$];
+  logic [63:0] words[$];
+  longint error_cycles[$];
+  logic [63:0] error_reports[$];
+  longint end_first[$];
+  longint end_last[$];
 
   // Report check state
   int report_index;
@@ -313,6 +332,271 @@ module mps_top_tb;
       fail($sformatf("report of unknown type %s", describe(actual)));
   endtask
 
+  // Window check of a start word, code 4 of the configuration checks
+  function automatic bit window_held(input longint count, input longint start, input longint length);
+    longint word;
+    longint distance;
+
+    word = (count - count % 4) % STAMP_MOD;
+    distance = ((word - start) % STAMP_MOD + STAMP_MOD) % STAMP_MOD;
+    if (distance < length || distance > BUFFER_CHIPS)
+      return 0;
+    if (count < BUFFER_CHIPS && distance > word)
+      return 0;
+    return 1;
+  endfunction
+
+  // Protection rule of the sample port
+  function automatic bit overwrites(input longint count, input longint start, input longint length);
+    longint word;
+
+    word = (count - count % 4) % STAMP_MOD;
+    return ((word - BUFFER_CHIPS - start) % STAMP_MOD + STAMP_MOD) % STAMP_MOD < length;
+  endfunction
+
+  // Sample count after the edge before a traced cycle
+  function automatic longint traced_count(input longint at);
+    if (at < trace_start)
+      return 0;
+    if (at - trace_start >= count_trace.size())
+      return count_trace[count_trace.size()-1];
+    return count_trace[at - trace_start];
+  endfunction
+
+  // Check smp_ready in every traced cycle of one reset against the protected windows. The jobs are
+  // rebuilt from the words sent, the error reports and the job-end stamps, so the check runs once
+  // the reset ends or the run does. A start word may be checked from the cycle after it arrives, or
+  // after the word ahead has left or the job ahead has started, up to START_SLACK cycles later. Its
+  // protection is certain from then up to END_EARLY cycles before the job's last chip is stamped, and
+  // possible from the earliest check up to END_LATE cycles after that chip. smp_ready must be 0 where
+  // a certain protection covers the word being filled, and 1 where no possible one does and no start
+  // word may be under check, since the decoder may hold the samples while it checks a window.
+  task automatic check_ready(input longint last_cycle, input bit run_end);
+    bit have_window;
+    bit have_paths;
+    bit [3:0] have_state;
+    bit [3:0] have_position;
+    logic [63:0] window;
+    logic [63:0] paths;
+    logic [15:0] code_index[4];
+    longint job_from[$];
+    longint job_sure_from[$];
+    longint job_sure_until[$];
+    longint job_until[$];
+    longint job_base[$];
+    longint job_length[$];
+    longint check_from[$];
+    longint check_to[$];
+    longint latest;
+    longint check_start;
+    longint check_end;
+    longint error_ahead_cycle;
+    longint previous_first;
+    longint previous_until;
+    logic [4:0] job_slot[$];
+    bit previous_profile;
+    longint first;
+    longint last;
+    longint length;
+    longint count;
+    bit error_ahead;
+    bit previous_job;
+    bit uncertain;
+    bit must_stop;
+    bit may_stop;
+    bit checking;
+    int errors_taken;
+    int jobs_taken;
+    int code;
+    int held;
+    int lost;
+    int decided;
+    int stopped;
+    int free_cycles;
+    logic [3:0] kind;
+
+    if (ready_trace.size() == 0)
+      return;
+    have_window = 0;
+    have_paths = 0;
+    have_state = '0;
+    have_position = '0;
+    window = '0;
+    paths = '0;
+    latest = 0;
+    error_ahead = 0;
+    error_ahead_cycle = 0;
+    previous_job = 0;
+    previous_first = 0;
+    previous_until = 0;
+    previous_profile = 0;
+    errors_taken = 0;
+    jobs_taken = 0;
+
+    // Replay the decoder on the words sent
+    foreach (words[i]) begin
+      kind = words[i][63:60];
+      if (latest < word_cycles[i])
+        latest = word_cycles[i];
+      if (error_ahead && latest < error_ahead_cycle)
+        latest = error_ahead_cycle;
+      error_ahead = 0;
+      code = 0;
+      case (kind)
+        4'd1: have_state[words[i][59:58]] = 1;
+        4'd2: begin
+          have_position[words[i][59:58]] = 1;
+          code_index[words[i][59:58]] = words[i][15:0];
+        end
+        4'd3: begin
+          have_window = 1;
+          window = words[i];
+        end
+        4'd4: begin
+          have_paths = 1;
+          paths = words[i];
+        end
+        4'd5: begin
+
+          // Wait behind a pending job
+          if (previous_job && latest < previous_first)
+            latest = previous_first;
+          check_start = latest - END_EARLY;
+          if (check_start <= word_cycles[i])
+            check_start = word_cycles[i] + 1;
+          check_end = latest + START_SLACK;
+          if (check_end > last_cycle)
+            check_end = last_cycle;
+          check_from.push_back(check_start);
+          check_to.push_back(check_end);
+          length = longint'(64 << window[25:24]) * longint'(window[32:26]);
+          uncertain = 0;
+
+          // Make the checks in their order
+          if (!(have_window && have_paths && &have_state && &have_position))
+            code = 1;
+          else if (window[1:0] != 0 || window[32:26] < 1 || window[32:26] > 64 || length > BUFFER_CHIPS
+                   || window[37:33] < 1 || window[37:33] * 2 * LANES > 1024 || paths[35:32] < 1 || paths[35:32] > 8)
+            code = 2;
+          else if (code_index[0][0] || code_index[1][0] || code_index[2][0] || code_index[3][0]
+                   || code_index[0] >= 38400 || code_index[1] >= 38400 || code_index[2] >= 38400 || code_index[3] >= 38400)
+            code = 3;
+          else begin
+            held = 0;
+            lost = 0;
+            for (longint t = check_start; t <= check_end; t++)
+              if (window_held(traced_count(t), longint'(window[23:0]), length))
+                held++;
+              else
+                lost++;
+            if (held == 0)
+              code = 4;
+            else if (lost > 0) begin
+              // The decoder latency decides this window check, so take the outcome from the reports
+              uncertain = 1;
+              if (errors_taken < error_reports.size() && error_reports[errors_taken][59:52] == {4'd4, 4'd5})
+                code = 4;
+              $display("note: start word at cycle %0d passes the window check in %0d and fails it in %0d of the cycles it may be checked in, taken as %s",
+                       word_cycles[i], held, lost, code == 0 ? "passed" : "refused");
+            end
+          end
+          have_window = 0;
+          have_paths = 0;
+          have_state = '0;
+          have_position = '0;
+
+          // Protect the window of a job
+          if (code == 0) begin
+            job_base.push_back(longint'(window[23:0]));
+            job_length.push_back(length);
+            job_from.push_back(check_start);
+            job_sure_from.push_back(uncertain ? last_cycle + 1 : latest + START_SLACK + 1);
+            if (jobs_taken < end_first.size()) begin
+              first = e0 + end_first[jobs_taken];
+              last = e0 + end_last[jobs_taken];
+              job_sure_until.push_back(last - END_EARLY);
+              job_until.push_back(last + END_LATE);
+              previous_first = first;
+            end
+            else begin
+              // Bound a job that a reset cut off. It starts once checked and once the job ahead has
+              // ended, unless a profile or a shared slot holds it back.
+              first = latest + START_SLACK;
+              if (previous_job && first <= previous_until)
+                first = previous_until + 1;
+              foreach (job_slot[j])
+                if (job_slot[j] == paths[40:36])
+                  first = last_cycle;
+              if (previous_job && previous_profile)
+                first = last_cycle;
+              job_sure_until.push_back(check_start + job_chips(window) - END_EARLY);
+              job_until.push_back(first + job_chips(window) + END_LATE);
+              previous_first = first;
+            end
+            job_slot.push_back(paths[40:36]);
+            previous_profile = paths[41];
+            previous_until = job_until[job_until.size()-1];
+            previous_job = 1;
+            jobs_taken++;
+          end
+        end
+        default: code = 5;
+      endcase
+
+      // Hold the next word until this word's error report has left
+      if (code != 0) begin
+        error_ahead = 1;
+        error_ahead_cycle = errors_taken < error_cycles.size() ? error_cycles[errors_taken] : last_cycle;
+        errors_taken++;
+      end
+    end
+
+    // Compare every traced cycle
+    decided = 0;
+    stopped = 0;
+    free_cycles = 0;
+    foreach (ready_trace[k]) begin
+      longint t;
+
+      t = trace_start + k;
+      if (t > last_cycle)
+        break;
+      count = count_trace[k];
+      must_stop = 0;
+      may_stop = 0;
+      foreach (job_base[j]) begin
+        if (!overwrites(count, job_base[j], job_length[j]))
+          continue;
+        if (t >= job_from[j] && t <= job_until[j])
+          may_stop = 1;
+        if (t >= job_sure_from[j] && t <= job_sure_until[j])
+          must_stop = 1;
+      end
+      if (must_stop && ready_trace[k])
+        fail($sformatf("smp_ready at cycle %0d is 1, must be 0: sample count %0d fills a word over a protected window",
+                       t, count));
+      checking = 0;
+      foreach (check_from[j])
+        if (t >= check_from[j] && t <= check_to[j])
+          checking = 1;
+      if (!may_stop && !checking && !ready_trace[k])
+        fail($sformatf("smp_ready at cycle %0d is 0, must be 1: sample count %0d, no protected window in the way",
+                       t, count));
+      if (must_stop)
+        stopped++;
+      if (must_stop || !(may_stop || checking))
+        decided++;
+      else
+        free_cycles++;
+    end
+    $display("cycle %0d: smp_ready checked in %0d cycles from cycle %0d (%0d of them at 0), %0d left free, %0d words, %0d jobs, %0d error reports",
+             cycle, decided, trace_start, stopped, free_cycles, words.size(), jobs_taken, errors_taken);
+    if (jobs_taken < end_first.size() || errors_taken < error_cycles.size()
+        || (run_end && (jobs_taken != end_first.size() || errors_taken != error_cycles.size())))
+      fail($sformatf("the words sent give %0d jobs and %0d errors, but %0d job ends and %0d error reports came",
+                     jobs_taken, errors_taken, end_first.size(), error_cycles.size()));
+  endtask
+
   // Measure the throughput from the first chip at the last stage of u_part3 to the last chip at the
   // first stage of u_part0. A chip stamped s is at stage k (of 4 x LANES) in cycle s + k + 1, and an
   // idle cycle between jobs leaves one stage empty in each cycle that it passes through the window.
@@ -379,11 +663,33 @@ module mps_top_tb;
       fail($sformatf("report %s changed to valid %0d data %s before it was taken",
                      describe(rpt_held_data), rpt_valid, describe(rpt_data)));
 
+    // Trace smp_ready against the sample count
+    if (e0_seen && cycle >= e0 + 3) begin
+      ready_trace.push_back(smp_ready);
+      count_trace.push_back(sample_count);
+    end
+
     // Take the transfers
     smp_fire = smp_valid && smp_ready;
     cfg_fire = cfg_valid && cfg_ready;
     rpt_fire = rpt_valid && rpt_ready;
     compare = reset_seen && !resetting && entry > last_reset_entry;
+    if (e0_seen) begin
+      if (smp_fire)
+        sample_count++;
+      if (cfg_fire) begin
+        word_cycles.push_back(cycle);
+        words.push_back(cfg_data);
+      end
+      if (rpt_fire && rpt_data[63:60] == 4'd3) begin
+        error_cycles.push_back(cycle);
+        error_reports.push_back(rpt_data);
+      end
+      if (rpt_fire && rpt_data[63:60] == 4'd2) begin
+        end_first.push_back(longint'(rpt_data[23:0]));
+        end_last.push_back(longint'(rpt_data[47:24]));
+      end
+    end
     if (smp_fire)
       chips_accepted++;
     if (cfg_fire) begin
@@ -400,6 +706,8 @@ module mps_top_tb;
 
     // Follow the reset
     if (!rst_n) begin
+      if (e0_seen)
+        check_ready(cycle, 0);
       reset_seen = 1;
       in_reset = 1;
       e0_seen = 0;
@@ -410,6 +718,16 @@ module mps_top_tb;
       in_reset = 0;
       e0_seen = 1;
       e0 = cycle;
+      sample_count = 0;
+      trace_start = cycle + 3;
+      ready_trace.delete();
+      count_trace.delete();
+      word_cycles.delete();
+      words.delete();
+      error_cycles.delete();
+      error_reports.delete();
+      end_first.delete();
+      end_last.delete();
     end
     quiet_due = in_reset || (e0_seen && cycle - e0 < 2);
     ready_due = e0_seen && cycle - e0 == 2;
@@ -433,6 +751,7 @@ module mps_top_tb;
       if (drain_left == 0) begin
         $display("%0d chips, %0d words, %0d start words, %0d jobs, %0d reports and %0d errors matched",
                  chips_accepted, entries.size(), start_words, jobs_ended, report_index, error_index);
+        check_ready(cycle, 1);
         if (workload)
           report_workload();
         $display("BENCH PASS");
@@ -572,6 +891,8 @@ module mps_top_tb;
     jobs_ended = 0;
     last_report_cycle = 0;
     drain_left = DRAIN_CYCLES;
+    sample_count = 0;
+    trace_start = 0;
 
     // Load the case
     setup();
