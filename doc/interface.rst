@@ -84,6 +84,15 @@ The sample count C is the number of chips accepted since reset, modulo 2\ :sup:`
 
 ``smp_ready`` is 0 when accepting the next chip would begin a word that overwrites a chip of a protected window. A window is protected from the cycle after its start command is accepted until the job's last chip has been replayed. With W the start of the word being filled (C rounded down to a multiple of 4), ``smp_ready`` is 0 while, for some protected job with start S and length N x M, ``(W - 4096 - S) mod 2^24 < N x M``.
 
+``smp_ready`` is also 0 in the cycle in which a start word is checked, whether the start passes or not. A chip transferred at the end of that cycle could complete the word one buffer ahead of a window that the check has just found held, and that word would overwrite the window's first chips. With the start word transferred at edge T, its check cycle is the one that ends at the latest of these edges:
+
+- T + 2.
+- R + 4, if the word transferred at edge T - 1 gave an error report and that report was transferred at edge R.
+- F - 4, where the first chip of the job of the last start word that passed before it is stamped in the cycle that ends at edge F.
+- L, where the last chip of the job of the start word that passed before that one is stamped in the cycle that ends at edge L.
+
+Cycle stamp s belongs to the cycle that ends at edge E0 + 2 + s. If ``(W - S) mod 2^24 = 4096`` in the check cycle, with S from the last window word accepted and rounded down to a multiple of 4, ``smp_ready`` is also 0 in the cycle after the check, even if the start fails. If no window word has been accepted since reset, ``smp_ready`` can be 0 in that cycle.
+
 Configuration words
 -------------------
 

@@ -39,9 +39,7 @@ module mps_top
   logic [WORD_W-1:0]                  write_word;
   logic                               hold_samples;
   logic                               window_start;
-  logic [COUNT_WORD_W-1:0]            window_distance;
-  logic                               window_low_full;
-  logic [WINDOW_WORD_W-1:0]           window_words;
+  logic [WINDOW_WORD_W-1:0]           window_distance;
   logic                               window_edge;
   logic                               window_end;
   logic                               window_free;
@@ -152,8 +150,6 @@ module mps_top
     .hold             (hold_samples),
     .window_start     (window_start),
     .window_distance  (window_distance),
-    .window_low_full  (window_low_full),
-    .window_words     (window_words),
     .window_edge      (window_edge),
     .window_end       (window_end),
     .window_free      (window_free),
@@ -190,8 +186,6 @@ module mps_top
     .hold_samples        (hold_samples),
     .window_start        (window_start),
     .window_distance     (window_distance),
-    .window_low_full     (window_low_full),
-    .window_words        (window_words),
     .window_edge         (window_edge),
     .error_valid         (error_valid),
     .error_code          (error_code),

@@ -24,9 +24,7 @@ module top_config
   input  logic                          window_free_next,
   output logic                          hold_samples,
   output logic                          window_start,
-  output logic [COUNT_WORD_W-1:0]       window_distance,
-  output logic                          window_low_full,
-  output logic [WINDOW_WORD_W-1:0]      window_words,
+  output logic [WINDOW_WORD_W-1:0]      window_distance,
   output logic                          window_edge,
   output logic                          error_valid,
   output logic [3:0]                    error_code,
@@ -199,8 +197,10 @@ module top_config
   end
 
   // Predict the check, and stop samples during it
-  // With no transfer in the check cycle, the count that the window check
-  // sees is the one that protection starts from. A start word is checked
+  // A chip taken in the check cycle could complete the word one buffer
+  // ahead of a window that the check finds held, and protection starts only
+  // in the next cycle. Stopping the samples also makes the count that the
+  // check sees the one that protection starts from. A start word is checked
   // at the earliest in the cycle after it moves, so the stop can be
   // predicted from the port register.
   assign hold_samples = (arriving | waiting) & ~(pending_valid & ~take) & window_free_next;
@@ -392,9 +392,7 @@ module top_config
   // checked with that distance, since waiting for the other checks would
   // make the path too long, and a failed start loses only one cycle.
   assign window_start = check & pass;
-  assign window_distance = stage_distance;
-  assign window_low_full = stage_low_full;
-  assign window_words = stage_words;
+  assign window_distance = stage_distance[WINDOW_WORD_W-1:0];
   assign window_edge = check & (stage_distance == (fill_step ? BUFFER_WORDS_LESS : BUFFER_WORDS));
 
   // Hold the pending job
@@ -452,6 +450,7 @@ module top_config
       assert (!port_valid || !registered_ready || move);
       assert (!have_window || stage_distance == fill_word - stage_start);
       assert (!have_window || stage_low_full == &stage_distance[HALF-1:0]);
+      assert (!window_start || stage_distance <= BUFFER_WORDS);
     end
   end
 

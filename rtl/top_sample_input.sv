@@ -25,9 +25,7 @@ module top_sample_input
   output logic [WORD_W-1:0]         write_word,
   input  logic                      hold,
   input  logic                      window_start,
-  input  logic [COUNT_WORD_W-1:0]   window_distance,
-  input  logic                      window_low_full,
-  input  logic [WINDOW_WORD_W-1:0]  window_words,
+  input  logic [WINDOW_WORD_W-1:0]  window_distance,
   input  logic                      window_edge,
   input  logic                      window_end,
   output logic                      window_free,
@@ -36,9 +34,8 @@ module top_sample_input
 
   localparam int COUNT_HALF = COUNT_W / 2;
   localparam logic [COUNT_HALF-1:0] LOW_BEFORE_FULL = {{(COUNT_HALF-1){1'b1}}, 1'b0};
-  localparam int DISTANCE_HALF = COUNT_WORD_W / 2;
-  localparam logic [DISTANCE_HALF-1:0] DISTANCE_BEFORE_FULL = {{(DISTANCE_HALF-1){1'b1}}, 1'b0};
-  localparam logic [COUNT_WORD_W-1:0] BUFFER_WORDS_LESS = COUNT_WORD_W'(BUFFER_CHIPS / 4 - 1);
+  localparam logic [WINDOW_WORD_W-1:0] BUFFER_WORDS = WINDOW_WORD_W'(BUFFER_CHIPS / 4);
+  localparam logic [WINDOW_WORD_W-1:0] BUFFER_WORDS_LESS = BUFFER_WORDS - 1'b1;
 
   logic                                 take;
   logic                                 chip_valid;
@@ -49,10 +46,7 @@ module top_sample_input
   logic                                 step_taken;
   logic [2:0][SAMPLE_W-1:0]             packed_chips;
   logic [1:0]                           window_valid;
-  logic [1:0][COUNT_WORD_W-1:0]         window_distance_q;
-  logic [1:0]                           window_low_full_q;
-  logic [1:0][WINDOW_WORD_W-1:0]        window_words_q;
-  logic [1:0][WINDOW_WORD_W-1:0]        window_words_less_q;
+  logic [1:0][WINDOW_WORD_W-1:0]        window_distance_q;
   logic                                 window_oldest;
   logic                                 window_slot;
   logic [1:0]                           window_block;
@@ -153,47 +147,31 @@ module top_sample_input
 
   // Keep free slots loaded with the window being checked
   // The start of a window then only sets its valid bit. Each slot keeps the
-  // distance from the window start to the count's word and steps it in
-  // halves with the count, as the decoder does.
+  // distance from the window start to the count's word and steps it with
+  // the count. A window passes its check at most one buffer behind the word
+  // being filled and stops the samples once it is exactly one buffer behind,
+  // so a valid slot never holds more than 1,024 words and 11 bits suffice.
   for (genvar i = 0; i < 2; i++) begin : g_load
-    logic [COUNT_WORD_W-1:0] distance_held;
-    logic                    low_full_held;
+    logic [WINDOW_WORD_W-1:0] distance_held;
 
     assign distance_held = window_valid[i] ? window_distance_q[i] : window_distance;
-    assign low_full_held = window_valid[i] ? window_low_full_q[i] : window_low_full;
 
     always_ff @(posedge clk) begin
-      window_distance_q[i] <= distance_held;
-      window_low_full_q[i] <= low_full_held;
       if (fill_step) begin
-        window_distance_q[i][DISTANCE_HALF-1:0] <= distance_held[DISTANCE_HALF-1:0] + 1'b1;
-        window_low_full_q[i] <= distance_held[DISTANCE_HALF-1:0] == DISTANCE_BEFORE_FULL;
-        if (low_full_held) begin
-          window_distance_q[i][COUNT_WORD_W-1:DISTANCE_HALF] <= distance_held[COUNT_WORD_W-1:DISTANCE_HALF] + 1'b1;
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!window_valid[i]) begin
-        window_words_q[i] <= window_words;
-        window_words_less_q[i] <= window_words - 1'b1;
+        window_distance_q[i] <= distance_held + 1'b1;
+      end else begin
+        window_distance_q[i] <= distance_held;
       end
     end
   end
 
   // Test the next word against each window, for both possible words
-  // The next word would overwrite a window when its distance from the
-  // window start lies in one buffer plus the window. A window holds at most
-  // one buffer, so only the lower bits of the distance are compared.
+  // The next word would overwrite a window when it lies one buffer ahead of
+  // the window start. The distance never passes that point, so the window
+  // length takes no part.
   for (genvar i = 0; i < 2; i++) begin : g_window
-    logic [COUNT_WORD_W-1:0] distance;
-    logic                    second_buffer;
-
-    assign distance = window_distance_q[i];
-    assign second_buffer = distance[COUNT_WORD_W-1:ADDRESS_W] == 1;
-    assign window_block[i] = window_valid[i] & second_buffer & ({1'b0, distance[ADDRESS_W-1:0]} < window_words_q[i]);
-    assign window_block_step[i] = window_valid[i] & ((distance == BUFFER_WORDS_LESS) | (second_buffer & ({1'b0, distance[ADDRESS_W-1:0]} < window_words_less_q[i])));
+    assign window_block[i] = window_valid[i] & (window_distance_q[i] >= BUFFER_WORDS);
+    assign window_block_step[i] = window_valid[i] & (window_distance_q[i] >= BUFFER_WORDS_LESS);
   end
 
   // Register ready for the word that the next cycle fills
@@ -222,6 +200,8 @@ module top_sample_input
       assert (!window_end || |window_valid);
       assert (!window_start || window_free);
       assert (count_low_full == &count[COUNT_HALF-1:0]);
+      assert (!window_valid[0] || window_distance_q[0] <= BUFFER_WORDS);
+      assert (!window_valid[1] || window_distance_q[1] <= BUFFER_WORDS);
     end
   end
 
