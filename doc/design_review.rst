@@ -1,7 +1,7 @@
 Cleome-MPS design review
 ========================
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R10 come from the first review. S1 to S5 come from a second review of the revised plan. Each row gives the failing case, its severity, the fix now in *Cleome-MPS design* and *Cleome-MPS interface* (or the reason for none), and the testbench run, model test or sign-off check that covers it.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R10 come from the first review. S1 to S5 come from a second review of the revised plan. T1 to T7 come from a third review, of the change that registers each configuration word before its type is read and gives the report output two registers. Each row gives the failing case, its severity, the fix now in *Cleome-MPS design* and *Cleome-MPS interface* (or the reason for none), and the testbench run, model test or sign-off check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,38 @@ The plan was reviewed against the requirements before design work began, by work
      - serious
      - The top reads each partition's list as soon as that partition's list is complete and merges it straight into the job's path set, so the list is free 117 - L cycles before the job after next inserts into it (69 cycles measured at 48 lanes). No job waits for a list. The peak sorter keeps two path sets at up to 32 lanes and three above, and an assertion in the reader fires if a list is still unread when its reuse could begin.
      - Bench runs ``short_jobs`` and ``workload``
+   * - T1
+     - A start word transferred at edge t with W - S = 4096 at its check, and a chip accepted in the check cycle, completes the buffer word over the window's first four chips after check 4 has passed. The Samples and Configuration sections gave different first cycles of protection.
+     - serious
+     - No fault in the design: ``smp_ready`` is 0 in the check cycle of every start word, so no chip is transferred between the check and the start of protection. Both sections now state one rule, with the check cycle given exactly and check 4 taken with W of the check cycle.
+     - Bench run ``window`` (checks at W - S = 4096 with C mod 4 = 0 to 3, and 4100), per-cycle ``smp_ready`` check in every run
+   * - T2
+     - A word behind a failing start word could, as written, raise a second error report while the first still waited.
+     - moderate
+     - No fault in the design. The text now says that a word takes effect only after the word ahead has been checked and any error report it gave has been transferred on ``rpt_``.
+     - Assertion in the decoder that no error is raised while one waits
+   * - T3
+     - The priority of error reports over path, profile and job-end reports depended on when a report was loaded, which the ports do not show.
+     - moderate
+     - The rule is now a bound at the ports: an error report goes ahead of every other report except at most two transferred after the edge that ends the decode cycle of its word.
+     - Not yet a bench check
+   * - T4
+     - A profile read issued while one output register was free could lose its answer if an error report took that register first.
+     - moderate
+     - No fault in the design: answers go into a four-word report queue whose places are reserved when a read is issued, and error reports have a register of their own. The interface now states that no report is lost while ``rpt_ready`` is 0.
+     - Bench run ``pending`` (54 reports held back for 1,500 cycles, all arrive in order). An error report during a profile readout is not yet a bench case
+   * - T5
+     - A start word directly behind another start word had two readings of when it waits and when it is refused.
+     - minor
+     - It waits as any start word does and is then refused with error code 1, since the first start word's checks mark the staging set empty.
+     - Not yet a bench case
+   * - T6
+     - The documents did not say that reset drops a word held behind a waiting start word, or a waiting error report.
+     - minor
+     - No fault in the design. The interface now states that every word transferred up to the first edge that samples ``rst_n`` low is dropped, with any error report not yet transferred.
+     - Bench run ``reset`` (resets with jobs running). A word held behind a waiting start word at reset is not yet a bench case
+   * - T7
+     - The pending job's seeds could have been read from the staging set after the next job's words changed it.
+     - minor
+     - No fault in the design: the job's fields are copied at the check and the seeds into each code generator one cycle later. The plan states it.
+     - Bench runs ``pending`` and ``short_jobs``

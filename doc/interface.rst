@@ -59,7 +59,7 @@ Top-level ports
 Reset
 -----
 
-``rst_n`` is registered twice at the top and once more in each partition. Call E0 the first rising edge at which ``rst_n`` is sampled 1 after a reset. From the first edge that samples ``rst_n`` low up to and including edge E0+2, ``smp_ready``, ``cfg_ready`` and ``rpt_valid`` are 0. ``smp_ready`` and ``cfg_ready`` are 1 in the cycle that follows edge E0+2, so the first transfer on either port can take place at edge E0+3. A reset ends every job, running or pending, clears the staging set, the sample count, the pass parity, the candidate lists and every pointer, and drops reports that have not been transferred. The contents of the SRAMs are not cleared. Every lane clock gate is enabled while reset is asserted.
+``rst_n`` is registered twice at the top and once more in each partition. Call E0 the first rising edge at which ``rst_n`` is sampled 1 after a reset. From the first edge that samples ``rst_n`` low up to and including edge E0+2, ``smp_ready``, ``cfg_ready`` and ``rpt_valid`` are 0. ``smp_ready`` and ``cfg_ready`` are 1 in the cycle that follows edge E0+2, so the first transfer on either port can take place at edge E0+3. A reset ends every job, running or pending, clears the staging set, the sample count, the pass parity, the candidate lists and every pointer, and drops reports that have not been transferred. Every configuration word transferred up to and including the first edge that samples ``rst_n`` low is dropped, among them a start word waiting in the decoder and the word behind it, and so is an error report that has not been transferred. No report sent after the reset refers to a word or job from before it. The contents of the SRAMs are not cleared. Every lane clock gate is enabled while reset is asserted.
 
 Samples
 -------
@@ -82,16 +82,9 @@ Each transfer carries one chip: two antennas, each with an on-time sample and a 
 
 The sample count C is the number of chips accepted since reset, modulo 2\ :sup:`24`. Chip number c (the chip accepted when C was c) is stored at word ``c[11:2]`` of the sample buffer, which holds 4,096 chips. The chips held are the 4,096 accepted before the last four-chip word boundary, so a chip is held until chip ``c + 4096`` rounded down to a multiple of 4 is accepted.
 
-``smp_ready`` is 0 when accepting the next chip would begin a word that overwrites a chip of a protected window. A window is protected from the cycle after its start command is accepted until the job's last chip has been replayed. With W the start of the word being filled (C rounded down to a multiple of 4), ``smp_ready`` is 0 while, for some protected job with start S and length N x M, ``(W - 4096 - S) mod 2^24 < N x M``.
+``smp_ready`` is 0 when accepting the next chip would begin a word that overwrites a chip of a protected window. A window is protected from the cycle after the check cycle of its start word (section Configuration words) until the job's last chip has been replayed. In each cycle, let C count the chips transferred up to the edge that begins the cycle, and let W be the start of the word being filled (C rounded down to a multiple of 4). ``smp_ready`` is 0 while, for some protected job with start S and length N x M, ``(W - 4096 - S) mod 2^24 < N x M``.
 
-``smp_ready`` is also 0 in the cycle in which a start word is checked, whether the start passes or not. A chip transferred at the end of that cycle could complete the word one buffer ahead of a window that the check has just found held, and that word would overwrite the window's first chips. With the start word transferred at edge T, its check cycle is the one that ends at the latest of these edges:
-
-- T + 2.
-- R + 4, if the word transferred at edge T - 1 gave an error report and that report was transferred at edge R.
-- F - 4, where the first chip of the job of the last start word that passed before it is stamped in the cycle that ends at edge F.
-- L, where the last chip of the job of the start word that passed before that one is stamped in the cycle that ends at edge L.
-
-Cycle stamp s belongs to the cycle that ends at edge E0 + 2 + s. If ``(W - S) mod 2^24 = 4096`` in the check cycle, with S from the last window word accepted and rounded down to a multiple of 4, ``smp_ready`` is also 0 in the cycle after the check, even if the start fails. If no window word has been accepted since reset, ``smp_ready`` can be 0 in that cycle.
+``smp_ready`` is also 0 in the check cycle of every start word, whether the start passes or not. No chip can therefore be transferred between the check and the start of the protection, and check 4 uses W of the check cycle. If ``(W - S) mod 2^24 = 4096`` in the check cycle, with S from the last window word accepted and rounded down to a multiple of 4, ``smp_ready`` is also 0 in the cycle after the check, even if the start fails. If no window word has been accepted since reset, ``smp_ready`` can be 0 in that cycle.
 
 Configuration words
 -------------------
@@ -134,11 +127,21 @@ Words of types 1 to 4 are written into a staging set and overwrite any earlier w
    * - 3
      - Each partition's code index is even and below 38,400
    * - 4
-     - The window is written and still held: ``N x M <= (W - S) mod 2^24 <= 4096``, with W the start of the word being filled, and ``(W - S) mod 2^24 <= W`` while fewer than 4,096 chips have been accepted since reset
+     - The window is written and still held: ``N x M <= (W - S) mod 2^24 <= 4096``, with W of the check cycle (section Samples), and ``(W - S) mod 2^24 <= W`` while fewer than 4,096 chips have been accepted since reset
 
-A word of type 0 or 6 to 15 is dropped with an error report of code 5. A start word that passes every check makes the job pending. A start word that fails sends one error report and starts nothing. Either way, the staging set is marked empty, so the next start needs a complete set again.
+A word of type 0 or 6 to 15 is dropped with an error report of code 5. A start word that passes every check makes the job pending. The job's window, paths word and seeds are copied out of the staging set at that point, so words sent after the start word go to the next job and never change a pending or running job. A start word that fails sends one error report and starts nothing. Either way, the staging set is marked empty, so the next start needs a complete set again.
 
-The decoder registers each word before it reads its type, so ``cfg_ready`` can still be 1 in the cycle after a start word or a word of an unknown type has been transferred, and one more word can be transferred in that cycle. That word takes effect only after the word ahead of it has been checked or its error report has been sent. A start word that is accepted while a job is pending waits in the decoder until the pending job has started, and apart from that one cycle ``cfg_ready`` is 0 until then. The checks are made when it leaves that wait, and a window that passes is protected from the next cycle on. ``cfg_ready`` is also 0 while an error report is waiting to be sent, so at most one error report is outstanding.
+The decoder registers each word before it reads its type, and it handles the word in its decode cycle, which for a start word is called its check cycle. With the word transferred at edge T, the decode cycle is the one that ends at the latest of these edges:
+
+- T + 2.
+- R + 4, if the word transferred at edge T - 1 gave an error report and that report was transferred at edge R.
+- P + 2, if the word transferred at edge T - 1 is a start word that passed, with its check cycle ending at edge P.
+- For a start word, F - 4, where the first chip of the job of the last start word that passed before it is stamped in the cycle that ends at edge F.
+- For a start word, L, where the last chip of the job of the start word that passed before that one is stamped in the cycle that ends at edge L.
+
+Cycle stamp s belongs to the cycle that ends at edge E0 + 2 + s. A word therefore takes effect only after the word ahead of it has been checked and any error report that the word ahead gave has been transferred on ``rpt_``, so at most one error report is outstanding. ``cfg_ready`` can still be 1 in the cycle after a start word or a word of an unknown type has been transferred, so one more word can be transferred behind it. Apart from that cycle, ``cfg_ready`` stays 0 until the word has been decoded and any error report that it gave has been transferred. A start word can therefore wait in the decoder for a long time, for example while a job is pending.
+
+A start word transferred directly behind another start word waits as given above and is then refused with error code 1. The checks of the first start word mark the staging set empty, and no word can enter the staging set between the two.
 
 Jobs
 ----
@@ -197,7 +200,7 @@ Finger assignment walks the eight paths in order. A path is kept when its energy
 
 The cycle stamp is a 24-bit count of cycles since reset, taken in the cycle in which a chip is presented at ``dl_in`` of ``u_part0``. A job's first and last chips are those of its first and last passes, so for a job with no idle cycle, last minus first is W x N x M - 1, and the first chip of the next job is stamped one after the last of this one.
 
-Reports of one job keep the order above, and jobs are reported in the order they started. An error report is sent ahead of every path, profile or job-end report that is waiting, except for at most two that have already been loaded into the output registers. The order between error reports and the reports of a job is otherwise free.
+Reports of one job keep the order above, and jobs are reported in the order they started. An error report is transferred ahead of every path, profile or job-end report, except at most two that are transferred after the edge that ends the decode cycle of its word. The order between error reports and the reports of a job is otherwise free. No report is lost or overwritten while ``rpt_ready`` is 0, however long it stays 0, and only a reset drops reports.
 
 Partition ports
 ---------------

@@ -177,10 +177,12 @@ A job's entries merge in the order of partition number and then list position, b
 
 Finger assignment takes jobs in the order they started. It walks the slot from the strongest path, applies the job's threshold T, minimum separation D and finger count F, and sends the reports in the order given in *Cleome-MPS interface*, section Paths and reports. A job's T, D, F, slot, profile flag and cycle stamps travel with it. If the job asked for a profile, the reader then reads every used bin of partitions 0 to 3 with ``cl_cmd`` = 2, and issues each read only when the report path has room for its answer.
 
+Path, profile and job-end reports pass through a report queue of four words into two output registers, from which ``rpt_`` is driven. Each path read and each profile read reserves a place in the queue when it is issued, so its answer always has room. An error report waits in its own register and takes the next free output register ahead of the queue, so it never takes a place promised to an answer. It overtakes every report still in the queue, and the bound on the reports that go ahead of it is given in *Cleome-MPS interface*, section Paths and reports.
+
 Jobs and configuration
 ----------------------
 
-You configure a job with packet words on ``cfg_``: a seed-state and a seed-position word for each partition, a job-window word, a job-paths word and a start word. The formats, the checks and their error codes are given in *Cleome-MPS interface*, section Configuration words. Words of types 1 to 4 go into the staging set, and a later word of the same type and partition replaces an earlier one. A start word is checked against the whole staging set, and the first check that fails gives the error code. A start word that passes makes the job pending. A start word that fails sends one error report and starts nothing. Either way the staging set is marked empty, and the next start needs a complete set again. ``cfg_ready`` is 0 while an error report waits to be sent.
+You configure a job with packet words on ``cfg_``: a seed-state and a seed-position word for each partition, a job-window word, a job-paths word and a start word. The formats, the checks and their error codes are given in *Cleome-MPS interface*, section Configuration words. Words of types 1 to 4 go into the staging set, and a later word of the same type and partition replaces an earlier one. A start word is checked against the whole staging set, and the first check that fails gives the error code. A start word that passes makes the job pending. Its window, paths word and seeds are copied out of the staging set at the check, the seeds into each code generator's own pending registers one cycle later, when no word can enter the staging set. Words for the next job can therefore follow the start word at once, and none of them changes the pending or the running job. A start word that fails sends one error report and starts nothing. Either way the staging set is marked empty, and the next start needs a complete set again. ``cfg_ready`` is 0 while an error report waits to be sent, and no word behind the one that gave it is decoded until it has left, so at most one error report is outstanding.
 
 At most one job runs and one is pending. A pending job starts in the cycle after the running job's last chip, when both of these hold, and otherwise in the first cycle in which they do:
 
@@ -191,14 +193,14 @@ At the pending job's first chip, each generator loads the job's seed into its wa
 
 If you send a start word while a job is pending, the decoder holds it until the pending job has started, and ``cfg_ready`` is 0 from the cycle after next until then (the decoder registers each word before it reads the type, so one more word can be taken and waits behind it). Its checks, the window check included, are made when it leaves the wait. If it passes, it becomes the pending job, and its window is protected from the next cycle. While the word waits, its window is not protected, and the sample stream can overwrite it, in which case the job is refused with error 4.
 
-A window is protected from the cycle after its start word passes the checks until the job's last chip has been replayed. At most two windows are protected at a time, those of the running and the pending job. ``smp_ready`` is 0 while accepting the next chip would begin a buffer word that overwrites a chip of a protected window (the exact rule is in *Cleome-MPS interface*, section Samples). The replay reads one of the four sample SRAMs in one cycle of every four, and the packer writes at most one word every four cycles. Replay reads have priority, and a write that meets a read waits one cycle in the holding register.
+A window is protected from the cycle after the check cycle of its start word until the job's last chip has been replayed. The decoder predicts the check one cycle ahead and holds ``smp_ready`` at 0 in the check cycle, so that no chip is taken between the check and the start of the protection, and the count that the check sees is the one that the protection starts from. At most two windows are protected at a time, those of the running and the pending job. ``smp_ready`` is 0 while accepting the next chip would begin a buffer word that overwrites a chip of a protected window (the exact rule is in *Cleome-MPS interface*, section Samples). The replay reads one of the four sample SRAMs in one cycle of every four, and the packer writes at most one word every four cycles. Replay reads have priority, and a write that meets a read waits one cycle in the holding register.
 
 Reset
 -----
 
 ``rst_n`` is synchronous and active low, and you must hold it low for at least four cycles. The top registers it twice and drives the four partitions, and each partition registers it once more before its fan-out. No flop has an asynchronous reset, since the ASAP7 scan flops have none. Every lane clock gate is enabled while reset is asserted, so that the gated flops are cleared.
 
-A reset ends the running and the pending job and drops a start word waiting in the decoder. It empties the staging set and clears the sample count, the cycle count, the pass parity in the generators and in the lanes, the partitions' candidate lists, the reader's buffers, the sorter's sets and all pointers. Reports that have not been transferred are dropped. The SRAM contents are not cleared.
+A reset ends the running and the pending job and drops every word held in the decoder, a waiting start word and the word behind it included, as well as an error report that waits to be sent. It empties the staging set and clears the sample count, the cycle count, the pass parity in the generators and in the lanes, the partitions' candidate lists, the reader's buffers, the sorter's sets and all pointers. Reports that have not been transferred are dropped. The SRAM contents are not cleared.
 
 Let E0 be the first rising edge that samples ``rst_n`` high. The top's logic runs from edge E0+2 and the partitions' from edge E0+3. ``smp_ready``, ``cfg_ready`` and ``rpt_valid`` are forced to 0 from the first register stage and fall at the first edge that samples ``rst_n`` low. ``smp_ready`` and ``cfg_ready`` are set at edge E0+2, so the first sample or configuration word is transferred at edge E0+3 at the earliest, when the logic behind both ports is out of reset. No job can reach a partition before then.
 

@@ -88,9 +88,10 @@ def directive(word):
 
 
 class Envelope:
-    def __init__(self, chips, entries, lanes, latency, cache=None):
+    def __init__(self, chips, entries, lanes, latency, cache=None, check_counts=None):
         self.chips = np.asarray(chips, dtype=np.uint32)
         self.entries = entries
+        self.check_counts = {} if check_counts is None else check_counts
         self.latency = latency
         self.searcher = Searcher(self.chips, lanes, cache)
         self.ready_pattern = np.random.default_rng(latency.ready_seed)
@@ -270,8 +271,11 @@ class Envelope:
         window = self.searcher.staging.get((JOB_WINDOW, 0), 0)
         start = bits(window, 23, 0)
         chips = (64 << bits(window, 25, 24)) * bits(window, 32, 26)
-        verdict = self.searcher.word(word, self.count)
-        trace.checks.append(Check(index, t, self.count, start, chips, verdict, stream_done))
+
+        # Take the count that the bench sets up for a start checked at the buffer's edge
+        count = self.check_counts.get(index, self.count)
+        verdict = self.searcher.word(word, count)
+        trace.checks.append(Check(index, t, count, start, chips, verdict, stream_done))
         if isinstance(verdict, Outcome):
             self.pending = Running(verdict, t)
         else:

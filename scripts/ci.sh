@@ -65,9 +65,9 @@ step model_tests python3 -m pytest -q model/tests
 step cases_current python3 model/make_cases.py --check
 step reset_x scripts/reset_x.sh
 
-# Testbench and mutants at the top, the bench in place at the partition
-signoff_step signoff_top_bench signoff/mps_top.toml --only lock,design,bench,mutants -j 6 --out "$out/signoff_top_bench"
-signoff_step signoff_part_bench signoff/mps_part.toml --only lock,design,bench -j 4 --out "$out/signoff_part_bench"
+# Testbench, coverage and mutants at the top, bench and coverage at the partition
+signoff_step signoff_top_bench signoff/mps_top.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/signoff_top_bench"
+signoff_step signoff_part_bench signoff/mps_part.toml --only lock,design,bench,coverage -j 4 --out "$out/signoff_part_bench"
 
 # Early constraint check of the top on its synthesized netlist
 wait $top_pid

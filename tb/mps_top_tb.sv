@@ -9,11 +9,9 @@ module mps_top_tb;
   localparam longint STAMP_MOD = 64'd1 << 24;
   localparam longint BUFFER_CHIPS = 4096;
 
-  // Leave smp_ready free for this many cycles where a protection begins or ends, because the
-  // decoder's check latency and the replay latency are not part of the port contract.
-  localparam int START_SLACK = 8;
+  // Leave smp_ready free for this many cycles before the last chip of a job is stamped, because
+  // the replay latency ahead of the delay line is not part of the port contract.
   localparam int END_EARLY = 8;
-  localparam int END_LATE = 8;
 
   // Ports
   logic clk;
@@ -283,10 +281,11 @@ module mps_top_tb;
     if (actual[63:48] != expected[63:48] || span != longint'(expected[47:24]))
       fail($sformatf("report %0d: expected %s, got %s (last - first must be %0d, is %0d)",
                      report_index, describe(expected), describe(actual), expected[47:24], span));
-    // Check the stamps against the time since reset and the job before
-    if (cycle - e0 < STAMP_MOD && last > cycle - e0)
-      fail($sformatf("job end %s stamps a chip %0d cycles after reset, but the report left at cycle %0d after reset",
-                     describe(actual), last, cycle - e0));
+    // Check the stamps against the time since reset and the job before. Stamp s belongs to the
+    // cycle that ends at edge E0 + 2 + s.
+    if (cycle - e0 < STAMP_MOD && e0 + 2 + last >= cycle)
+      fail($sformatf("job end %s stamps its last chip at edge %0d, but the report left at edge %0d",
+                     describe(actual), e0 + 2 + last, cycle));
     if (jobs_ended > 0) begin
       gap = (first - last_stamps[jobs_ended-1] + STAMP_MOD) % STAMP_MOD;
       if (gap == 0 || gap >= STAMP_MOD / 2)
@@ -363,16 +362,20 @@ module mps_top_tb;
     return count_trace[at - trace_start];
   endfunction
 
-  // Check smp_ready in every traced cycle of one reset against the protected windows. The jobs are
-  // rebuilt from the words sent, the error reports and the job-end stamps, so the check runs once
-  // the reset ends or the run does. A start word may be checked from the cycle after it arrives, or
-  // after the word ahead has left or the job ahead has started, up to START_SLACK cycles later. Its
-  // protection is certain from then up to END_EARLY cycles before the job's last chip is stamped, and
-  // possible from the earliest check up to END_LATE cycles after that chip. smp_ready must be 0 where
-  // a certain protection covers the word being filled, and 1 where no possible one does and no start
-  // word may be under check, since the decoder may hold the samples while it checks a window.
+  // Check smp_ready in every traced cycle of one reset against the rules of the Samples section.
+  // The start checks and the jobs are rebuilt from the words sent, the error reports and the
+  // job-end stamps, so the check runs once the reset ends or the run does. Stamp s belongs to the
+  // cycle that ends at edge E0 + 2 + s.
+  //
+  // These cycles are left free, because the documents do not decide them:
+  // - The END_EARLY cycles before the last chip of a job is stamped, and the cycle of that stamp,
+  //   since a chip is replayed from the buffer some cycles before it reaches the delay line.
+  // - The cycle after a start check when no window word has been taken since reset.
+  // - From the arrival of a start word whose check cycle the ports cannot show, because a reset
+  //   dropped the error report ahead of it or cut off the job whose first chip it waits for.
   task automatic check_ready(input longint last_cycle, input bit run_end);
     bit have_window;
+    bit window_seen;
     bit have_paths;
     bit [3:0] have_state;
     bit [3:0] have_position;
@@ -380,36 +383,32 @@ module mps_top_tb;
     logic [63:0] paths;
     logic [15:0] code_index[4];
     longint job_from[$];
-    longint job_sure_from[$];
     longint job_sure_until[$];
     longint job_until[$];
     longint job_base[$];
     longint job_length[$];
-    longint check_from[$];
-    longint check_to[$];
-    longint latest;
-    longint check_start;
-    longint check_end;
-    longint error_ahead_cycle;
-    longint previous_first;
-    longint previous_until;
-    logic [4:0] job_slot[$];
-    bit previous_profile;
-    longint first;
-    longint last;
+    longint job_first[$];
+    longint job_last[$];
+    longint check_cycles[$];
+    longint hold_cycles[$];
+    longint free_from[$];
+    longint free_to[$];
+    longint check_cycle;
+    longint error_edge;
     longint length;
     longint count;
-    bit error_ahead;
-    bit previous_job;
-    bit uncertain;
+    longint distance;
+    bit check_known;
+    bit error_before;
+    bit passed_before;
+    bit passed_known;
+    longint passed_edge;
     bit must_stop;
     bit may_stop;
-    bit checking;
+    bit must_run;
     int errors_taken;
     int jobs_taken;
     int code;
-    int held;
-    int lost;
     int decided;
     int stopped;
     int free_cycles;
@@ -418,29 +417,23 @@ module mps_top_tb;
     if (ready_trace.size() == 0)
       return;
     have_window = 0;
+    window_seen = 0;
     have_paths = 0;
     have_state = '0;
     have_position = '0;
     window = '0;
     paths = '0;
-    latest = 0;
-    error_ahead = 0;
-    error_ahead_cycle = 0;
-    previous_job = 0;
-    previous_first = 0;
-    previous_until = 0;
-    previous_profile = 0;
+    error_before = 0;
+    error_edge = 0;
+    passed_before = 0;
+    passed_known = 0;
+    passed_edge = 0;
     errors_taken = 0;
     jobs_taken = 0;
 
     // Replay the decoder on the words sent
     foreach (words[i]) begin
       kind = words[i][63:60];
-      if (latest < word_cycles[i])
-        latest = word_cycles[i];
-      if (error_ahead && latest < error_ahead_cycle)
-        latest = error_ahead_cycle;
-      error_ahead = 0;
       code = 0;
       case (kind)
         4'd1: have_state[words[i][59:58]] = 1;
@@ -450,6 +443,7 @@ module mps_top_tb;
         end
         4'd3: begin
           have_window = 1;
+          window_seen = 1;
           window = words[i];
         end
         4'd4: begin
@@ -458,19 +452,55 @@ module mps_top_tb;
         end
         4'd5: begin
 
-          // Wait behind a pending job
-          if (previous_job && latest < previous_first)
-            latest = previous_first;
-          check_start = latest - END_EARLY;
-          if (check_start <= word_cycles[i])
-            check_start = word_cycles[i] + 1;
-          check_end = latest + START_SLACK;
-          if (check_end > last_cycle)
-            check_end = last_cycle;
-          check_from.push_back(check_start);
-          check_to.push_back(check_end);
+          // Find the check cycle from the latest of its edges
+          check_known = 1;
+          check_cycle = word_cycles[i] + 2;
+          if (error_before && i > 0 && word_cycles[i-1] == word_cycles[i] - 1) begin
+            if (error_edge < 0)
+              check_known = 0;
+            else if (check_cycle < error_edge + 4)
+              check_cycle = error_edge + 4;
+          end
+          if (passed_before && i > 0 && word_cycles[i-1] == word_cycles[i] - 1) begin
+            if (!passed_known)
+              check_known = 0;
+            else if (check_cycle < passed_edge + 2)
+              check_cycle = passed_edge + 2;
+          end
+          if (jobs_taken > 0) begin
+            if (job_first[jobs_taken-1] < 0)
+              check_known = 0;
+            else if (check_cycle < job_first[jobs_taken-1] - 4)
+              check_cycle = job_first[jobs_taken-1] - 4;
+          end
+          if (jobs_taken > 1) begin
+            if (job_last[jobs_taken-2] < 0)
+              check_known = 0;
+            else if (check_cycle < job_last[jobs_taken-2])
+              check_cycle = job_last[jobs_taken-2];
+          end
+          if (check_known && check_cycle > last_cycle)
+            check_known = 0;
+          if (!check_known) begin
+            free_from.push_back(word_cycles[i] + 1);
+            free_to.push_back(last_cycle);
+          end
+          else begin
+            check_cycles.push_back(check_cycle);
+
+            // Hold the cycle after the check at the window edge
+            count = traced_count(check_cycle);
+            distance = (((count - count % 4) - (longint'(window[23:0]) & ~longint'(3))) % STAMP_MOD + STAMP_MOD) % STAMP_MOD;
+            if (!window_seen) begin
+              free_from.push_back(check_cycle + 1);
+              free_to.push_back(check_cycle + 1);
+            end
+            else if (distance == BUFFER_CHIPS)
+              hold_cycles.push_back(check_cycle + 1);
+            $display("start word at cycle %0d checked in cycle %0d at sample count %0d, %0d chips from the last window start",
+                     word_cycles[i], check_cycle, count, distance);
+          end
           length = longint'(64 << window[25:24]) * longint'(window[32:26]);
-          uncertain = 0;
 
           // Make the checks in their order
           if (!(have_window && have_paths && &have_state && &have_position))
@@ -481,72 +511,62 @@ module mps_top_tb;
           else if (code_index[0][0] || code_index[1][0] || code_index[2][0] || code_index[3][0]
                    || code_index[0] >= 38400 || code_index[1] >= 38400 || code_index[2] >= 38400 || code_index[3] >= 38400)
             code = 3;
-          else begin
-            held = 0;
-            lost = 0;
-            for (longint t = check_start; t <= check_end; t++)
-              if (window_held(traced_count(t), longint'(window[23:0]), length))
-                held++;
-              else
-                lost++;
-            if (held == 0)
+          else if (check_known) begin
+            if (!window_held(traced_count(check_cycle), longint'(window[23:0]), length))
               code = 4;
-            else if (lost > 0) begin
-              // The decoder latency decides this window check, so take the outcome from the reports
-              uncertain = 1;
-              if (errors_taken < error_reports.size() && error_reports[errors_taken][59:52] == {4'd4, 4'd5})
-                code = 4;
-              $display("note: start word at cycle %0d passes the window check in %0d and fails it in %0d of the cycles it may be checked in, taken as %s",
-                       word_cycles[i], held, lost, code == 0 ? "passed" : "refused");
-            end
+          end
+          else begin
+            // Take the window outcome from the reports when the check cycle is not known
+            if (errors_taken < error_reports.size() && error_reports[errors_taken][59:52] == {4'd4, 4'd5})
+              code = 4;
+            $display("note: start word at cycle %0d has no known check cycle, its window check taken as %s",
+                     word_cycles[i], code == 0 ? "passed" : "refused");
           end
           have_window = 0;
           have_paths = 0;
           have_state = '0;
           have_position = '0;
 
+          // Compare the outcome with the error reports
+          if (code != 0 && errors_taken < error_reports.size() && error_reports[errors_taken][59:52] != {4'(code), 4'd5})
+            fail($sformatf("start word at cycle %0d fails check %0d in its check cycle %0d (sample count %0d), but error report %s came",
+                           word_cycles[i], code, check_cycle, traced_count(check_cycle), describe(error_reports[errors_taken])));
+
           // Protect the window of a job
           if (code == 0) begin
             job_base.push_back(longint'(window[23:0]));
             job_length.push_back(length);
-            job_from.push_back(check_start);
-            job_sure_from.push_back(uncertain ? last_cycle + 1 : latest + START_SLACK + 1);
+            job_from.push_back(check_known ? check_cycle + 1 : last_cycle + 1);
             if (jobs_taken < end_first.size()) begin
-              first = e0 + end_first[jobs_taken];
-              last = e0 + end_last[jobs_taken];
-              job_sure_until.push_back(last - END_EARLY);
-              job_until.push_back(last + END_LATE);
-              previous_first = first;
+              job_first.push_back(e0 + 2 + end_first[jobs_taken]);
+              job_last.push_back(e0 + 2 + end_last[jobs_taken]);
+              job_sure_until.push_back(job_last[jobs_taken] - END_EARLY - 1);
+              job_until.push_back(job_last[jobs_taken]);
             end
             else begin
-              // Bound a job that a reset cut off. It starts once checked and once the job ahead has
-              // ended, unless a profile or a shared slot holds it back.
-              first = latest + START_SLACK;
-              if (previous_job && first <= previous_until)
-                first = previous_until + 1;
-              foreach (job_slot[j])
-                if (job_slot[j] == paths[40:36])
-                  first = last_cycle;
-              if (previous_job && previous_profile)
-                first = last_cycle;
-              job_sure_until.push_back(check_start + job_chips(window) - END_EARLY);
-              job_until.push_back(first + job_chips(window) + END_LATE);
-              previous_first = first;
+              // Bound a job that a reset cut off by the time its chips need
+              job_first.push_back(-1);
+              job_last.push_back(-1);
+              job_sure_until.push_back(check_known ? check_cycle + job_chips(window) - END_EARLY - 1 : 0);
+              job_until.push_back(last_cycle);
+              if (!check_known) begin
+                free_from.push_back(word_cycles[i] + 1);
+                free_to.push_back(last_cycle);
+              end
             end
-            job_slot.push_back(paths[40:36]);
-            previous_profile = paths[41];
-            previous_until = job_until[job_until.size()-1];
-            previous_job = 1;
             jobs_taken++;
           end
         end
         default: code = 5;
       endcase
 
-      // Hold the next word until this word's error report has left
+      // Note the outcome of this word for the word behind it
+      passed_before = kind == 4'd5 && code == 0;
+      passed_known = check_known;
+      passed_edge = check_cycle;
+      error_before = code != 0;
       if (code != 0) begin
-        error_ahead = 1;
-        error_ahead_cycle = errors_taken < error_cycles.size() ? error_cycles[errors_taken] : last_cycle;
+        error_edge = errors_taken < error_cycles.size() ? error_cycles[errors_taken] : -1;
         errors_taken++;
       end
     end
@@ -557,6 +577,7 @@ module mps_top_tb;
     free_cycles = 0;
     foreach (ready_trace[k]) begin
       longint t;
+      bit open;
 
       t = trace_start + k;
       if (t > last_cycle)
@@ -565,26 +586,37 @@ module mps_top_tb;
       must_stop = 0;
       may_stop = 0;
       foreach (job_base[j]) begin
-        if (!overwrites(count, job_base[j], job_length[j]))
+        if (!overwrites(count, job_base[j], job_length[j]) || t < job_from[j])
           continue;
-        if (t >= job_from[j] && t <= job_until[j])
+        if (t <= job_until[j])
           may_stop = 1;
-        if (t >= job_sure_from[j] && t <= job_sure_until[j])
+        if (t <= job_sure_until[j])
           must_stop = 1;
       end
+      foreach (check_cycles[j])
+        if (t == check_cycles[j])
+          must_stop = 1;
+      foreach (hold_cycles[j])
+        if (t == hold_cycles[j])
+          must_stop = 1;
+      open = 0;
+      foreach (free_from[j])
+        if (t >= free_from[j] && t <= free_to[j])
+          open = 1;
+      if (open && !must_stop) begin
+        free_cycles++;
+        continue;
+      end
       if (must_stop && ready_trace[k])
-        fail($sformatf("smp_ready at cycle %0d is 1, must be 0: sample count %0d fills a word over a protected window",
-                       t, count));
-      checking = 0;
-      foreach (check_from[j])
-        if (t >= check_from[j] && t <= check_to[j])
-          checking = 1;
-      if (!may_stop && !checking && !ready_trace[k])
-        fail($sformatf("smp_ready at cycle %0d is 0, must be 1: sample count %0d, no protected window in the way",
+        fail($sformatf("smp_ready at cycle %0d is 1, must be 0: sample count %0d, %s",
+                       t, count, check_cycles.size() > 0 && t == check_cycles[check_cycles.size()-1] ? "a start word is checked" : "a start check or a protected window holds the samples"));
+      must_run = !must_stop && !may_stop;
+      if (must_run && !ready_trace[k])
+        fail($sformatf("smp_ready at cycle %0d is 0, must be 1: sample count %0d, no start check and no protected window in the way",
                        t, count));
       if (must_stop)
         stopped++;
-      if (must_stop || !(may_stop || checking))
+      if (must_stop || must_run)
         decided++;
       else
         free_cycles++;

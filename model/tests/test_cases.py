@@ -13,7 +13,8 @@ def test_case_files_up_to_date(make):
     case = make(lanes)
     print(f"rebuild case {case.name} at LANES = {lanes}")
     nominal = make_cases.variants(lanes, case.random_ready)[0]
-    trace = Envelope(case.chips, case.entries, lanes, nominal).run()
+    trace = Envelope(case.chips, case.entries, lanes, nominal,
+                     check_counts=case.check_counts).run()
     folder = make_cases.ROOT / "tests" / "cases" / case.name
     for name, lines in make_cases.case_files(case, trace).items():
         path = folder / name
