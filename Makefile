@@ -29,10 +29,10 @@ ABSTRACT_CORNERS := slow typical fast
 mps_part_rtl := rtl/mps_pkg.sv $(wildcard rtl/part_*.sv) rtl/clock_gate.sv rtl/sram_256x32.sv rtl/mps_part.sv
 mps_top_rtl := rtl/mps_pkg.sv rtl/mps_top.sv $(wildcard rtl/top_*.sv) rtl/sram_256x128.sv rtl/sram_256x64.sv
 synth_inputs = $($(1)_rtl) constraints/$(1).sdc
-floorplan_inputs = $(wildcard flow/common/scan.tcl flow/common/layer_rc.tcl $(addprefix flow/$(1)/,floorplan.tcl pins.tcl macros.tcl lanes.tcl pdn.tcl scan_swap.tcl tapcell.tcl bumps.tcl))
+floorplan_inputs = $(wildcard flow/common/scan.tcl flow/common/layer_rc.tcl $(addprefix flow/$(1)/,layer_rc.tcl floorplan.tcl pins.tcl macros.tcl lanes.tcl pdn.tcl scan_swap.tcl tapcell.tcl bumps.tcl))
 gp_inputs = $(wildcard flow/$(1)/scan_stitch.tcl)
 place_inputs =
-cts_inputs = $(wildcard $(addprefix flow/$(1)/,pre_cts.tcl htree.tcl post_cts.tcl)) constraints/$(1).sdc
+cts_inputs = $(wildcard $(addprefix flow/$(1)/,pre_cts.tcl htree.tcl post_cts.tcl)) flow/common/macro_clock.tcl constraints/$(1).sdc
 route_inputs = flow/common/pre_grt.tcl
 final_inputs = $(wildcard flow/$(1)/final_report.tcl)
 

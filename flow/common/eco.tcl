@@ -1,12 +1,22 @@
 # Timing ECO on a routed level
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_SOURCE_DIR)/6_final.odb $::env(ECO_SOURCE_DIR)/6_final.sdc
+# Load the routed database of the base flow with both corners
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set source_stage [expr {[info exists ::env(ECO_SOURCE_STAGE)] ? $::env(ECO_SOURCE_STAGE) : "6_final"}]
+read_db $::env(ECO_SOURCE_DIR)/$source_stage.odb
+read_sdc $::env(ECO_SOURCE_DIR)/$source_stage.sdc
 source $::env(LAYER_PARASITICS_FILE)
+if {[info exists ::env(DONT_USE_CELLS)]} { set_dont_use $::env(DONT_USE_CELLS) }
 
 # Time the tree as built, with port budgets against the mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
+
+# Leave out paths from scan_en. The flow leaves it free so that shift paths
+# are timed, but sign-off holds it constant in both modes, so its own paths
+# to the scan-enable pins are never judged and need no repair.
+set_false_path -from [get_ports scan_en]
 
 # Extract the routed wires once and load them at both corners
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -33,7 +43,7 @@ foreach inst [$block getInsts] {
 # Repair on the extracted wires
 global_route -start_incremental
 set margin_setup [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
-set margin_hold [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+set margin_hold [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
 repair_timing -setup -setup_margin $margin_setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $margin_hold -verbose
 

@@ -3,9 +3,16 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+source [file join [file dirname [info script]] .. common macro_clock.tcl]
+
 # Time the tree as built, with port budgets against the mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(PART_SDC)
+
+# Leave out paths from scan_en. The flow leaves it free so that shift paths
+# are timed, but sign-off holds it constant in both modes, so its own paths
+# to the scan-enable pins are never judged and need no repair.
+set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
@@ -80,8 +87,8 @@ foreach entry $::bank_clocks {
     }
   }
   lassign $best net x y arrival
-  [$inst findITerm clk] connect $net
-  utl::info FLW 908 "Clock tree: [$inst getName] on [$net getName], [format %.0f [expr {$arrival - $mean}]] ps from the mean of [format %.0f $mean] ps."
+  hang_macro_clock $inst [$inst findITerm clk] $net BUFx4_ASAP7_75t_L
+  utl::info FLW 908 "Clock tree: [$inst getName] beside [$net getName], [format %.0f [expr {$arrival - $mean}]] ps from the mean of [format %.0f $mean] ps."
 }
 
 # Repair setup and hold, then legalize and connect the new cells

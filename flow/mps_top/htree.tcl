@@ -156,7 +156,10 @@ set ::tree_buffers {}
 set inset [expr {3 * $dbu}]
 set south_y [expr {$tap_y(0) + $inset}]
 set north_y [expr {$tap_y(1) - $inset}]
-set net [tree_buffer clk_trunk0 [$clock_net getName] $port_x $south_y]
+# Buffer the port where it enters, so that the outside driver sees a short
+# wire and a strong cell drives the trunk north to the band
+set net [tree_buffer clk_port [$clock_net getName] $port_x $port_y]
+set net [tree_buffer clk_trunk0 $net $port_x $south_y]
 set net [tree_buffer clk_trunk1 $net [expr {($port_x + $centre_x) / 2}] $south_y]
 set net [tree_buffer clk_hcentre $net $centre_x $centre_y]
 

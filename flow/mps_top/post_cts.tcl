@@ -1,5 +1,7 @@
 # Top after the clock tree
 
+source [file join [file dirname [info script]] .. common macro_clock.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -42,14 +44,19 @@ foreach entry $::sram_clocks {
       set best_distance $distance
     }
   }
-  $clock_pin connect $best
-  utl::info FLW 961 "Clock tree: [$inst getName] on [$best getName],\
+  hang_macro_clock $inst $clock_pin $best BUFx4_ASAP7_75t_L
+  utl::info FLW 961 "Clock tree: [$inst getName] beside [$best getName],\
     [format %.1f [expr {$best_distance / double($dbu)}]] um from the centre of its flops."
 }
 
 # Time the tree as built, with port budgets against the mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+
+# Leave out paths from scan_en. The flow leaves it free so that shift paths
+# are timed, but sign-off holds it constant in both modes, so its own paths
+# to the scan-enable pins are never judged and need no repair.
+set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # Report the clock arrival at each partition tap
