@@ -5,7 +5,6 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set source_stage [expr {[info exists ::env(ECO_SOURCE_STAGE)] ? $::env(ECO_SOURCE_STAGE) : "6_final"}]
 read_db $::env(ECO_SOURCE_DIR)/$source_stage.odb
-read_sdc $::env(ECO_SOURCE_DIR)/$source_stage.sdc
 source $::env(LAYER_PARASITICS_FILE)
 if {[info exists ::env(DONT_USE_CELLS)]} { set_dont_use $::env(DONT_USE_CELLS) }
 

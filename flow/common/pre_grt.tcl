@@ -1,12 +1,11 @@
 # Routing layers before global route
 
-# Keep clock nets on CLOCK_ROUTING_LAYERS, M4 and up unless the level says
-# otherwise. The tree was built and timed with clock wires estimated on M5,
-# and on M2 and M3 its leaves read up to twice the resistance, which moves
-# skew enough to open hold misses on short scan paths.
-set clock_layers M4-$::env(MAX_ROUTING_LAYER)
-if {[info exists ::env(CLOCK_ROUTING_LAYERS)]} { set clock_layers $::env(CLOCK_ROUTING_LAYERS) }
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $clock_layers
+# Route clock nets on CLOCK_ROUTING_LAYERS where a level sets them, and on
+# the signal layers otherwise
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {[info exists ::env(CLOCK_ROUTING_LAYERS)]} {
+  set_routing_layers -clock $::env(CLOCK_ROUTING_LAYERS)
+}
 
 # Repair only setup after global route. Hold is repaired after the tree and
 # again by the ECO stage on extracted wires, because hold repair on the

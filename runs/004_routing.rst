@@ -1,0 +1,69 @@
+First routing of the partition
+==============================
+
+The partition was taken from its clock-tree database through global and detailed routing (``make mps_part-final``, 8 threads) at commit f24ca62. Timing figures are OpenROAD's, at SS with 5% OCV and 30 ps setup uncertainty, on global-route parasitics unless stated.
+
+Clock skew at global route
+--------------------------
+
+The first global route read setup -224 ps on 503 endpoints and 1,285 hold misses, against +0.3 ps and +12.5 ps after the tree on placement parasitics. The flow's metrics gave 198 ps of clock skew. Hold repair after global route stalled twice at the same endpoint (iteration 520, worst -34.0 ps on ``u_banks.result_offset[0]``), and both runs were stopped.
+
+Two causes were found in the paths:
+
+- Two bank clock pins hung on one leaf (``clknet_leaf_155_clk_regs``, 8 flops) by the tree hook. The wire to the pins on the banks' west edges loaded the leaf, and its flops were clocked about 90 ps after the mean. These flops head the hold misses (-67.9 ps at ``u_candidates.held[223]`` on ``SE``, -24.1 ps on ``SI`` of ``u_banks.result_offset[0]``).
+- Nets of the candidate list that span a bank detour around it. The banks block M1 to M4, so a net with pins on both sides of a bank can cross only at its ends. The output of ``u_candidates.candidate[3]`` spans 18.5 x 6.2 um, and its route runs 26 um south and back: 17.7 fF against 2.5 fF estimated at placement, and 151 ps for the flop and 172 ps for the inverter after it. The worst path goes through two such nets.
+
+Routing the clock on M4 and M5 only, as the tree was estimated, left setup at -224 ps, so the clock layers were not the cause, and the partition's clock nets are routed on the signal layers again.
+
+Bank pins in the channels
+-------------------------
+
+The detailed router stopped in its first iteration with DRT-0255 in all three runs that reached it, finding no path to the same ten pins of banks 1 and 2 (``rd_out[1]``, ``rd_out[13]``, ``wd_in[11]``, ``wd_in[28]``, ``addr_in[6]`` of bank 1, ``rd_out[0]``, ``rd_out[12]``, ``wd_in[7]``, ``wd_in[23]``, ``addr_in[5]`` of bank 2). Banks 0 and 3 routed. The fakeram pins are 24 nm squares on the edge of a macro whose M1 to M4 are one obstruction, so each pin is reached on M4 from the 1.5 um halo in front of it. Two banks face each other across each 18 um channel, and the channels are full of the banks' datapath and its hold buffers.
+
+Two changes were tried and did not help: clock nets on the signal layers instead of M4 and M5, and a step that moved each bank by at most 20 nm so that an M5 track runs through the centre of its pin column (before, bank 1 and 2 had a track only at the edge of their pins, bank 0 none, bank 3 one 6 nm off centre). A scratch trial that cleared 4 um in front of every pin edge had to move 1,732 cells, and 624 of them found no row in the channels, so the channels have no room to spare.
+
+The partition therefore has no routed database in this run, and nothing after global route (final GDS, ECO, views, sign-off) was reached.
+
+Global route of the last run
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, SS, flow metrics
+     - First run (banks on leaves)
+     - Last run (banks on own buffers)
+   * - Setup WNS / TNS
+     - -66.8 ps / -6.53 ns
+     - -36.3 ps / -0.96 ns
+   * - Setup endpoints failing
+     - 237
+     - 69
+   * - Hold WNS / TNS
+     - -57.0 ps / -10.2 ns
+     - -43.4 ps / -4.00 ns
+   * - Hold endpoints failing
+     - 678
+     - 227
+   * - Clock skew (setup / hold)
+     - 198 / 183 ps
+     - 205 / 134 ps
+   * - Overflow
+     - 0
+     - 0
+
+Setup repair after global route started from -211.9 ps on 492 endpoints in the last run, so the detours around the banks remain.
+
+Next floorplan
+--------------
+
+The floorplan must change before the partition can be routed, and these runs point to what it needs:
+
+- Channels in front of the bank pins wide enough for the datapath, its hold buffers (about five per bank input, since the banks need about 50 ps of hold at every corner) and the pin escape, or banks turned so that their pins face open core rather than each other.
+- Logic that is not the banks' own datapath, such as the candidate list, kept out of the channels, so that no net has to cross a bank.
+- Banks placed on the track grid (x a multiple of 0.432 um, the common multiple of the site and the M5 pitch, with the pin offset of each orientation).
+
+Not run
+-------
+
+Detailed routing of the partition did not complete, so there is no GDS, ECO, partition view from a routed database or sign-off run of either level. The top was routed only as a trial, on views of an earlier partition database (4 threads): after global route it read setup +0.6 ps and hold +7.8 ps, and its detailed router was still in its second iteration (9,564 violations after the first) when the session's runs were stopped.
