@@ -345,6 +345,8 @@ A scripted trunk runs from the clock pin at the southwest corner north on M7 ove
 
 The four taps must match within 15 ps at SS and at FF. The H gives each tap the same length, the same buffers and the same layers, and the copies of the partition share one internal tree. The taps therefore differ only by their surroundings. Flat timing gives the table of tap arrivals at both corners. Skew across both levels must stay within 100 ps.
 
+As built, the flow's script buffers the clock port where it enters, places the trunk and H buffers, routes clock nets on M6 and M7, and hangs each SRAM on a buffer of its own fed from the net above a leaf of the register tree. The first measurement after the tree, on global-route parasitics, missed this budget at both ends: the taps arrive at about 309 ps at SS, and the partition's registers at 316 to 403 ps after its tap, which gives 714.5 ps of insertion and 220.8 ps of skew at SS (run record 004). The taps match within 5.1 ps.
+
 Timing budgets
 --------------
 

@@ -54,6 +54,43 @@ Global route of the last run
 
 Setup repair after global route started from -211.9 ps on 492 endpoints in the last run, so the detours around the banks remain.
 
+Clock and cell figures after the tree
+-------------------------------------
+
+The project's own scripts were run on the partition's database after the tree of the last run and on the top's tree trial (``make check-targets-mps_part``, ``check-targets-mps_top``, ``clock-report-mps_top`` with the database paths given on the command line). The clock report estimates parasitics from a global route of its own, since no SPEF exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Target
+   * - Partition taps (spread)
+     - 306.5 to 311.5 ps (5.1 ps)
+     - 209.9 to 215.7 ps (5.7 ps)
+     - within 15 ps
+   * - Inside the partition, min / mean / max
+     - 315.8 / 352.4 / 403.0 ps
+     - 186.2 / 216.4 / 254.2 ps
+     -
+   * - Top's own registers and SRAMs, min / max
+     - 493.7 / 565.6 ps
+     - 306.8 / 353.3 ps
+     -
+   * - Insertion, worst register
+     - **714.5 ps**
+     - 469.9 ps
+     - at most 595 ps
+   * - Skew across both levels
+     - **220.8 ps**
+     - **163.0 ps**
+     - at most 100 ps
+
+The latest register of the partition is a bank clock pin (403.0 ps), about 50 ps after the mean of the flops, so the bank buffers do not yet give the banks the latency of their leaves. The plan budgets 180 ps for the trunk and H and 250 ps inside the partition, and both are exceeded, so the clock plan must be budgeted again (a shorter trunk path or larger trunk buffers, and a partition tree with less insertion and less spread) before the insertion and skew targets can be met.
+
+The partition has 0% SLVT cells, 2.03% of its standard-cell area in 2,526 hold buffers and 58.8% utilization. The top's trial has 0% SLVT, 4.65% in 3,274 hold buffers and 74.4% utilization (mostly partitions and SRAMs), and its widest plain channel is 9.99 um.
+
 Next floorplan
 --------------
 

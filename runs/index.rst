@@ -60,3 +60,21 @@ Each run that decided something has a record beside this table. Timing is OpenRO
      - 0
      - not run
      - 4,703 um2
+   * - 004
+     - ``mps_part``
+     - global route (detailed route stops, DRT-0255)
+     - -36.3 ps
+     - -0.96 ns
+     - -43.4 ps
+     - 0
+     - not reached
+     - 
+   * - 004
+     - ``mps_top``
+     - global route (trial on run 003 views)
+     - +0.6 ps
+     - 0
+     - +7.8 ps
+     - 0
+     - not reached
+     - 

@@ -4,7 +4,7 @@ Cleome-MPS is the multipath searcher of a WCDMA base-station baseband SoC. It bu
 
 ![Placed top: four partitions around the central band with the sample buffer SRAMs (west) and the path table (east)](runs/mps_top_placed.png)
 
-The picture is the top after detailed placement on a placed-partition abstract (run 003). The design is **not signed off**. The RTL is frozen. The partition has been routed (run 004); the top has been placed and given its H-tree on the partition's views, and has been routed only in a trial on the views of an earlier partition database. No full `signoff run` has reached a verdict on either level, so `signoff/pending` does not exist yet. The figures below name the run that made them.
+The picture is the top after detailed placement on a placed-partition abstract (run 003). The design is **not signed off**. The RTL is frozen. The partition reaches global route, and its detailed routing stops at pins of two banks in the channels between them (run 004), so the floorplan must change. The top has been placed, given its H-tree and globally routed in a trial on the views of the partition after its clock-tree trial of run 003. No full `signoff run` has reached a verdict on either level, so `signoff/pending` does not exist yet. The figures below name the run that made them.
 
 ## RTL freeze
 
@@ -19,9 +19,41 @@ The RTL is frozen at commit d674e6a ("Top: shrink the protection slots to 11-bit
 | Coverage, both levels | top 99.80% of lines and 99.58% of branches; partition's check passes | CI |
 | Mutants (top) | 27 of 30 and 20 of 20 caught; three survivors argued out of reach of any legal input | 002 |
 | Gate-level runs on the synthesized partition | all 12 pass from random and all-ones starts | `signoff --only gatesim` on `mps_part` |
-| Partition flow | routed (run 004) | 004 |
-| Top flow | placed and clock tree on the partition's views; routed only in a trial | 003, 004 |
+| Partition flow | through global route; detailed routing stops at bank pins (DRT-0255) | 004 |
+| Top flow | placed, H-tree and global route in a trial on the views of the partition after its tree (run 003) | 003, 004 |
 | Sign-off of either level | not reached this far | |
+
+## Targets against measured results
+
+Figures name the run that made them; where nothing was measured, the row says so. Runs 003 and 004 give OpenROAD's estimates before detailed routing, at SS with 5% OCV and 30 ps setup uncertainty.
+
+| Target (requirements) | Measured | Run |
+|---|---|---|
+| 128 hypotheses per cycle, sustained at N >= 64 | 128.00 (workload run, three back-to-back jobs) | CI bench |
+| No idle cycle between queued 64-chip jobs | none (run `short_jobs`) | CI bench |
+| Partition about 26,000 cells (estimate) | 67,432 synthesized, 69,455 after the tree; within the sign-off size bar of 78,000 | 001, 004 |
+| Top about 15,000 cells (estimate) | 31,713 synthesized (run 001); 36,451 after the tree trial | 001, 004 |
+| Starting utilization 54% in the partition | 54% set; 58.8% of the core after the tree (cells 50.9%, banks 7.9%) | 004 |
+| Setup at SS | partition +13.3 ps after the tree, -36.3 ps after global route; top +0.8 ps after its tree trial, +0.6 ps after global route (trial on views of an earlier partition database) | 004 |
+| Hold at SS and FF | partition +13.4 ps after the tree, -43.4 ps on 227 endpoints after global route; top +14.4 ps after its tree trial, +7.8 ps after global route | 004 |
+| Input 470/420 ps, output 380 ps | in the SDC; early checks pass at both levels | CI early |
+| One set of port budgets in all four placements, flat timing on extracted parasitics | budgets in `signoff/mps_part.toml`; `make flat-sta` written and seen to fail on bad inputs; not run on extracted parasitics, since nothing is routed | |
+| SLVT at most 25% of cells | 0% at both levels (LVT and RVT only) | 004 |
+| Taps matched within 15 ps at SS and FF | 5.1 ps at SS, 5.7 ps at FF (306.5 to 311.5 ps at SS) | 004 |
+| Insertion at most 595 ps | **714.5 ps at SS** (tap 311.5 ps plus up to 403.0 ps inside the partition), 469.9 ps at FF | 004 |
+| Skew at most 100 ps across both levels | **220.8 ps at SS, 163.0 ps at FF**: top registers from 493.7 ps, partition registers 622 to 715 ps | 004 |
+| Hold buffers at most 10% of standard-cell area | partition 2.03% (2,526 buffers), top 4.65% (3,274 buffers) after the tree | 004 |
+| Static IR drop at most 3% | not run | |
+| Channel at most 12 um, aspect ratio 1.0 to 1.2 | widest plain channel 9.99 um; die 342.95 x 343.17 um (1.00) | 004 |
+| Layers M1-M5 partition, M1-M7 top, M8-M9 power | set in the flows; detailed routing of the partition stops at bank pins (DRT-0255) | 004 |
+
+The clock figures come from `scripts/clock_report.tcl` on the databases after the tree, with parasitics from a global route. The trunk and H reach the taps in about 309 ps at SS against the plan's 180 ps, and the partition's tree spreads its registers over 316 to 403 ps against the plan's 250 ps, so the clock plan must be budgeted again before the insertion and skew targets can be met (run 004).
+
+## Sign-off
+
+The machine's `signoff` command is the project's sign-off, and only its SIGNOFF PASS counts. `make signoff` runs it on both levels after building them, and then the project's own checks of what the command does not measure: the four-state reset simulation, the scan shift simulation of each level, SLVT share, hold-buffer share, utilization and channel widths, tap arrivals, insertion delay and skew across both levels, and flat timing of both levels with each partition copy's parasitics. Each of these scripts was seen to fail on a bad input, and each fails when its input is missing.
+
+No `make signoff` has reached a verdict yet, because the partition does not route. Only partial runs have been made (`--only` and `--early` in CI), so there is no `signoff/pending` and no `runs/signoff.csv`.
 
 ## Using the repository
 
