@@ -89,6 +89,8 @@ The project's own scripts were run on the partition's database after the tree of
 
 The latest register of the partition is a bank clock pin (403.0 ps), about 50 ps after the mean of the flops, so the bank buffers do not yet give the banks the latency of their leaves. The plan budgets 180 ps for the trunk and H and 250 ps inside the partition, and both are exceeded, so the clock plan must be budgeted again (a shorter trunk path or larger trunk buffers, and a partition tree with less insertion and less spread) before the insertion and skew targets can be met.
 
+The scan shift simulation (``scripts/scan_sim.sh``, Verilator) passed on both levels' netlists after the tree of run 003: the partition's 8 chains of 886 or 887 flops, and the top's 8 chains of 4,335 to 4,340 flops, each running through 791 or 792 of the top's flops and then chain i of ``u_part0`` to ``u_part3``. Every one of the 34,702 scan flops is on a chain.
+
 The partition has 0% SLVT cells, 2.03% of its standard-cell area in 2,526 hold buffers and 58.8% utilization. The top's trial has 0% SLVT, 4.65% in 3,274 hold buffers and 74.4% utilization (mostly partitions and SRAMs), and its widest plain channel is 9.99 um.
 
 Next floorplan
@@ -100,7 +102,15 @@ The floorplan must change before the partition can be routed, and these runs poi
 - Logic that is not the banks' own datapath, such as the candidate list, kept out of the channels, so that no net has to cross a bank.
 - Banks placed on the track grid (x a multiple of 0.432 um, the common multiple of the site and the M5 pitch, with the pin offset of each orientation).
 
+Top routing trial
+-----------------
+
+The top was routed in a trial with the frozen RTL, on the views of the partition after its tree trial of run 003 (4 threads). After global route it read setup +0.6 ps and hold +7.8 ps. The detailed router ended with no violations after 1 h 39 min (9,564 violations after its first iteration, 351, 5, then 0), with 237,320 um of wire and 347,987 vias. Timing after detailed routing was not measured, and no GDS was written.
+
+.. image:: mps_top_routed_trial.png
+   :width: 400
+
 Not run
 -------
 
-Detailed routing of the partition did not complete, so there is no GDS, ECO, partition view from a routed database or sign-off run of either level. The top was routed only as a trial, on views of an earlier partition database (4 threads): after global route it read setup +0.6 ps and hold +7.8 ps, and its detailed router was still in its second iteration (9,564 violations after the first) when the session's runs were stopped.
+Detailed routing of the partition did not complete, so there is no partition GDS, ECO, partition view from a routed database or sign-off run of either level. The top's trial ran on views that are not those of a routed partition.

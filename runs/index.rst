@@ -71,10 +71,10 @@ Each run that decided something has a record beside this table. Timing is OpenRO
      - 
    * - 004
      - ``mps_top``
-     - global route (trial on run 003 views)
-     - +0.6 ps
+     - detailed route (trial on run 003 views)
+     - +0.6 ps (global route)
      - 0
-     - +7.8 ps
+     - +7.8 ps (global route)
      - 0
-     - not reached
+     - 0 violations
      - 

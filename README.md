@@ -2,9 +2,9 @@
 
 Cleome-MPS is the multipath searcher of a WCDMA base-station baseband SoC. It buffers antenna samples, correlates them against the uplink long scrambling code at 4 x 32 chip offsets per cycle in four copies of one hardened correlator partition (`mps_part`), adds the energies of each offset noncoherently, and reports the strongest paths to the RAKE finger manager. The top (`mps_top`) holds the sample buffer, the code generators, the configuration decoder, the peak sorter and the finger assignment. The design is built in ASAP7 at 1.0625 GHz (941 ps) with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Placed top: four partitions around the central band with the sample buffer SRAMs (west) and the path table (east)](runs/mps_top_placed.png)
+![Routed top trial: four partition outlines around the central band, the sample buffer SRAMs (west), the path table (east) and the clock trunk from the southwest pin](runs/mps_top_routed_trial.png)
 
-The picture is the top after detailed placement on a placed-partition abstract (run 003). The design is **not signed off**. The RTL is frozen. The partition reaches global route, and its detailed routing stops at pins of two banks in the channels between them (run 004), so the floorplan must change. The top has been placed, given its H-tree and globally routed in a trial on the views of the partition after its clock-tree trial of run 003. No full `signoff run` has reached a verdict on either level, so `signoff/pending` does not exist yet. The figures below name the run that made them.
+The picture is the top after detailed routing in a trial on the views of the partition after its clock-tree trial (run 004); the partitions show as outlines. The design is **not signed off**. The RTL is frozen. The partition reaches global route, and its detailed routing stops at pins of two banks in the channels between them (run 004), so the floorplan must change. The top has been placed, given its H-tree and routed without DRC violations in a trial on the views of the partition after its clock-tree trial of run 003. No full `signoff run` has reached a verdict on either level, so `signoff/pending` does not exist yet. The figures below name the run that made them.
 
 ## RTL freeze
 
@@ -20,7 +20,7 @@ The RTL is frozen at commit d674e6a ("Top: shrink the protection slots to 11-bit
 | Mutants (top) | 27 of 30 and 20 of 20 caught; three survivors argued out of reach of any legal input | 002 |
 | Gate-level runs on the synthesized partition | all 12 pass from random and all-ones starts | `signoff --only gatesim` on `mps_part` |
 | Partition flow | through global route; detailed routing stops at bank pins (DRT-0255) | 004 |
-| Top flow | placed, H-tree and global route in a trial on the views of the partition after its tree (run 003) | 003, 004 |
+| Top flow | placed, H-tree and detailed route (0 violations) in a trial on the views of the partition after its tree (run 003) | 003, 004 |
 | Sign-off of either level | not reached this far | |
 
 ## Targets against measured results
