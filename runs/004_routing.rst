@@ -110,6 +110,11 @@ The top was routed in a trial with the frozen RTL, on the views of the partition
 .. image:: mps_top_routed_trial.png
    :width: 400
 
+ECO stage on the routed top trial
+---------------------------------
+
+The ECO script (``flow/common/eco.tcl``) was run on the routed top trial (8 threads). With parasitics extracted from the routed wires it read setup +15.04 ps and hold +0.20 ps at the worst endpoints. Repair found no setup miss, found 19 endpoints under its 10 ps hold margin and inserted 5 hold buffers, and legalization moved only new and resized cells (14 cells added, 28 nets to reroute). Its detailed route then reported 370,730 violations at 30% of its first iteration and was stopped. The reroute step of the ECO does not work yet: it must route only the touched nets against the wires that stay, and it must be seen to leave the design clean before the stage can be used.
+
 Not run
 -------
 

@@ -34,8 +34,8 @@ Figures name the run that made them; where nothing was measured, the row says so
 | Partition about 26,000 cells (estimate) | 67,432 synthesized, 69,455 after the tree; within the sign-off size bar of 78,000 | 001, 004 |
 | Top about 15,000 cells (estimate) | 31,713 synthesized (run 001); 36,451 after the tree trial | 001, 004 |
 | Starting utilization 54% in the partition | 54% set; 58.8% of the core after the tree (cells 50.9%, banks 7.9%) | 004 |
-| Setup at SS | partition +13.3 ps after the tree, -36.3 ps after global route; top +0.8 ps after its tree trial, +0.6 ps after global route (trial on views of an earlier partition database) | 004 |
-| Hold at SS and FF | partition +13.4 ps after the tree, -43.4 ps on 227 endpoints after global route; top +14.4 ps after its tree trial, +7.8 ps after global route | 004 |
+| Setup at SS | partition +13.3 ps after the tree, -36.3 ps after global route; top +0.8 ps after its tree trial, +0.6 ps after global route and +15.0 ps after detailed route on extracted wires (trial on views of an earlier partition database) | 004 |
+| Hold at SS and FF | partition +13.4 ps after the tree, -43.4 ps on 227 endpoints after global route; top +14.4 ps after its tree trial, +7.8 ps after global route and +0.2 ps after detailed route on extracted wires | 004 |
 | Input 470/420 ps, output 380 ps | in the SDC; early checks pass at both levels | CI early |
 | One set of port budgets in all four placements, flat timing on extracted parasitics | budgets in `signoff/mps_part.toml`; `make flat-sta` written and seen to fail on bad inputs; not run on extracted parasitics, since nothing is routed | |
 | SLVT at most 25% of cells | 0% at both levels (LVT and RVT only) | 004 |
@@ -53,7 +53,7 @@ The clock figures come from `scripts/clock_report.tcl` on the databases after th
 
 The machine's `signoff` command is the project's sign-off, and only its SIGNOFF PASS counts. `make signoff` runs it on both levels after building them, and then the project's own checks of what the command does not measure: the four-state reset simulation, the scan shift simulation of each level, SLVT share, hold-buffer share, utilization and channel widths, tap arrivals, insertion delay and skew across both levels, and flat timing of both levels with each partition copy's parasitics. Each of these scripts was seen to fail on a bad input, and each fails when its input is missing.
 
-No `make signoff` has reached a verdict yet, because the partition does not route. Only partial runs have been made (`--only` and `--early` in CI), so there is no `signoff/pending` and no `runs/signoff.csv`.
+No `make signoff` has reached a verdict yet, because the partition does not route. The ECO stage's repair works on the routed top trial, but its reroute step left 370,730 violations and is not usable yet (run 004). Only partial runs have been made (`--only` and `--early` in CI), so there is no `signoff/pending` and no `runs/signoff.csv`.
 
 ## Using the repository
 
