@@ -101,22 +101,22 @@ The plan was reviewed against the requirements before design work began, by work
      - The priority of error reports over path, profile and job-end reports depended on when a report was loaded, which the ports do not show.
      - moderate
      - The rule is now a bound at the ports: an error report goes ahead of every other report except at most two transferred after the edge that ends the decode cycle of its word.
-     - Not yet a bench check
+     - Error placement check in every bench run. Bench runs ``pending`` (a refused start word and a word of type 0, each while other reports are held) and ``profile`` (error reports during a profile readout)
    * - T4
      - A profile read issued while one output register was free could lose its answer if an error report took that register first.
      - moderate
      - No fault in the design: answers go into a four-word report queue whose places are reserved when a read is issued, and error reports have a register of their own. The interface now states that no report is lost while ``rpt_ready`` is 0.
-     - Bench run ``pending`` (54 reports held back for 1,500 cycles, all arrive in order). An error report during a profile readout is not yet a bench case
+     - Bench run ``pending`` (54 reports held back for 1,500 cycles, all arrive in order). Bench run ``profile`` (a word of type 0 and a refused start word during a repeated profile readout, every report compared and each error report placed)
    * - T5
      - A start word directly behind another start word had two readings of when it waits and when it is refused.
      - minor
      - It waits as any start word does and is then refused with error code 1, since the first start word's checks mark the staging set empty.
-     - Not yet a bench case
+     - Bench run ``pending`` (a start word taken directly behind a waiting start word is refused with code 1, and not before its own decode cycle)
    * - T6
      - The documents did not say that reset drops a word held behind a waiting start word, or a waiting error report.
      - minor
      - No fault in the design. The interface now states that every word transferred up to the first edge that samples ``rst_n`` low is dropped, with any error report not yet transferred.
-     - Bench run ``reset`` (resets with jobs running). A word held behind a waiting start word at reset is not yet a bench case
+     - Bench run ``reset`` (resets with jobs running, a job paths word held behind a waiting start word at the first reset, and a word held behind an unsent error report at a second reset, after which the words and chips since the first reset are sent again and give the same reports)
    * - T7
      - The pending job's seeds could have been read from the staging set after the next job's words changed it.
      - minor

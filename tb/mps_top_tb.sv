@@ -13,6 +13,11 @@ module mps_top_tb;
   // the replay latency ahead of the delay line is not part of the port contract.
   localparam int END_EARLY = 8;
 
+  // Directives that only the bench adds to a case
+  localparam logic [3:0] WAIT_REPORTS = 4'd5;
+  localparam logic [3:0] WAIT_ERRORS = 4'd6;
+  localparam logic [63:0] START_WORD = 64'h5000_0000_0000_0000;
+
   // Ports
   logic clk;
   logic rst_n;
@@ -56,6 +61,13 @@ module mps_top_tb;
   logic [63:0] expected_errors[$];
   int last_reset_entry;
   longint watchdog_limit;
+  int case_reports;
+  int case_errors;
+
+  // Checks on entries that the bench adds
+  bit taken_behind[int];
+  bit held_at_reset[int];
+  int least_overtaken[int];
 
   // Run options
   int period_ps;
@@ -104,11 +116,16 @@ module mps_top_tb;
   logic [63:0] error_reports[$];
   longint end_first[$];
   longint end_last[$];
+  int word_entries[$];
+  longint report_cycles[$];
+  int report_jobs[$];
+  longint last_word_cycle;
 
   // Report check state
   int report_index;
   int error_index;
   int jobs_ended;
+  int chain_from;
   longint first_stamps[$];
   longint last_stamps[$];
   longint last_report_cycle;
@@ -193,6 +210,245 @@ module mps_top_tb;
     return longint'(64 << window[25:24]) * longint'(window[32:26]) * longint'(window[37:33]);
   endfunction
 
+  // Append an entry to the case
+  function automatic void add_entry(input longint wait_chips, input logic [63:0] word);
+    entries.push_back({32'(wait_chips), word});
+  endfunction
+
+  function automatic logic [63:0] directive(input logic [3:0] kind, input longint value);
+    return {4'd15, kind, 24'd0, 32'(value)};
+  endfunction
+
+  function automatic logic [63:0] error_report(input logic [3:0] code, input logic [3:0] kind);
+    return {4'd3, code, kind, 52'd0};
+  endfunction
+
+  // Find the staging set of a start word of the case, counted from 1, in the order a case sends it
+  task automatic staged_set(input int number, output logic [63:0] set[10]);
+    int starts;
+    bit [9:0] have;
+    logic [63:0] word;
+
+    starts = 0;
+    have = '0;
+    foreach (entries[i]) begin
+      word = entries[i][63:0];
+      case (word[63:60])
+        4'd1: begin
+          set[word[59:58]] = word;
+          have[word[59:58]] = 1;
+        end
+        4'd2: begin
+          set[4 + word[59:58]] = word;
+          have[4 + word[59:58]] = 1;
+        end
+        4'd3: begin
+          set[8] = word;
+          have[8] = 1;
+        end
+        4'd4: begin
+          set[9] = word;
+          have[9] = 1;
+        end
+        4'd5: begin
+          if (starts == number - 1) begin
+            if (!(&have))
+              fail($sformatf("start word %0d of the case has no complete staging set", number));
+            return;
+          end
+          starts++;
+          have = '0;
+        end
+        4'd15: if (word[59:56] == 4'd1)
+          have = '0;
+        default: ;
+      endcase
+    end
+    fail($sformatf("the case has no start word %0d", number));
+  endtask
+
+  // Find the reports of a job of the case, counted from 1
+  task automatic job_reports(input int number, ref logic [63:0] segment[$]);
+    int jobs;
+
+    jobs = 0;
+    segment.delete();
+    for (int i = 0; i < case_reports; i++) begin
+      if (jobs == number - 1)
+        segment.push_back(expected_reports[i]);
+      if (expected_reports[i][63:60] == 4'd2) begin
+        if (jobs == number - 1)
+          return;
+        jobs++;
+      end
+    end
+    fail($sformatf("the case has no job %0d", number));
+  endtask
+
+  // Send a staging set and its start word again, expecting the reports that the case has for it
+  task automatic repeat_job(input longint wait_chips, input logic [63:0] set[10], input int number);
+    logic [63:0] segment[$];
+    logic [63:0] job_end;
+    int profiles;
+
+    // Make sure that the reports belong to the set
+    job_reports(number, segment);
+    job_end = segment[segment.size()-1];
+    profiles = 0;
+    foreach (segment[i])
+      if (segment[i][63:60] == 4'd4)
+        profiles++;
+    if (job_end[59:55] != set[9][40:36] || (profiles != 0) != set[9][41]
+        || longint'(job_end[47:24]) != job_chips(set[8]) - 1)
+      fail($sformatf("job %0d of the case does not match its staging set: %s, slot %0d, profile %0d, %0d chips",
+                     number, describe(job_end), set[9][40:36], set[9][41], job_chips(set[8])));
+
+    foreach (set[i])
+      add_entry(wait_chips, set[i]);
+    add_entry(wait_chips, START_WORD);
+    foreach (segment[i])
+      expected_reports.push_back(segment[i]);
+  endtask
+
+  // Send a word whose error report must pass at least three reports that were ready before it
+  task automatic add_overtaking_error(input longint wait_chips, input logic [63:0] word, input logic [63:0] report);
+    least_overtaken[entries.size()] = 3;
+    add_entry(wait_chips, word);
+    expected_errors.push_back(report);
+  endtask
+
+  // Wait until every report and error of the case has been matched
+  task automatic wait_for_case(input longint wait_chips);
+    add_entry(wait_chips, directive(WAIT_REPORTS, case_reports));
+    add_entry(wait_chips, directive(WAIT_ERRORS, case_errors));
+  endtask
+
+  // Add a start word directly behind a waiting start word, then an error report while other
+  // reports are held. Of the three jobs, one runs, one waits to start and one waits in the
+  // decoder. The start word behind the last waits until the second job ends and then fails check 1.
+  // Its report is not held, so that its transfer shows the wait.
+  task automatic add_pending_cases();
+    logic [63:0] set[10];
+    longint all;
+
+    all = chips.size();
+    wait_for_case(all);
+    staged_set(11, set);
+    repeat_job(all, set, 11);
+    staged_set(3, set);
+    repeat_job(all, set, 3);
+    staged_set(2, set);
+    repeat_job(all, set, 2);
+    taken_behind[entries.size()] = 1;
+    add_entry(all, START_WORD);
+    expected_errors.push_back(error_report(4'd1, 4'd5));
+
+    // Queue a job end with no path behind the held reports of the last two jobs, then send a word
+    // of type 0. The threshold is above any energy of a single round, so no path is kept.
+    add_entry(all, directive(WAIT_ERRORS, expected_errors.size()));
+    add_entry(all, directive(4'd2, 600));
+    staged_set(12, set);
+    if (set[8][32:26] != 1 || set[9][41])
+      fail($sformatf("start word 12 of the case has M = %0d and profile %0d, not M = 1 and no profile",
+                     set[8][32:26], set[9][41]));
+    set[9][23:0] = 24'hffffff;
+    foreach (set[i])
+      add_entry(all, set[i]);
+    add_entry(all, START_WORD);
+    expected_reports.push_back({4'd2, set[9][40:36], 7'd0, 24'(job_chips(set[8]) - 1), 24'd0});
+    add_entry(all, directive(4'd3, 300));
+    add_overtaking_error(all, 64'd0, error_report(4'd5, 4'd0));
+    $display("added to the case: jobs 11, 3 and 2 again with a start word behind a start word, then a job with no path and a word of type 0 while reports are held");
+  endtask
+
+  // Add error reports during a profile readout, once with the readout running and once held. At
+  // the end of the readout, hold the reports once six profile reports are left, so that the last
+  // answer fills the two output registers and the four-word queue and the job end has to wait.
+  task automatic add_profile_cases();
+    logic [63:0] set[10];
+    longint all;
+
+    all = chips.size();
+    wait_for_case(all);
+    staged_set(1, set);
+    if (!set[9][41])
+      fail("start word 1 of the case asks for no profile");
+    repeat_job(all, set, 1);
+    add_entry(all, directive(WAIT_REPORTS, case_reports + 64));
+    add_overtaking_error(all, 64'd0, error_report(4'd5, 4'd0));
+    add_entry(all, directive(WAIT_REPORTS, case_reports + 128));
+    add_entry(all, directive(4'd2, 60));
+    add_overtaking_error(all, START_WORD, error_report(4'd1, 4'd5));
+    for (int i = expected_reports.size() - 7; i < expected_reports.size() - 1; i++)
+      if (expected_reports[i][63:60] != 4'd4)
+        fail($sformatf("job 1 of the case has %s where a profile report must be", describe(expected_reports[i])));
+    add_entry(all, directive(WAIT_REPORTS, expected_reports.size() - 7));
+    add_entry(all, directive(4'd2, 50));
+    $display("added to the case: job 1 again with its profile, a word of type 0 and a start word during the readout, and a full report queue at its job end");
+  endtask
+
+  // Add words held at a reset. Before the reset of the case, a job paths word goes directly behind
+  // the start word that waits for the running and the pending job. At the end, a start word fails
+  // check 2 while reports are held, a job paths word goes directly behind it, and a second reset
+  // follows. Everything after the reset of the case is then sent again on the same chips, and
+  // must give the same reports, so the held words must be gone.
+  task automatic add_reset_cases();
+    logic [63:0] set[10];
+    logic [63:0] paths;
+    longint all;
+    longint boundary;
+    int waiting;
+    int starts;
+    int last_entry;
+
+    if (last_reset_entry < 0)
+      fail("the case has no reset");
+    waiting = -1;
+    starts = 0;
+    foreach (entries[i]) begin
+      if (entries[i][63:60] == 4'd5) begin
+        starts++;
+        if (i < last_reset_entry)
+          waiting = i;
+      end
+    end
+    if (waiting < 1 || entries[waiting - 1][63:60] != 4'd4)
+      fail("the case sends no job paths word directly ahead of its last start word before the reset");
+    paths = entries[waiting - 1][63:0];
+    entries.insert(waiting + 1, {entries[waiting][95:64], paths});
+    taken_behind[waiting + 1] = 1;
+    held_at_reset[waiting + 1] = 1;
+    last_reset_entry++;
+
+    // Fail a start word and hold a word behind it
+    last_entry = entries.size();
+    boundary = entries[last_reset_entry][95:64];
+    all = chips.size();
+    wait_for_case(all);
+    add_entry(all, directive(4'd2, 100));
+    staged_set(starts, set);
+    paths = set[9];
+    set[9][35:32] = 4'd0;
+    foreach (set[i])
+      add_entry(all, set[i]);
+    add_entry(all, START_WORD);
+    taken_behind[entries.size()] = 1;
+    held_at_reset[entries.size()] = 1;
+    add_entry(all, paths);
+
+    // Reset, then send the same chips and words again
+    add_entry(all, {4'd15, 4'd1, 56'd0});
+    for (longint i = boundary; i < all; i++)
+      chips.push_back(chips[i]);
+    for (int i = last_reset_entry + 1; i < last_entry; i++)
+      add_entry(longint'(entries[i][95:64]) + all - boundary, entries[i][63:0]);
+    for (int i = 0; i < case_reports; i++)
+      expected_reports.push_back(expected_reports[i]);
+    for (int i = 0; i < case_errors; i++)
+      expected_errors.push_back(expected_errors[i]);
+    $display("added to the case: a word held behind a waiting start word at the reset, then a word held behind an unsent error report at a second reset, and the case again");
+  endtask
+
   // Load the case and size the watchdog
   task automatic setup();
     real period_ns;
@@ -234,18 +490,36 @@ module mps_top_tb;
     foreach (loaded[i])
       expected_errors.push_back(loaded[i][63:0]);
 
-    // Allow every chip, job, hold and report twice its own time
-    watchdog_limit = 20000 + 2 * chips.size() + 4 * (expected_reports.size() + expected_errors.size());
+    // Check the directives of the case
     last_reset_entry = -1;
-    window = '0;
     foreach (entries[i]) begin
       if (entries[i][63:60] == 4'd15) begin
         if (entries[i][59:56] == 4'd1)
           last_reset_entry = i;
-        else if (entries[i][59:56] < 4'd5)
-          watchdog_limit += entries[i][31:0];
-        else
+        else if (entries[i][59:56] >= WAIT_REPORTS)
           fail($sformatf("cfg.hex entry %0d: unknown directive %0d", i, entries[i][59:56]));
+      end
+    end
+    case_reports = expected_reports.size();
+    case_errors = expected_errors.size();
+    $display("test %s: %0d chips, %0d configuration entries, %0d reports and %0d errors expected, clock %0d ps",
+             test, chips.size(), entries.size(), expected_reports.size(), expected_errors.size(), period_ps);
+
+    // Add the bench's own cases
+    case (test)
+      "pending": add_pending_cases();
+      "profile": add_profile_cases();
+      "reset": add_reset_cases();
+      default: ;
+    endcase
+
+    // Allow every chip, job, hold and report twice its own time
+    watchdog_limit = 20000 + 2 * chips.size() + 4 * (expected_reports.size() + expected_errors.size());
+    window = '0;
+    foreach (entries[i]) begin
+      if (entries[i][63:60] == 4'd15) begin
+        if (entries[i][59:56] >= 4'd2 && entries[i][59:56] <= 4'd4)
+          watchdog_limit += entries[i][31:0];
       end
       else if (entries[i][63:60] == 4'd3)
         window = entries[i][63:0];
@@ -253,8 +527,6 @@ module mps_top_tb;
         watchdog_limit += 2 * job_chips(window);
     end
 
-    $display("test %s: %0d chips, %0d configuration entries, %0d reports and %0d errors expected, clock %0d ps",
-             test, chips.size(), entries.size(), expected_reports.size(), expected_errors.size(), period_ps);
     if (random_ready)
       $display("random back-pressure on rpt_ready");
   endtask
@@ -286,7 +558,7 @@ module mps_top_tb;
     if (cycle - e0 < STAMP_MOD && e0 + 2 + last >= cycle)
       fail($sformatf("job end %s stamps its last chip at edge %0d, but the report left at edge %0d",
                      describe(actual), e0 + 2 + last, cycle));
-    if (jobs_ended > 0) begin
+    if (jobs_ended > chain_from) begin
       gap = (first - last_stamps[jobs_ended-1] + STAMP_MOD) % STAMP_MOD;
       if (gap == 0 || gap >= STAMP_MOD / 2)
         fail($sformatf("job %0d starts at stamp %0d, not after the last chip %0d of the job before",
@@ -362,6 +634,66 @@ module mps_top_tb;
     return count_trace[at - trace_start];
   endfunction
 
+  // Check the place of each error report of one reset among the other reports. Only reports
+  // transferred after the edge that ends the decode cycle of its word may go ahead of it, and at
+  // most two of them. An error report of the bench's own cases must also pass at least three
+  // reports of jobs whose last chip was stamped before that edge, or the case missed its aim.
+  task automatic place_errors(ref int error_words[$], ref bit decode_known[$], ref longint decode_cycles[$]);
+    int word;
+    int ahead;
+    int overtaken;
+    int placed;
+    int most_ahead;
+    longint decoded;
+    longint sent;
+
+    placed = 0;
+    most_ahead = 0;
+    foreach (error_words[k]) begin
+      word = error_words[k];
+      if (k >= error_cycles.size() || !decode_known[word]) begin
+        if (least_overtaken.exists(word_entries[word]) && k >= error_cycles.size())
+          fail($sformatf("the error report of the word taken at cycle %0d cannot be placed, because it was not transferred",
+                         word_cycles[word]));
+        if (least_overtaken.exists(word_entries[word]))
+          fail($sformatf("the error report of the word taken at cycle %0d cannot be placed, because its decode cycle is not known",
+                         word_cycles[word]));
+        continue;
+      end
+      decoded = decode_cycles[word];
+      sent = error_cycles[k];
+      if (sent <= decoded)
+        fail($sformatf("error report %s of the word taken at cycle %0d: expected after edge %0d, which ends its decode cycle, transferred at edge %0d",
+                       describe(error_reports[k]), word_cycles[word], decoded, sent));
+
+      // Count the reports ahead of it and the reports it passed
+      ahead = 0;
+      overtaken = 0;
+      foreach (report_cycles[j]) begin
+        if (report_cycles[j] > decoded && report_cycles[j] < sent)
+          ahead++;
+        if (report_cycles[j] > sent && report_jobs[j] < end_last.size() && e0 + 2 + end_last[report_jobs[j]] < decoded)
+          overtaken++;
+      end
+      if (ahead > 2)
+        fail($sformatf("error report %s transferred at edge %0d: expected at most 2 other reports after edge %0d, which ends the decode cycle of the word taken at cycle %0d, got %0d",
+                       describe(error_reports[k]), sent, decoded, word_cycles[word], ahead));
+      if (least_overtaken.exists(word_entries[word])) begin
+        $display("error report %s of the word taken at cycle %0d: decoded by edge %0d, transferred at edge %0d behind %0d other reports and ahead of %0d that were ready",
+                 describe(error_reports[k]), word_cycles[word], decoded, sent, ahead, overtaken);
+        if (overtaken < least_overtaken[word_entries[word]])
+          fail($sformatf("error report %s transferred at edge %0d: expected to pass at least %0d reports that were ready, passed %0d",
+                         describe(error_reports[k]), sent, least_overtaken[word_entries[word]], overtaken));
+      end
+      placed++;
+      if (ahead > most_ahead)
+        most_ahead = ahead;
+    end
+    if (error_words.size() > 0)
+      $display("cycle %0d: %0d error reports placed, at most %0d other reports ahead of one after its decode cycle",
+               cycle, placed, most_ahead);
+  endtask
+
   // Check smp_ready in every traced cycle of one reset against the rules of the Samples section.
   // The start checks and the jobs are rebuilt from the words sent, the error reports and the
   // job-end stamps, so the check runs once the reset ends or the run does. Stamp s belongs to the
@@ -413,6 +745,13 @@ module mps_top_tb;
     int stopped;
     int free_cycles;
     logic [3:0] kind;
+    bit behind;
+    bit waiting_before;
+    bit unsent_before;
+    string held;
+    bit decode_known[$];
+    longint decode_cycles[$];
+    int error_words[$];
 
     if (ready_trace.size() == 0)
       return;
@@ -430,11 +769,62 @@ module mps_top_tb;
     passed_edge = 0;
     errors_taken = 0;
     jobs_taken = 0;
+    waiting_before = 0;
+    unsent_before = 0;
 
     // Replay the decoder on the words sent
     foreach (words[i]) begin
       kind = words[i][63:60];
       code = 0;
+      behind = i > 0 && word_cycles[i-1] == word_cycles[i] - 1;
+
+      // Find the decode cycle from the latest of its edges
+      check_known = 1;
+      check_cycle = word_cycles[i] + 2;
+      if (error_before && behind) begin
+        if (error_edge < 0)
+          check_known = 0;
+        else if (check_cycle < error_edge + 4)
+          check_cycle = error_edge + 4;
+      end
+      if (passed_before && behind) begin
+        if (!passed_known)
+          check_known = 0;
+        else if (check_cycle < passed_edge + 2)
+          check_cycle = passed_edge + 2;
+      end
+      if (kind == 4'd5 && jobs_taken > 0) begin
+        if (job_first[jobs_taken-1] < 0)
+          check_known = 0;
+        else if (check_cycle < job_first[jobs_taken-1] - 4)
+          check_cycle = job_first[jobs_taken-1] - 4;
+      end
+      if (kind == 4'd5 && jobs_taken > 1) begin
+        if (job_last[jobs_taken-2] < 0)
+          check_known = 0;
+        else if (check_cycle < job_last[jobs_taken-2])
+          check_cycle = job_last[jobs_taken-2];
+      end
+      if (check_known && check_cycle > last_cycle)
+        check_known = 0;
+      decode_known.push_back(check_known);
+      decode_cycles.push_back(check_cycle);
+
+      // Check that a word meant to be held at a reset was held there
+      if (held_at_reset.exists(word_entries[i])) begin
+        if (run_end)
+          fail($sformatf("the word taken at cycle %0d was to be held at a reset, but no reset came", word_cycles[i]));
+        if (!behind)
+          fail($sformatf("the word taken at cycle %0d was to be held at a reset, but was not taken directly behind the word before",
+                         word_cycles[i]));
+        if (!(waiting_before || unsent_before))
+          fail($sformatf("the word taken at cycle %0d was to be held at the reset in cycle %0d, but the word before was decoded by then and had no error report waiting",
+                         word_cycles[i], last_cycle));
+        held = waiting_before ? "still waits" : "has its error report waiting";
+        $display("word %h taken at cycle %0d is held behind the word taken at cycle %0d, which %s at the reset in cycle %0d",
+                 words[i], word_cycles[i], word_cycles[i-1], held, last_cycle);
+      end
+
       case (kind)
         4'd1: have_state[words[i][59:58]] = 1;
         4'd2: begin
@@ -451,36 +841,6 @@ module mps_top_tb;
           paths = words[i];
         end
         4'd5: begin
-
-          // Find the check cycle from the latest of its edges
-          check_known = 1;
-          check_cycle = word_cycles[i] + 2;
-          if (error_before && i > 0 && word_cycles[i-1] == word_cycles[i] - 1) begin
-            if (error_edge < 0)
-              check_known = 0;
-            else if (check_cycle < error_edge + 4)
-              check_cycle = error_edge + 4;
-          end
-          if (passed_before && i > 0 && word_cycles[i-1] == word_cycles[i] - 1) begin
-            if (!passed_known)
-              check_known = 0;
-            else if (check_cycle < passed_edge + 2)
-              check_cycle = passed_edge + 2;
-          end
-          if (jobs_taken > 0) begin
-            if (job_first[jobs_taken-1] < 0)
-              check_known = 0;
-            else if (check_cycle < job_first[jobs_taken-1] - 4)
-              check_cycle = job_first[jobs_taken-1] - 4;
-          end
-          if (jobs_taken > 1) begin
-            if (job_last[jobs_taken-2] < 0)
-              check_known = 0;
-            else if (check_cycle < job_last[jobs_taken-2])
-              check_cycle = job_last[jobs_taken-2];
-          end
-          if (check_known && check_cycle > last_cycle)
-            check_known = 0;
           if (!check_known) begin
             free_from.push_back(word_cycles[i] + 1);
             free_to.push_back(last_cycle);
@@ -561,15 +921,24 @@ module mps_top_tb;
       endcase
 
       // Note the outcome of this word for the word behind it
+      if (least_overtaken.exists(word_entries[i]) && code == 0)
+        fail($sformatf("the word %h taken at cycle %0d gives no error report", words[i], word_cycles[i]));
       passed_before = kind == 4'd5 && code == 0;
       passed_known = check_known;
       passed_edge = check_cycle;
       error_before = code != 0;
+      waiting_before = kind == 4'd5 && !check_known;
+      unsent_before = 0;
       if (code != 0) begin
         error_edge = errors_taken < error_cycles.size() ? error_cycles[errors_taken] : -1;
+        unsent_before = error_edge < 0;
+        error_words.push_back(i);
         errors_taken++;
       end
     end
+
+    // Check the place of every error report among the other reports
+    place_errors(error_words, decode_known, decode_cycles);
 
     // Compare every traced cycle
     decided = 0;
@@ -712,10 +1081,15 @@ module mps_top_tb;
       if (cfg_fire) begin
         word_cycles.push_back(cycle);
         words.push_back(cfg_data);
+        word_entries.push_back(entry);
       end
       if (rpt_fire && rpt_data[63:60] == 4'd3) begin
         error_cycles.push_back(cycle);
         error_reports.push_back(rpt_data);
+      end
+      if (rpt_fire && rpt_data[63:60] != 4'd3) begin
+        report_cycles.push_back(cycle);
+        report_jobs.push_back(end_last.size());
       end
       if (rpt_fire && rpt_data[63:60] == 4'd2) begin
         end_first.push_back(longint'(rpt_data[23:0]));
@@ -725,6 +1099,10 @@ module mps_top_tb;
     if (smp_fire)
       chips_accepted++;
     if (cfg_fire) begin
+      if (taken_behind.exists(entry) && cycle != last_word_cycle + 1)
+        fail($sformatf("configuration entry %0d must be taken directly behind the word taken at cycle %0d, was taken at cycle %0d",
+                       entry, last_word_cycle, cycle));
+      last_word_cycle = cycle;
       if (cfg_data[63:60] == 4'd5) begin
         start_words++;
         $display("cycle %0d: start word %0d taken after %0d chips", cycle, start_words, chips_accepted);
@@ -760,6 +1138,10 @@ module mps_top_tb;
       error_reports.delete();
       end_first.delete();
       end_last.delete();
+      word_entries.delete();
+      report_cycles.delete();
+      report_jobs.delete();
+      chain_from = jobs_ended;
     end
     quiet_due = in_reset || (e0_seen && cycle - e0 < 2);
     ready_due = e0_seen && cycle - e0 == 2;
@@ -855,6 +1237,16 @@ module mps_top_tb;
         smp_hold_left = item[31:0];
         entry++;
       end
+      else if (item[59:56] == WAIT_REPORTS) begin
+        if (report_index < item[31:0])
+          break;
+        entry++;
+      end
+      else if (item[59:56] == WAIT_ERRORS) begin
+        if (error_index < item[31:0])
+          break;
+        entry++;
+      end
     end
 
     // Offer the next chip
@@ -921,6 +1313,8 @@ module mps_top_tb;
     report_index = 0;
     error_index = 0;
     jobs_ended = 0;
+    chain_from = 0;
+    last_word_cycle = -1;
     last_report_cycle = 0;
     drain_left = DRAIN_CYCLES;
     sample_count = 0;
