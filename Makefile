@@ -29,7 +29,7 @@ ABSTRACT_CORNERS := slow typical fast
 mps_part_rtl := rtl/mps_pkg.sv $(wildcard rtl/part_*.sv) rtl/clock_gate.sv rtl/sram_256x32.sv rtl/mps_part.sv
 mps_top_rtl := rtl/mps_pkg.sv rtl/mps_top.sv $(wildcard rtl/top_*.sv) rtl/sram_256x128.sv rtl/sram_256x64.sv
 synth_inputs = $($(1)_rtl) constraints/$(1).sdc
-floorplan_inputs = $(wildcard flow/common/scan.tcl flow/common/layer_rc.tcl $(addprefix flow/$(1)/,layer_rc.tcl floorplan.tcl pins.tcl macros.tcl lanes.tcl pdn.tcl scan_swap.tcl tapcell.tcl bumps.tcl))
+floorplan_inputs = $(wildcard flow/common/scan.tcl flow/common/layer_rc.tcl $(addprefix flow/$(1)/,layer_rc.tcl floorplan.tcl pins.tcl macros.tcl straps.tcl lanes.tcl pdn.tcl post_pdn.tcl bank_pockets.tcl scan_swap.tcl tapcell.tcl bumps.tcl))
 gp_inputs = $(wildcard flow/$(1)/scan_stitch.tcl)
 place_inputs =
 cts_inputs = $(wildcard $(addprefix flow/$(1)/,pre_cts.tcl htree.tcl post_cts.tcl)) flow/common/macro_clock.tcl constraints/$(1).sdc
@@ -80,17 +80,20 @@ endef
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
 # Timing ECO on the routed database, in a flow variant of its own, so that
-# the routed stages stay as they are. Its 6_final is the level's result.
+# the routed stages stay as they are. It starts from the routed and filled
+# database and writes its own final reports and GDS, so its 6_final is the
+# level's result and the base flow's final stage is not needed for it.
 define eco_rules
-$(STAMPS)/$(1)/eco.hash: FORCE $(STAMPS)/$(1)/final.done
-	@{ grep -h -v -E '^\s*(#|//|$$$$)' flow/common/eco.tcl constraints/$(1).sdc; \
-	   cat $(STAMPS)/$(1)/final.done; } | sha256sum > $$@.new
+$(STAMPS)/$(1)/eco.hash: FORCE $(STAMPS)/$(1)/route.done
+	@{ grep -h -v -E '^\s*(#|//|$$$$)' flow/common/eco.tcl constraints/$(1).sdc $(wildcard flow/$(1)/final_report.tcl); \
+	   cat $(STAMPS)/$(1)/route.done; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(STAMPS)/$(1)/eco.done: $(STAMPS)/$(1)/eco.hash $(STAMPS)/$(1)/final.done
+$(STAMPS)/$(1)/eco.done: $(STAMPS)/$(1)/eco.hash $(STAMPS)/$(1)/route.done
 	@echo "== $(1) eco"
 	@start=$$$$(date +%s); \
 	$$(call orfs,$(1)) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(CURDIR)/$(FLOW_WORK)/$(1)/results/asap7/$(1)/base \
+	  ECO_SOURCE_STAGE=5_route \
 	  ECO_SDC=$(CURDIR)/constraints/$(1).sdc RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run && \
 	$$(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds && \
 	echo "$(1) eco $$$$(( $$$$(date +%s) - start )) s" >> $(STAMPS)/$(1)/runtime.txt

@@ -252,7 +252,7 @@ The partitions sit 2 x 2 around a central cross. Its wide arm is a horizontal ba
 
 In each copy the partition's north edge faces the band and its east edge faces the channel, which puts its northeast corner at the centre of the die. ``dl_in`` sits on the north edge and ``dl_out`` on the east edge, both at that corner, and the three chain hops meet at the centre. ``u_part0`` to ``u_part1`` and ``u_part2`` to ``u_part3`` cross the band beside the channel (about 100 um), and ``u_part1`` to ``u_part2`` crosses the channel at the band's top edge (about 15 um). The clock pin is at the southwest corner, samples and packets enter on the west edge, and reports leave on the east edge.
 
-Inside the partition the lanes run around the perimeter in delay-line order, from ``dl_in`` at the northeast corner west along the north side, down the west side, east along the south side and back up to ``dl_out``. At 32 lanes each lane gets about 13 um of the 430 um perimeter. The collector, energy unit, bank logic, lists and the four banks, in two facing pairs, fill the middle. The ``clk`` pin is at the middle of the north edge, and ``rst_n``, ``cg_``, ``cl_`` and scan pins are on the inner half of the north edge.
+Inside the partition the lanes run around the perimeter in delay-line order, from ``dl_in`` at the northeast corner west along the north side, down the west side, east along the south side and back up to ``dl_out``. At 32 lanes each lane gets about 13 um of the 430 um perimeter. The collector, energy unit, bank logic, lists and the four banks, in two facing pairs, fill the middle. Each pair faces across a channel of five M5 strap pitches (26.4 um), and the two pairs stand back to back. A bank's pins are 24 nm squares on one edge at a 0.528 um pitch, reached on M4 from the halo in front of them, and every M5 strap pair stands on a wall of M2 to M5 via stacks across the rows. A strap less than about 4 um in front of a pin edge leaves too little room for the escapes (run 004), so each bank is placed with a strap pair over its own pin edge, 0.15 um inside it, which puts the next strap 4.9 um in front of the pins. The banks' bottom edges put every pin centre on an M4 track. The floorplan stage checks both rules after the grid is built. The ``clk`` pin is at the middle of the north edge, and ``rst_n``, ``cg_``, ``cl_`` and scan pins are on the inner half of the north edge.
 
 Along the band, from west to east, lie the input pins, the packer and the four sample SRAMs in two facing pairs with the write and replay logic between them, the decoder, then the job control and the four code generators near the centre, each beside its partition's ``cg_`` pins, with the replay's last register beside ``u_part0``'s ``dl_in``. The candidate reader, peak sorter, finger assignment, the path table and the output pins follow to the east. SRAM pins face logic, and each SRAM keeps room for hold buffers on its inputs.
 

@@ -44,8 +44,16 @@ source [file join [file dirname [info script]] pre_grt.tcl]
 global_route -start_incremental
 set margin_setup [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 set margin_hold [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
-repair_timing -setup -setup_margin $margin_setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $margin_hold -verbose
+# Repair only a level that misses, since any edit costs a full detailed route
+set setup_worst [sta::worst_slack_cmd max]
+set hold_worst [sta::worst_slack_cmd min]
+utl::info FLW 972 "ECO: worst setup slack [format %.2f [sta::time_sta_ui $setup_worst]], hold [format %.2f [sta::time_sta_ui $hold_worst]] on extracted wires."
+if {$setup_worst < 0} {
+  repair_timing -setup -setup_margin $margin_setup -repair_tns 100 -verbose
+}
+if {$hold_worst < 0} {
+  repair_timing -hold -hold_margin $margin_hold -verbose
+}
 
 # Legalize with untouched cells locked, so that only new and resized cells move
 set locked {}
@@ -63,7 +71,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Drop the wires of every net on a new, resized or moved cell
+# Find the nets on new, resized or moved cells
 set dirty [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -74,15 +82,34 @@ foreach inst [$block getInsts] {
     dict set dirty [$net getName] $net
   }
 }
-foreach net [dict values $dirty] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-utl::info FLW 970 "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $dirty] nets to reroute."
+utl::info FLW 970 "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $dirty] nets touched."
 
-# Reroute the nets that the edit touched
+# Route again from the guides when anything changed. The detailed router
+# does not route only the touched nets here: on a routed top, with the
+# other nets' wires kept, it reported 946,845 violations after its first
+# iteration, with or without their guides. So every signal wire is
+# dropped, the touched nets get new guides and the whole level is routed
+# again from its guides.
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {[dict size $dirty] > 0} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
+  set drt_iterations [expr {[info exists ::env(ECO_DRT_ITERATIONS)] ? $::env(ECO_DRT_ITERATIONS) : 64}]
+  detailed_route -output_drc $drc_report -droute_end_iter $drt_iterations -verbose 1
+  set violations 0
+  if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    foreach line [split [read $channel] "\n"] {
+      if {[string match "*violation type*" $line]} { incr violations }
+    }
+    close $channel
+  }
+  if {$violations > 0} { error "ECO: $violations routing violations left, see $drc_report" }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -7,12 +7,17 @@ if {[info exists ::env(CLOCK_ROUTING_LAYERS)]} {
   set_routing_layers -clock $::env(CLOCK_ROUTING_LAYERS)
 }
 
-# Repair only setup after global route. Hold is repaired after the tree and
-# again by the ECO stage on extracted wires, because hold repair on the
-# global-route estimates stalled on the partition twice at the same
-# endpoint with 1,285 endpoints still open.
+# Repair setup after global route, then hold with a cap on the iterations.
+# Hold repair on the global-route estimates once stalled on the partition at
+# one endpoint for hundreds of iterations, while its banks were clocked from
+# a loaded leaf. The cap ends such a stall, and the ECO stage repairs what is
+# left on extracted wires. Each miss repaired here is one buffer fewer to
+# route into a finished layout.
 proc ::repair_timing_helper { args } {
-  set extra {}
-  if {[info exists ::env(SETUP_SLACK_MARGIN)]} { lappend extra -setup_margin $::env(SETUP_SLACK_MARGIN) }
-  log_cmd repair_timing -setup {*}$extra -repair_tns 100 {*}$args -verbose
+  set setup_extra {}
+  if {[info exists ::env(SETUP_SLACK_MARGIN)]} { lappend setup_extra -setup_margin $::env(SETUP_SLACK_MARGIN) }
+  log_cmd repair_timing -setup {*}$setup_extra -repair_tns 100 {*}$args -verbose
+  set hold_extra {}
+  if {[info exists ::env(HOLD_SLACK_MARGIN)]} { lappend hold_extra -hold_margin $::env(HOLD_SLACK_MARGIN) }
+  log_cmd repair_timing -hold {*}$hold_extra -max_iterations 1000 {*}$args -verbose
 }

@@ -49,10 +49,14 @@ export MACRO_PLACE_HALO = 1.5 1.08
 export POST_FLOORPLAN_TCL = $(PART_FLOW)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PART_FLOW)/macros.tcl
 export PDN_TCL = $(PART_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(PART_FLOW)/post_pdn.tcl
 export MAX_ROUTING_LAYER = M5
 
 # Placement
-export PLACE_DENSITY = 0.62
+# The lane regions need 0.62 to 0.66 once the timing-driven placer has
+# inflated their critical cells, and at 0.62 and 0.66 the placer diverged
+# (GPL-0305)
+export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_TCL = $(PART_FLOW)/scan_stitch.tcl
 
 # Clock tree
