@@ -30,9 +30,20 @@ model = ["tb/models/fakeram_256x64.sv"]
 # Scan chains and the clock-gate test enable are added by the flow
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# Bits that no packet or report defines
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[56]", "cfg_data[57]"]
+reason = "no configuration word defines bits 57:56 (interface description, section Configuration words), so the decoder ignores them"
+
+[[allow]]
+what = "constant_output"
+names = ["rpt_data[63]"]
+reason = "report types are 1 to 4 (interface description, section Paths and reports), so bit 63 of the type field is always 0"
 
 [[macro]]
 name = "mps_part"

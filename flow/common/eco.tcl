@@ -44,23 +44,53 @@ source [file join [file dirname [info script]] pre_grt.tcl]
 global_route -start_incremental
 set margin_setup [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 set margin_hold [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
-# Repair only a level that misses, since any edit costs a full detailed route
+# Repair only a level that misses. Threshold-voltage swaps keep every wire
+# and come first. Repairs that add or resize cells need the whole level
+# routed again (see below), which costs as long as the route stage, so they
+# run only with ECO_REROUTE set to 1.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : 0}]
 set setup_worst [sta::worst_slack_cmd max]
 set hold_worst [sta::worst_slack_cmd min]
 utl::info FLW 972 "ECO: worst setup slack [format %.2f [sta::time_sta_ui $setup_worst]], hold [format %.2f [sta::time_sta_ui $hold_worst]] on extracted wires."
 if {$setup_worst < 0} {
-  repair_timing -setup -setup_margin $margin_setup -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin $margin_setup -repair_tns 100 -sequence vt_swap -verbose
+  set setup_worst [sta::worst_slack_cmd max]
+  utl::info FLW 973 "ECO: worst setup slack [format %.2f [sta::time_sta_ui $setup_worst]] after swaps."
 }
-if {$hold_worst < 0} {
-  repair_timing -hold -hold_margin $margin_hold -verbose
+if {$reroute} {
+  if {$setup_worst < 0} {
+    repair_timing -setup -setup_margin $margin_setup -repair_tns 100 -verbose
+  }
+  if {$hold_worst < 0} {
+    repair_timing -hold -hold_margin $margin_hold -verbose
+  }
+} elseif {$setup_worst < 0 || $hold_worst < 0} {
+  utl::warn FLW 974 "ECO: misses are left that need new or resized cells; ECO_REROUTE=1 repairs them and routes the level again."
 }
 
-# Legalize with untouched cells locked, so that only new and resized cells move
+# Outline and pin shapes of a master. A swap between masters that share
+# them (another threshold voltage) keeps the cell's place and wires.
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+}
+set db [ord::get_db]
+
+# Legalize with untouched and swapped cells locked, so that only new and
+# resized cells move
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  set old_master [lindex [dict get $before $name] 0]
+  if {$old_master ne [[$inst getMaster] getName] && [pin_shapes [$db findMaster $old_master]] ne [pin_shapes [$inst getMaster]]} continue
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
@@ -73,16 +103,24 @@ check_placement -verbose
 
 # Find the nets on new, resized or moved cells
 set dirty [dict create]
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] old_master old_x old_y
+    set master [$inst getMaster]
+    if {[list $old_x $old_y] eq [$inst getLocation]} {
+      if {$old_master eq [$master getName]} continue
+      if {[pin_shapes [$db findMaster $old_master]] eq [pin_shapes $master]} { incr swapped; continue }
+    }
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     dict set dirty [$net getName] $net
   }
 }
-utl::info FLW 970 "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $dirty] nets touched."
+utl::info FLW 970 "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $swapped swapped in place, [dict size $dirty] nets touched."
 
 # Route again from the guides when anything changed. The detailed router
 # does not route only the touched nets here: on a routed top, with the
@@ -91,6 +129,9 @@ utl::info FLW 970 "ECO: [expr {[llength [$block getInsts]] - [dict size $before]
 # dropped, the touched nets get new guides and the whole level is routed
 # again from its guides.
 global_route -end_incremental
+if {[dict size $dirty] > 0 && !$reroute} {
+  error "ECO: [dict size $dirty] nets touched without ECO_REROUTE"
+}
 if {[dict size $dirty] > 0} {
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -111,6 +152,11 @@ if {[dict size $dirty] > 0} {
   if {$violations > 0} { error "ECO: $violations routing violations left, see $drc_report" }
 }
 filler_placement $::env(FILL_CELLS)
+
+# Tie every cell's supply pins, since cells added after the grid (the
+# top's own clock buffers among them) were left on no supply net
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 

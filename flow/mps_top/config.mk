@@ -14,6 +14,10 @@ PART_LEF = $(PART_ABSTRACT_DIR)/mps_part.lef
 PART_SLOW_LIB = $(PART_ABSTRACT_DIR)/mps_part_slow.lib
 PART_FAST_LIB = $(PART_ABSTRACT_DIR)/mps_part_fast.lib
 
+# Partition layout, merged into the top's GDS
+export PART_GDS ?= $(PROJECT_ROOT)/build/flow/mps_part/results/asap7/mps_part/eco/6_final.gds
+export ADDITIONAL_GDS = $(PART_GDS)
+
 # SRAMs of the sample buffer and the path table
 SRAM_LEFS = $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram_256x64.lef
 SRAM_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib
