@@ -78,3 +78,21 @@ Each run that decided something has a record beside this table. Timing is OpenRO
      - 0
      - 0 violations
      - 
+   * - 005
+     - ``mps_part``
+     - global route (detailed route does not converge)
+     - -65.6 ps
+     - 
+     - 
+     - 0
+     - 12,172 after 3 iterations
+     - 
+   * - 005
+     - ``mps_top``
+     - detailed route (trial on views after the partition's global route)
+     - +19.8 ps (extracted)
+     - 0
+     - +1.6 ps (extracted)
+     - 0
+     - 0 violations
+     - 

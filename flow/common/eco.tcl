@@ -17,11 +17,19 @@ read_sdc $::env(ECO_SDC)
 # to the scan-enable pins are never judged and need no repair.
 set_false_path -from [get_ports scan_en]
 
-# Extract the routed wires once and load them at both corners
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco_before.spef
+# Extract the routed wires in a session of its own, since extract_parasitics
+# drops the router's patches from the database that it runs on, and load
+# them at both corners
+set spef $::env(RESULTS_DIR)/6_eco_before.spef
+set extract_script $::env(RESULTS_DIR)/6_eco_extract.tcl
+set channel [open $extract_script w]
+puts $channel "read_db $::env(ECO_SOURCE_DIR)/$source_stage.odb"
+puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $channel "write_spef $spef"
+close $channel
+exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $extract_script >& $::env(LOG_DIR)/6_eco_extract.log
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_before.spef
+  read_spef -corner $corner $spef
 }
 
 # Report the misses before the edit

@@ -2,9 +2,9 @@
 
 Cleome-MPS is the multipath searcher of a WCDMA base-station baseband SoC. It buffers antenna samples, correlates them against the uplink long scrambling code at 4 x 32 chip offsets per cycle in four copies of one hardened correlator partition (`mps_part`), adds the energies of each offset noncoherently, and reports the strongest paths to the RAKE finger manager. The top (`mps_top`) holds the sample buffer, the code generators, the configuration decoder, the peak sorter and the finger assignment. The design is built in ASAP7 at 1.0625 GHz (941 ps) with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed top trial: four partition outlines around the central band, the sample buffer SRAMs (west), the path table (east) and the clock trunk from the southwest pin](runs/mps_top_routed_trial.png)
+![Routed top trial of run 005: four partitions around the central band, the sample buffer SRAMs (west), the path table (east) and the clock buffers (red)](runs/mps_top_routed_005.png)
 
-The picture is the top after detailed routing in a trial on the views of the partition after its clock-tree trial (run 004); the partitions show as outlines. The design is **not signed off**. The RTL is frozen. The partition reaches global route, and its detailed routing stops at pins of two banks in the channels between them (run 004), so the floorplan must change. The top has been placed, given its H-tree and routed without DRC violations in a trial on the views of the partition after its clock-tree trial of run 003. No full `signoff run` has reached a verdict on either level, so `signoff/pending` does not exist yet. The figures below name the run that made them.
+The picture is the top after detailed routing (0 violations) in run 005, on views of the partition after its global route; the partitions show as blocks. The design is **not signed off**. The RTL is frozen. The partition's banks now route (run 005), but its detailed routing did not converge: about 12,000 violations stayed from the second iteration on. No `make signoff` has reached a verdict at either level; the sign-off command was run on the top's trial without its DRC and LVS (run 005). The figures below name the run that made them.
 
 ## RTL freeze
 
@@ -19,9 +19,9 @@ The RTL is frozen at commit d674e6a ("Top: shrink the protection slots to 11-bit
 | Coverage, both levels | top 99.80% of lines and 99.58% of branches; partition's check passes | CI |
 | Mutants (top) | 27 of 30 and 20 of 20 caught; three survivors argued out of reach of any legal input | 002 |
 | Gate-level runs on the synthesized partition | all 12 pass from random and all-ones starts | `signoff --only gatesim` on `mps_part` |
-| Partition flow | through global route; detailed routing stops at bank pins (DRT-0255) | 004 |
-| Top flow | placed, H-tree and detailed route (0 violations) in a trial on the views of the partition after its tree (run 003) | 003, 004 |
-| Sign-off of either level | not reached this far | |
+| Partition flow | floorplan, placement, tree and global route; detailed routing passes the banks but does not converge (about 12,000 violations from the second iteration on) | 005 |
+| Top flow | routed with 0 violations in a trial on views of the partition after its global route; setup +19.8 ps and hold +1.6 ps on extracted wires | 005 |
+| Sign-off of either level | the top's trial without DRC and LVS (run 005); the partition on a scratch database after one routing iteration (run 005) | 005 |
 
 ## Targets against measured results
 
@@ -33,27 +33,27 @@ Figures name the run that made them; where nothing was measured, the row says so
 | No idle cycle between queued 64-chip jobs | none (run `short_jobs`) | CI bench |
 | Partition about 26,000 cells (estimate) | 67,432 synthesized, 69,455 after the tree; within the sign-off size bar of 78,000 | 001, 004 |
 | Top about 15,000 cells (estimate) | 31,713 synthesized (run 001); 36,451 after the tree trial | 001, 004 |
-| Starting utilization 54% in the partition | 54% set; 58.8% of the core after the tree (cells 50.9%, banks 7.9%) | 004 |
-| Setup at SS | partition +13.3 ps after the tree, -36.3 ps after global route; top +0.8 ps after its tree trial, +0.6 ps after global route and +15.0 ps after detailed route on extracted wires (trial on views of an earlier partition database) | 004 |
-| Hold at SS and FF | partition +13.4 ps after the tree, -43.4 ps on 227 endpoints after global route; top +14.4 ps after its tree trial, +7.8 ps after global route and +0.2 ps after detailed route on extracted wires | 004 |
+| Starting utilization 54% in the partition | 54% set; 58.5% of the core after the tree (cells 50.6%, banks 7.9%) | 005 |
+| Setup at SS | partition -3.3 ps after the tree and -65.6 ps after global route (bank 2's read-add path); top +19.8 ps after detailed route on extracted wires, in a trial on views of the partition after its global route | 005 |
+| Hold at SS and FF | partition +11.6 ps after the tree, one scan input 9.8 ps short of the 15 ps margin after global route; top +1.6 ps after detailed route on extracted wires (trial) | 005 |
 | Input 470/420 ps, output 380 ps | in the SDC; early checks pass at both levels | CI early |
 | One set of port budgets in all four placements, flat timing on extracted parasitics | budgets in `signoff/mps_part.toml`; `make flat-sta` written and seen to fail on bad inputs; not run on extracted parasitics, since nothing is routed | |
 | SLVT at most 25% of cells | 0% at both levels (LVT and RVT only) | 004 |
-| Taps matched within 15 ps at SS and FF | 5.1 ps at SS, 5.7 ps at FF (306.5 to 311.5 ps at SS) | 004 |
-| Insertion at most 595 ps | **714.5 ps at SS** (tap 311.5 ps plus up to 403.0 ps inside the partition), 469.9 ps at FF | 004 |
-| Skew at most 100 ps across both levels | **220.8 ps at SS, 163.0 ps at FF**: top registers from 493.7 ps, partition registers 622 to 715 ps | 004 |
-| Hold buffers at most 10% of standard-cell area | partition 2.03% (2,526 buffers), top 4.65% (3,274 buffers) after the tree | 004 |
+| Taps matched within 15 ps at SS and FF | 10.5 ps at SS (223.9 to 234.4 ps), 10.2 ps at FF (routed top trial on extracted wires) | 005 |
+| Insertion at most 595 ps | 585.0 ps at SS, 360.5 ps at FF (routed top trial; partition's tree at its global-route estimate) | 005 |
+| Skew at most 100 ps across both levels | **155.3 ps at SS, 101.9 ps at FF**: the top's code-generator registers from 429.7 ps against the partition's latest register at 585.0 ps (SS) | 005 |
+| Hold buffers at most 10% of standard-cell area | partition 1.75% (2,170 buffers) after the tree; top 4.86% (3,426 buffers) in the routed trial | 005 |
 | Static IR drop at most 3% | not run | |
-| Channel at most 12 um, aspect ratio 1.0 to 1.2 | widest plain channel 9.99 um; die 342.95 x 343.17 um (1.00) | 004 |
-| Layers M1-M5 partition, M1-M7 top, M8-M9 power | set in the flows; detailed routing of the partition stops at bank pins (DRT-0255) | 004 |
+| Channel at most 12 um, aspect ratio 1.0 to 1.2 | widest plain channel 9.99 um (routed trial); die 342.95 x 343.17 um (1.00) | 005 |
+| Layers M1-M5 partition, M1-M7 top, M8-M9 power | set in the flows; the top routes clean on M1-M7 (trial); the partition's detailed routing does not converge | 005 |
 
-The clock figures come from `scripts/clock_report.tcl` on the databases after the tree, with parasitics from a global route. The trunk and H reach the taps in about 309 ps at SS against the plan's 180 ps, and the partition's tree spreads its registers over 316 to 403 ps against the plan's 250 ps, so the clock plan must be budgeted again before the insertion and skew targets can be met (run 004).
+The clock figures come from `scripts/clock_report.tcl` on the routed top trial of run 005, with the top's extracted parasitics and the partition's tree on its global-route estimate. The insertion limit is now met, but the top's own registers (from 429.7 ps at SS) run well ahead of the partitions' latest registers (585.0 ps), so the skew across both levels is still over its limit.
 
 ## Sign-off
 
 The machine's `signoff` command is the project's sign-off, and only its SIGNOFF PASS counts. `make signoff` runs it on both levels after building them, and then the project's own checks of what the command does not measure: the four-state reset simulation, the scan shift simulation of each level, SLVT share, hold-buffer share, utilization and channel widths, tap arrivals, insertion delay and skew across both levels, and flat timing of both levels with each partition copy's parasitics. Each of these scripts was seen to fail on a bad input, and each fails when its input is missing.
 
-No `make signoff` has reached a verdict yet, because the partition does not route. The ECO stage's repair works on the routed top trial, but its reroute step left 370,730 violations and is not usable yet (run 004). Only partial runs have been made (`--only` and `--early` in CI), so there is no `signoff/pending` and no `runs/signoff.csv`.
+No `make signoff` has reached a verdict yet. The partition's detailed routing does not converge, so neither level has a routed, clean database from the flow itself. `signoff/pending` lists what the one run of the sign-off command on the routed top trial (run 005, without DRC, LVS and the bench) found failing, each row with its figure. In that run setup, hold, clocks, constraints, exceptions, corners, parasitics, placement, macros, crossings, size and the gate-level runs passed. Two of its failures come from the flow and are fixed since, without a run to confirm it: the ECO stage dropped the router's min-area patches by extracting in the session that wrote the database, and left 20 supply pins of the top's own clock buffers on no net. The register mismatches of the `rtl` check are not yet analysed.
 
 ## Using the repository
 
