@@ -42,7 +42,15 @@ Global routing found no overflow (M2 52.7%, M3 48.4%, M4 34.9%, M5 15.9% used, 5
 Detailed route
 --------------
 
-The detailed router passed the banks this time: no DRT-0255 in any iteration. It did not converge, however. After its first iteration (36 min) it reported 38,527 violations, after the second (45 min) 12,909 and after the third (50 min) 12,172, and it was stopped in its fourth. About 11,600 M2 to M5 via stacks stand under the partition's straps (30 strap pairs at a 5.4 um pitch, one stack at each rail of the strap's own supply, the bank areas aside), so a fault that repeats at each stack would give a count of this size. That is a guess from the count alone, since no violation report was written before the run was stopped.
+The detailed router passed the banks this time: no DRT-0255 in any iteration. It did not converge, however. After its first iteration (36 min) it reported 38,527 violations, after the second (45 min) 12,909 and after the third (50 min) 12,172, and it was stopped in its fourth. About 11,600 M2 to M5 via stacks stand under the partition's straps (30 strap pairs at a 5.4 um pitch, one stack at each rail of the strap's own supply, the bank areas aside), so a fault that repeats at each stack would give a count of this size. That guess was wrong. A second, scratch detailed route from the same global route, limited to two iterations and run on 14 threads, reproduced the counts exactly (38,527 and 12,909) and wrote its violation report:
+
+.. code-block:: text
+
+   5966 Lef58EolKeepOut   2460 Short   1979 Metal Spacing   1369 Lef58SpacingEndOfLine
+    807 Lef58CutSpacingTable   244 Recheck   83 Cut Short   1 Corner Spacing
+   by layer: M1 117, M2 4602, M3 3534, M4 3357, M5 409, V2 58, V3 472, V4 360
+
+Every violation is between signal nets, and they gather at the corners of the lane ring. In 20 um squares, the southwest corner holds 2,603 and the square above it 890, the northwest corner 1,835, and the two southeast squares 1,426 and 1,008, against fewer than 400 in most of the die. The corner cells of the ring were packed densest in placement, where two sides of lane regions meet, and the density of 0.70 that the placer needed let them pack further. The next floorplan must give the ring's corners room (a deeper ring or padding in the corner regions) so that the density can come back down; the placer's divergence at 0.62 has to be understood first.
 
 Top trial on the new partition
 ------------------------------
@@ -111,4 +119,4 @@ Own checks on the top trial
 Not run
 -------
 
-The partition has no routed database from its own flow, so there is no partition ECO, GDS or view from a routed database, no sign-off run of the partition, no flat timing on extracted parasitics and no scan shift simulation of these netlists. A second scratch detailed route of the partition, limited to two iterations so that a dirty database exists for a sign-off run, was still running when this record was written.
+The partition has no routed database from its own flow, so there is no partition ECO, GDS or view from a routed database, no sign-off run of the partition, no flat timing on extracted parasitics and no scan shift simulation of these netlists. The scratch database of two routing iterations was taken into the ECO stage. On its extracted wires, setup was -64.1 ps and hold -4.5 ps. Threshold-voltage swaps alone brought setup to -0.1 ps (118 swaps), but the repair also resized two cells and swapped the pins of 15, which touch 6 nets, and the stage stopped, as it must without ``ECO_REROUTE``. The stage now leaves pin swaps out and sets resized cells back, so that only in-place swaps remain; that version had not finished when this record was written.

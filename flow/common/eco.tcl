@@ -52,30 +52,6 @@ source [file join [file dirname [info script]] pre_grt.tcl]
 global_route -start_incremental
 set margin_setup [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 set margin_hold [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
-# Repair only a level that misses. Threshold-voltage swaps keep every wire
-# and come first. Repairs that add or resize cells need the whole level
-# routed again (see below), which costs as long as the route stage, so they
-# run only with ECO_REROUTE set to 1.
-set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : 0}]
-set setup_worst [sta::worst_slack_cmd max]
-set hold_worst [sta::worst_slack_cmd min]
-utl::info FLW 972 "ECO: worst setup slack [format %.2f [sta::time_sta_ui $setup_worst]], hold [format %.2f [sta::time_sta_ui $hold_worst]] on extracted wires."
-if {$setup_worst < 0} {
-  repair_timing -setup -setup_margin $margin_setup -repair_tns 100 -sequence vt_swap -verbose
-  set setup_worst [sta::worst_slack_cmd max]
-  utl::info FLW 973 "ECO: worst setup slack [format %.2f [sta::time_sta_ui $setup_worst]] after swaps."
-}
-if {$reroute} {
-  if {$setup_worst < 0} {
-    repair_timing -setup -setup_margin $margin_setup -repair_tns 100 -verbose
-  }
-  if {$hold_worst < 0} {
-    repair_timing -hold -hold_margin $margin_hold -verbose
-  }
-} elseif {$setup_worst < 0 || $hold_worst < 0} {
-  utl::warn FLW 974 "ECO: misses are left that need new or resized cells; ECO_REROUTE=1 repairs them and routes the level again."
-}
-
 # Outline and pin shapes of a master. A swap between masters that share
 # them (another threshold voltage) keeps the cell's place and wires.
 proc pin_shapes {master} {
@@ -90,6 +66,44 @@ proc pin_shapes {master} {
   return [list [$master getWidth] [$master getHeight] [lsort $shapes]]
 }
 set db [ord::get_db]
+
+# Repair only a level that misses. Threshold-voltage swaps keep every wire
+# and come first. Repairs that add or resize cells need the whole level
+# routed again (see below), which costs as long as the route stage, so they
+# run only with ECO_REROUTE set to 1.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : 0}]
+set setup_worst [sta::worst_slack_cmd max]
+set hold_worst [sta::worst_slack_cmd min]
+utl::info FLW 972 "ECO: worst setup slack [format %.2f [sta::time_sta_ui $setup_worst]], hold [format %.2f [sta::time_sta_ui $hold_worst]] on extracted wires."
+if {$setup_worst < 0} {
+  repair_timing -setup -setup_margin $margin_setup -repair_tns 100 -sequence vt_swap -skip_pin_swap -verbose
+
+  # Undo the few size changes that come with the swaps, which need new wires
+  set undone 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    set old_master [lindex [dict get $before $name] 0]
+    if {$old_master eq [[$inst getMaster] getName]} continue
+    if {[pin_shapes [$db findMaster $old_master]] eq [pin_shapes [$inst getMaster]]} continue
+    $inst swapMaster [$db findMaster $old_master]
+    incr undone
+  }
+  utl::info FLW 975 "ECO: $undone resized cells set back."
+  set setup_worst [sta::worst_slack_cmd max]
+  utl::info FLW 973 "ECO: worst setup slack [format %.2f [sta::time_sta_ui $setup_worst]] after swaps."
+}
+if {$reroute} {
+  if {$setup_worst < 0} {
+    repair_timing -setup -setup_margin $margin_setup -repair_tns 100 -verbose
+  }
+  if {$hold_worst < 0} {
+    repair_timing -hold -hold_margin $margin_hold -verbose
+  }
+} elseif {$setup_worst < 0 || $hold_worst < 0} {
+  utl::warn FLW 974 "ECO: misses are left that need new or resized cells; ECO_REROUTE=1 repairs them and routes the level again."
+}
+
 
 # Legalize with untouched and swapped cells locked, so that only new and
 # resized cells move

@@ -19,9 +19,9 @@ The RTL is frozen at commit d674e6a ("Top: shrink the protection slots to 11-bit
 | Coverage, both levels | top 99.80% of lines and 99.58% of branches; partition's check passes | CI |
 | Mutants (top) | 27 of 30 and 20 of 20 caught; three survivors argued out of reach of any legal input | 002 |
 | Gate-level runs on the synthesized partition | all 12 pass from random and all-ones starts | `signoff --only gatesim` on `mps_part` |
-| Partition flow | floorplan, placement, tree and global route; detailed routing passes the banks but does not converge (about 12,000 violations from the second iteration on) | 005 |
+| Partition flow | floorplan, placement, tree and global route; detailed routing passes the banks but does not converge (about 12,000 violations between signal nets from the second iteration on, gathered at the corners of the lane ring) | 005 |
 | Top flow | routed with 0 violations in a trial on views of the partition after its global route; setup +19.8 ps and hold +1.6 ps on extracted wires | 005 |
-| Sign-off of either level | the top's trial without DRC and LVS (run 005); the partition on a scratch database after one routing iteration (run 005) | 005 |
+| Sign-off of either level | the top's trial without DRC and LVS (run 005) | 005 |
 
 ## Targets against measured results
 
