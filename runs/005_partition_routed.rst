@@ -99,7 +99,7 @@ Sign-off command on the top trial
            fail registers: 994 of 6426 registers' next states differ from the RTL: g_part[0].u_code_gen.ahead_code_number[0], ...
    FIGURES setup_slack_ns=0.019783 hold_slack_ns=0.001681 wire_length_um=2.3421e+05 synth_cells=32434
 
-Setup (+19.8 ps) and hold (+1.7 ps) agree with the ECO stage's own figures. The routing failures were made by the ECO stage, which extracted parasitics in the session that then wrote the database: extraction drops the router's min-area patches. The ECO stage now extracts in a session of its own and, when it changes nothing, writes the routed database unchanged. It also left the supply pins of the top's own clock buffers unconnected, because the global connections are not kept in the database; it now declares them before ``global_connect``. Neither fix has been through a sign-off run yet. The structure check found ``cfg_data[57:56]`` unread and ``rpt_data[63]`` constant, both by the interface's definitions, and they are now listed with their reasons. The ``rtl`` check's register mismatches (994 of 6,426, starting with the code generators) were not analysed in this run, although the final netlist equals the synthesized one register for register; they stand in ``signoff/pending``.
+Setup (+19.8 ps) and hold (+1.7 ps) agree with the ECO stage's own figures. The routing failures were made by the ECO stage, which extracted parasitics in the session that then wrote the database: extraction drops the router's min-area patches. The ECO stage now extracts in a session of its own and, when it changes nothing, writes the routed database unchanged. It also left the supply pins of the top's own clock buffers unconnected. Declaring the global connections again before ``global_connect`` did not help (a rerun of the grid check still found the 20 pins): the H-tree script marks those buffers dont_touch, and the global connection skips such cells. The ECO stage now lifts the mark while it ties the supplies, puts it back, and fails if any supply pin is left on no net; on the trial's database that check reports the 20 pins, and after the connection none. Neither fix has been through a sign-off run yet. The structure check found ``cfg_data[57:56]`` unread and ``rpt_data[63]`` constant, both by the interface's definitions, and they are now listed with their reasons. The ``rtl`` check's register mismatches (994 of 6,426, starting with the code generators) were not analysed in this run, although the final netlist equals the synthesized one register for register; they stand in ``signoff/pending``.
 
 Own checks on the top trial
 ---------------------------

@@ -176,10 +176,29 @@ if {[dict size $dirty] > 0} {
 filler_placement $::env(FILL_CELLS)
 
 # Tie every cell's supply pins, since cells added after the grid (the
-# top's own clock buffers among them) were left on no supply net
+# top's own clock buffers among them) were left on no supply net. The
+# global connection skips cells marked dont_touch, so the mark is lifted
+# for the connection and put back.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr floating }
+  }
+}
+if {$floating > 0} { error "ECO: $floating supply pins on no net" }
 check_placement -verbose
 
 # Save as the fill stage of the ECO variant
