@@ -148,9 +148,10 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 .PHONY: FORCE
 FORCE:
 
-# CI: the partition through global placement, then its checks. CI places
-# without timing and routability passes, in a work folder of its own: the
-# checks ask for constraints, macros and supplies, not for quality.
+# CI: the partition through global placement, then its checks, in a work
+# folder of its own. CI places with the flow's own settings and thread
+# count, since without its timing and routability passes the placer
+# diverged (GPL-0307) in the floorplan with 26 um bank channels.
 CI_LEVEL := mps_part
 CI_WORK := build/flow-ci
 CI_RESULTS = $(CI_WORK)/$(CI_LEVEL)/results/asap7/$(CI_LEVEL)/base
@@ -158,8 +159,7 @@ CI_SDC ?= constraints/$(CI_LEVEL).sdc
 
 .PHONY: ci-flow ci-flow-check
 ci-flow:
-	$(MAKE) --no-print-directory FLOW_WORK=$(CI_WORK) \
-	  ORFS_EXTRA='GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0' $(CI_LEVEL)-gp
+	$(MAKE) --no-print-directory FLOW_WORK=$(CI_WORK) NUM_CORES=8 $(CI_LEVEL)-gp
 	$(MAKE) --no-print-directory FLOW_WORK=$(CI_WORK) ci-flow-check
 
 # In shift, scan_en stays free: OpenSTA passes no edge through a clock gate

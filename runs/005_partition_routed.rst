@@ -119,4 +119,27 @@ Own checks on the top trial
 Not run
 -------
 
-The partition has no routed database from its own flow, so there is no partition ECO, GDS or view from a routed database, no sign-off run of the partition, no flat timing on extracted parasitics and no scan shift simulation of these netlists. The scratch database of two routing iterations was taken into the ECO stage. On its extracted wires, setup was -64.1 ps and hold -4.5 ps. Threshold-voltage swaps alone brought setup to -0.1 ps (118 swaps), but the repair also resized two cells and swapped the pins of 15, which touch 6 nets, and the stage stopped, as it must without ``ECO_REROUTE``. The stage now leaves pin swaps out and sets resized cells back, so that only in-place swaps remain; that version had not finished when this record was written.
+The partition has no routed database from its own flow, so there is no partition ECO, GDS or view from a routed database, no sign-off run of the partition, no flat timing on extracted parasitics and no scan shift simulation of these netlists. The scratch database of two routing iterations was taken into the ECO stage. On its extracted wires, setup was -64.1 ps and hold -4.5 ps. Threshold-voltage swaps alone brought setup to -0.1 ps (118 swaps), but the repair also resized two cells and swapped the pins of 15, which touch 6 nets, and the stage stopped, as it must without ``ECO_REROUTE``. The stage now leaves pin swaps out and sets resized cells back, so that only in-place swaps remain. Run again, it made 117 swaps in place and set back 7 resized cells, which left setup at -64.1 ps on OpenROAD's extraction, and wrote the database with no net touched.
+
+Sign-off command on the partition
+---------------------------------
+
+``signoff run signoff/mps_part.toml`` ran in full on that scratch database, its ECO output and GDS (named by ``-D``). It ended in SIGNOFF FAIL with 20 checks passed, among them equiv, rtl, structure, grid, macros, placement, clocks, sdc, constrained, exceptions, corners, power (48.4 mW) and ir (0.38%, 2.7 mV). The failures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - routing, drc, lvs, parasitics
+     - the unconverged routing: 338 open nets, 1,911 shorts, 687 DRC violations
+   * - slack
+     - setup -28.8 ps at SS on 18 endpoints (bank 2's read-add path, ``rd_out[4]`` to ``sum[21]``); hold -4.7 ps at FF on one scan input (``u_delay_line.stage_sample[836]/SI``)
+   * - electrical
+     - 216 pins over the 320 ps slew limit at SS (worst 395 ps); the eight ``scan_out`` ports have no buffer
+   * - gatesim
+     - every run from the all-ones start stopped at an assertion of the top's sample buffer, on the synthesized and on the final netlist; the runs from random starts passed
+   * - record
+     - ``runs/signoff.csv`` has no row yet
+
+Every failure stands in ``signoff/pending`` with its figure. The gate-level failures are not the partition's: the bench simulates the top's RTL around the partition's netlist, and from the all-ones state ``port_open`` is 1 at the first edge of reset, which enables the top's assertions on power-up values. The top now gates its assertions with ``rst_n`` as well.

@@ -21,7 +21,7 @@ The RTL is frozen at commit d674e6a ("Top: shrink the protection slots to 11-bit
 | Gate-level runs on the synthesized partition | all 12 pass from random and all-ones starts | `signoff --only gatesim` on `mps_part` |
 | Partition flow | floorplan, placement, tree and global route; detailed routing passes the banks but does not converge (about 12,000 violations between signal nets from the second iteration on, gathered at the corners of the lane ring) | 005 |
 | Top flow | routed with 0 violations in a trial on views of the partition after its global route; setup +19.8 ps and hold +1.6 ps on extracted wires | 005 |
-| Sign-off of either level | the top's trial without DRC and LVS (run 005) | 005 |
+| Sign-off of either level | run in full on the partition's scratch database after two routing iterations (SIGNOFF FAIL, 20 checks pass); on the top's trial without DRC, LVS and the bench (run 005) | 005 |
 
 ## Targets against measured results
 
@@ -53,7 +53,7 @@ The clock figures come from `scripts/clock_report.tcl` on the routed top trial o
 
 The machine's `signoff` command is the project's sign-off, and only its SIGNOFF PASS counts. `make signoff` runs it on both levels after building them, and then the project's own checks of what the command does not measure: the four-state reset simulation, the scan shift simulation of each level, SLVT share, hold-buffer share, utilization and channel widths, tap arrivals, insertion delay and skew across both levels, and flat timing of both levels with each partition copy's parasitics. Each of these scripts was seen to fail on a bad input, and each fails when its input is missing.
 
-No `make signoff` has reached a verdict yet. The partition's detailed routing does not converge, so neither level has a routed, clean database from the flow itself. `signoff/pending` lists what the one run of the sign-off command on the routed top trial (run 005, without DRC, LVS and the bench) found failing, each row with its figure. In that run setup, hold, clocks, constraints, exceptions, corners, parasitics, placement, macros, crossings, size and the gate-level runs passed. Two of its failures come from the flow and are fixed since, without a run to confirm it: the ECO stage dropped the router's min-area patches by extracting in the session that wrote the database, and left 20 supply pins of the top's own clock buffers on no net. The register mismatches of the `rtl` check are not yet analysed.
+No `make signoff` has reached a verdict yet. The partition's detailed routing does not converge, so neither level has a routed, clean database from the flow itself. The sign-off command was run in full on a scratch database of the partition after two routing iterations, and on the routed top trial without DRC, LVS and the bench (run 005). `signoff/pending` lists every failure of those runs with its figure. On the partition, equivalence, RTL match, structure, grid, clocks, constraints, power (48.4 mW) and IR drop (0.38%) passed; routing, DRC, LVS, parasitics and slew fail on the unconverged routing, setup misses by 28.8 ps in bank 2's read-add path and hold by 4.7 ps at one scan input. On the top, setup (+19.8 ps), hold (+1.7 ps), clocks, constraints and the gate-level runs passed. Three failures came from the flow and are fixed since: the ECO stage dropped the router's min-area patches by extracting in the session that wrote the database (the routing check passes on the stage's new output), it left 20 supply pins of the top's dont_touch clock buffers on no net, and the top's assertions could fire on power-up values in the partition's gate-level runs. The register mismatches of the top's `rtl` check are not yet analysed.
 
 ## Using the repository
 
