@@ -30,6 +30,7 @@ module mps_top
   // Reset and sample input
   logic                               reset_n;
   logic                               port_open;
+  logic                               check_enable;
   logic                               port_live;
   logic [COUNT_WORD_W-1:0]            fill_word;
   logic                               fill_step;
@@ -131,11 +132,15 @@ module mps_top
     .port_live (port_live)
   );
 
+  // Keep the assertions off while rst_n is low, since from a power-up state
+  // port_open can be 1 at the first edge of reset
+  assign check_enable = port_open & rst_n;
+
   // Samples
   top_sample_input u_sample_input (
     .clk              (clk),
     .reset_n          (reset_n),
-    .check_enable     (port_open),
+    .check_enable     (check_enable),
     .port_open        (port_open),
     .port_live        (port_live),
     .smp_valid        (smp_valid),
@@ -159,7 +164,7 @@ module mps_top
   top_sample_buffer u_sample_buffer (
     .clk           (clk),
     .reset_n       (reset_n),
-    .check_enable  (port_open),
+    .check_enable  (check_enable),
     .read_valid    (read_valid),
     .read_address  (read_address),
     .write_valid   (write_valid),
@@ -172,7 +177,7 @@ module mps_top
   top_config u_config (
     .clk                 (clk),
     .reset_n             (reset_n),
-    .check_enable        (port_open),
+    .check_enable        (check_enable),
     .port_open           (port_open),
     .port_live           (port_live),
     .cfg_valid           (cfg_valid),
@@ -215,7 +220,7 @@ module mps_top
   top_job_control u_job_control (
     .clk                (clk),
     .reset_n            (reset_n),
-    .check_enable       (port_open),
+    .check_enable       (check_enable),
     .pending_valid      (pending_valid),
     .pending_slot       (pending_slot),
     .pending_profile    (pending_profile),
@@ -284,7 +289,7 @@ module mps_top
     top_candidate_reader u_reader (
       .clk           (clk),
       .reset_n       (reset_n),
-      .check_enable  (port_open),
+      .check_enable  (check_enable),
       .cl_done       (cl_done[p]),
       .cl_valid      (cl_valid[p]),
       .cl_data       (cl_data[p]),
@@ -386,7 +391,7 @@ module mps_top
   top_peak_sort u_peak_sort (
     .clk           (clk),
     .reset_n       (reset_n),
-    .check_enable  (port_open),
+    .check_enable  (check_enable),
     .entry_valid   (entry_valid),
     .entry_first   (entry_first),
     .entry_last    (entry_last),
@@ -421,7 +426,7 @@ module mps_top
   top_fingers u_fingers (
     .clk           (clk),
     .reset_n       (reset_n),
-    .check_enable  (port_open),
+    .check_enable  (check_enable),
     .job_ready     (job_ready),
     .job_slot      (job_slot),
     .read_valid    (table_read),
@@ -441,7 +446,7 @@ module mps_top
   top_reports u_reports (
     .clk          (clk),
     .reset_n      (reset_n),
-    .check_enable (port_open),
+    .check_enable (check_enable),
     .port_live    (port_live),
     .push         (push),
     .push_word    (push_word),
