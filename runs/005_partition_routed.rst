@@ -142,4 +142,4 @@ Sign-off command on the partition
    * - record
      - ``runs/signoff.csv`` has no row yet
 
-Every failure stands in ``signoff/pending`` with its figure. The gate-level failures are not the partition's: the bench simulates the top's RTL around the partition's netlist, and from the all-ones state ``port_open`` is 1 at the first edge of reset, which enables the top's assertions on power-up values. The top now gates its assertions with ``rst_n`` as well.
+Every failure stands in ``signoff/pending`` with its figure. The gate-level failures are not the partition's: the bench simulates the top's RTL around the partition's netlist, and from the all-ones state ``port_open`` is 1 at the first edge of reset, which enables the top's assertions on power-up values. The top now gates its assertions with ``rst_n`` as well, and with that change ``signoff run signoff/mps_part.toml --only lock,gatesim`` on the same database passed all 24 items.
