@@ -8,7 +8,7 @@ The picture is the top after detailed routing (0 violations) in run 005, on view
 
 ## RTL freeze
 
-The RTL is frozen at commit d674e6a ("Top: shrink the protection slots to 11-bit distances and state the sample hold during a start check"). From there on an RTL change needs a reason from a report, a review finding or a failing test, and is recorded in its commit message. Coverage and mutants run in CI from the freeze on. Since the freeze, one change was made: the top's assertions are also held off while `rst_n` is low (commit 5ea60cd), because the partition's gate-level runs from the all-ones start failed on them (run 005). It touches no synthesized logic.
+The RTL is frozen at commit d674e6a ("Top: shrink the protection slots to 11-bit distances and state the sample hold during a start check"). From there on an RTL change needs a reason from a report, a review finding or a failing test, and is recorded in its commit message. Coverage and mutants run in CI from the freeze on. Since the freeze, one change was made: the top's assertions are also held off while `rst_n` is low (commit 5ea60cd), because the partition's gate-level runs from the all-ones start failed on them (run 005). Although the enable is read only by assertions, the synthesized top changes with it (32,327 cells instead of 32,434 in CI's synthesis), so synthesis keeps logic that feeds the assertions; why was not analysed. The top trial of run 005 was built before this change.
 
 ## Status
 
