@@ -28,7 +28,7 @@ ABSTRACT_CORNERS := slow typical fast
 # Stage inputs beside the previous stage
 mps_part_rtl := rtl/mps_pkg.sv $(wildcard rtl/part_*.sv) rtl/clock_gate.sv rtl/sram_256x32.sv rtl/mps_part.sv
 mps_top_rtl := rtl/mps_pkg.sv rtl/mps_top.sv $(wildcard rtl/top_*.sv) rtl/sram_256x128.sv rtl/sram_256x64.sv
-synth_inputs = $($(1)_rtl) constraints/$(1).sdc
+synth_inputs = $($(1)_rtl) constraints/$(1).sdc $(wildcard flow/$(1)/map_registers.tcl)
 floorplan_inputs = $(wildcard flow/common/scan.tcl flow/common/layer_rc.tcl $(addprefix flow/$(1)/,layer_rc.tcl floorplan.tcl pins.tcl macros.tcl straps.tcl lanes.tcl pdn.tcl post_pdn.tcl bank_pockets.tcl scan_swap.tcl tapcell.tcl bumps.tcl))
 gp_inputs = $(wildcard flow/$(1)/scan_stitch.tcl)
 place_inputs =

@@ -40,11 +40,6 @@ what = "unread_input"
 names = ["cfg_data[56]", "cfg_data[57]"]
 reason = "no configuration word defines bits 57:56 (interface description, section Configuration words), so the decoder ignores them"
 
-[[allow]]
-what = "constant_output"
-names = ["rpt_data[63]"]
-reason = "report types are 1 to 4 (interface description, section Paths and reports), so bit 63 of the type field is always 0"
-
 [[macro]]
 name = "mps_part"
 lef = "$abstract/mps_part.lef"

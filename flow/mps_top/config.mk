@@ -49,6 +49,7 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
 
 # Synthesis
 export ADDER_MAP_FILE :=
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW_DIR)/map_registers.tcl
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
