@@ -69,32 +69,90 @@ proc port_net {name} {
   return $net
 }
 
-# Drive an output port from a net, dropping its tie cell if the tie
-# then drives nothing
-proc drive_port {name net} {
-  set bterm [[ord::get_db_block] findBTerm $name]
+# Drop a net that drives nothing any more, with its tie cells
+proc drop_if_unloaded {net} {
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
+  }
+  if {$loads > 0 || [llength [$net getBTerms]] > 0} return
+  foreach inst $drivers {
+    if {[string match TIE* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+  }
+  odb::dbNet_destroy $net
+}
+
+proc signal_iterms {inst} {
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} { lappend inputs $iterm }
+    if {[$iterm isOutputSignal]} { lappend outputs $iterm }
+  }
+  return [list $inputs $outputs]
+}
+
+# Drive an output port from a net, dropping its tie cell if the tie then
+# drives nothing. With a buffer master named, the port gets a buffer of its
+# own, so that the chain's last flop sees no port load: the port buffer that
+# placement put in front of the tie is kept and fed from the net, or a new
+# one is placed at the pin.
+proc drive_port {name net {buffer ""}} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
   set old [$bterm getNet]
-  if {$old ne "NULL"} {
-    $bterm disconnect
-    set loads 0
+  if {$old eq $net} return
+  if {$buffer ne "" && $old ne "NULL"} {
     set drivers {}
+    set loads 0
     foreach iterm [$old getITerms] {
-      if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
+      if {[$iterm isOutputSignal]} { lappend drivers $iterm } else { incr loads }
     }
-    if {$loads == 0 && [llength [$old getBTerms]] == 0} {
-      foreach inst $drivers {
-        if {[string match TIE* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+    if {$loads == 0 && [llength [$old getBTerms]] == 1 && [llength $drivers] == 1} {
+      set inst [[lindex $drivers 0] getInst]
+      lassign [signal_iterms $inst] inputs outputs
+      if {[string match BUF* [[$inst getMaster] getName]] && [llength $inputs] == 1} {
+        set input [lindex $inputs 0]
+        set feed [$input getNet]
+        $input disconnect
+        if {$feed ne "NULL"} { drop_if_unloaded $feed }
+        $input connect $net
+        return
       }
-      odb::dbNet_destroy $old
     }
   }
-  $bterm connect $net
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    drop_if_unloaded $old
+  }
+  if {$buffer eq ""} {
+    $bterm connect $net
+    return
+  }
+
+  set master [[ord::get_db] findMaster $buffer]
+  if {$master eq "NULL"} { utl::error FLW 981 "Scan port buffer $buffer is not in the libraries." }
+  set inst [odb::dbInst_create $block $master "scan_port_buf_[string map {[ _ ] {}} $name]"]
+  lassign [signal_iterms $inst] inputs outputs
+  if {[llength $inputs] != 1 || [llength $outputs] != 1} { utl::error FLW 982 "Scan port buffer $buffer is not a buffer." }
+  [lindex $inputs 0] connect $net
+  set port_net [odb::dbNet_create $block "scan_port_net_[string map {[ _ ] {}} $name]"]
+  [lindex $outputs 0] connect $port_net
+  $bterm connect $port_net
+  set core [$block getCoreArea]
+  set pin [$bterm getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
 }
 
 # Cut the flops into vertical stripes of equal count, one a chain, and run
 # each chain south along the west half of its stripe and back north along
 # the east half, so that it starts and ends at the north edge.
-proc scan_stitch {chains in_format out_format} {
+proc scan_stitch {chains in_format out_format {port_buffer ""}} {
   set flops [lsort -integer -index 1 [scan_flops]]
   set total [llength $flops]
   if {$total < $chains} { error "scan_stitch: $total scan flops for $chains chains" }
@@ -123,7 +181,7 @@ proc scan_stitch {chains in_format out_format} {
         $qn connect $previous
       }
     }
-    drive_port [format $out_format $chain] $previous
+    drive_port [format $out_format $chain] $previous $port_buffer
     lappend lengths [llength $order]
   }
   utl::info FLW 902 "Scan stitch: $total flops in $chains chains of [join $lengths {, }]."

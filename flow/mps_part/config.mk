@@ -57,6 +57,10 @@ export MAX_ROUTING_LAYER = M5
 # inflated their critical cells, and at 0.62 and 0.66 the placer diverged
 # (GPL-0305)
 export PLACE_DENSITY = 0.70
+# With one rectangle a lane, the placer stopped on a divergence at its
+# default step coefficient of 1.05 (GPL-0307). At 1.02 it went back to its
+# snapshot at overflow 0.195 and finished (run 006).
+export MAX_PLACE_STEP_COEF = 1.02
 export POST_GLOBAL_PLACE_TCL = $(PART_FLOW)/scan_stitch.tcl
 
 # Clock tree
@@ -72,3 +76,7 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # the estimate before routing reads fast-corner wires short.
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
+
+# Slew repair aims 20% under the 320 ps limit, since run 005 found 216
+# pins over it at SS on extracted wires
+export SLEW_MARGIN = 20

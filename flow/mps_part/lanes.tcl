@@ -97,14 +97,40 @@ if {$depth > $room} {
 }
 
 # Walk the ring from the northeast corner: west along the north side, down
-# the west side, east along the south side and up the east side
+# the west side, east along the south side and up the east side. Each side
+# takes a whole number of lanes, so that every lane's region is one
+# rectangle: the placer spreads a region's cells over its bounding box, and
+# lanes that turned a corner in two boxes overlapped their neighbours there
+# and packed the ring's corners to 95% (run 005).
 set sides [list \
   [list north $width] \
   [list west [expr {$height - $depth}]] \
   [list south [expr {$width - $depth}]] \
   [list east [expr {$height - 2 * $depth}]]]
 set length [expr {2 * $width + 2 * $height - 4 * $depth}]
-set step [expr {$length / $lane_count}]
+
+# Lanes a side by largest remainder, at least one each
+set counts {}
+set remainders {}
+set given 0
+foreach entry $sides {
+  set share [expr {$lane_count * [lindex $entry 1] / $length}]
+  set count [expr {max(1, int(floor($share)))}]
+  lappend counts $count
+  lappend remainders [expr {$share - $count}]
+  incr given $count
+}
+while {$given != $lane_count} {
+  set best 0
+  for {set i 1} {$i < 4} {incr i} {
+    if {($given < $lane_count && [lindex $remainders $i] > [lindex $remainders $best]) ||
+        ($given > $lane_count && [lindex $remainders $i] < [lindex $remainders $best])} { set best $i }
+  }
+  set step [expr {$given < $lane_count ? 1 : -1}]
+  lset counts $best [expr {[lindex $counts $best] + $step}]
+  lset remainders $best [expr {[lindex $remainders $best] - $step}]
+  incr given $step
+}
 
 proc ring_box {side from to} {
   upvar x0 x0 y0 y0 x1 x1 y1 y1 depth d
@@ -118,24 +144,27 @@ proc ring_box {side from to} {
 
 # One region a lane, marked inclusive, holds its cells on its stretch of the
 # ring. The placer reads a region's members from its group.
-for {set lane 0} {$lane < $lane_count} {incr lane} {
-  set region [odb::dbRegion_create $block "lane_$lane"]
-  $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region "lane_$lane"]
-  set start [expr {$lane * $step}]
-  set end [expr {($lane + 1) * $step}]
-  set offset 0.0
-  foreach entry $sides {
-    lassign $entry side side_length
-    set from [expr {max($start, $offset) - $offset}]
-    set to [expr {min($end, $offset + $side_length) - $offset}]
-    if {$to > $from} {
-      lassign [ring_box $side $from $to] bx0 by0 bx1 by1
-      odb::dbBox_create $region [expr {round($bx0 * $dbu)}] [expr {round($by0 * $dbu)}] \
-        [expr {round($bx1 * $dbu)}] [expr {round($by1 * $dbu)}]
+set lane 0
+set fills {}
+foreach entry $sides count $counts {
+  lassign $entry side side_length
+  set step [expr {$side_length / $count}]
+  for {set k 0} {$k < $count} {incr k} {
+    set region [odb::dbRegion_create $block "lane_$lane"]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region "lane_$lane"]
+    lassign [ring_box $side [expr {$k * $step}] [expr {($k + 1) * $step}]] bx0 by0 bx1 by1
+    odb::dbBox_create $region [expr {round($bx0 * $dbu)}] [expr {round($by0 * $dbu)}] \
+      [expr {round($bx1 * $dbu)}] [expr {round($by1 * $dbu)}]
+    set area 0.0
+    foreach inst [dict get $members $lane] {
+      $group addInst $inst
+      set master [$inst getMaster]
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
     }
-    set offset [expr {$offset + $side_length}]
+    lappend fills [expr {$area / ($step * $depth)}]
+    incr lane
   }
-  foreach inst [dict get $members $lane] { $group addInst $inst }
 }
+utl::info FLW 980 "Lanes a side (north, west, south, east): [join $counts {, }]; region fill [format %.2f [tcl::mathfunc::min {*}$fills]] to [format %.2f [tcl::mathfunc::max {*}$fills]]."
 utl::info FLW 906 "Lanes: $lane_count regions on a ring [format %.1f $depth] um deep, [format %.0f $lane_area] um2 of lane cells."

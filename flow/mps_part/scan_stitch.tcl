@@ -3,8 +3,8 @@
 set part_flow [file dirname [info script]]
 source [file join $part_flow ../common/scan.tcl]
 
-# Stitch eight chains by location
-scan_stitch 8 {scan_in[%d]} {scan_out[%d]}
+# Stitch eight chains by location, each scan_out behind a buffer
+scan_stitch 8 {scan_in[%d]} {scan_out[%d]} BUFx4_ASAP7_75t_L
 
 # Drop the lane regions, so that repair and legalization move cells freely
 set block [ord::get_db_block]
