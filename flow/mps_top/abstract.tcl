@@ -32,11 +32,15 @@ read_sdc $::env(PART_SDC)
 rename set_driving_cell ""
 rename set_driving_cell_kept set_driving_cell
 
-# Parasitics as the stage gives them
+# Parasitics as the stage gives them. A database after global route is
+# estimated from its routes, since the placement estimate put the internal
+# clock insertion 75 ps under the global route's (run 005).
 source $::env(LAYER_PARASITICS_FILE)
 set spef [file rootname $part_db].spef
 if { $stage >= 6 && [file exists $spef] } {
   read_spef $spef
+} elseif { $stage >= 5 && [grt::have_routes] } {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }

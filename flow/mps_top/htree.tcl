@@ -185,6 +185,10 @@ utl::info FLW 953 "Clock tree: [llength $own_loads] registers below clk_own."
 # Keep the resizer off the trunk and H
 set_dont_touch [get_cells $::tree_buffers]
 
-# Build a tree below clk_own only, so that the trunk and H stay as placed
+# Build a tree below clk_own only, so that the trunk and H stay as placed.
+# Branch points that fall on an SRAM are left to the legalizer, which puts
+# them beside it. The tree builder's own detour took them further from the
+# flops between the SRAMs, and those flops were clocked 20 ps late.
 set ::env(CTS_ARGS) [list -clk_nets $own_net -sink_clustering_enable \
+  -no_obstruction_aware -distance_between_buffers 40 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}]

@@ -83,42 +83,166 @@ if { [file exists $insertion_file] } {
 # arrivals not yet computed crashes the session.
 report_worst_slack -max
 
-# Latest clock arrival at the top's own registers and SRAMs
-proc own_latest {} {
-  set pins [get_pins -hierarchical */CLK]
-  foreach cell [get_cells -filter "ref_name =~ fakeram*" *] {
-    lappend pins [get_pins [get_full_name $cell]/clk]
+# Clock arrival at a pin at one corner in ps, midway between early and late
+# as the clock report takes it, so that the 5% derates cancel. The caller
+# updates the timing first.
+proc corner_arrival { pin corner } {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if { ![dict exists $times clk $corner] } {
+    utl::error FLW 963 "No $corner clock arrival at [get_full_name $pin]."
   }
-  set latest 0.0
-  foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if { $arrival != "" } {
-      set latest [expr {max($latest, $arrival)}]
+  return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+# Mean clock arrival at the loads of a buffer at one corner in ps
+proc load_arrival { buffer corner } {
+  set output [get_pins -of_objects $buffer -filter "direction == output"]
+  set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  set sum 0.0
+  foreach pin $loads {
+    set sum [expr {$sum + [corner_arrival $pin $corner]}]
+  }
+  return [expr {$sum / [llength $loads]}]
+}
+
+# Clock buffers from the slowest to the fastest, for resizing leaves
+set ladder {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# Resize the leaf buffers whose flops sit more than 5 ps off the mean, one
+# step a pass, and keep the best size seen. The tree builder balances its
+# branch points but not the last wire to a leaf, and a leaf cluster can span
+# 50 um, which leaves some leaves 10 to 20 ps off the mean. A resized cell
+# drops the parasitics of its nets, so each pass estimates them again.
+set leaf_buffers [get_cells clkbuf_leaf_*]
+set best [dict create]
+for {set pass 0} {$pass < 4} {incr pass} {
+  sta::worst_slack_cmd max
+  set flop_mean [mean_clock_arrival clk slow]
+  set moved 0
+  set worst 0.0
+  foreach buffer $leaf_buffers {
+    set name [get_full_name $buffer]
+    set master [get_property $buffer ref_name]
+    set offset [expr {[load_arrival $buffer slow] - $flop_mean}]
+    set worst [expr {max($worst, abs($offset))}]
+    if { ![dict exists $best $name] || abs($offset) < abs([lindex [dict get $best $name] 1]) } {
+      dict set best $name [list $master $offset]
+    }
+    if { abs($offset) <= 5.0 || $pass == 3 } {
+      continue
+    }
+    set index [expr {[lsearch $ladder $master] + ($offset > 0 ? 1 : -1)}]
+    if { $index < 0 || $index >= [llength $ladder] } {
+      continue
+    }
+    replace_cell $buffer [lindex $ladder $index]
+    incr moved
+  }
+  puts [format "Leaf pass %d: flops' mean %.1f ps, worst leaf %.1f ps off, %d leaves resized" \
+    $pass $flop_mean $worst $moved]
+  if { $moved == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# Keep each leaf at its best size
+set changed 0
+dict for {name entry} $best {
+  set buffer [get_cells $name]
+  if { [get_property $buffer ref_name] ne [lindex $entry 0] } {
+    replace_cell $buffer [lindex $entry 0]
+    incr changed
+  }
+}
+if { $changed } {
+  estimate_parasitics -placement
+}
+
+# Size each SRAM's clock buffer for the arrival nearest the flops' mean.
+# The SRAM clock pin loads its buffer like some forty flops, so a small
+# buffer clocks it well after the flops.
+set sram_buffers {}
+foreach cell [get_cells -filter "ref_name =~ fakeram*" *] {
+  set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == clk"]
+  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
+  lappend sram_buffers [list $buffer $clock_pin]
+}
+sta::worst_slack_cmd max
+set flop_mean [mean_clock_arrival clk slow]
+set offsets [dict create]
+foreach master [lrange $ladder 1 end] {
+  foreach entry $sram_buffers {
+    replace_cell [lindex $entry 0] $master
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  foreach entry $sram_buffers {
+    dict set offsets [get_full_name [lindex $entry 1]] $master \
+      [expr {[corner_arrival [lindex $entry 1] slow] - $flop_mean}]
+  }
+}
+foreach entry $sram_buffers {
+  set pin_name [get_full_name [lindex $entry 1]]
+  set best_cell ""
+  set best_offset 1e18
+  dict for {master offset} [dict get $offsets $pin_name] {
+    if { abs($offset) < abs($best_offset) } {
+      set best_cell $master
+      set best_offset $offset
     }
   }
-  return $latest
+  replace_cell [lindex $entry 0] $best_cell
+  puts [format "SRAM clock %s on %s, %+.1f ps from the flops' mean %.1f ps" \
+    $pin_name $best_cell $best_offset $flop_mean]
+}
+estimate_parasitics -placement
+
+# Earliest, mean and latest clock arrival at the top's own flops and SRAMs
+proc own_arrivals { corner } {
+  set pins [get_pins -hierarchical */CLK]
+  lappend pins {*}[get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "lib_pin_name == clk"]
+  sta::worst_slack_cmd max
+  set earliest 1e18
+  set latest -1e18
+  set sum 0.0
+  foreach pin $pins {
+    set arrival [corner_arrival $pin $corner]
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
+    set sum [expr {$sum + $arrival}]
+  }
+  return [list $earliest [expr {$sum / [llength $pins]}] $latest]
 }
 
 # Delay the top's own tree by whole buffers, so that its registers are
 # clocked with the partitions' registers rather than well ahead of them.
-# Stop short of the specification's insertion limit, less 15 ps for routing.
+# Arrivals are taken midway, as the clock report takes them. The placement
+# estimate runs 40 to 50 ps above the extracted arrivals, on the taps and on
+# the own tree alike, so the match holds after routing and the insertion
+# limit needs no margin here.
+sta::worst_slack_cmd max
 set tap_sum 0.0
 foreach cell [get_cells -filter "ref_name == mps_part" *] {
-  set tap_sum [expr {$tap_sum + [get_property [get_pins [get_full_name $cell]/clk] arrival_max_rise]}]
+  set tap_sum [expr {$tap_sum + [corner_arrival [get_pins [get_full_name $cell]/clk] slow]}]
 }
 set target [expr {$tap_sum / 4 + $insertion}]
-set limit [expr {$::env(INSERTION_LIMIT_PS) - 15.0}]
+set limit $::env(INSERTION_LIMIT_PS)
 set own_buffer [lindex $::tree_buffers end]
 set step 30.0
+set previous ""
 for {set added 0} {$added < 8} {incr added} {
-  set own_mean [mean_clock_arrival clk slow]
-  set latest [own_latest]
-  puts [format "Own tree mean arrival %.1f ps, latest %.1f ps, partition registers %.1f ps" \
-    $own_mean $latest $target]
-  if { $own_mean > $target - 15.0 } {
+  lassign [own_arrivals slow] own_min own_mean own_max
+  if { $previous ne "" } {
+    set step [expr {$own_mean - $previous}]
+  }
+  set previous $own_mean
+  puts [format "Own tree arrival %.1f to %.1f ps, mean %.1f ps, partition registers %.1f ps" \
+    $own_min $own_max $own_mean $target]
+  if { $own_mean > $target - $step / 2 } {
     break
   }
-  if { $latest + $step > $limit } {
+  if { $own_max + $step > $limit } {
     utl::warn FLW 962 [format "Own tree left %.1f ps ahead of the partition registers by the insertion limit." \
       [expr {$target - $own_mean}]]
     break
@@ -133,7 +257,6 @@ for {set added 0} {$added < 8} {incr added} {
     [list $before_pin] BUFx4_ASAP7_75t_L
   set_dont_touch [get_cells [list $own_buffer [lindex $::tree_buffers end]]]
   estimate_parasitics -placement
-  set step [expr {[mean_clock_arrival clk slow] - $own_mean}]
 }
 
 # Repair setup and hold, then legalize
