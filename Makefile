@@ -10,7 +10,7 @@ export TMPDIR := /tmp
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 LEVELS := $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
-STAGES := synth floorplan gp place cts route final
+STAGES := synth floorplan gp place cts grt route final
 
 # ORFS steps of each stage, run unconditionally once its stamp is stale
 synth_steps := do-yosys-canonicalize do-yosys do-1_synth
@@ -18,11 +18,22 @@ floorplan_steps := do-floorplan
 gp_steps := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 place_steps := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 cts_steps := do-cts
-route_steps := do-route
+grt_steps := do-5_1_grt
+route_steps := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 final_steps := do-finish do-gds
 
-# Partition views for the top, one session a corner
+# Thread count of a stage where it differs from NUM_CORES. Global placement
+# is pinned to 4 threads: its result depends on the count, and the
+# partition's placement converged at 4 (run 006) where it had diverged at 8
+# with the flow's default step.
+gp_cores := 4
+
+# Partition views for the top, one session a corner. The top is placed,
+# clocked and routed on the views of the partition's global route, so that
+# it can be built while the partition is in detailed routing; its ECO stage,
+# GDS and checks take the views of the routed partition.
 ABSTRACT := $(FLOW_WORK)/abstract
+ABSTRACT_GRT := $(FLOW_WORK)/abstract_grt
 ABSTRACT_CORNERS := slow typical fast
 
 # Stage inputs beside the previous stage
@@ -33,24 +44,28 @@ floorplan_inputs = $(wildcard flow/common/scan.tcl flow/common/layer_rc.tcl $(ad
 gp_inputs = $(wildcard flow/$(1)/scan_stitch.tcl)
 place_inputs =
 cts_inputs = $(wildcard $(addprefix flow/$(1)/,pre_cts.tcl htree.tcl post_cts.tcl)) flow/common/macro_clock.tcl constraints/$(1).sdc
-route_inputs = flow/common/pre_grt.tcl
+grt_inputs = flow/common/pre_grt.tcl
+route_inputs =
 final_inputs = $(wildcard flow/$(1)/final_report.tcl)
 
 # The top starts from the partition's views
-mps_top_synth_after := mps_part/abstract
+mps_top_synth_after := mps_part/abstract_grt
 synth_after :=
 floorplan_after := synth
 gp_after := floorplan
 place_after := gp
 cts_after := place
-route_after := cts
+grt_after := cts
+route_after := grt
 final_after := route
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Arguments: level, thread count (NUM_CORES if empty), partition views
+# (those of the global route if empty)
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/$(FLOW_WORK)/$(1) \
-  NUM_CORES=$(NUM_CORES) \
-  PART_ABSTRACT_DIR=$(CURDIR)/$(ABSTRACT) \
+  NUM_CORES=$(or $(2),$(NUM_CORES)) \
+  PART_ABSTRACT_DIR=$(CURDIR)/$(or $(3),$(ABSTRACT_GRT)) \
   PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/common/pre_grt.tcl \
   DONT_USE_CELLS='$(DONT_USE)' $(ORFS_EXTRA)
 
@@ -69,7 +84,7 @@ $(STAMPS)/$(1)/$(2).hash: FORCE $(if $($(2)_after),$(STAMPS)/$(1)/$($(2)_after).
 $(STAMPS)/$(1)/$(2).done: $(STAMPS)/$(1)/$(2).hash $(if $($(2)_after),$(STAMPS)/$(1)/$($(2)_after).done) $(if $($(1)_$(2)_after),$(STAMPS)/$($(1)_$(2)_after).done)
 	@echo "== $(1) $(2)"
 	@start=$$$$(date +%s); \
-	$$(call orfs,$(1)) $($(2)_steps) && \
+	$$(call orfs,$(1),$($(2)_cores)) $($(2)_steps) && \
 	echo "$(1) $(2) $$$$(( $$$$(date +%s) - start )) s" >> $(STAMPS)/$(1)/runtime.txt
 	@cp $$< $$@
 
@@ -84,18 +99,18 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(
 # database and writes its own final reports and GDS, so its 6_final is the
 # level's result and the base flow's final stage is not needed for it.
 define eco_rules
-$(STAMPS)/$(1)/eco.hash: FORCE $(STAMPS)/$(1)/route.done
+$(STAMPS)/$(1)/eco.hash: FORCE $(STAMPS)/$(1)/route.done $(addprefix $(STAMPS)/,$($(1)_eco_after))
 	@{ grep -h -v -E '^\s*(#|//|$$$$)' flow/common/eco.tcl constraints/$(1).sdc $(wildcard flow/$(1)/final_report.tcl); \
-	   cat $(STAMPS)/$(1)/route.done; } | sha256sum > $$@.new
+	   cat $(STAMPS)/$(1)/route.done $(addprefix $(STAMPS)/,$($(1)_eco_after)); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(STAMPS)/$(1)/eco.done: $(STAMPS)/$(1)/eco.hash $(STAMPS)/$(1)/route.done
+$(STAMPS)/$(1)/eco.done: $(STAMPS)/$(1)/eco.hash $(STAMPS)/$(1)/route.done $(addprefix $(STAMPS)/,$($(1)_eco_after))
 	@echo "== $(1) eco"
 	@start=$$$$(date +%s); \
-	$$(call orfs,$(1)) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(CURDIR)/$(FLOW_WORK)/$(1)/results/asap7/$(1)/base \
+	$$(call orfs,$(1),,$(ABSTRACT)) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(CURDIR)/$(FLOW_WORK)/$(1)/results/asap7/$(1)/base \
 	  ECO_SOURCE_STAGE=5_route \
 	  ECO_SDC=$(CURDIR)/constraints/$(1).sdc RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run && \
-	$$(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds && \
+	$$(call orfs,$(1),,$(ABSTRACT)) FLOW_VARIANT=eco do-6_report do-gds && \
 	echo "$(1) eco $$$$(( $$$$(date +%s) - start )) s" >> $(STAMPS)/$(1)/runtime.txt
 	@cp $$< $$@
 
@@ -103,32 +118,41 @@ $(STAMPS)/$(1)/eco.done: $(STAMPS)/$(1)/eco.hash $(STAMPS)/$(1)/route.done
 $(1)-eco: $(STAMPS)/$(1)/eco.done
 endef
 
+# The top's ECO stage times it on the views of the routed partition and
+# streams the routed partition's GDS into its own
+mps_top_eco_after := mps_part/abstract.done mps_part/eco.done
+
 $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
 
-# Write the partition's views from its final database, one session a corner,
-# because with several corners loaded the fast view gets the slow delays
-PART_FINAL := $(FLOW_WORK)/mps_part/results/asap7/mps_part/eco/6_final.odb
+# Write the partition's views, one session a corner, because with several
+# corners loaded the fast view gets the slow delays.
+# Arguments: stamp name, source database, stamp it follows, views folder.
+define abstract_rules
+$(STAMPS)/mps_part/$(1).hash: FORCE $(STAMPS)/mps_part/$(3).done
+	@{ grep -h -v -E '^\s*(#|//|$$$$)' flow/mps_top/abstract.tcl constraints/mps_part.sdc; \
+	   echo $(notdir $(2)); cat $(STAMPS)/mps_part/$(3).done; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(STAMPS)/mps_part/abstract.hash: FORCE $(STAMPS)/mps_part/eco.done
-	@{ grep -h -v -E '^\s*(#|//|$$)' flow/mps_top/abstract.tcl constraints/mps_part.sdc; \
-	   cat $(STAMPS)/mps_part/eco.done; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(STAMPS)/mps_part/abstract.done: $(STAMPS)/mps_part/abstract.hash $(STAMPS)/mps_part/eco.done
-	@echo "== mps_part abstract"
-	@mkdir -p $(ABSTRACT)
+$(STAMPS)/mps_part/$(1).done: $(STAMPS)/mps_part/$(1).hash $(STAMPS)/mps_part/$(3).done
+	@echo "== mps_part $(1)"
+	@mkdir -p $(4)
 	@pids=""; for corner in $(ABSTRACT_CORNERS); do \
-	  $(call orfs,mps_part) WORK_HOME=$(CURDIR)/$(ABSTRACT)/work \
-	    ABSTRACT_CORNER=$$corner ABSTRACT_SOURCE_DB=$(CURDIR)/$(PART_FINAL) ABSTRACT_DIR=$(CURDIR)/$(ABSTRACT) \
-	    RUN_SCRIPT=$(CURDIR)/flow/mps_top/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run \
-	    > $(ABSTRACT)/abstract_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  $$(call orfs,mps_part) WORK_HOME=$(CURDIR)/$(4)/work \
+	    ABSTRACT_CORNER=$$$$corner ABSTRACT_SOURCE_DB=$(CURDIR)/$(2) ABSTRACT_DIR=$(CURDIR)/$(4) \
+	    RUN_SCRIPT=$(CURDIR)/flow/mps_top/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner run \
+	    > $(4)/abstract_$$$$corner.log 2>&1 & pids="$$$$pids $$$$!"; \
 	done; \
-	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	grep -h 'clock insertion' $(ABSTRACT)/abstract_*.log; exit $$status
-	@cp $< $@
+	status=0; for pid in $$$$pids; do wait $$$$pid || status=1; done; \
+	grep -h 'clock insertion' $(4)/abstract_*.log; exit $$$$status
+	@cp $$< $$@
 
-.PHONY: mps_part-abstract
-mps_part-abstract: $(STAMPS)/mps_part/abstract.done
+.PHONY: mps_part-$(1)
+mps_part-$(1): $(STAMPS)/mps_part/$(1).done
+endef
+
+PART_RESULTS := $(FLOW_WORK)/mps_part/results/asap7/mps_part
+$(eval $(call abstract_rules,abstract,$(PART_RESULTS)/eco/6_final.odb,eco,$(ABSTRACT)))
+$(eval $(call abstract_rules,abstract_grt,$(PART_RESULTS)/base/5_1_grt.odb,grt,$(ABSTRACT_GRT)))
 
 # Figures and a picture of a placed level
 define level_rules

@@ -50,7 +50,7 @@ level() {
 
 # Build both levels to GDS
 echo "signoff: building mps_part and mps_top to GDS"
-if ! make --no-print-directory NUM_CORES="$cores" mps_part-eco mps_part-abstract mps_top-eco > "$out/build.log" 2>&1; then
+if ! make -j2 --no-print-directory NUM_CORES="$cores" mps_part-abstract mps_top-eco > "$out/build.log" 2>&1; then
   tail -n 40 "$out/build.log"
   echo "VERDICT build FAIL (log $out/build.log)"
   exit 1
