@@ -1,10 +1,16 @@
 # Routing layers before global route
 
-# Route clock nets on CLOCK_ROUTING_LAYERS where a level sets them, and on
-# the signal layers otherwise
+# Route clock nets on CLOCK_ROUTING_LAYERS where a level sets them, and
+# otherwise from the platform's lowest clock layer (M4) up to the top
+# signal layer. The clock tree is built on estimates of the upper layers;
+# routed on M2 to M5 like signals, the partition's long root wires came out
+# up to 2.4 times more resistive than estimated, and its gated lane trees
+# ended about 70 ps after the register tree (run 006, global route).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 if {[info exists ::env(CLOCK_ROUTING_LAYERS)]} {
   set_routing_layers -clock $::env(CLOCK_ROUTING_LAYERS)
+} else {
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
 # Repair setup after global route, then hold with a cap on the iterations.
