@@ -72,7 +72,12 @@ foreach net [$block getNets] {
 set mean [expr {$total / $flops}]
 
 # Hang each bank on a nearby leaf whose flops are clocked near the mean.
-# A micron of distance weighs as much as a picosecond off the mean.
+# A micron of distance weighs as much as a picosecond off the mean. The
+# bank's buffer takes the place of the leaf buffer (BUFx8, 6 to 12 flops)
+# before a clock pin of about 25 fF with its wire: a BUFx4 there put the
+# bank 84 ps after the flops that its read data reaches, which was the
+# whole setup miss of the read-add path (run 006, global route); a BUFx12
+# drives it at about the leaf buffer's delay.
 foreach entry $::bank_clocks {
   set inst [lindex $entry 0]
   lassign [centre $inst] bank_x bank_y
@@ -87,7 +92,7 @@ foreach entry $::bank_clocks {
     }
   }
   lassign $best net x y arrival
-  hang_macro_clock $inst [$inst findITerm clk] $net BUFx4_ASAP7_75t_L
+  hang_macro_clock $inst [$inst findITerm clk] $net BUFx12_ASAP7_75t_L
   utl::info FLW 908 "Clock tree: [$inst getName] beside [$net getName], [format %.0f [expr {$arrival - $mean}]] ps from the mean of [format %.0f $mean] ps."
 }
 
