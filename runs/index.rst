@@ -96,3 +96,12 @@ Each run that decided something has a record beside this table. Timing is OpenRO
      - 0
      - 0 violations
      - 
+   * - 006
+     - ``mps_part``
+     - global route (stopped for the clock, see its record)
+     - -30.8 ps
+     - 
+     - +15.0 ps
+     - 0
+     - 3,945 after 2 iterations (first run, lost)
+     - 
