@@ -1,0 +1,68 @@
+First make signoff: both levels routed from a clean checkout
+============================================================
+
+``make signoff`` was run on a new machine with an empty ``build/``, at commit c53b8a7 (8 threads a run, global placement at 4). It built the partition and the top to GDS, ran the sign-off command on each level and then the project's own checks. Timing figures from the flow are OpenROAD's, at SS with 5% OCV and 30 ps setup uncertainty; hold at FF.
+
+Build
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``mps_part``
+     - ``mps_top``
+   * - Synthesis, floorplan
+     - 244 s, 219 s
+     - 125 s, 138 s (6,544 flip-flops)
+   * - Global placement, placement
+     - 810 s, 397 s
+     - 429 s, 222 s
+   * - Clock tree and repair
+     - 422 s; setup +19.6 ps, hold +14.7 ps, 2,138 hold buffers
+     - 567 s; setup +1.7 ps, hold +13.2 ps, 3,311 hold buffers; the own tree left 33.1 ps ahead of the partitions' registers by the 595 ps insertion limit (FLW-0962)
+   * - Global route
+     - 1,253 s; no overflow (M2 50.3%, M3 44.7%, M4 31.1%, M5 12.3%, 504,349 um); setup repair ended at -11.4 ps (bank 0's ``sum[13]``), hold +15.1 ps with 526 more buffers
+     - 568 s; no overflow (300,090 um), clock slack +2.8 ps, 198 more hold buffers
+   * - Detailed route
+     - 7,956 s; violations after each iteration 26,454, 3,915, 3,134, 196, 22, 6, 6, 0; 394,124 um, 752,595 vias
+     - 4,561 s; 9,841, 969, 481, 8, 0; 237,562 um, 349,857 vias
+   * - ECO stage on extracted wires
+     - 530 s; setup +6.1 ps, hold +8.2 ps; nothing to repair, database written unchanged
+     - 491 s; setup +15.7 ps, hold +3.1 ps; nothing to repair
+   * - Partition views (slow, typical, fast), internal clock insertion
+     - global route: 294.9, 224.7, 184.3 ps; routed with SPEF: 262.1, 199.2, 163.3 ps
+     -
+
+The partition's detailed routing converged for the first time. Against run 006 the clock nets were routed on M4 and M5 and each bank's clock pin is driven by a BUFx12; on the global-route database the register and gated-lane pins then lay between 330 and 375 ps at SS (from 330 to 409 ps) and the worst setup slack without the flow's margin was -10.9 ps (from -35.4 ps), in the scratch analysis of run 006.
+
+The top was built on the views of the partition's global route, beside the partition's detailed routing, and its ECO stage on the views of the routed partition.
+
+Sign-off command
+----------------
+
+``make signoff`` ran ``signoff run signoff/mps_part.toml`` first. It gave SIGNOFF FAIL with 20 items passed. Seven groups failed only because their ``signoff/pending`` rows, written for run 005, now stood over nothing that fails (routing, DRC, LVS, parasitics, slack, electrical), and one failed for real:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 0.55629 % (at most 0.5), 3.89 mV at clkbuf_1_1_0_clk (112.482, 65.61)
+         fail drop/VSS: 0.53071 % (at most 0.5), 3.71 mV at clkbuf_0_clk (90.126, 56.7)
+
+The stale rows were removed, the IR-drop miss was listed, and the command was run again on the same build, with ``--record`` and a folder of its own (``--out build/signoff-rerun/mps_part``):
+
+.. code-block:: text
+
+   SIGNOFF OPEN mps_part (not signed off): 26 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   figures: bench_hypotheses_per_cycle=128 bench_cycles=2125 synth_cells=67432 die_area_um2=18472 core_area_um2=17858
+            cell_area_um2=9106.8 wire_length_um=3.9412e+05 power_mw=47.96 period_ns=0.941 setup_slack_ns=0.006076
+            hold_slack_ns=0.00816 timed_endpoints=28864 exceptions=1 excepted_endpoints=0
+
+Every check of the partition passed but the static IR drop, which exceeds the partition's 0.5% share of the 3% limit by 0.056 points on VDD and 0.031 points on VSS, at the clock tree's root buffers in the middle of the block. DRC ran on 41 of the die's 204 windows, as the command draws them. The mutant check passed its bars with two survivors (``part_bank.sv:63``, ``sum[20]`` stuck at 0; ``part_candidates.sv:40``, ``on_time[2]`` inverted), which still need a better test. ``runs/signoff.csv`` holds the figures of this second run.
+
+TOP_RESULTS
+
+Own checks
+----------
+
+OWN_RESULTS
