@@ -60,9 +60,48 @@ The stale rows were removed, the IR-drop miss was listed, and the command was ru
 
 Every check of the partition passed but the static IR drop, which exceeds the partition's 0.5% share of the 3% limit by 0.056 points on VDD and 0.031 points on VSS, at the clock tree's root buffers in the middle of the block. DRC ran on 41 of the die's 204 windows, as the command draws them. The mutant check passed its bars with two survivors (``part_bank.sv:63``, ``sum[20]`` stuck at 0; ``part_candidates.sv:40``, ``on_time[2]`` inverted), which still need a better test. ``runs/signoff.csv`` holds the figures of this second run.
 
-TOP_RESULTS
+``signoff run signoff/mps_top.toml`` followed. When this record was written its DRC was still running over its windows, so it has no verdict line here. Until then it reported:
+
+* passed: lock, size, placement, structure, design, electrical, parasitics, slack (36 of 36), corners, crossings, exceptions, bench, clocks, constrained, sdc, gatesim (24 of 24), coverage, routing, mutants (bars; survivors 1, 18 and 28, as in run 002);
+* failed only on stale ``signoff/pending`` rows (their items pass): grid (the 20 supply pins of run 005 are connected), power, IR drop;
+* ``macros``: ``lef/mps_part``, 9 differences from the LEF that the layout was made with. The top was placed and routed on the LEF written from the partition's global route (``make mps_part-abstract_grt``), whose obstructions start at (1.08, 1.057) um; the routed partition's LEF starts them at (1.075, 0.181) um, since its routing reaches into the strip along its south edge;
+* ``lvs``: one short, VDD to the inside of ``u_part0`` and ``u_part3``, not yet analysed; the LEF difference above is one candidate cause;
+* ``rtl`` and ``equiv``: stopped, since ``[[inserted]]`` listed ``u_part*/scan_in*``, which names instance pins and matches no port. The pattern is removed from ``signoff/mps_top.toml``; neither check has been run since.
 
 Own checks
 ----------
 
-OWN_RESULTS
+The own checks were run by hand with the make targets that ``make signoff`` calls, on the same final databases, while the top's sign-off run was in its DRC:
+
+.. code-block:: text
+
+   check slvt         pass  0.00% of cells (0 of 69570), limit 25%                          (mps_part)
+   check hold         pass  2.13% of standard-cell area (2664 buffers, 194.2 um2), limit 10%
+   check utilization  pass  58.9% of 17857.8 um2 core (cells 51.0%, macros 7.9%), limit 65%
+   check slvt         pass  0.00% of cells (0 of 36859), limit 25%                          (mps_top)
+   check hold         pass  4.92% of standard-cell area (3509 buffers, 255.8 um2), limit 10%
+   check utilization  pass  74.4% of 114746.1 um2 core (cells 4.5%, macros 69.9%), limit 80%
+   CHANNEL CHECK PASS: 10 channels, widest 9.99 um, limit 12 um
+   check taps       pass  spread 9.1 ps, from 213.5 to 222.6 ps, limit 15 ps                (SS)
+   check insertion  pass  max 537.1 ps at the latest register of u_part3, limit 595 ps
+   check skew       pass  64.1 ps across both levels, limit 100 ps
+   check taps       pass  spread 8.6 ps, from 138.5 to 147.2 ps, limit 15 ps                (FF)
+   check insertion  pass  max 339.1 ps at the latest register of u_part3, limit 595 ps
+   check skew       pass  56.1 ps across both levels, limit 100 ps
+   RESET_X PASS: no unknown control output in 400 cycles after reset
+   SCAN PASS (mps_part: 8 chains of 886 or 887 flops; mps_top: 8 chains of 4,362 or 4,366)
+   check setup SS  worst 6.1 ps  total 0.0 ps  failing endpoints 0  PASS                    (flat)
+   check hold  SS  worst 20.5 ps  total 0.0 ps  failing endpoints 0  PASS
+   FLAT SS FAIL: 3910 drivers without parasitics, 11 partly without
+
+The flat timing fails its own parasitics check: the top's SPEF names nets inside ``u_sample_input.u_ready`` hierarchically (``u_sample_input.u_ready/_01_``), which the script's reading of the top netlist does not match, so 3,910 drivers went unannotated and the flat slacks above are not taken as results. Its FF pass had not ended when this was written. The tap tables, a hand-off item, are committed as ``runs/007/taps_mps_top_slow.csv`` and ``runs/007/taps_mps_top_fast.csv`` (written by ``make clock-report-mps_top``).
+
+What is open
+------------
+
+* Static IR drop of the partition (0.556% against 0.5%), at its clock root buffers.
+* The top's LEF of the partition: build the top's layout on a LEF that the routed partition will not change, or keep the partition's routing out of the strip along its edges; then LVS of the top again.
+* ``rtl`` and ``equiv`` of the top, with the corrected ``[[inserted]]`` entry.
+* The flat timing's reading of the top's hierarchical SPEF names.
+* Two partition mutants survive and need a better test.
+* The top's sign-off run of this build, and with it the first complete ``make signoff`` verdict lines.

@@ -105,3 +105,21 @@ Each run that decided something has a record beside this table. Timing is OpenRO
      - 0
      - 3,945 after 2 iterations (first run, lost)
      - 
+   * - 007
+     - ``mps_part``
+     - GDS and sign-off (SIGNOFF OPEN: static IR drop)
+     - +6.1 ps (extracted)
+     - 0
+     - +8.2 ps (extracted, FF)
+     - 0
+     - 0 violations; sign-off DRC passes
+     - 9,107 um2
+   * - 007
+     - ``mps_top``
+     - GDS; sign-off not finished (LEF comparison, LVS short)
+     - +15.7 ps (extracted)
+     - 0
+     - +3.1 ps (extracted, FF)
+     - 0
+     - 0 violations
+     - 

@@ -30,7 +30,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 # Scan chains and the clock-gate test enable are added by the flow
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 

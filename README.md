@@ -2,9 +2,9 @@
 
 Cleome-MPS is the multipath searcher of a WCDMA base-station baseband SoC. It buffers antenna samples, correlates them against the uplink long scrambling code at 4 x 32 chip offsets per cycle in four copies of one hardened correlator partition (`mps_part`), adds the energies of each offset noncoherently, and reports the strongest paths to the RAKE finger manager. The top (`mps_top`) holds the sample buffer, the code generators, the configuration decoder, the peak sorter and the finger assignment. The design is built in ASAP7 at 1.0625 GHz (941 ps) with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed top trial of run 005: four partitions around the central band, the sample buffer SRAMs (west), the path table (east) and the clock buffers (red)](runs/mps_top_routed_005.png)
+![Routed top of run 007: the partitions (north and south, as blocks) around the central band, the sample buffer SRAMs (west), the path table (east) and the routed band](runs/mps_top_routed_007.png)
 
-The picture is the top after detailed routing (0 violations) in run 005, on views of the partition after its global route; the partitions show as blocks. The design is **not signed off**. The RTL is frozen. The partition's banks now route (run 005), but its detailed routing did not converge: about 12,000 violations stayed from the second iteration on. No `make signoff` has reached a verdict at either level; the sign-off command was run on the top's trial without its DRC and LVS (run 005). The figures below name the run that made them.
+The picture is the top of run 007 after detailed routing (0 violations) and its ECO stage, drawn from its final database. The design is **not signed off**. The RTL is frozen. Run 007 was the first `make signoff` from a clean checkout: both levels routed with no violations and streamed their GDS. The partition passes every check of the sign-off command but static IR drop (0.556% against its 0.5% share; SIGNOFF OPEN). The top's sign-off run had passed routing, slack, clocks, power, IR drop and the bench but failed the partition LEF comparison and LVS (one short), and two of its checks were stopped by a configuration error, when this record was written; its DRC was still running. The figures below name the run that made them.
 
 ## RTL freeze
 
@@ -15,45 +15,47 @@ The RTL is frozen at commit d674e6a ("Top: shrink the protection slots to 11-bit
 | Item | State | Run |
 |---|---|---|
 | RTL of both levels, `LANES` = 32 | frozen | 001, commit d674e6a |
-| Testbench, 12 runs on the RTL | all pass; per-cycle check of `smp_ready` against the documented rule | CI `signoff_top_bench` |
-| Coverage, both levels | top 99.80% of lines and 99.58% of branches; partition's check passes | CI |
-| Mutants (top) | 27 of 30 and 20 of 20 caught; three survivors argued out of reach of any legal input | 002 |
-| Gate-level runs on the synthesized partition | all 12 pass from random and all-ones starts | `signoff --only gatesim` on `mps_part` |
-| Partition flow | floorplan, placement, tree and global route; detailed routing passes the banks but does not converge (about 12,000 violations between signal nets from the second iteration on, gathered at the corners of the lane ring) | 005 |
-| Top flow | routed with 0 violations in a trial on views of the partition after its global route; setup +19.8 ps and hold +1.6 ps on extracted wires | 005 |
-| Sign-off of either level | run in full on the partition's scratch database after two routing iterations (SIGNOFF FAIL, 20 checks pass); on the top's trial without DRC, LVS and the bench (run 005) | 005 |
+| Testbench, 12 runs on the RTL | all pass; per-cycle check of `smp_ready` against the documented rule | CI `signoff_top_bench`; 007 |
+| Coverage, both levels | pass at both levels | CI; 007 |
+| Mutants | bars pass at both levels; survivors: top 3 (argued out of reach in run 002), partition 2 (`part_bank.sv:63`, `part_candidates.sv:40`), which still need a better test | 002, 007 |
+| Gate-level runs | 24 of 24 pass at each level on the routed netlists | 007 |
+| Partition flow | synthesis to GDS; detailed routing converged (0 violations after 8 iterations); ECO stage found nothing to repair | 007 |
+| Top flow | synthesis to GDS on the routed partition's GDS; 0 routing violations; ECO stage found nothing to repair | 007 |
+| Sign-off, `mps_part` | SIGNOFF OPEN: 26 checks pass, static IR drop open | 007 |
+| Sign-off, `mps_top` | not finished when recorded: LEF comparison and LVS (one short) fail, `rtl` and `equiv` stopped by a configuration error (fixed since, not rerun) | 007 |
+| Own checks | reset, scan shift of both levels, targets, channels and clock report pass; flat timing fails on 3,910 top-level drivers without parasitics | 007 |
 
 ## Targets against measured results
 
-Figures name the run that made them; where nothing was measured, the row says so. Runs 003 and 004 give OpenROAD's estimates before detailed routing, at SS with 5% OCV and 30 ps setup uncertainty.
+Figures name the run that made them. Timing figures are the sign-off command's or OpenROAD's at SS with 5% OCV and 30 ps setup uncertainty, hold at FF, on extracted parasitics unless stated.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
-| 128 hypotheses per cycle, sustained at N >= 64 | 128.00 (workload run, three back-to-back jobs) | CI bench |
+| 128 hypotheses per cycle, sustained at N >= 64 | 128.00 (workload run, three back-to-back jobs) | CI bench, 007 |
 | No idle cycle between queued 64-chip jobs | none (run `short_jobs`) | CI bench |
-| Partition about 26,000 cells (estimate) | 67,432 synthesized, 69,455 after the tree; within the sign-off size bar of 78,000 | 001, 004 |
-| Top about 15,000 cells (estimate) | 31,713 synthesized (run 001); 36,451 after the tree trial | 001, 004 |
-| Starting utilization 54% in the partition | 54% set; 58.5% of the core after the tree (cells 50.6%, banks 7.9%) | 005 |
-| Setup at SS | partition -3.3 ps after the tree and -65.6 ps after global route (bank 2's read-add path); top +19.8 ps after detailed route on extracted wires, in a trial on views of the partition after its global route | 005 |
-| Hold at SS and FF | partition +11.6 ps after the tree, one scan input 9.8 ps short of the 15 ps margin after global route; top +1.6 ps after detailed route on extracted wires (trial) | 005 |
-| Input 470/420 ps, output 380 ps | in the SDC; early checks pass at both levels | CI early |
-| One set of port budgets in all four placements, flat timing on extracted parasitics | budgets in `signoff/mps_part.toml`; `make flat-sta` written and seen to fail on bad inputs; not run on extracted parasitics, since nothing is routed | |
-| SLVT at most 25% of cells | 0% at both levels (LVT and RVT only) | 004 |
-| Taps matched within 15 ps at SS and FF | 10.5 ps at SS (223.9 to 234.4 ps), 10.2 ps at FF (routed top trial on extracted wires) | 005 |
-| Insertion at most 595 ps | 585.0 ps at SS, 360.5 ps at FF (routed top trial; partition's tree at its global-route estimate) | 005 |
-| Skew at most 100 ps across both levels | **155.3 ps at SS, 101.9 ps at FF**: the top's code-generator registers from 429.7 ps against the partition's latest register at 585.0 ps (SS) | 005 |
-| Hold buffers at most 10% of standard-cell area | partition 1.75% (2,170 buffers) after the tree; top 4.86% (3,426 buffers) in the routed trial | 005 |
-| Static IR drop at most 3% | not run | |
-| Channel at most 12 um, aspect ratio 1.0 to 1.2 | widest plain channel 9.99 um (routed trial); die 342.95 x 343.17 um (1.00) | 005 |
-| Layers M1-M5 partition, M1-M7 top, M8-M9 power | set in the flows; the top routes clean on M1-M7 (trial); the partition's detailed routing does not converge | 005 |
+| Partition about 26,000 cells (estimate) | 67,432 synthesized, 69,570 final; within the sign-off size bar of 78,000 | 007 |
+| Top about 15,000 cells (estimate) | 36,859 final | 007 |
+| Starting utilization 54% in the partition | 54% set; 58.9% of the core final (cells 51.0%, banks 7.9%) | 007 |
+| Setup at SS | partition +6.1 ps, top +15.7 ps (each level with its own parasitics; the top on the partition's Liberty view); flat across both levels +6.1 ps, with 3,910 top-level drivers unannotated | 007 |
+| Hold at SS and FF | partition +8.2 ps, top +3.1 ps at FF; flat +20.5 ps at SS | 007 |
+| Input 470/420 ps, output 380 ps | in the SDC; the partition's `constrained`, `sdc` and `slack` checks pass | 007 |
+| One set of port budgets in all four placements, flat timing on extracted parasitics | flat timing run on extracted parasitics; fails its parasitics check (3,910 drivers without parasitics), so the budget result is not taken | 007 |
+| SLVT at most 25% of cells | 0% at both levels (LVT and RVT only) | 007 |
+| Taps matched within 15 ps at SS and FF | 9.1 ps at SS (213.5 to 222.6 ps), 8.6 ps at FF | 007 |
+| Insertion at most 595 ps | 537.1 ps at SS, 339.1 ps at FF | 007 |
+| Skew at most 100 ps across both levels | 64.1 ps at SS, 56.1 ps at FF | 007 |
+| Hold buffers at most 10% of standard-cell area | partition 2.13% (2,664 buffers), top 4.92% (3,509 buffers) | 007 |
+| Static IR drop at most 3% (partition share 0.5%, top 2.5%) | **partition 0.556% VDD, 0.531% VSS**, at the clock root buffers; the top's check passed | 007 |
+| Channel at most 12 um, aspect ratio 1.0 to 1.2 | widest plain channel 9.99 um; die 342.95 x 343.17 um (1.00) | 007, 005 |
+| Layers M1-M5 partition, M1-M7 top, M8-M9 power | set in the flows; both levels route with no violations | 007 |
 
-The clock figures come from `scripts/clock_report.tcl` on the routed top trial of run 005, with the top's extracted parasitics and the partition's tree on its global-route estimate. The insertion limit is now met, but the top's own registers (from 429.7 ps at SS) run well ahead of the partitions' latest registers (585.0 ps), so the skew across both levels is still over its limit.
+The clock figures come from `scripts/clock_report.tcl` on the final databases of run 007 with their extracted parasitics.
 
 ## Sign-off
 
 The machine's `signoff` command is the project's sign-off, and only its SIGNOFF PASS counts. `make signoff` runs it on both levels after building them, and then the project's own checks of what the command does not measure: the four-state reset simulation, the scan shift simulation of each level, SLVT share, hold-buffer share, utilization and channel widths, tap arrivals, insertion delay and skew across both levels, and flat timing of both levels with each partition copy's parasitics. Each of these scripts was seen to fail on a bad input, and each fails when its input is missing.
 
-No `make signoff` has reached a verdict yet. The partition's detailed routing does not converge, so neither level has a routed, clean database from the flow itself. The sign-off command was run in full on a scratch database of the partition after two routing iterations, and on the routed top trial without DRC, LVS and the bench (run 005). `signoff/pending` lists every failure of those runs with its figure. On the partition, equivalence, RTL match, structure, grid, clocks, constraints, power (48.4 mW) and IR drop (0.38%) passed; routing, DRC, LVS, parasitics and slew fail on the unconverged routing, setup misses by 28.8 ps in bank 2's read-add path and hold by 4.7 ps at one scan input. On the top, setup (+19.8 ps), hold (+1.7 ps), clocks, constraints and the gate-level runs passed. Three failures came from the flow and are fixed since: the ECO stage dropped the router's min-area patches by extracting in the session that wrote the database (the routing check passes on the stage's new output), it left 20 supply pins of the top's dont_touch clock buffers on no net, and the top's assertions could fire on power-up values in the partition's gate-level runs. The register mismatches of the top's `rtl` check are not yet analysed.
+The first `make signoff` (run 007) built both levels and ran the command on the partition, which gave SIGNOFF FAIL only because of `signoff/pending` rows written for run 005 that no longer stood over a failure, and for static IR drop. With those rows removed, the command was run again on the same build (`--record`, its own `--out`): SIGNOFF OPEN, 26 checks passed, static IR drop open. `runs/signoff.csv` holds its figures. The top's run had not ended when this was written, so `make signoff` has not yet printed its verdict lines; the own checks were run by hand on the same databases with the same make targets. `signoff/pending` lists every known miss with its figure. Known weaknesses besides those: the top is placed and routed on the partition's LEF from its global route, which differs from the routed partition's (the `macros` failure, and a possible cause of the LVS short), and the flat timing script reads a top SPEF whose hierarchical net names it does not match for 3,910 drivers.
 
 ## Using the repository
 
