@@ -93,8 +93,10 @@ The own checks were run by hand with the make targets that ``make signoff`` call
    check setup SS  worst 6.1 ps  total 0.0 ps  failing endpoints 0  PASS                    (flat)
    check hold  SS  worst 20.5 ps  total 0.0 ps  failing endpoints 0  PASS
    FLAT SS FAIL: 3910 drivers without parasitics, 11 partly without
+   check hold  FF  worst 5.5 ps  total 0.0 ps  failing endpoints 0  PASS
+   FLAT FAIL: 3910 drivers without parasitics, 11 partly without
 
-The flat timing fails its own parasitics check: the top's SPEF names nets inside ``u_sample_input.u_ready`` hierarchically (``u_sample_input.u_ready/_01_``), which the script's reading of the top netlist does not match, so 3,910 drivers went unannotated and the flat slacks above are not taken as results. Its FF pass had not ended when this was written. The tap tables, a hand-off item, are committed as ``runs/007/taps_mps_top_slow.csv`` and ``runs/007/taps_mps_top_fast.csv`` (written by ``make clock-report-mps_top``).
+The flat timing fails its own parasitics check: the top's SPEF names nets inside ``u_sample_input.u_ready`` hierarchically (``u_sample_input.u_ready/_01_``), which the script's reading of the top netlist does not match, so 3,910 drivers went unannotated and the flat slacks above are not taken as results. The tap tables, a hand-off item, are committed as ``runs/007/taps_mps_top_slow.csv`` and ``runs/007/taps_mps_top_fast.csv`` (written by ``make clock-report-mps_top``).
 
 What is open
 ------------

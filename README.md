@@ -37,7 +37,7 @@ Figures name the run that made them. Timing figures are the sign-off command's o
 | Top about 15,000 cells (estimate) | 36,859 final | 007 |
 | Starting utilization 54% in the partition | 54% set; 58.9% of the core final (cells 51.0%, banks 7.9%) | 007 |
 | Setup at SS | partition +6.1 ps, top +15.7 ps (each level with its own parasitics; the top on the partition's Liberty view); flat across both levels +6.1 ps, with 3,910 top-level drivers unannotated | 007 |
-| Hold at SS and FF | partition +8.2 ps, top +3.1 ps at FF; flat +20.5 ps at SS | 007 |
+| Hold at SS and FF | partition +8.2 ps, top +3.1 ps at FF; flat +20.5 ps at SS and +5.5 ps at FF, with 3,910 top-level drivers unannotated | 007 |
 | Input 470/420 ps, output 380 ps | in the SDC; the partition's `constrained`, `sdc` and `slack` checks pass | 007 |
 | One set of port budgets in all four placements, flat timing on extracted parasitics | flat timing run on extracted parasitics; fails its parasitics check (3,910 drivers without parasitics), so the budget result is not taken | 007 |
 | SLVT at most 25% of cells | 0% at both levels (LVT and RVT only) | 007 |
