@@ -60,10 +60,29 @@ The stale rows were removed, the IR-drop miss was listed, and the command was ru
 
 Every check of the partition passed but the static IR drop, which exceeds the partition's 0.5% share of the 3% limit by 0.056 points on VDD and 0.031 points on VSS, at the clock tree's root buffers in the middle of the block. DRC ran on 41 of the die's 204 windows, as the command draws them. The mutant check passed its bars with two survivors (``part_bank.sv:63``, ``sum[20]`` stuck at 0; ``part_candidates.sv:40``, ``on_time[2]`` inverted), which still need a better test. ``runs/signoff.csv`` holds the figures of this second run.
 
-``signoff run signoff/mps_top.toml`` followed. When this record was written its DRC was still running over its windows, so it has no verdict line here. Until then it reported:
+``signoff run signoff/mps_top.toml`` followed, on the pending rows of run 005 for the top:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 4259 s
+         fail rule/M5.AUX.3: 2 of 'M5 may not bend' at (278.11, 2.96) in mps_top, (278.11, 3.12) in mps_top; stock blocks have none
+         note: the deck ran on 245 of the die's 1225 windows; --seed draws others
+   OPEN  levels       0 of 1 items passed
+         fail mps_part: build/signoff/mps_part/report.json says FAIL
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for mps_top: run once with --record, and commit it
+   figures: bench_hypotheses_per_cycle=128 bench_cycles=2125 synth_cells=32782 die_area_um2=1.1769e+05
+            core_area_um2=1.1475e+05 cell_area_um2=5196 wire_length_um=2.3756e+05 power_mw=251.58 period_ns=0.941
+            setup_slack_ns=0.015709 hold_slack_ns=0.003625 timed_endpoints=27978 exceptions=1 excepted_endpoints=0
+   SIGNOFF FAIL mps_top (not signed off): 19 passed; failed: equiv, rtl, macros, grid, power, ir, drc, lvs, goals, record; open: levels
+
+Item by item:
 
 * passed: lock, size, placement, structure, design, electrical, parasitics, slack (36 of 36), corners, crossings, exceptions, bench, clocks, constrained, sdc, gatesim (24 of 24), coverage, routing, mutants (bars; survivors 1, 18 and 28, as in run 002);
-* failed only on stale ``signoff/pending`` rows (their items pass): grid (the 20 supply pins of run 005 are connected), power, IR drop;
+* failed only on stale ``signoff/pending`` rows (their items pass): grid (the 20 supply pins of run 005 are connected), power (251.6 mW), IR drop, goals;
+* ``drc``: two markers of M5.AUX.3 near the die's south edge, not yet analysed;
+* ``levels``: open, since the partition's run in ``build/signoff/mps_part`` is the first one, which failed on its stale rows;
+* ``record``: no row for the top in ``runs/signoff.csv``; the top has not been run with ``--record``;
 * ``macros``: ``lef/mps_part``, 9 differences from the LEF that the layout was made with. The top was placed and routed on the LEF written from the partition's global route (``make mps_part-abstract_grt``), whose obstructions start at (1.08, 1.057) um; the routed partition's LEF starts them at (1.075, 0.181) um, since its routing reaches into the strip along its south edge;
 * ``lvs``: one short, VDD to the inside of ``u_part0`` and ``u_part3``, not yet analysed; the LEF difference above is one candidate cause;
 * ``rtl`` and ``equiv``: stopped, since ``[[inserted]]`` listed ``u_part*/scan_in*``, which names instance pins and matches no port. The pattern is removed from ``signoff/mps_top.toml``; neither check has been run since.
@@ -71,7 +90,7 @@ Every check of the partition passed but the static IR drop, which exceeds the pa
 Own checks
 ----------
 
-The own checks were run by hand with the make targets that ``make signoff`` calls, on the same final databases, while the top's sign-off run was in its DRC:
+The own checks were run by hand with the make targets that ``make signoff`` calls, on the same final databases, while the top's sign-off run was in its DRC. ``make signoff`` was still running them again after the top's run when this record was closed, so it has printed no verdict lines in this record:
 
 .. code-block:: text
 
@@ -106,4 +125,5 @@ What is open
 * ``rtl`` and ``equiv`` of the top, with the corrected ``[[inserted]]`` entry.
 * The flat timing's reading of the top's hierarchical SPEF names.
 * Two partition mutants survive and need a better test.
-* The top's sign-off run of this build, and with it the first complete ``make signoff`` verdict lines.
+* The top's DRC markers, and a top run with the pending rows brought up to date and with ``--record``.
+* The first complete ``make signoff`` verdict lines.

@@ -4,7 +4,7 @@ Cleome-MPS is the multipath searcher of a WCDMA base-station baseband SoC. It bu
 
 ![Routed top of run 007: the partitions (north and south, as blocks) around the central band, the sample buffer SRAMs (west), the path table (east) and the routed band](runs/mps_top_routed_007.png)
 
-The picture is the top of run 007 after detailed routing (0 violations) and its ECO stage, drawn from its final database. The design is **not signed off**. The RTL is frozen. Run 007 was the first `make signoff` from a clean checkout: both levels routed with no violations and streamed their GDS. The partition passes every check of the sign-off command but static IR drop (0.556% against its 0.5% share; SIGNOFF OPEN). The top's sign-off run had passed routing, slack, clocks, power, IR drop and the bench but failed the partition LEF comparison and LVS (one short), and two of its checks were stopped by a configuration error, when this record was written; its DRC was still running. The figures below name the run that made them.
+The picture is the top of run 007 after detailed routing (0 violations) and its ECO stage, drawn from its final database. The design is **not signed off**. The RTL is frozen. Run 007 was the first `make signoff` from a clean checkout: both levels routed with no violations and streamed their GDS. The partition passes every check of the sign-off command but static IR drop (0.556% against its 0.5% share; SIGNOFF OPEN). The top's run gave SIGNOFF FAIL: slack, clocks, routing, power, IR drop, the bench and the gate-level runs pass; the partition LEF comparison, LVS (one short) and DRC (two M5 markers) fail, and `rtl` and `equiv` were stopped by a configuration error, fixed since but not rerun. The figures below name the run that made them.
 
 ## RTL freeze
 
@@ -22,7 +22,7 @@ The RTL is frozen at commit d674e6a ("Top: shrink the protection slots to 11-bit
 | Partition flow | synthesis to GDS; detailed routing converged (0 violations after 8 iterations); ECO stage found nothing to repair | 007 |
 | Top flow | synthesis to GDS on the routed partition's GDS; 0 routing violations; ECO stage found nothing to repair | 007 |
 | Sign-off, `mps_part` | SIGNOFF OPEN: 26 checks pass, static IR drop open | 007 |
-| Sign-off, `mps_top` | not finished when recorded: LEF comparison and LVS (one short) fail, `rtl` and `equiv` stopped by a configuration error (fixed since, not rerun) | 007 |
+| Sign-off, `mps_top` | SIGNOFF FAIL: 19 checks pass; LEF comparison, LVS (one short) and DRC (two M5 markers) fail, `rtl` and `equiv` stopped by a configuration error (fixed since, not rerun), no recorded figures yet | 007 |
 | Own checks | reset, scan shift of both levels, targets, channels and clock report pass; flat timing fails on 3,910 top-level drivers without parasitics | 007 |
 
 ## Targets against measured results
@@ -55,7 +55,7 @@ The clock figures come from `scripts/clock_report.tcl` on the final databases of
 
 The machine's `signoff` command is the project's sign-off, and only its SIGNOFF PASS counts. `make signoff` runs it on both levels after building them, and then the project's own checks of what the command does not measure: the four-state reset simulation, the scan shift simulation of each level, SLVT share, hold-buffer share, utilization and channel widths, tap arrivals, insertion delay and skew across both levels, and flat timing of both levels with each partition copy's parasitics. Each of these scripts was seen to fail on a bad input, and each fails when its input is missing.
 
-The first `make signoff` (run 007) built both levels and ran the command on the partition, which gave SIGNOFF FAIL only because of `signoff/pending` rows written for run 005 that no longer stood over a failure, and for static IR drop. With those rows removed, the command was run again on the same build (`--record`, its own `--out`): SIGNOFF OPEN, 26 checks passed, static IR drop open. `runs/signoff.csv` holds its figures. The top's run had not ended when this was written, so `make signoff` has not yet printed its verdict lines; the own checks were run by hand on the same databases with the same make targets. `signoff/pending` lists every known miss with its figure. Known weaknesses besides those: the top is placed and routed on the partition's LEF from its global route, which differs from the routed partition's (the `macros` failure, and a possible cause of the LVS short), and the flat timing script reads a top SPEF whose hierarchical net names it does not match for 3,910 drivers.
+The first `make signoff` (run 007) built both levels and ran the command on the partition, which gave SIGNOFF FAIL only because of `signoff/pending` rows written for run 005 that no longer stood over a failure, and for static IR drop. With those rows removed, the command was run again on the same build (`--record`, its own `--out`): SIGNOFF OPEN, 26 checks passed, static IR drop open. `runs/signoff.csv` holds its figures. The top's run gave SIGNOFF FAIL (19 checks passed); its misses are in `signoff/pending`. `make signoff` was still repeating the own checks after it when this record was closed, so it has not yet printed its verdict lines; the own checks had been run by hand on the same databases with the same make targets. `signoff/pending` lists every known miss with its figure. Known weaknesses besides those: the top is placed and routed on the partition's LEF from its global route, which differs from the routed partition's (the `macros` failure, and a possible cause of the LVS short), and the flat timing script reads a top SPEF whose hierarchical net names it does not match for 3,910 drivers.
 
 ## Using the repository
 
