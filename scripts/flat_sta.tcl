@@ -244,6 +244,45 @@ proc budget_margins {corner side out} {
   close $file
 }
 
+# The top's SPEF with '/' as its divider, so that a flat name that holds a
+# '/' (such as u_sample_input.u_ready/_01_, which the SPEF writes with the
+# divider '|') is read as one escaped name, as the netlist gives it. The top's
+# SPEF names no hierarchy, so no '|' stands in a name.
+proc top_spef_copy {corner} {
+  global top_spef work
+  set source $top_spef($corner)
+  set copy $work/top_$corner.spef
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} $source] 1]
+  if {$divider eq "/"} { return $source }
+  if {$divider ne "|"} { give_up "$source has the divider '$divider', which is not read" }
+  set in [open $source r]
+  set out [open $copy w]
+  set section header
+  set bars 0
+  while {[gets $in line] >= 0} {
+    if {[string match {\*DIVIDER *} $line]} {
+      puts $out "*DIVIDER /"
+      continue
+    }
+    if {$line eq "*NAME_MAP"} {
+      set section names
+    } elseif {$section eq "names" && ![regexp {^\*\d+ } $line] && $line ne ""} {
+      set section body
+    }
+    if {$section eq "names" && [regexp {^(\*\d+) (.*)$} $line -> index name]} {
+      if {[string first | $name] >= 0} { incr bars }
+      set line "$index [string map {/ \\/} $name]"
+    } elseif {$section eq "body" && [string first | $line] >= 0} {
+      incr bars
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {$bars} { give_up "$source holds $bars names with the divider '|', which this copy does not read" }
+  return $copy
+}
+
 # One corner in this process
 proc time_corner {corner} {
   global lib_dir lib_families macros part_netlist top_netlist copies no_parasitics part_spef top_spef work
@@ -279,7 +318,7 @@ proc time_corner {corner} {
   if {$no_parasitics} {
     puts "flat $corner: no parasitics read (FLAT_NO_PARASITICS)"
   } else {
-    set reads [list $top_spef($corner) ""]
+    set reads [list [top_spef_copy $corner] ""]
     foreach copy $copies { lappend reads $part_spef($corner) $copy }
     foreach {spef path} $reads {
       puts "flat $corner: reading $spef[expr {$path eq "" ? "" : " into $path"}]"
@@ -288,13 +327,44 @@ proc time_corner {corner} {
       if {$path eq ""} { read_spef $spef } else { read_spef -path $path $spef }
       sta::set_path_divider /
     }
-    with_output_to_variable report { report_parasitic_annotation }
-    puts $report
+    with_output_to_variable report { report_parasitic_annotation -report_unannotated }
     if {![regexp {Found (\d+) unannotated drivers} $report -> missing]
         || ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
       give_up "report_parasitic_annotation could not be read"
     }
-    if {$missing + $partial > 0} { lappend failures "$missing drivers without parasitics, $partial partly without" }
+    puts "flat $corner: $missing drivers without parasitics, $partial partly without, before loads are counted"
+
+    # Count only drivers of loaded nets, as parasitics are extracted for wires
+    # that reach a load: dummy clock loads and unused inputs drive none.
+    set unloaded 0
+    set listed {}
+    set section ""
+    foreach line [split $report \n] {
+      if {[regexp {^Found \d+ (partially )?unannotated} $line -> part]} {
+        set section [expr {$part eq "" ? "missing" : "partial"}]
+        continue
+      }
+      set name [string trim $line]
+      if {$name eq "" || $section eq ""} continue
+      set pin [get_pins -quiet $name]
+      if {[llength $pin]} {
+        set net [get_nets -quiet -of_objects $pin]
+      } elseif {[llength [get_ports -quiet $name]]} {
+        set net [get_nets -quiet $name]
+      } else {
+        give_up "report_parasitic_annotation names $name, which is not found"
+      }
+      set loads 0
+      if {[llength $net] && $net ne "NULL"} {
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] { incr loads }
+        foreach load [get_ports -quiet -of_objects $net -filter "direction == output"] { incr loads }
+      }
+      if {$loads == 0} { incr unloaded; continue }
+      lappend listed "$section $name"
+    }
+    puts "flat $corner: [llength $listed] loaded drivers without full parasitics, $unloaded drivers with no load left out"
+    foreach entry [lrange $listed 0 19] { puts "  $entry" }
+    if {[llength $listed] > 0} { lappend failures "[llength $listed] loaded drivers without full parasitics" }
   }
 
   # Constrain mode func with propagated clocks and 5% OCV
