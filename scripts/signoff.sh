@@ -34,11 +34,16 @@ own() {
   fi
 }
 
-# Run the sign-off command on one level and take its verdict line
-level() {
+# Run the sign-off command on one level, on a given number of jobs
+level_run() {
+  local name=$1 jobs=$2
+  echo "signoff: running signoff on $name (-j $jobs)"
+  signoff run "signoff/$name.toml" -j "$jobs" ${SIGNOFF_RECORD:+--record} > "$out/signoff_$name.log" 2>&1
+}
+
+# Take the verdict line of a level's run
+level_verdict() {
   local name=$1
-  echo "signoff: running signoff on $name"
-  signoff run "signoff/$name.toml" -j "$cores" ${SIGNOFF_RECORD:+--record} > "$out/signoff_$name.log" 2>&1
   local line
   line=$(grep -E '^SIGNOFF ' "$out/signoff_$name.log" | tail -n 1)
   case "$line" in
@@ -57,11 +62,14 @@ if ! make -j2 --no-print-directory NUM_CORES="$cores" mps_part-abstract mps_top-
 fi
 verdict build "PASS"
 
-# Judge the partition first, since the top's levels check reads its run
-level mps_part
-level mps_top
+# Judge the partition first, on every core, since the top's levels check
+# reads its run. The sign-off command's results do not depend on its job count.
+level_run mps_part "${SIGNOFF_JOBS_PART:-14}"
+level_verdict mps_part
 
-# Own checks of what the command does not measure
+# The top's run, beside the own checks that read only the flow's databases
+level_run mps_top "${SIGNOFF_JOBS_TOP:-11}" &
+top_pid=$!
 own reset_x scripts/reset_x.sh
 own scan_mps_part make --no-print-directory scan-sim-mps_part
 own scan_mps_top make --no-print-directory scan-sim-mps_top
@@ -69,6 +77,10 @@ own targets_mps_part make --no-print-directory check-targets-mps_part
 own targets_mps_top make --no-print-directory check-targets-mps_top
 own clocks_mps_part make --no-print-directory clock-report-mps_part
 own clocks_mps_top make --no-print-directory clock-report-mps_top
+wait "$top_pid"
+level_verdict mps_top
+
+# Flat timing reads the parasitics that the sign-off runs extracted
 own flat_timing make --no-print-directory flat-sta
 
 # Print one verdict line an item

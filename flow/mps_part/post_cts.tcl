@@ -96,10 +96,89 @@ foreach entry $::bank_clocks {
   utl::info FLW 908 "Clock tree: [$inst getName] beside [$net getName], [format %.0f [expr {$arrival - $mean}]] ps from the mean of [format %.0f $mean] ps."
 }
 
+# Put the strong clock buffers under an M5 strap pair. The tree's top levels
+# and the banks' buffers draw the block's largest currents, and along the
+# 0.018 um M1 and M2 rails a buffer 2 to 2.7 um from the nearest pair's vias
+# dropped up to 3.89 mV on VDD (clkbuf_1_1_0_clk, at a row's end beside bank
+# 3), against 0.6 mV on average for those within 1 um (sign-off of run 007).
+# A buffer goes to the nearest pair whose row segment holds it clear of the
+# locked taps and of buffers moved before it, and stays FIRM while the rest
+# is legalized around it.
+source [file join [file dirname [info script]] straps.tcl]
+set rows_at {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows_at [$box yMin] [list [$box xMin] [$box xMax] [lindex [$row getOrigin] 0] [[$row getSite] getWidth] [$row getOrient]]
+}
+set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "LOCKED" || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+proc strap_slot_free {taken y x_min x_max} {
+  if {![dict exists $taken $y]} { return 1 }
+  foreach span [dict get $taken $y] {
+    if {$x_min < [lindex $span 1] && $x_max > [lindex $span 0]} { return 0 }
+  }
+  return 1
+}
+set moved {}
+set pair [m5_pair_width $block]
+set pitch [expr {round($::m5_strap_pitch * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  if {![regexp {^BUFx(8|12)_} [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set y [$box yMin]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set first [expr {int(floor(double($centre - [m5_strap_left $block 0]) / $pitch))}]
+  set choices {}
+  foreach k [list [expr {$first - 1}] $first [expr {$first + 1}] [expr {$first + 2}]] {
+    set target [expr {[m5_strap_left $block $k] + $pair / 2}]
+    lappend choices [list [expr {abs($target - $centre)}] $target]
+  }
+  # Rows within 5 um of the buffer, nearest first: a bank's buffer is
+  # still where hang_macro_clock put it, off the rows
+  set row_ys {}
+  foreach row_y [dict keys $rows_at] {
+    if {abs($row_y - $y) <= 5 * $dbu} { lappend row_ys [list [expr {abs($row_y - $y)}] $row_y] }
+  }
+  set places {}
+  foreach row_choice $row_ys {
+    foreach choice $choices {
+      lappend places [list [expr {[lindex $row_choice 0] + [lindex $choice 0]}] [lindex $row_choice 1] [lindex $choice 1]]
+    }
+  }
+  set placed 0
+  foreach place [lsort -real -index 0 $places] {
+    lassign $place distance y target
+    foreach segment [dict get $rows_at $y] {
+      lassign $segment row_min row_max origin site orient
+      set x_min [expr {$origin + round(double($target - $width / 2 - $origin) / $site) * $site}]
+      set x_max [expr {$x_min + $width}]
+      if {$x_min < $row_min || $x_max > $row_max} continue
+      if {![strap_slot_free $taken $y $x_min $x_max]} continue
+      $inst setOrient $orient
+      $inst setLocation $x_min $y
+      $inst setPlacementStatus FIRM
+      dict lappend taken $y [list $x_min $x_max]
+      lappend moved $inst
+      set placed 1
+      break
+    }
+    if {$placed} break
+  }
+  if {!$placed} { utl::warn FLW 909 "Clock buffer [$inst getName] has no free place under a strap pair." }
+}
+utl::info FLW 910 "Clock buffers under strap pairs: [llength $moved]."
+
 # Repair setup and hold, then legalize and connect the new cells
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+foreach inst $moved { $inst setPlacementStatus PLACED }
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

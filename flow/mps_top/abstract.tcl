@@ -67,6 +67,17 @@ puts "Wrote $out_dir/mps_part_$corner.lib"
 
 # Write the LEF in the slow session only, since the corners run side by side
 if { $corner eq "slow" } {
+  # Obstruct the whole outline on every occupied layer. Bloating alone takes
+  # the bounding box of the shapes, which grows from the global route's
+  # (1.08, 1.057) um to the routed block's (1.075, 0.181) um once detailed
+  # routing uses the strip under the rows: the top of run 007 was routed on
+  # the smaller abstract and drew M1 to M5 wires in that strip (the LEF
+  # comparison failed on 9 layers). This obstruction lives in this session
+  # only; the partition's database is not written.
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M1] \
+    [$die xMin] [$die yMin] [$die xMax] [$die yMax]
   write_abstract_lef -bloat_occupied_layers $out_dir/mps_part.lef
   puts "Wrote $out_dir/mps_part.lef"
 }
