@@ -117,6 +117,13 @@ The own checks were run by hand with the make targets that ``make signoff`` call
 
 The flat timing fails its own parasitics check: the top's SPEF names nets inside ``u_sample_input.u_ready`` hierarchically (``u_sample_input.u_ready/_01_``), which the script's reading of the top netlist does not match, so 3,910 drivers went unannotated and the flat slacks above are not taken as results. The tap tables, a hand-off item, are committed as ``runs/007/taps_mps_top_slow.csv`` and ``runs/007/taps_mps_top_fast.csv`` (written by ``make clock-report-mps_top``).
 
+Later, on the same databases
+----------------------------
+
+After the script read the top's SPEF with ``/`` as its divider and counted only drivers whose net reaches a load (commit 2747982), ``make flat-sta`` was run again on run 007's final netlists and extracted parasitics: 0 loaded drivers without parasitics (3,903 drivers with no load left out), setup +6.1 ps at SS, hold +20.5 ps at SS and +5.5 ps at FF, and the partition's port budgets hold in all four placements; FLAT PASS. The excerpt is ``runs/007/flat_timing.txt``. With the top's SPEF missing one loaded net, the same script gave FLAT SS FAIL (1 loaded driver without parasitics).
+
+``signoff run signoff/mps_top.toml --only rtl,equiv`` on run 007's top left both checks open on the same 8 inputs of ``u_part0`` (``scan_in[0]`` to ``[7]``), which the top's own scan chains drive while the RTL connects them to the top's ``scan_in`` ports; ``rtl`` also left 2 of 6,544 registers undecided "with differences elsewhere" (``u_config.stage_distance[21]``, ``u_fingers.eligible_path``). ABC's ``&sat`` at 2,000,000 conflicts proved both of those equal on the check's remaining miter (``scripts/rtl_rest_proof.sh``).
+
 What is open
 ------------
 
