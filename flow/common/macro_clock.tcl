@@ -3,21 +3,24 @@
 # Drive a macro's clock pin from its own buffer beside the pin, fed by the
 # net that feeds the given leaf's buffer, so that the macro gets the leaf's
 # latency without loading the leaf with its pin and the wire to it.
-proc hang_macro_clock { inst clock_pin leaf_net buffer_master } {
+proc hang_macro_clock { inst clock_pin leaf_net buffer_master {levels 1} } {
   set block [ord::get_db_block]
-  set leaf_buffer ""
-  foreach iterm [$leaf_net getITerms] {
-    if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
-  }
-  if {$leaf_buffer eq ""} {
-    utl::error FLW 909 "Clock tree: leaf [$leaf_net getName] has no driver."
-  }
-  set parent_net ""
-  foreach iterm [$leaf_buffer getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set parent_net [$iterm getNet] }
-  }
-  if {$parent_net eq ""} {
-    utl::error FLW 910 "Clock tree: leaf buffer [$leaf_buffer getName] has no input net."
+  set parent_net $leaf_net
+  for {set level 0} {$level < $levels} {incr level} {
+    set leaf_buffer ""
+    foreach iterm [$parent_net getITerms] {
+      if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
+    }
+    if {$leaf_buffer eq ""} {
+      utl::error FLW 909 "Clock tree: net [$parent_net getName] has no driver."
+    }
+    set parent_net ""
+    foreach iterm [$leaf_buffer getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set parent_net [$iterm getNet] }
+    }
+    if {$parent_net eq ""} {
+      utl::error FLW 910 "Clock tree: buffer [$leaf_buffer getName] has no input net."
+    }
   }
 
   # Place the buffer just outside the macro, level with its clock pin

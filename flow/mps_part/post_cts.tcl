@@ -92,7 +92,7 @@ foreach entry $::bank_clocks {
     }
   }
   lassign $best net x y arrival
-  hang_macro_clock $inst [$inst findITerm clk] $net BUFx12_ASAP7_75t_L
+  hang_macro_clock $inst [$inst findITerm clk] $net BUFx12_ASAP7_75t_L 2
   utl::info FLW 908 "Clock tree: [$inst getName] beside [$net getName], [format %.0f [expr {$arrival - $mean}]] ps from the mean of [format %.0f $mean] ps."
 }
 
@@ -127,7 +127,7 @@ set moved {}
 set pair [m5_pair_width $block]
 set pitch [expr {round($::m5_strap_pitch * $dbu)}]
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} continue
+  if {![regexp {^clkbuf_(0_clk|1_[0-9]+_[0-9]+_clk)(_regs)?$|^clkbuf_macro_} [$inst getName]]} continue
   if {![regexp {^BUFx(8|12)_} [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
   set y [$box yMin]
