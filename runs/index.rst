@@ -123,3 +123,21 @@ Each run that decided something has a record beside this table. Timing is OpenRO
      - 0
      - 0 violations
      - 
+   * - 008
+     - ``mps_part``
+     - GDS and sign-off (SIGNOFF FAIL: slack, 11 open nets); record ``008_signoff.rst``
+     - -2.25 ps (sign-off)
+     - -6.4 ps
+     - -2.65 ps (sign-off, FF)
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 9,186 um2
+   * - 008
+     - ``mps_top``
+     - GDS and sign-off (SIGNOFF FAIL: one slew, levels)
+     - +27.3 ps (sign-off)
+     - 0
+     - +5.1 ps (sign-off, FF)
+     - 0
+     - 0 violations; sign-off DRC and LVS pass
+     - 5,194 um2

@@ -2,9 +2,9 @@
 
 Cleome-MPS is the multipath searcher of a WCDMA base-station baseband SoC. It buffers antenna samples, correlates them against the uplink long scrambling code at 4 x 32 chip offsets per cycle in four copies of one hardened correlator partition (`mps_part`), adds the energies of each offset noncoherently, and reports the strongest paths to the RAKE finger manager. The top (`mps_top`) holds the sample buffer, the code generators, the configuration decoder, the peak sorter and the finger assignment. The design is built in ASAP7 at 1.0625 GHz (941 ps) with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed top of run 007: the partitions (north and south, as blocks) around the central band, the sample buffer SRAMs (west), the path table (east) and the routed band](runs/mps_top_routed_007.png)
+![Routed top of run 008: the partitions (north and south, as blocks) around the central band, the sample buffer SRAMs (west), the path table (east) and the routed band](runs/mps_top_routed_008.png)
 
-The picture is the top of run 007 after detailed routing (0 violations) and its ECO stage, drawn from its final database. The design is **not signed off**. The RTL is frozen. Run 007 was the first `make signoff` from a clean checkout: both levels routed with no violations and streamed their GDS. The partition passes every check of the sign-off command but static IR drop (0.556% against its 0.5% share; SIGNOFF OPEN). The top's run gave SIGNOFF FAIL: slack, clocks, routing, power, IR drop, the bench and the gate-level runs pass; the partition LEF comparison, LVS (one short) and DRC (two M5 markers) fail, and `rtl` and `equiv` were stopped by a configuration error, fixed since but not rerun. The figures below name the run that made them.
+The picture is the top of run 008 after detailed routing (0 violations) and its ECO stage, drawn from its final database. The design is **not signed off**. The RTL is frozen. Run 008 was the second `make signoff` from a clean checkout, and the first to print its verdict lines. The top gave SIGNOFF FAIL on one slew (0.327 ns against 0.32 ns on one net of 112 loads) and on the partition's run; its LEF comparison, LVS and DRC, which failed in run 007, now pass, and its `rtl` and `equiv` stand open on `tool:` rows. The partition gave SIGNOFF FAIL: its static IR drop now passes (0.180% VDD, 0.213% VSS) and no mutant survives, but setup misses by 2.3 ps, hold by 2.6 ps, and 11 nets are open on M1 though its router reported no violation. The timing misses came with moving all 990 strong clock buffers of the partition under its M5 straps; the flow now moves only 10 and clocks the banks earlier, which read +15.8 ps at global route on run 008's placement and has not yet been routed. The figures below name the run that made them.
 
 ## RTL freeze
 
@@ -15,47 +15,49 @@ The RTL is frozen at commit d674e6a ("Top: shrink the protection slots to 11-bit
 | Item | State | Run |
 |---|---|---|
 | RTL of both levels, `LANES` = 32 | frozen | 001, commit d674e6a |
-| Testbench, 12 runs on the RTL | all pass; per-cycle check of `smp_ready` against the documented rule | CI `signoff_top_bench`; 007 |
-| Coverage, both levels | pass at both levels | CI; 007 |
-| Mutants | bars pass at both levels; survivors: top 3 (argued out of reach in run 002), partition 2 (`part_bank.sv:63`, `part_candidates.sv:40`), which still need a better test | 002, 007 |
-| Gate-level runs | 24 of 24 pass at each level on the routed netlists | 007 |
-| Partition flow | synthesis to GDS; detailed routing converged (0 violations after 8 iterations); ECO stage found nothing to repair | 007 |
-| Top flow | synthesis to GDS on the routed partition's GDS; 0 routing violations; ECO stage found nothing to repair | 007 |
-| Sign-off, `mps_part` | SIGNOFF OPEN: 26 checks pass, static IR drop open | 007 |
-| Sign-off, `mps_top` | SIGNOFF FAIL: 19 checks pass; LEF comparison, LVS (one short) and DRC (two M5 markers) fail, `rtl` and `equiv` stopped by a configuration error (fixed since, not rerun), no recorded figures yet | 007 |
-| Own checks | reset, scan shift of both levels, targets, channels and clock report pass; flat timing fails on 3,910 top-level drivers without parasitics | 007 |
+| Testbench, 12 runs on the RTL | all pass; per-cycle check of `smp_ready` against the documented rule; `short_jobs` and `profile` carry tie and bank-0 jobs since run 008 | CI; 008 |
+| Coverage, both levels | pass at both levels (partition 100% of lines and branches) | CI; 008 |
+| Mutants | bars pass at both levels; partition 30 of 30 and 20 of 20 caught, no survivor; top: survivors 1, 18 and 28, argued out of reach in run 002 | 002, 008 |
+| Gate-level runs | 24 of 24 pass at each level on the routed netlists | 008 |
+| Partition flow | synthesis to GDS; detailed routing converged (0 violations after 8 iterations); the ECO stage left setup -17.8 ps and hold -17.3 ps on its own extraction, which need new cells and a new route | 008 |
+| Top flow | synthesis to GDS on the routed partition's GDS, on one partition LEF from global route to GDS; 0 routing violations; ECO stage found nothing to repair | 008 |
+| Sign-off, `mps_part` | SIGNOFF FAIL: 22 checks pass; slack (setup -2.25 ps, hold -2.65 ps), and routing, LVS and parasitics on 11 open nets | 008 |
+| Sign-off, `mps_top` | SIGNOFF FAIL: 24 checks pass; electrical (slew 0.3269 ns against 0.32 ns on 21 loads of one BUFx6f) and levels (the partition's run fails); `rtl` and `equiv` open on `tool:` rows | 008 |
+| Own checks | reset, scan shift of both levels, targets, channels, clock report and the undecided-register proof pass; flat timing fails (setup -2.2 ps at SS, hold -0.8 ps at FF, 44 drivers without parasitics from the partition's 11 open nets) | 008 |
 
 ## Targets against measured results
 
-Figures name the run that made them. Timing figures are the sign-off command's or OpenROAD's at SS with 5% OCV and 30 ps setup uncertainty, hold at FF, on extracted parasitics unless stated.
+Figures name the run that made them. Timing figures are the sign-off command's at SS with 5% OCV and 30 ps setup uncertainty, hold at FF, on extracted parasitics, unless stated.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
-| 128 hypotheses per cycle, sustained at N >= 64 | 128.00 (workload run, three back-to-back jobs) | CI bench, 007 |
+| 128 hypotheses per cycle, sustained at N >= 64 | 128.00 (workload run, three back-to-back jobs) | CI bench, 008 |
 | No idle cycle between queued 64-chip jobs | none (run `short_jobs`) | CI bench |
-| Partition about 26,000 cells (estimate) | 67,432 synthesized, 69,570 final; within the sign-off size bar of 78,000 | 007 |
-| Top about 15,000 cells (estimate) | 36,859 final | 007 |
-| Starting utilization 54% in the partition | 54% set; 58.9% of the core final (cells 51.0%, banks 7.9%) | 007 |
-| Setup at SS | partition +6.1 ps, top +15.7 ps (each level with its own parasitics; the top on the partition's Liberty view); flat across both levels +6.1 ps, with 3,910 top-level drivers unannotated | 007 |
-| Hold at SS and FF | partition +8.2 ps, top +3.1 ps at FF; flat +20.5 ps at SS and +5.5 ps at FF, with 3,910 top-level drivers unannotated | 007 |
-| Input 470/420 ps, output 380 ps | in the SDC; the partition's `constrained`, `sdc` and `slack` checks pass | 007 |
-| One set of port budgets in all four placements, flat timing on extracted parasitics | flat timing run on extracted parasitics; fails its parasitics check (3,910 drivers without parasitics), so the budget result is not taken | 007 |
-| SLVT at most 25% of cells | 0% at both levels (LVT and RVT only) | 007 |
-| Taps matched within 15 ps at SS and FF | 9.1 ps at SS (213.5 to 222.6 ps), 8.6 ps at FF | 007 |
-| Insertion at most 595 ps | 537.1 ps at SS, 339.1 ps at FF | 007 |
-| Skew at most 100 ps across both levels | 64.1 ps at SS, 56.1 ps at FF | 007 |
-| Hold buffers at most 10% of standard-cell area | partition 2.13% (2,664 buffers), top 4.92% (3,509 buffers) | 007 |
-| Static IR drop at most 3% (partition share 0.5%, top 2.5%) | **partition 0.556% VDD, 0.531% VSS**, at the clock root buffers; the top's check passed | 007 |
-| Channel at most 12 um, aspect ratio 1.0 to 1.2 | widest plain channel 9.99 um; die 342.95 x 343.17 um (1.00) | 007, 005 |
-| Layers M1-M5 partition, M1-M7 top, M8-M9 power | set in the flows; both levels route with no violations | 007 |
+| Partition about 26,000 cells (estimate) | 67,432 synthesized, 70,622 final; within the sign-off size bar of 78,000 | 008 |
+| Top about 15,000 cells (estimate) | 32,782 synthesized, 36,883 final | 008 |
+| Starting utilization 54% in the partition | 54% set; 59.3% of the core final (cells 51.4%, banks 7.9%) | 008 |
+| Setup at SS | **partition -2.25 ps** (bank 0's read path, 9 endpoints), top +27.3 ps (on the partition's Liberty view); flat across both levels -2.2 ps (36 endpoints, the partition's bank-0 read path in each copy), with 44 drivers unannotated | 008 |
+| Hold at SS and FF | **partition -2.65 ps at FF** (one scan input), top +5.1 ps at FF; flat +27.1 ps at SS and -0.8 ps at FF (2 endpoints) | 008 |
+| Input 470/420 ps, output 380 ps | in the SDC; the `constrained`, `sdc` and `slack` checks of the partition's ports pass | 008 |
+| One set of port budgets in all four placements, flat timing on extracted parasitics | flat timing on extracted parasitics: the budgets hold in all four placements; the flat run fails on its 44 unannotated drivers and on setup and hold | 008 |
+| SLVT at most 25% of cells | 0% at both levels (LVT and RVT only) | 008 |
+| Taps matched within 15 ps at SS and FF | 10.4 ps at SS (205.7 to 216.1 ps), 9.9 ps at FF | 008 |
+| Insertion at most 595 ps | 558.7 ps at SS, 363.2 ps at FF | 008 |
+| Skew at most 100 ps across both levels | 80.1 ps at SS, 68.1 ps at FF | 008 |
+| Hold buffers at most 10% of standard-cell area | partition 2.95% (3,721 buffers), top 4.94% (3,518 buffers) | 008 |
+| Static IR drop at most 3% (partition share 0.5%, top 2.5%) | partition 0.180% VDD, 0.213% VSS; top 2.238% VDD, 2.345% VSS (limit 2.5%) | 008 |
+| Channel at most 12 um, aspect ratio 1.0 to 1.2 | widest plain channel 9.99 um; die 342.95 x 343.17 um (1.00) | 008, 005 |
+| Layers M1-M5 partition, M1-M7 top, M8-M9 power | set in the flows; both levels route with no router violations | 008 |
 
-The clock figures come from `scripts/clock_report.tcl` on the final databases of run 007 with their extracted parasitics.
+The clock figures come from `scripts/clock_report.tcl` on the final databases of run 008 with their extracted parasitics; the tap tables are `runs/008/taps_mps_top_slow.csv` and `runs/008/taps_mps_top_fast.csv`.
 
 ## Sign-off
 
-The machine's `signoff` command is the project's sign-off, and only its SIGNOFF PASS counts. `make signoff` runs it on both levels after building them, and then the project's own checks of what the command does not measure: the four-state reset simulation, the scan shift simulation of each level, SLVT share, hold-buffer share, utilization and channel widths, tap arrivals, insertion delay and skew across both levels, and flat timing of both levels with each partition copy's parasitics. Each of these scripts was seen to fail on a bad input, and each fails when its input is missing.
+The machine's `signoff` command is the project's sign-off, and only its SIGNOFF PASS counts. `make signoff` runs it on both levels after building them, and then the project's own checks of what the command does not measure: the four-state reset simulation, the scan shift simulation of each level, SLVT share, hold-buffer share, utilization and channel widths, tap arrivals, insertion delay and skew across both levels, the proof of the points that the top's `rtl` check leaves undecided, and flat timing of both levels with each partition copy's parasitics. Each of these scripts was seen to fail on a bad input, and each fails when its input is missing.
 
-The first `make signoff` (run 007) built both levels and ran the command on the partition, which gave SIGNOFF FAIL only because of `signoff/pending` rows written for run 005 that no longer stood over a failure, and for static IR drop. With those rows removed, the command was run again on the same build (`--record`, its own `--out`): SIGNOFF OPEN, 26 checks passed, static IR drop open. `runs/signoff.csv` holds its figures. The top's run gave SIGNOFF FAIL (19 checks passed); its misses are in `signoff/pending`. `make signoff` was still repeating the own checks after it when this record was closed, so it has not yet printed its verdict lines; the own checks had been run by hand on the same databases with the same make targets. `signoff/pending` lists every known miss with its figure. Known weaknesses besides those: the top is placed and routed on the partition's LEF from its global route, which differs from the routed partition's (the `macros` failure, and a possible cause of the LVS short), and the flat timing script reads a top SPEF whose hierarchical net names it does not match for 3,910 drivers.
+Where the command cannot serve the design, the pending row starts with `tool:` and an own check stands in. Three rows of the top are of that kind: `[[inserted]]` takes only ports, so the inputs of `u_part0` that the top's own scan chains drive by design (`scan_in[0]` to `[7]`) cannot be declared, and `rtl` and `equiv` compare them with the RTL's direct port connection (8 of 847 macro inputs); the top's scan shift simulation stands in for them. With those differences, `rtl` leaves 2 of 6,544 registers undecided at its 100-conflict limit; `scripts/rtl_rest_proof.sh` proves both equal on the check's remaining miter at 2,000,000 conflicts, and `make signoff` runs it after the top.
+
+Run 008 is the record of the latest `make signoff` (`runs/008_signoff.rst`); `runs/signoff.csv` holds the figures that it recorded with `--record`, and `signoff/pending` lists every known miss with its figure. In run 008, `make signoff` printed a verdict line for every item. Known weaknesses besides the pending rows: the partition's 11 open nets were not analysed, the own flat timing repeats the partition's timing misses, and the change of the partition's clock buffers that followed run 008 has been taken only to global route.
 
 ## Using the repository
 
