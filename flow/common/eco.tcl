@@ -47,9 +47,20 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair on the extracted wires, with the routing layers of the flow
+# Note the nets that carry wires, which a swap in place must keep
+set wired {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} { lappend wired $net }
+}
+
+# Repair on the extracted wires, with the routing layers of the flow.
+# Incremental global routing starts only when the level is routed again:
+# at its end it drops the detailed wires of every net on a changed cell,
+# threshold-voltage swaps in place included, which left the 11 nets on
+# the partition's 4 swapped or set-back cells open in run 008.
 source [file join [file dirname [info script]] pre_grt.tcl]
-global_route -start_incremental
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : 0}]
+if {$reroute} { global_route -start_incremental }
 set margin_setup [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 set margin_hold [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
 # Outline and pin shapes of a master. A swap between masters that share
@@ -71,7 +82,6 @@ set db [ord::get_db]
 # and come first. Repairs that add or resize cells need the whole level
 # routed again (see below), which costs as long as the route stage, so they
 # run only with ECO_REROUTE set to 1.
-set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : 0}]
 set setup_worst [sta::worst_slack_cmd max]
 set hold_worst [sta::worst_slack_cmd min]
 utl::info FLW 972 "ECO: worst setup slack [format %.2f [sta::time_sta_ui $setup_worst]], hold [format %.2f [sta::time_sta_ui $hold_worst]] on extracted wires."
@@ -150,9 +160,19 @@ utl::info FLW 970 "ECO: [expr {[llength [$block getInsts]] - [dict size $before]
 # iteration, with or without their guides. So every signal wire is
 # dropped, the touched nets get new guides and the whole level is routed
 # again from its guides.
-global_route -end_incremental
+if {$reroute} { global_route -end_incremental }
 if {[dict size $dirty] > 0 && !$reroute} {
   error "ECO: [dict size $dirty] nets touched without ECO_REROUTE"
+}
+if {!$reroute} {
+  set lost {}
+  foreach net $wired {
+    if {[$net getWire] eq "NULL"} { lappend lost [$net getName] }
+  }
+  if {[llength $lost] > 0} {
+    error "ECO: [llength $lost] nets lost their wires without a reroute: [lrange $lost 0 9]"
+  }
+  utl::info FLW 976 "ECO: all [llength $wired] routed nets keep their wires."
 }
 if {[dict size $dirty] > 0} {
   foreach net [$block getNets] {

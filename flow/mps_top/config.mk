@@ -89,5 +89,10 @@ export INSERTION_LIMIT_PS = 595
 # loss and the parasitics that global route estimates low at the fast corner.
 export HOLD_SLACK_MARGIN = 15
 
+# Slew repair aims 20% under the 320 ps limit, as in the partition: on
+# extracted wires run 008 found 21 inputs at 326.9 ps at SS on net4629,
+# which one BUFx6f (place4629) drives to 112 loads
+export SLEW_MARGIN = 20
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
