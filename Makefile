@@ -100,7 +100,7 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(
 # level's result and the base flow's final stage is not needed for it.
 define eco_rules
 $(STAMPS)/$(1)/eco.hash: FORCE $(STAMPS)/$(1)/route.done $(addprefix $(STAMPS)/,$($(1)_eco_after))
-	@{ grep -h -v -E '^\s*(#|//|$$$$)' flow/common/eco.tcl constraints/$(1).sdc $(wildcard flow/$(1)/final_report.tcl); \
+	@{ grep -h -v -E '^\s*(#|//|$$$$)' flow/common/eco.tcl flow/common/eco_load.tcl flow/common/eco_swaps.tcl flow/common/pre_grt.tcl constraints/$(1).sdc $(wildcard flow/$(1)/final_report.tcl); \
 	   cat $(STAMPS)/$(1)/route.done $(addprefix $(STAMPS)/,$($(1)_eco_after)); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 

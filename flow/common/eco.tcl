@@ -1,36 +1,8 @@
 # Timing ECO on a routed level
 
-# Load the routed database of the base flow with both corners
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-set source_stage [expr {[info exists ::env(ECO_SOURCE_STAGE)] ? $::env(ECO_SOURCE_STAGE) : "6_final"}]
-read_db $::env(ECO_SOURCE_DIR)/$source_stage.odb
-source $::env(LAYER_PARASITICS_FILE)
-if {[info exists ::env(DONT_USE_CELLS)]} { set_dont_use $::env(DONT_USE_CELLS) }
-
-# Time the tree as built, with port budgets against the mean arrival
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-
-# Leave out paths from scan_en. The flow leaves it free so that shift paths
-# are timed, but sign-off holds it constant in both modes, so its own paths
-# to the scan-enable pins are never judged and need no repair.
-set_false_path -from [get_ports scan_en]
-
-# Extract the routed wires in a session of its own, since extract_parasitics
-# drops the router's patches from the database that it runs on, and load
-# them at both corners
-set spef $::env(RESULTS_DIR)/6_eco_before.spef
-set extract_script $::env(RESULTS_DIR)/6_eco_extract.tcl
-set channel [open $extract_script w]
-puts $channel "read_db $::env(ECO_SOURCE_DIR)/$source_stage.odb"
-puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-puts $channel "write_spef $spef"
-close $channel
-exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $extract_script >& $::env(LOG_DIR)/6_eco_extract.log
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+# Load the routed database of the base flow with both corners, its
+# constraints and its extracted wires
+source [file join [file dirname [info script]] eco_load.tcl]
 
 # Report the misses before the edit
 report_worst_slack -max
@@ -40,7 +12,6 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 
 # Note each cell's master and place before the edit
-set block [ord::get_db_block]
 remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -53,55 +24,45 @@ foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} { lappend wired $net }
 }
 
-# Repair on the extracted wires, with the routing layers of the flow.
-# Incremental global routing starts only when the level is routed again:
-# at its end it drops the detailed wires of every net on a changed cell,
-# threshold-voltage swaps in place included, which left the 11 nets on
+# A reroute repairs with the routing layers of the flow and incremental
+# global routing, whose end drops the detailed wires of every net on a
+# changed cell: threshold-voltage swaps made that way left the 11 nets on
 # the partition's 4 swapped or set-back cells open in run 008.
-source [file join [file dirname [info script]] pre_grt.tcl]
 set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : 0}]
-if {$reroute} { global_route -start_incremental }
-set margin_setup [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
-set margin_hold [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
-# Outline and pin shapes of a master. A swap between masters that share
-# them (another threshold voltage) keeps the cell's place and wires.
-proc pin_shapes {master} {
-  set shapes {}
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+if {$reroute} {
+  source [file join [file dirname [info script]] pre_grt.tcl]
+  global_route -start_incremental
 }
-set db [ord::get_db]
 
-# Repair only a level that misses. Threshold-voltage swaps keep every wire
-# and come first. Repairs that add or resize cells need the whole level
-# routed again (see below), which costs as long as the route stage, so they
-# run only with ECO_REROUTE set to 1.
+# Repair only a level that misses. Without a reroute, the only repair is
+# threshold-voltage swaps, which keep every wire. Repairs that add or
+# resize cells need the whole level routed again (see below), which costs
+# as long as the route stage, so they run only with ECO_REROUTE set to 1.
 set setup_worst [sta::worst_slack_cmd max]
 set hold_worst [sta::worst_slack_cmd min]
 utl::info FLW 972 "ECO: worst setup slack [format %.2f [sta::time_sta_ui $setup_worst]], hold [format %.2f [sta::time_sta_ui $hold_worst]] on extracted wires."
-if {$setup_worst < 0} {
-  repair_timing -setup -setup_margin $margin_setup -repair_tns 100 -sequence vt_swap -skip_pin_swap -verbose
-
-  # Undo the few size changes that come with the swaps, which need new wires
-  set undone 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    set old_master [lindex [dict get $before $name] 0]
-    if {$old_master eq [[$inst getMaster] getName]} continue
-    if {[pin_shapes [$db findMaster $old_master]] eq [pin_shapes [$inst getMaster]]} continue
-    $inst swapMaster [$db findMaster $old_master]
-    incr undone
+if {$setup_worst < 0 && !$reroute} {
+  # The swaps are chosen in a session of their own (flow/common/eco_swaps.tcl)
+  # and made here with plain swaps, which keep every wire
+  set swaps_file $::env(RESULTS_DIR)/6_eco_swaps.txt
+  file delete $swaps_file
+  exec env ECO_SWAPS_FILE=$swaps_file $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+    [file join [file dirname [info script]] eco_swaps.tcl] >& $::env(LOG_DIR)/6_eco_swaps.log
+  set channel [open $swaps_file]
+  set swap_count 0
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq ""} continue
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [$db findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} { error "ECO: cannot swap $name to $master_name" }
+    if {[pin_shapes $master] ne [pin_shapes [$inst getMaster]]} { error "ECO: $master_name differs in outline or pins from [[$inst getMaster] getName]" }
+    $inst swapMaster $master
+    incr swap_count
   }
-  utl::info FLW 975 "ECO: $undone resized cells set back."
+  close $channel
   set setup_worst [sta::worst_slack_cmd max]
-  utl::info FLW 973 "ECO: worst setup slack [format %.2f [sta::time_sta_ui $setup_worst]] after swaps."
+  utl::info FLW 973 "ECO: worst setup slack [format %.2f [sta::time_sta_ui $setup_worst]] after $swap_count swaps."
 }
 if {$reroute} {
   if {$setup_worst < 0} {
