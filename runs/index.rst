@@ -141,3 +141,21 @@ Each run that decided something has a record beside this table. Timing is OpenRO
      - 0
      - 0 violations; sign-off DRC and LVS pass
      - 5,194 um2
+   * - 009
+     - ``mps_part``
+     - GDS and sign-off (SIGNOFF PASS); record ``009_signoff.rst``
+     - +21.9 ps (sign-off)
+     - 0
+     - +2.2 ps (sign-off, FF)
+     - 0
+     - 0 violations; 0 open nets; sign-off DRC and LVS pass
+     - 9,093 um2
+   * - 009
+     - ``mps_top``
+     - GDS and sign-off (SIGNOFF OPEN: one hold miss; rtl, equiv on tool rows)
+     - +17.6 ps (sign-off)
+     - 0
+     - -3.6 ps (sign-off, FF)
+     - 0
+     - 0 violations; sign-off DRC and LVS pass
+     - 5,211 um2
