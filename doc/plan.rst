@@ -540,6 +540,6 @@ The drops of the two levels add, so the 3% limit on static drop is shared out be
      - 4 x 5 mW + 5 mW = 25 mW
      - points on the M9 straps under the bumps
 
-As built, the partition's strongest current sinks are its clock buffers, and along the 0.018 um rails the drop at a cell grows with its distance from the nearest strap pair's via stacks. In run 007 the worst drop, 3.89 mV (0.556%) on VDD, stood at a BUFx12 of the tree's second level 2.4 um from a pair at a row's end beside a bank, while clock buffers within 1 um of a pair dropped 0.6 mV on average. After the tree is built, the flow therefore moves each BUFx8 and BUFx12 clock buffer under the nearest strap pair in a row within 5 um, and legalizes the other cells around it. On run 007's partition rebuilt from placement, with the sign-off run's instance powers, the worst VDD drop fell to 1.25 mV (0.18%).
+As built, the partition's strongest current sinks are its clock buffers, and along the 0.018 um rails the drop at a cell grows with its distance from the nearest strap pair's via stacks. In run 007 the worst drop, 3.89 mV (0.556%) on VDD, stood at a BUFx12 of the tree's second level 2.4 um from a pair at a row's end beside a bank, while clock buffers within 1 um of a pair dropped 0.6 mV on average. After the tree is built, the flow therefore moves each BUFx8 and BUFx12 clock buffer under the nearest strap pair in a row within 5 um, and legalizes the other cells around it. On run 007's partition rebuilt from placement, with the sign-off run's instance powers, the worst VDD drop fell to 1.25 mV (0.18%). Moving all 990 of them cost the timing of bank 0's read path, which missed setup by 2.3 ps in run 008, so the flow now moves only the tree's two top levels and the banks' own buffers, 10 buffers, and feeds each bank's buffer from two levels above its leaf. In run 009 the partition's worst drop is 2.03 mV (0.289%) on VSS, at a buffer of the register tree, within its 0.5% share, and its timing passes sign-off.
 
 The SRAMs of the block count 4 x 8 + 25 = 57 mW. The partition is small and fed at its M5 pins everywhere, and needs far less than its share, while the top carries the whole block's current, about 125 mW at an estimated 1.7 W/mm\ :sup:`2` over 0.075 mm\ :sup:`2`, from the bumps to the partitions' pins. The logic's power will come from the workload run.
