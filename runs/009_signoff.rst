@@ -146,3 +146,8 @@ What is open
 * ``rtl`` and ``equiv`` of the top stay open on their ``tool:`` rows; the scan shift simulation and ``scripts/rtl_rest_proof.sh`` stand in.
 * The top's mutant survivors 1, 18 and 28 have no better test yet.
 * This run took the partition's synthesis to placement from run 008; the last build from an empty ``build/`` was run 008.
+
+Continuous integration
+----------------------
+
+``.ci/run``, with an empty ``HOME``, in a clean clone of commit e142d33 with an empty ``build/``, passed all 9 steps in 26 min 30 s.
