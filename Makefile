@@ -98,6 +98,8 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(
 # the routed stages stay as they are. It starts from the routed and filled
 # database and writes its own final reports and GDS, so its 6_final is the
 # level's result and the base flow's final stage is not needed for it.
+# It judges the sign-off constraints, so the flow's extra hold margin at the
+# top's input ports (FLOW_PORT_HOLD_MARGIN) is left out of it.
 define eco_rules
 $(STAMPS)/$(1)/eco.hash: FORCE $(STAMPS)/$(1)/route.done $(addprefix $(STAMPS)/,$($(1)_eco_after))
 	@{ grep -h -v -E '^\s*(#|//|$$$$)' flow/common/eco.tcl flow/common/eco_load.tcl flow/common/eco_swaps.tcl flow/common/pre_grt.tcl constraints/$(1).sdc $(wildcard flow/$(1)/final_report.tcl); \
@@ -107,10 +109,10 @@ $(STAMPS)/$(1)/eco.hash: FORCE $(STAMPS)/$(1)/route.done $(addprefix $(STAMPS)/,
 $(STAMPS)/$(1)/eco.done: $(STAMPS)/$(1)/eco.hash $(STAMPS)/$(1)/route.done $(addprefix $(STAMPS)/,$($(1)_eco_after))
 	@echo "== $(1) eco"
 	@start=$$$$(date +%s); \
-	$$(call orfs,$(1),,$(ABSTRACT)) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(CURDIR)/$(FLOW_WORK)/$(1)/results/asap7/$(1)/base \
+	$$(call orfs,$(1),,$(ABSTRACT)) FLOW_VARIANT=eco FLOW_PORT_HOLD_MARGIN= ECO_SOURCE_DIR=$(CURDIR)/$(FLOW_WORK)/$(1)/results/asap7/$(1)/base \
 	  ECO_SOURCE_STAGE=5_route \
 	  ECO_SDC=$(CURDIR)/constraints/$(1).sdc RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run && \
-	$$(call orfs,$(1),,$(ABSTRACT)) FLOW_VARIANT=eco do-6_report do-gds && \
+	$$(call orfs,$(1),,$(ABSTRACT)) FLOW_VARIANT=eco FLOW_PORT_HOLD_MARGIN= do-6_report do-gds && \
 	echo "$(1) eco $$$$(( $$$$(date +%s) - start )) s" >> $(STAMPS)/$(1)/runtime.txt
 	@cp $$< $$@
 

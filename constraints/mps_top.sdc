@@ -60,30 +60,47 @@ if {$mode eq "func"} {
   set any_out 4000
 }
 
+# Hold margin of the flow at the data inputs, in ps: the flow sets
+# FLOW_PORT_HOLD_MARGIN so that hold repair aims that much further past zero
+# on paths from the input ports; sign-off and the ECO stage leave it at 0.
+# Global route estimates these long port nets slow at FF: in run 009,
+# net5745 (hold5745 to u_config.port_word[47]/SI) was routed round a detour
+# on M2 and M3 at 14.7 fF and built at 7.9 fF, and the hold slack of that
+# endpoint fell from +18.7 ps at global route to -8.0 ps at FF on the ECO
+# stage's extraction (sign-off read -3.6 ps). The top's 13,989 hold
+# endpoints lost 1.7 ps on average, and of the 13 left below +7 ps there,
+# 10 capture smp_data, cfg_data or scan_in (u_sample_input.chip,
+# u_config.port_word), with losses of 11 to 27 ps.
+set in_min 0
+if {[info exists ::env(FLOW_PORT_HOLD_MARGIN)] && $::env(FLOW_PORT_HOLD_MARGIN) ne ""} {
+  set in_min [expr {-$::env(FLOW_PORT_HOLD_MARGIN)}]
+}
+
 # Reset
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min $in_min [get_ports rst_n]
 set_input_delay {*}$outside -max $other_in [get_ports rst_n]
 
 # Samples
-set_input_delay {*}$outside -min 0 [get_ports {smp_valid smp_data[*]}]
+set_input_delay {*}$outside -min $in_min [get_ports {smp_valid smp_data[*]}]
 set_input_delay {*}$outside -max $sample_in [get_ports {smp_valid smp_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports smp_ready]
 set_output_delay {*}$outside -max $any_out [get_ports smp_ready]
 
 # Configuration
-set_input_delay {*}$outside -min 0 [get_ports {cfg_valid cfg_data[*]}]
+set_input_delay {*}$outside -min $in_min [get_ports {cfg_valid cfg_data[*]}]
 set_input_delay {*}$outside -max $config_in [get_ports {cfg_valid cfg_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports cfg_ready]
 set_output_delay {*}$outside -max $any_out [get_ports cfg_ready]
 
 # Path reports
-set_input_delay {*}$outside -min 0 [get_ports rpt_ready]
+set_input_delay {*}$outside -min $in_min [get_ports rpt_ready]
 set_input_delay {*}$outside -max $report_in [get_ports rpt_ready]
 set_output_delay {*}$outside -min 0 [get_ports {rpt_valid rpt_data[*]}]
 set_output_delay {*}$outside -max $any_out [get_ports {rpt_valid rpt_data[*]}]
 
 # Scan
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -min $in_min [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -max $other_in [get_ports {scan_in[*]}]
 
 # Give scan_en the whole cycle in the flow's functional timing. The flow

@@ -371,6 +371,7 @@ proc time_corner {corner} {
   puts "flat $corner: reading constraints/mps_top.sdc in mode func"
   set ::env(SIGNOFF_MODE) func
   set ::env(SCAN_EN_FREE) 0
+  set ::env(FLOW_PORT_HOLD_MARGIN) 0
   set ::clock_tree_built 1
   read_sdc constraints/mps_top.sdc
   set_propagated_clock [all_clocks]
