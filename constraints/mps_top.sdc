@@ -60,17 +60,12 @@ if {$mode eq "func"} {
   set any_out 4000
 }
 
-# Hold margin of the flow at the data inputs, in ps: the flow sets
-# FLOW_PORT_HOLD_MARGIN so that hold repair aims that much further past zero
-# on paths from the input ports; sign-off and the ECO stage leave it at 0.
-# Global route estimates these long port nets slow at FF: in run 009,
-# net5745 (hold5745 to u_config.port_word[47]/SI) was routed round a detour
-# on M2 and M3 at 14.7 fF and built at 7.9 fF, and the hold slack of that
-# endpoint fell from +18.7 ps at global route to -8.0 ps at FF on the ECO
-# stage's extraction (sign-off read -3.6 ps). The top's 13,989 hold
-# endpoints lost 1.7 ps on average, and of the 13 left below +7 ps there,
-# 10 capture smp_data, cfg_data or scan_in (u_sample_input.chip,
-# u_config.port_word), with losses of 11 to 27 ps.
+# Extra hold margin on the data inputs
+# The flow sets FLOW_PORT_HOLD_MARGIN to push hold repair further on the
+# paths from the input ports, because global route estimates their long nets
+# slow at FF. Run 009 lost up to 27 ps of hold slack on them between global
+# route and the extracted wires, against 1.7 ps on average. Sign-off and the
+# ECO stage leave it unset.
 set in_min 0
 if {[info exists ::env(FLOW_PORT_HOLD_MARGIN)] && $::env(FLOW_PORT_HOLD_MARGIN) ne ""} {
   set in_min [expr {-$::env(FLOW_PORT_HOLD_MARGIN)}]

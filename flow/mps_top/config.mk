@@ -89,11 +89,9 @@ export INSERTION_LIMIT_PS = 595
 # loss and the parasitics that global route estimates low at the fast corner.
 export HOLD_SLACK_MARGIN = 15
 
-# Paths from the data inputs get 15 ps more in the flow (constraints/mps_top.sdc
-# turns this into a negative minimum input delay; sign-off and the ECO stage
-# leave it out). Run 009 lost up to 27 ps of hold slack between global route
-# and the extracted wires on these long port nets, at most 2 ps elsewhere on
-# average, and missed hold by 3.6 ps at scan_in[7].
+# Hold repair aims 15 ps further on paths from the data inputs, since run 009
+# lost up to 27 ps of hold slack on these port nets after global route and
+# missed hold by 3.6 ps at scan_in[7]
 export FLOW_PORT_HOLD_MARGIN = 15
 
 # Slew repair aims 20% under the 320 ps limit, as in the partition: on
