@@ -23,7 +23,7 @@ The first survivors showed gaps in the cases, not in the RTL. No finger-assignme
 
 Three survivors remain, and no legal input reaches them:
 
-- Mutant 1 holds bit 14 of partition 1's look-ahead code index at 0. The index only decides the frame restart and the chip parity. A job moves the index by at most about 4,640, so from any index between 16,384 and 32,767 neither the true nor the mutated index reaches 38,399 inside a job. The ``frame`` run now starts every partition above 16,384, and the mutant still survives.
+- Mutant 1 holds bit 14 of partition 1's look-ahead code index at 0. The index only decides the frame restart and the chip parity. A job moves the index by at most about 4,640, so from any index between 16,384 and 32,767 neither the true nor the mutated index reaches 38,399 inside a job. The ``frame`` run now starts every partition above 16,384, and the mutant still survives. (The mechanism stated here is wrong; the record of run 010, section Mutant survivors of the top, corrects it.)
 - Mutant 18 forces ``~restart`` to 1 on entry 3 of a path set. A restart marks entries 1 to 7 empty, so their contents never reach a report. The same mutation on entry 0 is caught.
 - Mutant 28 (27 in the first draw) holds a bank's write enable at 1 in partition 2. The macro returns the old word on a write, the spurious write during a read is overwritten by the real write three cycles later, and a spurious write during a profile read hits a bin that the next job writes in its first round before it reads it.
 

@@ -159,3 +159,21 @@ Each run that decided something has a record beside this table. Timing is OpenRO
      - 0
      - 0 violations; sign-off DRC and LVS pass
      - 5,211 um2
+   * - 010
+     - ``mps_part``
+     - GDS and sign-off from an empty ``build/`` (SIGNOFF PASS); record ``010_signoff.rst``
+     - +21.9 ps (sign-off)
+     - 0
+     - +2.2 ps (sign-off, FF)
+     - 0
+     - 0 violations; 0 open nets; sign-off DRC and LVS pass
+     - 9,093 um2
+   * - 010
+     - ``mps_top``
+     - GDS and sign-off from an empty ``build/`` (SIGNOFF OPEN: rtl, equiv on tool rows only)
+     - +22.5 ps (sign-off)
+     - 0
+     - +5.4 ps (sign-off, FF)
+     - 0
+     - 0 violations; 0 open nets; sign-off DRC and LVS pass
+     - 5,219 um2
