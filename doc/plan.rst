@@ -455,7 +455,7 @@ Port budgets count from the mean clock arrival at the port registers, as the sig
 
 The input hold figures are met by the input buffer and, where needed, hold buffers that repair places. In mode ``shift`` each port has 4.0 ns of the 10 ns period outside, which leaves more than 5 ns inside.
 
-Hold repair in the top's flow aims 15 ps past zero on every path, and 15 ps further on the paths from the data inputs (``FLOW_PORT_HOLD_MARGIN``, which the flow turns into a minimum input delay of -15 ps and which sign-off and the ECO stage leave out). Global route estimates the long nets from the ports slow at FF. In run 009 the hold slack from ``scan_in[7]`` to ``u_config.port_word[47]`` fell from +18.7 ps at global route to -8.0 ps on the extracted wires, because its hold buffer's net was estimated at 14.7 fF on a detour over M2 and M3 and built at 7.9 fF, while the top's endpoints lost 1.7 ps on average. That register was also clocked 39 ps after the reference register of ``at_mean_arrival``, which is more than the 30 ps assumed above. In run 010, with the extra margin, the top's worst hold at FF on the extracted wires was +5.4 ps inside the sample buffer, and no data input was among the worst paths; the margin cost 103 more hold buffers (3,702 against 3,599).
+Hold repair in the top's flow aims 15 ps past zero on every path, and 15 ps further on the paths from the data inputs (``FLOW_PORT_HOLD_MARGIN``, which the flow turns into a minimum input delay of -15 ps and which sign-off and the ECO stage leave out). Global route estimates the long nets from the ports slow at FF. In run 009 the hold slack from ``scan_in[7]`` to ``u_config.port_word[47]`` fell from +18.7 ps at global route to -8.0 ps on the extracted wires, because its hold buffer's net was estimated at 14.7 fF on a detour over M2 and M3 and built at 7.9 fF, while the top's endpoints lost 1.7 ps on average. That register was also clocked 39 ps after the reference register of ``at_mean_arrival``, which is more than the 30 ps assumed above. In run 010, with the extra margin, the top's worst hold at FF on the extracted wires was +5.4 ps inside the sample buffer, and in each mode and corner the worst hold path started at a register, not at a data input; the margin cost 103 more hold buffers (3,702 against 3,599).
 
 Partition ports
 ~~~~~~~~~~~~~~~

@@ -83,7 +83,7 @@ Sign-off command
    SIGNOFF OPEN mps_top (not signed off): 26 passed; open: equiv, rtl;
                 not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-The partition is signed off again, with run 009's figures. The top's hold miss of run 009 is gone: the worst hold at FF is now inside the sample buffer (+5.4 ps, a row register to an SRAM address pin), and no data input is among the worst paths; in run 009 the worst was ``scan_in[7]`` at -3.6 ps. The extra margin cost 95 more hold buffers at the clock-tree stage and 8 more after global route (3,702 in all against 3,599; 5.17% of the standard-cell area), and setup rose from +17.6 to +22.5 ps. The top's only open items are the three ``tool:`` rows of ``rtl`` and ``equiv``. ``lock`` is not applicable, since the clone stood outside the folder that holds the locked files.
+The partition is signed off again, with run 009's figures. The top's hold miss of run 009 is gone: the worst hold at FF is now inside the sample buffer (+5.4 ps, a row register to an SRAM address pin), and in each mode and corner the worst hold path starts at a register, not at a data input; in run 009 the worst was ``scan_in[7]`` at -3.6 ps. The extra margin cost 95 more hold buffers at the clock-tree stage and 8 more after global route (3,702 in all against 3,599; 5.17% of the standard-cell area), and setup rose from +17.6 to +22.5 ps. The top's only open items are the three ``tool:`` rows of ``rtl`` and ``equiv``. ``lock`` is not applicable, since the clone stood outside the folder that holds the locked files.
 
 The ``tool:`` rows were tried again. Besides the full run, a ``--only rtl,equiv`` run (4 jobs, its own output folder) of a scratch configuration, the top's with ``u_part0/scan_in*`` added to ``[[inserted]]`` ``ports``, was refused by version 1.6d of the command: ``[[inserted]] ports: u_part0/scan_in* matches no port of the final netlist`` (both checks ERROR). The pins that the top's own scan chains drive by design still cannot be declared; the scratch configuration was not committed.
 
