@@ -160,4 +160,4 @@ What is open
 Continuous integration
 ----------------------
 
-``.ci/run``, with an empty ``HOME``, in a clean clone of commit 641c93c with an empty ``build/``, passed all 9 steps in 10 min 23 s on this machine, beside the first stages of this run.
+``.ci/run``, with an empty ``HOME``, in a clean clone of commit 641c93c with an empty ``build/``, passed all 9 steps in 10 min 23 s on this machine, beside the first stages of this run. The same, in a clean clone of commit ad1806e (this record, the README and the plan on run 010's figures), passed all 9 steps in 10 min 37 s, alone on the machine.
