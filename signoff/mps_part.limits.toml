@@ -28,3 +28,8 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw.fakeram7_256x32 = 2.0
+
+# Outline at the starting utilization of 54%, held from RTL freeze on
+[[goal]]
+figure = "die_area_um2"
+max = 18650

@@ -79,3 +79,8 @@ macro_mw.fakeram_256x64 = 5.0
 [[goal]]
 figure = "bench_hypotheses_per_cycle"
 min = 128
+
+# Die of four partition outlines, the band and the channel, held from RTL freeze on
+[[goal]]
+figure = "die_area_um2"
+max = 118800
