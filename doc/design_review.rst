@@ -1,7 +1,7 @@
 Cleome-MPS design review
 ========================
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R10 come from the first review. S1 to S5 come from a second review of the revised plan. T1 to T7 come from a third review, of the change that registers each configuration word before its type is read and gives the report output two registers. Each row gives the failing case, its severity, the fix now in *Cleome-MPS design* and *Cleome-MPS interface* (or the reason for none), and the testbench run, model test or sign-off check that covers it.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R10 come from the first review. S1 to S5 come from a second review of the revised plan. T1 to T7 come from a third review, of the change that registers each configuration word before its type is read and gives the report output two registers. U1 to U5 come from a fourth review, of the change of the top's scan order that puts the top's own flops behind ``u_part3``. Each row gives the failing case, its severity, the fix now in *Cleome-MPS design* and *Cleome-MPS interface* (or the reason for none), and the testbench run, model test or sign-off check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +122,28 @@ The plan was reviewed against the requirements before design work began, by work
      - minor
      - No fault in the design: the job's fields are copied at the check and the seeds into each code generator one cycle later. The plan states it.
      - Bench runs ``pending`` and ``short_jobs``
+   * - U1
+     - ``u_part0``'s ``scan_in`` is now driven by the top's ``scan_in`` port across about 130 um of the band. With the top's port budget of 470 ps in mode ``func`` (4,000 ps in ``shift``), about 110 ps for the input buffer and the hop and 46 ps of clock difference, the outside at the pin is about 627 ps (4,157 ps), against the partition's ``scan_in`` budget of 400 ps in every mode. Flat timing passes, but the budgets no longer hold in ``u_part0``'s placement.
+     - moderate
+     - The partition's ``scan_in`` budget is 650 ps in mode ``func`` and 4,500 ps in mode ``shift``. Inside, 941 - 650 - 30 = 261 ps covers the input buffer, the hold delay and setup. ``scan_in`` joins the 470 ps row of the top ports table.
+     - Flat timing's budget check of every partition pin in all four placements. Partition sign-off timing in both modes
+   * - U2
+     - The plan did not say which registers stand behind the scan ports. The first register behind ``scan_in[i]`` is now ``u_part0``'s first flop of chain i, clocked by the partition's tree, and the last one before ``scan_out[i]`` is known only once the top's flops are stitched.
+     - minor
+     - No fault in the design. ``scan_in`` ends at a partition pin, so its budget counts into ``u_part0`` (U1). The last top flop of each chain is clocked by the top's tree as any other, and sign-off measures the skew at the port registers.
+     - Sign-off timing (port budgets and skew at port registers) of the top
+   * - U3
+     - No budget covered the hop from ``u_part3``'s ``scan_out`` to the first top flop. At FF in mode ``shift`` the hop needs 62 ps of hold (8 ps of hold, 8 ps of uncertainty, 46 ps of clock difference) and the southern chains get about 42 ps from the clock-to-output and a short wire.
+     - minor
+     - No fault in the design. The top's hold repair adds the missing delay at the first top flop of each chain. The plan states it, with the longest hop of the top's part (up to the band's height for chain 7).
+     - Sign-off hold of the top in mode ``shift`` at FF. Flat timing
+   * - U4
+     - The paragraph on the top's port hold margin cited a hold path from ``scan_in[7]`` into a top register, which the new order removes.
+     - minor
+     - No fault in the design. The text says that runs 009 and 010 had the earlier order, and that the figures are measured again.
+     - None (text only)
+   * - U5
+     - The ``scan_out`` pin positions were not stated. If ``scan_out[i]`` stood away from stripe i, the last hop could run about 100 ps.
+     - minor
+     - No fault in the design. The pins stand at the south end of the band's east edge, ``scan_out[0]`` lowest, and the plan gives the longest last hop (the band's height), which fits in the 386 ps left after the clock-to-output.
+     - Sign-off timing of the top's outputs in both modes

@@ -222,7 +222,7 @@ There is one clock, ``clk``, and no asynchronous domain. Both modes run on the s
      - 10 ns (100 MHz)
      - 1
 
-Scan is full. Each partition has eight chains. Top chain i starts at ``scan_in[i]`` on the west edge, runs through the top's flops of chain i, then through chain i of ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3``, and ends at ``scan_out[i]`` on the east edge. The chains follow the delay line. Each scan hop between partitions therefore joins neighbours and gets the same hold treatment as a chain hop. With about 42,000 flops in the block, a chain holds about 5,300 flops and a load takes about 53 us in mode ``shift``.
+Scan is full. Each partition has eight chains. Top chain i starts at ``scan_in[i]`` on the west edge, runs through chain i of ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3``, then through the top's own flops of chain i, and ends at ``scan_out[i]`` on the east edge. The RTL connects ``scan_in`` to ``u_part0``, each partition's ``scan_out`` to the next partition's ``scan_in``, and ``u_part3`` to ``scan_out``, so every partition scan input has the same driver in the RTL and in the netlist, and the flow inserts the top's flops only between ``u_part3`` and the ``scan_out`` ports, which sign-off names as inserted. The flow stitches the top's flops by location after global placement. It cuts them into eight horizontal stripes of equal count, one a chain from the south. Each chain leaves ``u_part3``'s ``scan_out`` pin on the band's south edge, runs west along the upper half of the stripe's flops west of that pin and back east along the lower half, then east through the stripe's flops east of the pin, and ends at a port buffer beside ``scan_out[i]``. The hops between partitions follow the delay line and join neighbours. The hop from ``scan_in`` crosses about 130 um of the band to ``u_part0``'s scan pins, and the partition's ``scan_in`` input budget holds it, as it holds ``dl_in``. A chain holds four partition chains of equal length, within one flop, and an eighth of the top's flops, within one, so the eight chains differ by at most five flops. With about 42,000 flops in the block, a chain holds about 5,300 flops and a load takes about 53 us in mode ``shift``.
 
 Each lane is clock-gated. Its gate is enabled while a chip is at the lane's tap or still being integrated, and during reset, and its test enable is ``scan_en``. Lanes that hold no job are therefore stopped. The delay-line stages are never gated, because a gated stage could not take the first chip of a job from the stage before it. The collector, energy unit, banks and lists run ungated.
 
@@ -428,7 +428,7 @@ Port budgets count from the mean clock arrival at the port registers, as the sig
      - Corner
      - Setup: delay left inside
      - Hold: delay needed inside
-   * - ``smp_``, ``rpt_ready``, ``rst_n`` in (470 ps)
+   * - ``smp_``, ``rpt_ready``, ``rst_n``, ``scan_in`` in (470 ps)
      - SS
      - 941 - 470 - 30 - 36 - 30 = 375 ps
      - 0 + 8 + 6 + 30 = 44 ps
@@ -453,9 +453,9 @@ Port budgets count from the mean clock arrival at the port registers, as the sig
      - 501 ps, 447 ps after a clock-to-output of 54 ps
      - 38 ps, covered by the clock-to-output of 45 ps
 
-The input hold figures are met by the input buffer and, where needed, hold buffers that repair places. In mode ``shift`` each port has 4.0 ns of the 10 ns period outside, which leaves more than 5 ns inside.
+The input hold figures are met by the input buffer and, where needed, hold buffers that repair places. In mode ``shift`` each port has 4.0 ns of the 10 ns period outside, which leaves more than 5 ns inside. ``scan_in`` ends at ``u_part0``'s scan pins, so its inside is the hop and ``u_part0``'s own (see Partition ports), and the hold delay of that path is inside the partition. The register behind ``scan_out[i]`` is the last top flop of chain i, which the top's tree clocks as any other. The first top flop of each chain is fed by ``u_part3``'s last scan flop, whose clock-to-output at FF (about 40 ps) can fall short of the hold it needs there (8 ps of hold, 8 ps of uncertainty and up to 46 ps of clock difference), so the top's hold repair adds about 20 ps on the short hops of the southern chains. The ``scan_out`` pins stand at the south end of the band's east edge, ``scan_out[0]`` lowest, so the last hop of the northern chains runs up to the band's height (about 114 um), which fits in the 386 ps left after the clock-to-output.
 
-Hold repair in the top's flow aims 15 ps past zero on every path, and 15 ps further on the paths from the data inputs (``FLOW_PORT_HOLD_MARGIN``, which the flow turns into a minimum input delay of -15 ps and which sign-off and the ECO stage leave out). Global route estimates the long nets from the ports slow at FF. In run 009 the hold slack from ``scan_in[7]`` to ``u_config.port_word[47]`` fell from +18.7 ps at global route to -8.0 ps on the extracted wires, because its hold buffer's net was estimated at 14.7 fF on a detour over M2 and M3 and built at 7.9 fF, while the top's endpoints lost 1.7 ps on average. That register was also clocked 39 ps after the reference register of ``at_mean_arrival``, which is more than the 30 ps assumed above. In run 010, with the extra margin, the top's worst hold at FF on the extracted wires was +5.4 ps inside the sample buffer, and in each mode and corner the worst hold path started at a register, not at a data input; the margin cost 103 more hold buffers (3,702 against 3,599).
+Hold repair in the top's flow aims 15 ps past zero on every path, and 15 ps further on the paths from the data inputs (``FLOW_PORT_HOLD_MARGIN``, which the flow turns into a minimum input delay of -15 ps and which sign-off and the ECO stage leave out). Global route estimates the long nets from the ports slow at FF. In run 009, with the earlier chain order, in which ``scan_in`` fed the top's own flops, the hold slack from ``scan_in[7]`` to ``u_config.port_word[47]`` fell from +18.7 ps at global route to -8.0 ps on the extracted wires, because its hold buffer's net was estimated at 14.7 fF on a detour over M2 and M3 and built at 7.9 fF, while the top's endpoints lost 1.7 ps on average. That register was also clocked 39 ps after the reference register of ``at_mean_arrival``, which is more than the 30 ps assumed above. In run 010, with the extra margin, the top's worst hold at FF on the extracted wires was +5.4 ps inside the sample buffer, and in each mode and corner the worst hold path started at a register, not at a data input; the margin cost 103 more hold buffers (3,702 against 3,599). With the present chain order no ``scan_in`` path ends at a top flop, and these figures are measured again in the next sign-off run.
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -475,8 +475,13 @@ Each partition port is registered at the boundary. The inside of an input is the
      - -35 ps
      -
      -
-   * - ``dl_in_sample``, ``dl_in_tag``, ``scan_in``
-     - 350 ps
+   * - ``dl_in_sample``, ``dl_in_tag``
+     - 400 ps
+     - -35 ps
+     -
+     -
+   * - ``scan_in``
+     - 650 ps (``func``), 4,500 ps (``shift``)
      - -35 ps
      -
      -
@@ -486,14 +491,14 @@ Each partition port is registered at the boundary. The inside of an input is the
      -
      -
    * - ``scan_en``
-     - 600 ps (``func``), 4,500 ps (``shift``)
+     - 300 ps (``func``), 4,500 ps (``shift``)
      - -35 ps
      -
      -
    * - ``dl_out_sample``, ``dl_out_tag``, ``scan_out``
      -
      -
-     - 750 ps
+     - 700 ps
      - 10 ps
    * - ``cl_valid``, ``cl_data``, ``cl_done``
      -
@@ -503,18 +508,20 @@ Each partition port is registered at the boundary. The inside of an input is the
 
 The outside of an input is the launching register's clock-to-output, the wire, and up to 46 ps of clock difference (31 ps of OCV and 15 ps of tap mismatch, or the match between the top's tree and the taps):
 
-- ``dl_in``: 115 ps + 70 ps for the 100 um hop + 46 ps = 231 ps, within 350 ps. The replay into ``u_part0`` starts beside its pins.
+- ``dl_in``: 115 ps + 70 ps for the 100 um hop + 46 ps = 231 ps, within 400 ps. The replay into ``u_part0`` starts beside its pins.
+- ``scan_in`` of ``u_part1`` to ``u_part3``: the previous partition's last scan flop, 115 ps + up to 122 ps for the hop of at most 174 um along the band's north edge + 46 ps = 283 ps, within 650 ps.
+- ``scan_in`` of ``u_part0``: the top's ``scan_in`` port, whose budget is 470 ps in mode ``func`` and 4,000 ps in mode ``shift``. With 20 ps for the input buffer, 91 ps for the hop of about 130 um from the west edge and 46 ps, that is 627 ps, within 650 ps, and 4,157 ps in mode ``shift``, within 4,500 ps. Inside, 941 - 650 - 30 = 261 ps covers the input buffer, about 100 ps of hold delay at SS and the scan flop's setup. Note that ``scan_in`` is read only while ``scan_en`` is 1, but the partition's view keeps its setup check in mode ``func`` too.
 - ``cg_``, ``cl_cmd``: 115 ps + 30 ps + 46 ps = 191 ps, within 300 ps. Each generator and the reader sit beside their partition's pins.
 - ``rst_n``: 115 ps + 100 ps of buffered fan-out to four partitions + 46 ps = 261 ps, within 400 ps.
 - Minimum: 40 ps of clock-to-output at FF less 46 ps is -6 ps, which the -35 ps budget covers with 29 ps to spare.
 
 The outside of an output is the wire, the receiving side's inside and setup, and the clock difference:
 
-- ``dl_out``: 70 ps + 100 ps of hold delay at SS + 36 ps + 46 ps = 252 ps, within 750 ps. Inside, 941 - 750 - 30 - 30 = 131 ps covers a clock-to-output of 115 ps. This is the tightest partition budget, so the last stage and the last scan flop must drive their pins directly.
+- ``dl_out``: 70 ps + 100 ps of hold delay at SS + 36 ps + 46 ps = 252 ps, within 700 ps. Inside, 941 - 700 - 30 - 30 = 181 ps covers a clock-to-output of 115 ps. This is the tightest partition budget, so the last stage and the last scan flop must drive their pins directly.
 - ``cl_``: 30 ps + 36 ps + 46 ps = 112 ps, within 600 ps, with 281 ps inside.
 - Minimum: the receiving side needs 10 ps, which the clock-to-output of 40 ps covers.
 
-Across a hop the two budgets leave room for each other. With the sending partition at its 131 ps limit and the receiving one at 941 - 350 - 30 - 30 = 531 ps including setup, a hop of up to 941 - 30 - 46 - 131 - 531 = 203 ps of wire still meets setup. Flat timing on extracted parasitics across both levels proves every one of these figures.
+Across a hop the two budgets leave room for each other. With the sending partition at its 181 ps limit and the receiving one at 941 - 400 - 30 - 30 = 481 ps including setup, a hop of up to 941 - 30 - 46 - 181 - 481 = 203 ps of wire still meets setup. Flat timing on extracted parasitics across both levels proves every one of these figures.
 
 Power grid and IR drop
 ----------------------

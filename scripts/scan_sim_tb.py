@@ -12,6 +12,7 @@ PASS_CELL = re.compile(r"^(BUF|HB)")
 INVERT_CELL = re.compile(r"^(INV|CKINV)")
 SCAN_CELL = re.compile(r"^SDFH")
 CLOCK_GATE = re.compile(r"^ICG")
+PART_ORDER = ["u_part0", "u_part1", "u_part2", "u_part3", "own"]
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[(){},;.=:\[\]]")
 
 
@@ -262,7 +263,6 @@ def trace(level, part_chains):
         length = 0
         inversions = 0
         path = []
-        top_stages = 0
         broken = None
         while True:
             found = level.next_stage(net)
@@ -282,7 +282,10 @@ def trace(level, part_chains):
                     broken = f"passes {target} twice"
                     break
                 length += 1
-                top_stages += 1
+                if path and path[-1][0] == "own":
+                    path[-1][1] += 1
+                else:
+                    path.append(["own", 1])
                 inversions += 1
                 net = level.instance_net(target, "QN")
                 if net is None:
@@ -297,18 +300,22 @@ def trace(level, part_chains):
                 broken = f"enters {instance} on chain {index}"
                 break
             on_chain[instance + f" chain {index}"] += 1
-            path.append(f"{instance} {part_chains[index][0]}")
+            path.append([instance, part_chains[index][0]])
             length += part_chains[index][0]
             inversions += part_chains[index][1]
             net = level.instance_net(instance, f"scan_out[{index}]")
             if net is None:
                 broken = f"{instance} scan_out[{index}] is open"
                 break
+        # Check the top's order: the partitions along the delay line, then its own flops
+        order = [name for name, count in path]
+        if not broken and part_chains is not None and order != PART_ORDER:
+            broken = f"runs through {', '.join(order) or 'nothing'}, not {', '.join(PART_ORDER)}"
         if broken:
             errors.append(f"chain {chain}: {broken}")
             chains.append(None)
         else:
-            chains.append((length, inversions % 2, [f"own {top_stages}"] + path))
+            chains.append((length, inversions % 2, [f"{name} {count}" for name, count in path]))
     flops = [name for cell, name, pins in level.module.instances if SCAN_CELL.match(cell)]
     missing = [name for name in flops if on_chain[name] == 0]
     if missing:
