@@ -73,6 +73,8 @@ top_pid=$!
 own reset_x scripts/reset_x.sh
 own scan_mps_part make --no-print-directory scan-sim-mps_part
 own scan_mps_top make --no-print-directory scan-sim-mps_top
+own function_mps_part make --no-print-directory check-function-mps_part
+own function_mps_top make --no-print-directory check-function-mps_top
 own targets_mps_part make --no-print-directory check-targets-mps_part
 own targets_mps_top make --no-print-directory check-targets-mps_top
 own clocks_mps_part make --no-print-directory clock-report-mps_part

@@ -8,7 +8,7 @@ The picture is the top of run 010 after detailed routing (0 violations) and its 
 
 ## RTL freeze
 
-The RTL is frozen at commit d674e6a ("Top: shrink the protection slots to 11-bit distances and state the sample hold during a start check"). From there on an RTL change needs a reason from a report, a review finding or a failing test, and is recorded in its commit message. Coverage and mutants run in CI from the freeze on. Since the freeze, one change was made: the top's assertions are also held off while `rst_n` is low (commit 5ea60cd), because the partition's gate-level runs from the all-ones start failed on them (run 005). Although the enable is read only by assertions, the synthesized top changes with it (32,327 cells instead of 32,434 in CI's synthesis), so synthesis keeps logic that feeds the assertions; why was not analysed. The top trial of run 005 was built before this change.
+The RTL is frozen at commit d674e6a ("Top: shrink the protection slots to 11-bit distances and state the sample hold during a start check"). From there on an RTL change needs a reason from a report, a review finding or a failing test, and is recorded in its commit message. Coverage and mutants run in CI from the freeze on. Since the freeze, one change was made: the top's assertions are also held off while `rst_n` is low (commit 5ea60cd), because the partition's gate-level runs from the all-ones start failed on them (run 005). The enable is read only by assertions, yet the synthesized top changes with it (32,783 cells, against 32,675 with `check_enable = port_open`, in the flow's synthesis at commit f03c063). No logic that feeds only the assertions survives: the flow reads the RTL with the assertions ignored, the three registers that only assertions read (`reuse_timer`, `jobs_due` and `lists_read` in `top_candidate_reader`) are removed before mapping, and the two designs are equal apart from names and one unloaded AND gate up to the input of synthesis's first ABC call, with the same flops, SRAMs and partitions. The difference is ABC's mapping of the same logic from a different input order: the identical pre-ABC design, written out and read back, maps to 32,695 instead of 32,783 cells. `make check-function-mps_top` (scripts/function_cone.tcl, run in `make signoff`) lists every cell whose output reaches no output port and no macro input, with scan connections left out of the traversal: both synthesized netlists pass with none. The top trial of run 005 was built before this change.
 
 ## Status
 
