@@ -225,9 +225,15 @@ ci:
 	scripts/ci.sh
 
 # Own checks and reports of both levels
--include flow/common/checks.mk flow/common/flat.mk flow/common/scan_sim.mk
+-include flow/common/checks.mk flow/common/flat.mk flow/common/scan_sim.mk flow/common/function.mk \
+  flow/common/handoff.mk flow/common/picture.mk
 
 # Sign-off of both levels from the sources, with one verdict line an item
 .PHONY: signoff
 signoff:
 	NUM_CORES=$(NUM_CORES) scripts/signoff.sh
+
+# Release: sign-off, the release bars of both levels, then the hand-off views
+.PHONY: release
+release:
+	NUM_CORES=$(NUM_CORES) scripts/release.sh
