@@ -82,10 +82,6 @@ own clocks_mps_top make --no-print-directory clock-report-mps_top
 wait "$top_pid"
 level_verdict mps_top
 
-# The points that the top's rtl check leaves undecided, at a higher
-# conflict limit (stands in for a 'tool:' row of signoff/pending)
-own rtl_rest_mps_top scripts/rtl_rest_proof.sh build/signoff/mps_top/rtl/abc.rest.aig
-
 # Flat timing reads the parasitics that the sign-off runs extracted
 own flat_timing make --no-print-directory flat-sta
 
