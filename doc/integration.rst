@@ -1,0 +1,331 @@
+Cleome-MPS integration
+======================
+
+Cleome-MPS is one of the two multipath searchers of the baseband SoC. You place it as one hard macro, ``mps_top``, which holds four copies of the hardened correlator partition ``mps_part`` and the top's own logic and SRAMs. It runs on one clock, ``clk``, at 1.0625 GHz (941 ps) in mode ``func`` and at 100 MHz in mode ``shift``, and it has no asynchronous input. What the ports carry and when is specified in *Cleome-MPS interface*, and the design behind them in *Cleome-MPS design*. This guide covers what you need to place, clock, power and test the block in the SoC.
+
+The block is not signed off yet. In run 010, the latest full sign-off, the partition gave SIGNOFF PASS and the top gave SIGNOFF OPEN on three rows that the sign-off command cannot judge for this design (see Known weaknesses and open items). Every figure below names the run that measured it, and the figures will be brought to the release run.
+
+Outline and orientation
+-----------------------
+
+The die is 342.954 um wide and 343.17 um high (aspect ratio 1.00), with the core 2.16 um inside each edge. The partitions sit 2 x 2 around a central cross. Its wide arm is a horizontal band from y = 114.583 um to y = 228.401 um that holds the top's logic and its five SRAMs, and its narrow arm is a plain channel 9.99 um wide between the partition columns. The figures in this guide hold for the block as built, with north up.
+
+.. list-table:: Instances of the top (run 010)
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Orientation
+     - Outline (um)
+   * - ``u_part0``
+     - southwest
+     - R0
+     - 2.160, 2.160 to 166.472, 114.583
+   * - ``u_part1``
+     - northwest
+     - MX
+     - 2.160, 228.401 to 166.472, 340.824
+   * - ``u_part2``
+     - northeast
+     - R180
+     - 176.464, 228.401 to 340.776, 340.824
+   * - ``u_part3``
+     - southeast
+     - MY
+     - 176.464, 2.160 to 340.776, 114.583
+   * - Sample buffer, 4 x ``fakeram_256x128``
+     - west end of the band
+     - MY and R0 in facing pairs
+     - x from 14.148 to 121.264, y from 129.6 to 213.6
+   * - Path table, ``fakeram_256x64``
+     - east end of the band
+     - R0
+     - 310.068, 149.040 to 326.788, 191.040
+
+The clock pin is on the south edge near the southwest corner, where the SoC's clock spine arrives. Samples, configuration words, reset and the scan inputs enter on the west edge, and path reports and the scan outputs leave on the east edge. The north edge has no pin. Every layer is in use across the whole die. The partitions route on M1 to M5, the top routes signals on M1 to M7 and runs its M6 and M7 straps and its clock over the partitions, and M8 and M9 hold the supply mesh.
+
+Ports
+-----
+
+The signal pins stand within the band, 4 um clear of its edges, from y = 118.572 um to y = 224.604 um. Each is a 0.2 x 0.024 um rectangle on M4 at the die edge. The clock pin is a 0.032 x 0.2 um rectangle on M7. Pin positions below are centres in um from the die's lower left corner.
+
+.. list-table:: Signal pins by edge, from north to south (run 010)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - y (um)
+     - Pitch
+   * - west, x = 0
+     - M4
+     - ``cfg_valid``, ``cfg_data[63]`` to ``[0]``, ``cfg_ready``, ``rst_n``, ``scan_en``, ``scan_in[7]`` to ``[0]``, ``smp_valid``, ``smp_data[31]`` to ``[0]``, ``smp_ready`` (110 pins)
+     - 224.604 to 118.572
+     - 0.960 or 1.008 um, 0.973 um on average
+   * - east, x = 342.954
+     - M4
+     - ``rpt_valid``, ``rpt_data[63]`` to ``[0]``, ``rpt_ready``, ``scan_out[7]`` to ``[0]`` (74 pins)
+     - 224.604 to 118.572
+     - 1.440 or 1.488 um, 1.452 um on average
+   * - south, y = 0
+     - M7
+     - ``clk``
+     - x = 8.128
+     - single pin
+   * - north
+     -
+     - none
+     -
+     -
+
+.. list-table:: Pin groups on the side edges (run 010)
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - y of the highest bit (um)
+     - y of bit 0 (um)
+   * - west
+     - ``cfg_valid``
+     - 224.604
+     -
+   * - west
+     - ``cfg_data``
+     - 223.596
+     - 162.348
+   * - west
+     - ``cfg_ready``, ``rst_n``, ``scan_en``
+     - 161.388, 160.380, 159.420
+     -
+   * - west
+     - ``scan_in``
+     - 158.460
+     - 151.644
+   * - west
+     - ``smp_valid``
+     - 150.684
+     -
+   * - west
+     - ``smp_data``
+     - 149.724
+     - 119.580
+   * - west
+     - ``smp_ready``
+     - 118.572
+     -
+   * - east
+     - ``rpt_valid``
+     - 224.604
+     -
+   * - east
+     - ``rpt_data``
+     - 223.116
+     - 131.676
+   * - east
+     - ``rpt_ready``
+     - 130.188
+     -
+   * - east
+     - ``scan_out``
+     - 128.748
+     - 118.572
+
+The supply pins are the M9 straps described under Power.
+
+Clock
+-----
+
+Both modes use the one ``clk`` pin. The block's timing assumes the following of the clock that you deliver there:
+
+- The pin is driven as by a ``BUFx4_ASAP7_75t_R`` (the driver set in the constraints). Into the pin's load this gives a transition of about 61 ps at SS, 39 ps at TT and 27 ps at FF. The insertion and skew figures below rest on it, so your edge at the pin must be no slower.
+- The load is the wire from the pin to the port buffer, a ``BUFx12f_ASAP7_75t_L`` on the band's south edge at (8.100, 116.640) um, about 130 um of wire, 117 um of it on M7 north over ``u_part0``. It was timed at 12.8 to 13.8 fF.
+- Jitter and any other uncertainty that you add must fit within the 30 ps of setup and 8 ps of hold uncertainty that the block's timing holds back on ``clk``.
+
+Inside the block a scripted trunk runs from the port buffer along the band's south edge to the H centre, and an H reaches the four partition taps. The top's own registers and SRAMs hang on a tree of their own below the H centre (*Cleome-MPS design*, section Clock tree). The arrivals below count from the clock edge at the constraints' driver, so they include its delay into the pin's load, 30 to 35 ps at SS and 18 to 20 ps at FF. They are taken midway between the early and the late arrival.
+
+.. list-table:: Clock arrivals inside the block, from the clk pin (run 010)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - Partition taps
+     - 201.2 to 212.8 ps
+     - 130.8 to 141.9 ps
+     - matched within 15 ps
+   * - Mean arrival at the top's port registers
+     - 478.4 ps
+     - 287.2 ps (356.2 ps at TT)
+     -
+   * - Top's own registers and SRAMs
+     - 463.5 to 518.5 ps
+     - 278.3 to 318.4 ps
+     -
+   * - Partition registers, all four copies
+     - 456.7 to 519.2 ps
+     - 283.4 to 330.3 ps
+     -
+   * - Insertion, latest register or SRAM
+     - 519.2 ps
+     - 330.3 ps
+     - 595 ps
+   * - Skew across both levels
+     - 62.5 ps
+     - 52.0 ps
+     - 100 ps
+
+The port budgets below count from the clock's mean arrival at the top's port registers, not from the pin. When you balance your clock tree, treat the ``clk`` pin as a sink with that insertion (478.4 ps at SS and 287.2 ps at FF in run 010), so that your interface registers are clocked together with the block's port registers. Any difference between the two comes out of the budgets. The hand-over tables give the taps and the H-tree of each run (see Hand-off views).
+
+Port budgets
+------------
+
+Each budget is the share of the cycle that the outside of a port may use, counted from the mean clock arrival at the top's port registers (``at_mean_arrival`` in the constraints). An input budget of 470 ps means that your data may reach the pin up to 470 ps after the clock reaches the port registers, and a minimum of 0 means that it must not change before then. An output budget of 380 ps is the part of the cycle that your side takes after the pin, your register's setup included, and a minimum of 0 means that the outputs do not change before the clock reaches the port registers, so the shortest path on your side must cover your register's hold time. The block keeps its port registers close to the mean, and within the budgets it meets its own setup and hold on every corner.
+
+.. list-table:: Port budgets of mps_top
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input max
+     - Input min
+     - Output max
+     - Output min
+   * - ``smp_valid``, ``smp_data``, ``smp_ready``
+     - ``func``
+     - 470 ps
+     - 0
+     - 380 ps
+     - 0
+   * - ``cfg_valid``, ``cfg_data``, ``cfg_ready``
+     - ``func``
+     - 420 ps
+     - 0
+     - 380 ps
+     - 0
+   * - ``rpt_valid``, ``rpt_data``, ``rpt_ready``
+     - ``func``
+     - 470 ps
+     - 0
+     - 380 ps
+     - 0
+   * - ``rst_n``, ``scan_in``, ``scan_en``, ``scan_out``
+     - ``func``
+     - 470 ps
+     - 0
+     - 380 ps
+     - 0
+   * - every port
+     - ``shift``
+     - 4,000 ps
+     - 0
+     - 4,000 ps
+     - 0
+
+The sign-off command holds ``scan_en`` at 0 in mode ``func`` and at 1 in mode ``shift``, so no path from ``scan_en`` is timed in either mode, and the time that a change of ``scan_en`` takes to reach every scan flop and clock gate has not been measured.
+
+.. list-table:: Port figures of mps_top at sign-off, mode func (run 010)
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Limit
+   * - Port registers off the mean arrival
+     - 15.3 ps at SS, 13.8 ps at FF (236 registers)
+     - 47.1 ps
+   * - Worst output setup slack, SS
+     - +85.8 ps (``rpt_valid``)
+     - 0
+   * - Worst output hold slack, FF
+     - +66.3 ps (``rpt_data[5]``)
+     - 0
+   * - Worst setup and hold slack of the top
+     - +22.5 ps at SS, +5.4 ps at FF
+     - 0
+
+The top's worst hold path ends at an address pin of a sample buffer SRAM, whose timing view is typical only, so that figure is an estimate.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and it is timed as a data input with the budget above. You must hold it low for at least four cycles. The top registers it twice, and each partition once more. The first transfer on ``smp_`` or ``cfg_`` can take place at the third edge after the first edge that samples ``rst_n`` high (*Cleome-MPS interface*, section Reset). The block has no asynchronous reset, and a reset does not clear the SRAMs.
+
+Scan
+----
+
+Scan is full, with eight chains that shift in mode ``shift`` at 100 MHz with ``scan_en`` at 1. ``scan_en`` is also the test enable of every lane clock gate. Top chain i starts at ``scan_in[i]`` on the west edge, runs through chain i of ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3``, then through the top's own flops of chain i, and ends at ``scan_out[i]`` on the east edge (*Cleome-MPS design*, section Clocks, modes and scan). Every scan flop passes its value on inverted, so a chain with an even number of flops passes it on unchanged.
+
+.. list-table:: Scan chains (run 010)
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Made of
+     - Load at 100 MHz
+   * - 0, 2, 5
+     - 4,362
+     - 4 x 886 in the partitions, 818 of the top
+     - 43.62 us
+   * - 1, 3, 4, 6, 7
+     - 4,366
+     - 4 x 887 in the partitions, 818 of the top
+     - 43.66 us
+
+Run 010 was built with the earlier chain order, in which the top's flops came first. The new order keeps the same number of flops in each chain, four partition chains and an eighth of the top's flops, and its lengths and polarities will be measured again by the scan shift simulation (``make scan-sim-mps_top``), which prints them for each netlist. In run 010 every chain passed its value on unchanged.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, at 0.7 V. Its supply pins are the M9 straps of its mesh. They run north to south over the whole core height (y = 2.151 to 341.019 um), 1.6 um wide, with VDD and VSS alternating every 4 um, so each rail has a strap every 8 um. The 42 VDD straps stand at x = 6.36 + 8k um and the 43 VSS straps at x = 2.36 + 8k um (left edges). M8 carries straps of the same size and pitch east to west, and the mesh reaches the partitions through M7 and M6 straps onto their M5 supply pins.
+
+Feed the block from bumps over it. The power plan assumes pads of 16 um on a 25 um checkerboard, VDD and VSS alternating, so that each rail has a bump every 50 um along rows and columns (98 bumps a rail), each on the M9 straps of its rail below it (*Cleome-MPS design*, section Power grid and IR drop).
+
+The 3% limit on static drop per rail is shared out between the two levels of the block, because their drops add. The whole 3% is taken by the block, so none of it is left for the SoC. The drop of your package, bumps and supply network up to the M9 straps is outside these figures and must be budgeted by the SoC.
+
+.. list-table:: Static IR drop by level (run 010)
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+   * - ``mps_part``, fed at its M5 pins
+     - 0.5%
+     - 0.273% (1.91 mV)
+     - 0.289% (2.03 mV)
+   * - ``mps_top``, fed at its M9 straps
+     - 2.5%
+     - 2.226% (15.6 mV)
+     - 2.332% (16.3 mV)
+   * - Both levels added
+     - 3.0%
+     - 2.50%
+     - 2.62%
+
+In run 010 the top's drop was computed with every M9 strap held at the supply along its whole length, not at the feed points under the bumps. The drop along the straps between bumps is therefore not in the figure above. The block drew 251.8 mW on the workload run at TT, about 360 mA at 0.7 V. This figure is an estimate, since it takes the SRAMs at their assumed powers (2 mW for each ``fakeram7_256x32``, 5 mW for each ``fakeram_256x128`` and ``fakeram_256x64``).
+
+Hand-off views
+--------------
+
+You build the hand-off views from a clean checkout with the installed tools. First run ``make signoff``, which builds both levels from the sources to GDS, runs the sign-off command on each and then the project's own checks. Then run ``make handoff``, which writes the views of that build into ``build/handoff/``:
+
+- GDS
+- netlists, with and without the physical-only cells
+- SPEF, one per extraction corner and per partition copy
+- SDC, one per mode (``func`` and ``shift``)
+- LEF
+- Liberty
+- a manifest of the views
+
+Beside these you get the H-tree script, ``flow/mps_top/htree.tcl``, and the hand-over tables of the run: the port budgets of both levels with the flat timing margins of the partition's budgets in all four placements, a flat timing excerpt, the tap arrivals with insertion, skew and hold-buffer share, and the H-tree as built. After ``make signoff``, ``python3 scripts/handover_tables.py --run "run NNN" --out FILE`` writes them from ``build/reports`` and ``build/signoff``, and stops with a line that starts with ``HANDOVER TABLES FAIL`` if a report or a figure that it needs is missing or unreadable.
+
+Known weaknesses and open items
+-------------------------------
+
+These stand as of run 010.
+
+- The top is not signed off. Its ``rtl`` and ``equiv`` checks stay open on three rows that the sign-off command cannot judge. In run 010's chain order the top's own flops drove ``u_part0``'s ``scan_in[0]`` to ``[7]``, which the command cannot declare as inserted, and it left 2 of 6,544 registers undecided at its conflict limit. The scan shift simulation and a proof of the two registers at a higher limit stand in. The new chain order gives every partition scan input the same driver in the RTL and the netlist, and the next sign-off run will show whether these rows close.
+- Hold at FF is thin in the partition, +2.2 ps at ``scan_in[0]``. The top's extra hold margin on its data inputs is a setting of the top's flow only.
+- The ECO stage repairs setup only. Its hold repair needs a full detailed route, which has not been run.
+- The top's mutant survivors 1, 18 and 28 are argued to be out of reach of legal inputs, which is not proved, and have no better test.
+- The top's ECO stage and sign-off read the partition as its Liberty view. The flat timing script is the only timing of both levels together. In run 010 it passed with setup +21.9 ps at SS and hold +20.7 ps at SS and +3.9 ps at FF, and the partition's budgets held in all four placements.
