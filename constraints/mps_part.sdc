@@ -64,9 +64,7 @@ set_output_delay {*}$outside -max 600 [get_ports {cl_valid cl_data[*] cl_done}]
 # Scan
 set_input_delay {*}$outside -min -35 [get_ports scan_en]
 set_input_delay {*}$outside -max [dict get {func 300 shift 4500} $mode] [get_ports scan_en]
-# In u_part0 a top port drives scan_in across the band, so its budget
-# covers the top's port budget and that hop
 set_input_delay {*}$outside -min -35 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -max [dict get {func 650 shift 4500} $mode] [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 400 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -min 10 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -max 700 [get_ports {scan_out[*]}]

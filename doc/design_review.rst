@@ -1,7 +1,7 @@
 Cleome-MPS design review
 ========================
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R10 come from the first review. S1 to S5 come from a second review of the revised plan. T1 to T7 come from a third review, of the change that registers each configuration word before its type is read and gives the report output two registers. U1 to U5 come from a fourth review, of the change of the top's scan order that puts the top's own flops behind ``u_part3``. Each row gives the failing case, its severity, the fix now in *Cleome-MPS design* and *Cleome-MPS interface* (or the reason for none), and the testbench run, model test or sign-off check that covers it.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R10 come from the first review. S1 to S5 come from a second review of the revised plan. T1 to T7 come from a third review, of the change that registers each configuration word before its type is read and gives the report output two registers. U1 to U5 come from a fourth review, of the change of the top's scan order that puts the top's own flops behind ``u_part3``. P1 to P3 come from a fifth review, of the change that feeds the top's grid at the bump points in sign-off and doubles the metal of its M7, M8 and M9 straps. Each row gives the failing case, its severity, the fix now in *Cleome-MPS design* and *Cleome-MPS interface* (or the reason for none), and the testbench run, model test or sign-off check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -125,8 +125,8 @@ The plan was reviewed against the requirements before design work began, by work
    * - U1
      - ``u_part0``'s ``scan_in`` is now driven by the top's ``scan_in`` port across about 130 um of the band. With the top's port budget of 470 ps in mode ``func`` (4,000 ps in ``shift``), about 110 ps for the input buffer and the hop and 46 ps of clock difference, the outside at the pin is about 627 ps (4,157 ps), against the partition's ``scan_in`` budget of 400 ps in every mode. Flat timing passes, but the budgets no longer hold in ``u_part0``'s placement.
      - moderate
-     - The partition's ``scan_in`` budget is 650 ps in mode ``func`` and 4,500 ps in mode ``shift``. Inside, 941 - 650 - 30 = 261 ps covers the input buffer, the hold delay and setup. ``scan_in`` joins the 470 ps row of the top ports table.
-     - Flat timing's budget check of every partition pin in all four placements. Partition sign-off timing in both modes
+     - Open. A partition ``scan_in`` budget of 650 ps in mode ``func`` (4,500 ps in ``shift``) was tried on the partition: its hold repair stopped against setup at SS and hold missed by 9.7 ps at FF, so the budget stays at 400 ps. The remaining fix is to time ``scan_in`` for setup only in mode ``shift`` (``scan_en`` at 0 deselects every ``SI``), at both levels and in flat timing. ``scan_in`` joins the 470 ps row of the top ports table.
+     - Flat timing's budget check of every partition pin in all four placements (fails at ``u_part0``'s ``scan_in`` until the fix). Partition sign-off timing in both modes
    * - U2
      - The plan did not say which registers stand behind the scan ports. The first register behind ``scan_in[i]`` is now ``u_part0``'s first flop of chain i, clocked by the partition's tree, and the last one before ``scan_out[i]`` is known only once the top's flops are stitched.
      - minor
@@ -147,3 +147,18 @@ The plan was reviewed against the requirements before design work began, by work
      - minor
      - No fault in the design. The pins stand at the south end of the band's east edge, ``scan_out[0]`` lowest, and the plan gives the longest last hop (the band's height), which fits in the 386 ps left after the clock-to-output.
      - Sign-off timing of the top's outputs in both modes
+   * - P1
+     - The plan gave the drop sensitivities of run 010's grid on VDD only. On VSS (18.34 mV against a 17.5 mV share) the 0.84 mV needed is about the largest single-layer saving, and savings of layers that share the spreading (M8 with M9) add less than their sum, so the plan did not show that the new grid meets the share.
+     - moderate
+     - The drop of the new grid is measured with the bump points on both rails before the grid is adopted, and the plan gives both figures and the run that made them.
+     - Sign-off ``ir`` of the top, fed at the bump points
+   * - P2
+     - The power behind the drop figures was the first estimate (125 mW over 0.075 mm\ :sup:`2`), while the die is 0.118 mm\ :sup:`2` and the drop scales with current.
+     - moderate
+     - The plan states the power that the drop analysis uses, the workload run's 251.8 mW at TT in run 010, and where it comes from.
+     - Sign-off ``power`` and ``ir`` of both levels
+   * - P3
+     - The plan said that the partition needs far less than its 0.5% share, while it used 2.03 of its 3.5 mV in runs 009 and 010, and went over it in run 007.
+     - minor
+     - No fault in the design. The plan gives the measured figure.
+     - Sign-off ``ir`` of the partition

@@ -475,13 +475,8 @@ Each partition port is registered at the boundary. The inside of an input is the
      - -35 ps
      -
      -
-   * - ``dl_in_sample``, ``dl_in_tag``
+   * - ``dl_in_sample``, ``dl_in_tag``, ``scan_in``
      - 400 ps
-     - -35 ps
-     -
-     -
-   * - ``scan_in``
-     - 650 ps (``func``), 4,500 ps (``shift``)
      - -35 ps
      -
      -
@@ -509,8 +504,8 @@ Each partition port is registered at the boundary. The inside of an input is the
 The outside of an input is the launching register's clock-to-output, the wire, and up to 46 ps of clock difference (31 ps of OCV and 15 ps of tap mismatch, or the match between the top's tree and the taps):
 
 - ``dl_in``: 115 ps + 70 ps for the 100 um hop + 46 ps = 231 ps, within 400 ps. The replay into ``u_part0`` starts beside its pins.
-- ``scan_in`` of ``u_part1`` to ``u_part3``: the previous partition's last scan flop, 115 ps + up to 122 ps for the hop of at most 174 um along the band's north edge + 46 ps = 283 ps, within 650 ps.
-- ``scan_in`` of ``u_part0``: the top's ``scan_in`` port, whose budget is 470 ps in mode ``func`` and 4,000 ps in mode ``shift``. With 20 ps for the input buffer, 91 ps for the hop of about 130 um from the west edge and 46 ps, that is 627 ps, within 650 ps, and 4,157 ps in mode ``shift``, within 4,500 ps. Inside, 941 - 650 - 30 = 261 ps covers the input buffer, about 100 ps of hold delay at SS and the scan flop's setup. Note that ``scan_in`` is read only while ``scan_en`` is 1, but the partition's view keeps its setup check in mode ``func`` too.
+- ``scan_in`` of ``u_part1`` to ``u_part3``: the previous partition's last scan flop, 115 ps + up to 122 ps for the hop of at most 174 um along the band's north edge + 46 ps = 283 ps, within 400 ps.
+- ``scan_in`` of ``u_part0``: the top's ``scan_in`` port, whose budget is 470 ps in mode ``func`` and 4,000 ps in mode ``shift``. With 20 ps for the input buffer, 91 ps for the hop of about 130 um from the west edge and 46 ps, that is 627 ps, which the 400 ps budget does not hold (4,157 ps in mode ``shift``). Note that ``scan_in`` is read only while ``scan_en`` is 1, but its setup is timed in mode ``func`` too, in the partition and in flat timing. A budget of 650 ps was tried (run 011's trial of the partition): the partition's hold repair then stopped against setup at SS, and hold missed by 9.7 ps at FF on ``scan_in[1]``, because the first flop of each partition chain is a lane flop clocked up to 34 ps after the mean at FF and needs about 80 ps of delay there. The budgets therefore stay as they are, and flat timing's budget check fails at ``u_part0``'s ``scan_in`` (see *Cleome-MPS design review*, U1). The fix that remains is to time ``scan_in`` for setup only in mode ``shift``, at both levels and in flat timing, with the proof that ``scan_en`` at 0 deselects every ``SI``.
 - ``cg_``, ``cl_cmd``: 115 ps + 30 ps + 46 ps = 191 ps, within 300 ps. Each generator and the reader sit beside their partition's pins.
 - ``rst_n``: 115 ps + 100 ps of buffered fan-out to four partitions + 46 ps = 261 ps, within 400 ps.
 - Minimum: 40 ps of clock-to-output at FF less 46 ps is -6 ps, which the -35 ps budget covers with 29 ps to spare.
@@ -526,7 +521,7 @@ Across a hop the two budgets leave room for each other. With the sending partiti
 Power grid and IR drop
 ----------------------
 
-The partition's grid is M1 and M2 rails with M5 straps, which are its supply pins and cross the banks' M4 supply bars. The top has rails in the band, M6 and M7 straps that reach the partitions' M5 pins and the band, and an M8 and M9 mesh. M8 and M9 carry power only. The top's sources are points along the M9 straps under each bump pad, on a bump pitch of at most 50 um, because one point per bump would overstate the drop.
+The partition's grid is M1 and M2 rails with M5 straps, which are its supply pins and cross the banks' M4 supply bars. The top has rails in the band, M6 and M7 straps that reach the partitions' M5 pins and the band, and an M8 and M9 mesh. M8 and M9 carry power only. The top's sources are points along the M9 straps under each bump pad, on a bump pitch of at most 50 um, because one point per bump would overstate the drop. The flow writes these points for the grid it builds, and the floorplan stage stops unless they equal the ones that the top's sign-off configuration reads (``signoff/mps_top_bumps.toml``), so the drop is judged at the feed that the grid was built for.
 
 The drops of the two levels add, so the 3% limit on static drop is shared out between them:
 
@@ -551,4 +546,6 @@ The drops of the two levels add, so the 3% limit on static drop is shared out be
 
 As built, the partition's strongest current sinks are its clock buffers, and along the 0.018 um rails the drop at a cell grows with its distance from the nearest strap pair's via stacks. In run 007 the worst drop, 3.89 mV (0.556%) on VDD, stood at a BUFx12 of the tree's second level 2.4 um from a pair at a row's end beside a bank, while clock buffers within 1 um of a pair dropped 0.6 mV on average. After the tree is built, the flow therefore moves each BUFx8 and BUFx12 clock buffer under the nearest strap pair in a row within 5 um, and legalizes the other cells around it. On run 007's partition rebuilt from placement, with the sign-off run's instance powers, the worst VDD drop fell to 1.25 mV (0.18%). Moving all 990 of them cost the timing of bank 0's read path, which missed setup by 2.3 ps in run 008, so the flow now moves only the tree's two top levels and the banks' own buffers, 10 buffers, and feeds each bank's buffer from two levels above its leaf. In run 009 the partition's worst drop is 2.03 mV (0.289%) on VSS, at a buffer of the register tree, within its 0.5% share, and its timing passes sign-off.
 
-The SRAMs of the block count 4 x 8 + 25 = 57 mW. The partition is small and fed at its M5 pins everywhere, and needs far less than its share, while the top carries the whole block's current, about 125 mW at an estimated 1.7 W/mm\ :sup:`2` over 0.075 mm\ :sup:`2`, from the bumps to the partitions' pins. The logic's power will come from the workload run.
+The top's M6 straps are 0.288 um wide on a 5.4 um pitch, its M7 straps 1.088 um wide on a 10.8 um pitch, and its M8 and M9 straps 1.6 um wide on a 4 um pitch, a strap of each rail every 4 um. In the top's drop analysis the largest currents below M8 flow through the M6 to M7 vias of one M6 strap across the middle of each partition (up to 2.9 mA a via), so each partition's current appears to enter at its middle rather than spread over its M5 pins. Up to run 010 the configuration held every M9 strap at the supply along its whole length, and the top's drop read 2.23% on VDD and 2.33% on VSS. Fed at the bump points instead, run 010's grid (M7 0.544 um wide, M8 and M9 on an 8 um pitch) read 2.52% and 2.62%, above the 2.5% share, and halving the sheet resistance of one layer at a time in that analysis took the VDD drop from 17.65 mV down by 1.30 mV for M6, 0.80 mV for M7, 0.43 mV for M8 and 0.75 mV for M9. The M6 straps are kept, since M6 carries most of the band's horizontal routing, and the grid doubles the metal of M7, M8 and M9 instead. M8 and M9 are denser rather than wider, because pdngen allows at most 2 um on them.
+
+The SRAMs of the block count 4 x 8 + 25 = 57 mW. The partition is fed at its M5 pins everywhere, and in runs 009 and 010 used 2.03 mV of its 3.5 mV share. The top carries the whole block's current from the bumps to the partitions' pins: 251.8 mW at TT in run 010's workload run on the final netlists (about 48 mW for each partition, SRAMs included, and 25 mW for the top's SRAMs), which is the power that the drop analysis of both levels uses.

@@ -24,13 +24,7 @@ input_ns = [-0.035, 0.400]
 
 [[timing.port]]
 name = "scan_in*"
-modes = ["func"]
-input_ns = [-0.035, 0.650]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["shift"]
-input_ns = [-0.035, 4.500]
+input_ns = [-0.035, 0.400]
 
 [[timing.port]]
 name = "dl_out_*"

@@ -1,4 +1,4 @@
-include = "signoff/mps_top.limits.toml"
+include = ["signoff/mps_top.limits.toml", "signoff/mps_top_bumps.toml"]
 design = "designs/mps_top.json"
 
 [files]

@@ -76,3 +76,14 @@ foreach net_name {VDD VSS} {
 }
 close $out
 puts "Wrote $file_name"
+
+# Stop when sign-off would feed the grid at other points
+set committed $::env(BUMP_SOURCES)
+set written [open $file_name]
+set kept [open $committed]
+set same [expr {[read $written] eq [read $kept]}]
+close $written
+close $kept
+if { !$same } {
+  utl::error FLW 932 "The feed points in $committed differ from the grid's: copy $file_name there."
+}

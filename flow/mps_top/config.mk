@@ -61,6 +61,7 @@ export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/bumps.tcl
+export BUMP_SOURCES = $(PROJECT_ROOT)/signoff/mps_top_bumps.toml
 export MAX_ROUTING_LAYER = M7
 
 # Routing
