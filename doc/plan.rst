@@ -546,6 +546,6 @@ The drops of the two levels add, so the 3% limit on static drop is shared out be
 
 As built, the partition's strongest current sinks are its clock buffers, and along the 0.018 um rails the drop at a cell grows with its distance from the nearest strap pair's via stacks. In run 007 the worst drop, 3.89 mV (0.556%) on VDD, stood at a BUFx12 of the tree's second level 2.4 um from a pair at a row's end beside a bank, while clock buffers within 1 um of a pair dropped 0.6 mV on average. After the tree is built, the flow therefore moves each BUFx8 and BUFx12 clock buffer under the nearest strap pair in a row within 5 um, and legalizes the other cells around it. On run 007's partition rebuilt from placement, with the sign-off run's instance powers, the worst VDD drop fell to 1.25 mV (0.18%). Moving all 990 of them cost the timing of bank 0's read path, which missed setup by 2.3 ps in run 008, so the flow now moves only the tree's two top levels and the banks' own buffers, 10 buffers, and feeds each bank's buffer from two levels above its leaf. In run 009 the partition's worst drop is 2.03 mV (0.289%) on VSS, at a buffer of the register tree, within its 0.5% share, and its timing passes sign-off.
 
-The top's M6 straps are 0.288 um wide on a 5.4 um pitch, its M7 straps 1.088 um wide on a 10.8 um pitch, and its M8 and M9 straps 1.6 um wide on a 4 um pitch, a strap of each rail every 4 um. In the top's drop analysis the largest currents below M8 flow through the M6 to M7 vias of one M6 strap across the middle of each partition (up to 2.9 mA a via), so each partition's current appears to enter at its middle rather than spread over its M5 pins. Up to run 010 the configuration held every M9 strap at the supply along its whole length, and the top's drop read 2.23% on VDD and 2.33% on VSS. Fed at the bump points instead, run 010's grid (M7 0.544 um wide, M8 and M9 on an 8 um pitch) read 2.52% and 2.62%, above the 2.5% share, and halving the sheet resistance of one layer at a time in that analysis took the VDD drop from 17.65 mV down by 1.30 mV for M6, 0.80 mV for M7, 0.43 mV for M8 and 0.75 mV for M9. The M6 straps are kept, since M6 carries most of the band's horizontal routing, and the grid doubles the metal of M7, M8 and M9 instead. M8 and M9 are denser rather than wider, because pdngen allows at most 2 um on them.
+The top's M6 straps are 0.288 um wide on a 5.4 um pitch, its M7 straps 0.544 um wide on a 5.4 um pitch, and its M8 and M9 straps 1.6 um wide on a 4 um pitch, a strap of each rail every 4 um. In the top's drop analysis the largest currents below M8 flow through the M6 to M7 vias of one M6 strap across the middle of each partition (up to 2.9 mA a via), so each partition's current appears to enter at its middle rather than spread over its M5 pins. Up to run 010 the configuration held every M9 strap at the supply along its whole length, and the top's drop read 2.23% on VDD and 2.33% on VSS. Fed at the bump points instead, run 010's grid (M7 0.544 um wide, M8 and M9 on an 8 um pitch) read 2.52% and 2.62%, above the 2.5% share, and halving the sheet resistance of one layer at a time in that analysis took the VDD drop from 17.65 mV down by 1.30 mV for M6, 0.80 mV for M7, 0.43 mV for M8 and 0.75 mV for M9. The M6 straps are kept, since M6 carries most of the band's horizontal routing, and the grid doubles the metal of M7, M8 and M9 instead, each by halving its pitch. The straps keep their widths, because the DRC deck allows at most 0.64 um of M7 width (rule M7.W.2, which a trial with 1.088 um M7 straps broke 64 times) and pdngen at most 2 um on M8 and M9.
 
 The SRAMs of the block count 4 x 8 + 25 = 57 mW. The partition is fed at its M5 pins everywhere, and in runs 009 and 010 used 2.03 mV of its 3.5 mV share. The top carries the whole block's current from the bumps to the partitions' pins: 251.8 mW at TT in run 010's workload run on the final netlists (about 48 mW for each partition, SRAMs included, and 25 mW for the top's SRAMs), which is the power that the drop analysis of both levels uses.

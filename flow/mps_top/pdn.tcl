@@ -14,7 +14,7 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 
 # M6 and M7 straps over the band and the partitions
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 1.088 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
 
 # M8 and M9 mesh under the bumps, M9 as the supply pins
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 4.0 -offset 1.0
