@@ -69,7 +69,12 @@ You need the tools of this machine: the sign-off command `signoff`, OpenROAD-flo
 | `make signoff` | builds both levels from the sources to GDS (`make -j2`, so that the top is built while the partition routes; 8 threads a run by default, `NUM_CORES` sets it), runs `signoff run` on the partition and then the top, then the project's own checks, and ends with one `VERDICT` line an item (`SIGNOFF_RECORD=1` adds `--record`) |
 | `make mps_part-STAGE`, `make mps_top-STAGE` | one level through a stage: `synth`, `floorplan`, `gp` (pinned to 4 threads), `place`, `cts`, `grt` (global route), `route` (detailed route), `final` (GDS), `eco`; a stage reruns when the content of its inputs changes. The `eco` stage times the routed level on its extracted wires and repairs setup only by threshold-voltage swaps in place, chosen in an OpenROAD session of their own and made with plain swaps, and it fails if any routed net lost its wires; `ECO_REROUTE=1` repairs setup and hold with new cells and routes the level again |
 | `make mps_part-abstract`, `make mps_part-abstract_grt` | the partition's LEF (obstructing its whole outline on M1 to M5, so that both LEFs are the same) and its slow, typical and fast Liberty views, one OpenROAD session a corner, from its SDC without `set_driving_cell`: from its ECO database (the top's ECO stage, GDS and checks read these), or from its global-route database (the top is placed, clocked and routed on these, beside the partition's detailed routing) |
-| `make scan-sim-mps_part`, `make scan-sim-mps_top` | scan shift simulation through every chain of a level's final netlist (Verilator) |
+| `make release` | `make signoff`, then `signoff run signoff/NAME.toml --release` on each level into `build/release/NAME`, then `make handoff`, ending with one `RELEASE` line an item (`RELEASE_RUN` names the run) |
+| `make handoff` | the hand-off views of the signed-off databases into `build/handoff/`: GDS of both levels (the top's with the partition's layout), netlists with and without physical-only cells, SPEF at SS, TT and FF and per partition copy, SDC per mode, LEF and Liberty of both levels, and `MANIFEST.txt` with the run and commit; it stops when a database or report is missing or differs from the one sign-off judged (`make handoff-test-missing` shows it) |
+| `make picture-gds` | the layout picture of the routed top from its merged GDS, partitions included, with a 640 x 640 copy |
+| `python3 scripts/handover_tables.py --run NAME` | the hand-over tables of a run (port budgets, flat timing excerpt, taps, insertion, skew, hold-buffer share, H-tree) from `build/reports` and `build/signoff` |
+| `make scan-sim-mps_part`, `make scan-sim-mps_top` | scan shift simulation through every chain of a level's final netlist (Verilator); the top's trace also checks the chain order |
+| `make check-function-mps_part`, `make check-function-mps_top` | every cell whose output reaches no output port and no macro input, scan connections left out (`scripts/function_cone.tcl`) |
 | `make check-targets-mps_part`, `make check-targets-mps_top` | SLVT share, hold-buffer share and utilization of a level, and the top's channel widths |
 | `make clock-report-mps_part`, `make clock-report-mps_top` | tap arrivals, insertion delay and skew across both levels at SS and FF |
 | `make flat-sta` | flat timing of both final netlists with each copy's parasitics (OpenSTA), setup at SS, hold at SS and FF, and the partition's port budgets in all four placements |
@@ -89,5 +94,5 @@ You need the tools of this machine: the sign-off command `signoff`, OpenROAD-flo
 | `constraints/` | one SDC per level, modes `func` and `shift` |
 | `flow/` | ORFS configurations and hooks of both levels, the H-tree script |
 | `signoff/` | sign-off configurations; `*.limits.toml` are the specification's limits |
-| `doc/` | the plan, the interface, the review table |
+| `doc/` | the plan (*Cleome-MPS design*), the interface, the integration notes and the review table |
 | `runs/` | run records and the layout picture |
