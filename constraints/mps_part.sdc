@@ -65,6 +65,16 @@ set_output_delay {*}$outside -max 600 [get_ports {cl_valid cl_data[*] cl_done}]
 set_input_delay {*}$outside -min -35 [get_ports scan_en]
 set_input_delay {*}$outside -max [dict get {func 300 shift 4500} $mode] [get_ports scan_en]
 set_input_delay {*}$outside -min -35 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -max 400 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max [dict get {func 400 shift 4500} $mode] [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -min 10 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -max 700 [get_ports {scan_out[*]}]
+
+# scan_in is read only in mode shift: in mode func scan_en is 0, which
+# deselects the SI pin of every scan flop, so no setup path from scan_in is
+# true there. The hold check stays. Proof on each final netlist, in the scan
+# trace of scripts/scan_sim_tb.py: the fan-out of every scan_in ends at SI
+# pins (or scan_out) through combinational cells only, and every scan
+# flop's SE is driven from scan_en through buffers only.
+if {$mode eq "func"} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}

@@ -65,6 +65,7 @@ step model_tests python3 -m pytest -q model/tests
 step cases_current python3 model/make_cases.py --check
 step reset_x scripts/reset_x.sh
 step handoff_missing make --no-print-directory handoff-test-missing
+step scan_proof scripts/scan_proof_test.sh
 
 # Testbench, coverage and mutants at the top, bench and coverage at the partition
 signoff_step signoff_top_bench signoff/mps_top.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/signoff_top_bench"

@@ -148,6 +148,22 @@ proc uncertainty_of {path mode} {
 set port_rows [port_rows $budget_file]
 lassign [uncertainty_of $budget_file func] hold_uncertainty setup_uncertainty
 
+# Inputs whose setup the partition's SDC declares false in mode func. Only
+# scan_in is known: its exception (scan_en at 0 deselects every SI) is
+# proved on each final netlist by the scan trace. The list is taken only if
+# the SDC still holds that exception, so that removing it brings back the
+# budget and the setup check here.
+set part_sdc [setting FLAT_PART_SDC constraints/mps_part.sdc]
+if {![file readable $part_sdc]} { give_up "missing input $part_sdc" }
+set stream [open $part_sdc]
+set sdc_text [read $stream]
+close $stream
+set setup_false_inputs {}
+if {[regexp {if \{\$mode eq "func"\} \{\s*set_false_path -setup -from \[get_ports \{scan_in\[\*\]\}\]\s*\}} $sdc_text]} {
+  lappend setup_false_inputs scan_in
+}
+puts "flat: inputs without setup in mode func by $part_sdc: [expr {[llength $setup_false_inputs] ? $setup_false_inputs : "none"}]"
+
 # Margin of every partition pin against its budget. The partition's own
 # timing starts an input delay, and ends an output delay, at the clock
 # arrival of a reference register near its registers' mean, and takes that
@@ -206,7 +222,7 @@ proc pin_arrival {copy pin side} {
 }
 
 proc budget_margins {corner side out} {
-  global copies port_rows hold_uncertainty setup_uncertainty
+  global copies port_rows hold_uncertainty setup_uncertainty setup_false_inputs
   set period [[sta::find_clock clk] period]
   set file [open $out w]
   foreach copy $copies {
@@ -225,6 +241,10 @@ proc budget_margins {corner side out} {
         continue
       }
       lassign $budget low high
+      if {$direction eq "input" && $side eq "max" && $group in $setup_false_inputs} {
+        puts $file [list $copy $port $group $direction $side "no setup" $budget]
+        continue
+      }
       set arrival [pin_arrival $copy $pin $side]
       if {$arrival eq "" || [string match held* $arrival] || $arrival eq "unused"} {
         puts $file [list $copy $port $group $direction $side [expr {$arrival eq "" ? "no arrival" : $arrival}] $budget]
@@ -380,6 +400,15 @@ proc time_corner {corner} {
   set_timing_derate -early 0.95 -net_delay
   set_timing_derate -late 1.05 -net_delay
 
+  # The partition's setup exceptions of mode func, at each copy's pins
+  foreach copy $::copies {
+    foreach group $::setup_false_inputs {
+      set pins [get_pins -quiet $copy/$group\[*\]]
+      if {![llength $pins]} { give_up "$copy has no pin $group" }
+      set_false_path -setup -through $pins
+    }
+  }
+
   # Report setup at SS and hold at both corners
   set checks [expr {$corner eq "SS" ? {setup max hold min} : {hold min}}]
   foreach {check side} $checks {
@@ -453,7 +482,7 @@ foreach copy [expr {[llength $rows] ? $copies : {}}] {
     dict set groups $group direction $direction
     dict set groups $group budget $budget
     if {![string is double -strict $margin]} {
-      if {[string match held* $margin] || $margin eq "unused"} {
+      if {[string match held* $margin] || $margin in {unused "no setup"}} {
         if {![dict exists $groups $group $side]} { dict set groups $group $side $margin }
         continue
       }

@@ -24,6 +24,7 @@ class Module:
         self.width = {}
         self.instances = []
         self.aliases = []
+        self.kind = "module"
 
 
 def read_models(path):
@@ -34,8 +35,11 @@ def read_models(path):
         match = re.match(r"\s*module\s+(\S+?)\s*\(", line)
         if match:
             module = Module(match.group(1))
+            module.kind = "cell"
             models[module.name] = module
             continue
+        if module is not None and re.match(r"\s*always\b", line):
+            module.kind = "sequential"
         match = re.match(r"\s*(input|output|inout)\s+(?:wire\s+|reg\s+)?(\[(\d+):(\d+)\]\s*)?([^\s;]+)\s*;", line)
         if match and module is not None:
             name = match.group(5)
@@ -328,6 +332,71 @@ def trace(level, part_chains):
     return chains, errors, len(flops)
 
 
+def scan_in_proof(level):
+    """Proof that no setup path from scan_in is true while scan_en is 0.
+
+    The partition's SDC declares setup from scan_in false in mode func. That
+    holds if (1) every load reached from a scan_in port through
+    combinational cells is the SI pin of a scan flop, a partition's scan_in
+    or a scan_out port, and (2) the SE pin of every scan flop, and the
+    scan_en pin of every partition, is driven from the scan_en port through
+    buffers only. The scan flop's next state is then D whenever scan_en is
+    0 (Liberty: next_state (!D * !SE) + (!D * !SI) + (SE * !SI) of IQN).
+    """
+    errors = []
+    ends = 0
+    for port in level.port_bits("scan_in"):
+        frontier = [level.find(port)]
+        seen = set()
+        while frontier:
+            key = frontier.pop()
+            if key in seen:
+                continue
+            seen.add(key)
+            output = level.outputs.get(key)
+            if output is not None and not output.startswith("scan_out["):
+                errors.append(f"{port} reaches output {output}")
+            for cell, name, pin in level.loads.get(key, []):
+                if SCAN_CELL.match(cell) and pin == "SI" or cell == "mps_part" and pin.startswith("scan_in["):
+                    ends += 1
+                    continue
+                model = level.models.get(cell)
+                if model is None or model.kind != "cell":
+                    kind = "unknown" if model is None else model.kind
+                    errors.append(f"{port} reaches {name}/{pin} of {kind} cell {cell}")
+                    continue
+                for out_pin in model.ports:
+                    if model.direction[out_pin] != "output":
+                        continue
+                    net = level.instance_net(name, out_pin)
+                    if net is not None:
+                        frontier.append(level.find(net))
+    enables = set()
+    frontier = [level.find("scan_en")]
+    seen = set()
+    while frontier:
+        key = frontier.pop()
+        if key in seen:
+            continue
+        seen.add(key)
+        for cell, name, pin in level.loads.get(key, []):
+            if SCAN_CELL.match(cell) and pin == "SE" or cell == "mps_part" and pin == "scan_en":
+                enables.add(name)
+            elif pin == "A" and PASS_CELL.match(cell):
+                net = level.instance_net(name, "Y")
+                if net is not None:
+                    frontier.append(level.find(net))
+    selected = [name for cell, name, pins in level.module.instances
+                if SCAN_CELL.match(cell) or cell == "mps_part"]
+    free = [name for name in selected if name not in enables]
+    if free:
+        errors.append(f"{len(free)} of {len(selected)} scan flops and partitions take SE from elsewhere than "
+                      f"scan_en through buffers, first {free[0]}")
+    if ends == 0:
+        errors.append("scan_in reaches no scan input")
+    return ends, len(selected) - len(free), errors
+
+
 def icg_model(name):
     return f"""module {name} (input CLK, input ENA, input SE, output GCLK);
   reg enable;
@@ -531,6 +600,10 @@ def main():
         part = netlists["mps_part"]
         part_level = Level(part, models)
         part_chains, part_errors, part_flops = trace(part_level, None)
+        ends, enabled, proof_errors = scan_in_proof(part_level)
+        print(f"proof mps_part: scan_in reaches {ends} scan inputs through combinational cells only, "
+              f"{enabled} scan flops take SE from scan_en: {'FAIL' if proof_errors else 'PASS'}", flush=True)
+        part_errors += [f"scan_in proof: {error}" for error in proof_errors]
         for chain, found in enumerate(part_chains):
             if found:
                 print(f"trace mps_part chain {chain}: {found[0]} stages, "
@@ -542,6 +615,11 @@ def main():
     level = Level(netlists[args.level], models)
     chains, level_errors, flops = trace(level, part_chains)
     errors += level_errors
+    ends, enabled, proof_errors = scan_in_proof(level)
+    print(f"proof {args.level}: scan_in reaches {ends} scan inputs through combinational cells only, "
+          f"{enabled} scan flops and partitions take SE from scan_en: {'FAIL' if proof_errors else 'PASS'}",
+          flush=True)
+    errors += [f"scan_in proof: {error}" for error in proof_errors]
     for chain, found in enumerate(chains):
         if found:
             print(f"trace {args.level} chain {chain}: {found[0]} stages ({', '.join(found[2])}), "

@@ -24,6 +24,11 @@ input_ns = [-0.035, 0.400]
 
 [[timing.port]]
 name = "scan_in*"
+modes = ["shift"]
+input_ns = [-0.035, 4.500]
+
+[[timing.port]]
+name = "scan_in*"
 input_ns = [-0.035, 0.400]
 
 [[timing.port]]
