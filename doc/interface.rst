@@ -56,7 +56,7 @@ Top-level ports
      - 8, 8
      - Scan chains
 
-In mode ``shift`` (``scan_en`` 1, 100 MHz) each of the eight chains shifts one bit a cycle. Chain i runs from ``scan_in[i]`` through chain i of ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3``, then through the top's own flops of chain i, to ``scan_out[i]``. Every scan flop passes its value on inverted (the flops' ``QN`` feeds the next ``SI``), and the chain lengths and polarities of a netlist are those that the scan shift simulation prints.
+In mode ``shift`` (``scan_en`` 1, 100 MHz) each of the eight chains shifts one bit a cycle. Chain i runs from ``scan_in[i]`` through chain i of ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3``, then through the top's own flops of chain i, to ``scan_out[i]``. Every scan flop passes its value on inverted (the flops' ``QN`` feeds the next ``SI``), and the chain lengths and polarities of a netlist are those that the scan shift simulation prints. ``scan_in`` is read only in mode ``shift``, so in mode ``func`` its hold is timed and its setup is not, at both levels (*Cleome-MPS design*, section Partition ports).
 
 Reset
 -----

@@ -222,7 +222,7 @@ There is one clock, ``clk``, and no asynchronous domain. Both modes run on the s
      - 10 ns (100 MHz)
      - 1
 
-Scan is full. Each partition has eight chains. Top chain i starts at ``scan_in[i]`` on the west edge, runs through chain i of ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3``, then through the top's own flops of chain i, and ends at ``scan_out[i]`` on the east edge. The RTL connects ``scan_in`` to ``u_part0``, each partition's ``scan_out`` to the next partition's ``scan_in``, and ``u_part3`` to ``scan_out``, so every partition scan input has the same driver in the RTL and in the netlist, and the flow inserts the top's flops only between ``u_part3`` and the ``scan_out`` ports, which sign-off names as inserted. The flow stitches the top's flops by location after global placement. It cuts them into eight horizontal stripes of equal count, one a chain from the south. Each chain leaves ``u_part3``'s ``scan_out`` pin on the band's south edge, runs west along the upper half of the stripe's flops west of that pin and back east along the lower half, then east through the stripe's flops east of the pin, and ends at a port buffer beside ``scan_out[i]``. The hops between partitions follow the delay line and join neighbours. The hop from ``scan_in`` crosses about 130 um of the band to ``u_part0``'s scan pins, and the partition's ``scan_in`` input budget holds it, as it holds ``dl_in``. A chain holds four partition chains of equal length, within one flop, and an eighth of the top's flops, within one, so the eight chains differ by at most five flops. With about 42,000 flops in the block, a chain holds about 5,300 flops and a load takes about 53 us in mode ``shift``.
+Scan is full. Each partition has eight chains. Top chain i starts at ``scan_in[i]`` on the west edge, runs through chain i of ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3``, then through the top's own flops of chain i, and ends at ``scan_out[i]`` on the east edge. The RTL connects ``scan_in`` to ``u_part0``, each partition's ``scan_out`` to the next partition's ``scan_in``, and ``u_part3`` to ``scan_out``, so every partition scan input has the same driver in the RTL and in the netlist, and the flow inserts the top's flops only between ``u_part3`` and the ``scan_out`` ports, which sign-off names as inserted. The flow stitches the top's flops by location after global placement. It cuts them into eight horizontal stripes of equal count, one a chain from the south. Each chain leaves ``u_part3``'s ``scan_out`` pin on the band's south edge, runs west along the upper half of the stripe's flops west of that pin and back east along the lower half, then east through the stripe's flops east of the pin, and ends at a port buffer beside ``scan_out[i]``. The hops between partitions follow the delay line and join neighbours. The hop from ``scan_in`` crosses about 130 um of the band to ``u_part0``'s scan pins; its hold is the partition's ``scan_in`` budget, and its setup counts only in mode ``shift`` (see Partition ports). A chain holds four partition chains of equal length, within one flop, and an eighth of the top's flops, within one, so the eight chains differ by at most five flops. With about 42,000 flops in the block, a chain holds about 5,300 flops and a load takes about 53 us in mode ``shift``.
 
 Each lane is clock-gated. Its gate is enabled while a chip is at the lane's tap or still being integrated, and during reset, and its test enable is ``scan_en``. Lanes that hold no job are therefore stopped. The delay-line stages are never gated, because a gated stage could not take the first chip of a job from the stage before it. The collector, energy unit, banks and lists run ungated.
 
@@ -475,8 +475,13 @@ Each partition port is registered at the boundary. The inside of an input is the
      - -35 ps
      -
      -
-   * - ``dl_in_sample``, ``dl_in_tag``, ``scan_in``
+   * - ``dl_in_sample``, ``dl_in_tag``
      - 400 ps
+     - -35 ps
+     -
+     -
+   * - ``scan_in``
+     - no setup (``func``), 4,500 ps (``shift``)
      - -35 ps
      -
      -
@@ -504,8 +509,8 @@ Each partition port is registered at the boundary. The inside of an input is the
 The outside of an input is the launching register's clock-to-output, the wire, and up to 46 ps of clock difference (31 ps of OCV and 15 ps of tap mismatch, or the match between the top's tree and the taps):
 
 - ``dl_in``: 115 ps + 70 ps for the 100 um hop + 46 ps = 231 ps, within 400 ps. The replay into ``u_part0`` starts beside its pins.
-- ``scan_in`` of ``u_part1`` to ``u_part3``: the previous partition's last scan flop, 115 ps + up to 122 ps for the hop of at most 174 um along the band's north edge + 46 ps = 283 ps, within 400 ps.
-- ``scan_in`` of ``u_part0``: the top's ``scan_in`` port, whose budget is 470 ps in mode ``func`` and 4,000 ps in mode ``shift``. With 20 ps for the input buffer, 91 ps for the hop of about 130 um from the west edge and 46 ps, that is 627 ps, which the 400 ps budget does not hold (4,157 ps in mode ``shift``). Note that ``scan_in`` is read only while ``scan_en`` is 1, but its setup is timed in mode ``func`` too, in the partition and in flat timing. A budget of 650 ps was tried (run 011's trial of the partition): the partition's hold repair then stopped against setup at SS, and hold missed by 9.7 ps at FF on ``scan_in[1]``, because the first flop of each partition chain is a lane flop clocked up to 34 ps after the mean at FF and needs about 80 ps of delay there. The budgets therefore stay as they are, and flat timing's budget check fails at ``u_part0``'s ``scan_in`` (see *Cleome-MPS design review*, U1). The fix that remains is to time ``scan_in`` for setup only in mode ``shift``, at both levels and in flat timing, with the proof that ``scan_en`` at 0 deselects every ``SI``.
+- ``scan_in`` of ``u_part1`` to ``u_part3``: the previous partition's last scan flop, 115 ps + up to 122 ps for the hop of at most 174 um along the band's north edge + 46 ps = 283 ps, within 400 ps, which no longer binds (see ``u_part0``).
+- ``scan_in`` of ``u_part0``: the top's ``scan_in`` port, whose budget is 470 ps in mode ``func`` and 4,000 ps in mode ``shift``. With 20 ps for the input buffer, 91 ps for the hop of about 130 um from the west edge and 46 ps, that is 627 ps in mode ``func`` and 4,157 ps in mode ``shift``. ``scan_in`` is read only while ``scan_en`` is 1: in mode ``func`` ``scan_en`` is 0, which deselects the ``SI`` pin of every scan flop (the flop's next state is its ``D``), so the partition's SDC declares setup from ``scan_in`` false in mode ``func`` and keeps its hold check; in mode ``shift`` the budget is 4,500 ps, which holds 4,157 ps. The exception rests on a proof that the scan trace makes on each final netlist: the fan-out of every ``scan_in`` ends at ``SI`` pins (or at ``scan_out``) through combinational cells only, and every scan flop takes ``SE`` from ``scan_en`` through buffers only. Flat timing applies the same exception at each copy's ``scan_in`` and leaves those pins' setup budget out. The partition's timing view of mode ``func`` therefore has only a hold arc on ``scan_in``, so the top times no setup into ``scan_in`` of any copy, in either mode; in mode ``shift`` the partition's own sign-off times the inside against 4,500 ps and the outside is the top's port budget or one partition's last scan flop and a hop, a few hundred ps of a 10 ns period. A budget of 650 ps in mode ``func`` was tried before (run 011's trial of the partition): the partition's hold repair then stopped against setup at SS and hold missed by 9.7 ps at FF on ``scan_in[1]``, because the first flop of each partition chain is a lane flop clocked up to 34 ps after the mean at FF and needs about 80 ps of delay there; with no setup from ``scan_in`` the hold repair is free to add it (*Cleome-MPS design review*, U1).
 - ``cg_``, ``cl_cmd``: 115 ps + 30 ps + 46 ps = 191 ps, within 300 ps. Each generator and the reader sit beside their partition's pins.
 - ``rst_n``: 115 ps + 100 ps of buffered fan-out to four partitions + 46 ps = 261 ps, within 400 ps.
 - Minimum: 40 ps of clock-to-output at FF less 46 ps is -6 ps, which the -35 ps budget covers with 29 ps to spare.

@@ -103,7 +103,7 @@ def partition_budget(rows, group, key, path):
 
 # Flat timing
 PATH_LINE = re.compile(r"^(\S+) \((\S+)\) (\S+) \((\S+)\)\s+(-?\d+\.\d+)$")
-MARGIN = r"(-?\d+\.\d+ \S+|held [01]|unused|-)"
+MARGIN = r"(-?\d+\.\d+ \S+|held [01]|unused|no setup|-)"
 BUDGET_ROW = re.compile(rf"^  (\S+)\s+(input|output)\s+(-?\d+\.\.-?\d+)\s+{MARGIN}\s+{MARGIN}\s*$")
 
 
