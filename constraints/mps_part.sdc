@@ -67,14 +67,17 @@ set_input_delay {*}$outside -max [dict get {func 300 shift 4500} $mode] [get_por
 set_input_delay {*}$outside -min -35 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -max [dict get {func 400 shift 4500} $mode] [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -min 10 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -max 700 [get_ports {scan_out[*]}]
+# Leave the next copy's scan_in its 4,500 ps in mode shift, after a hop of
+# up to 122 ps and 46 ps of clock difference
+set_output_delay {*}$outside -max [dict get {func 700 shift 5700} $mode] [get_ports {scan_out[*]}]
 
-# scan_in is read only in mode shift: in mode func scan_en is 0, which
-# deselects the SI pin of every scan flop, so no setup path from scan_in is
-# true there. The hold check stays. Proof on each final netlist, in the scan
-# trace of scripts/scan_sim_tb.py: the fan-out of every scan_in ends at SI
-# pins (or scan_out) through combinational cells only, and every scan
-# flop's SE is driven from scan_en through buffers only.
+# Time scan_in for hold only in mode func
 if {$mode eq "func"} {
+  # scan_in is read only in mode shift. In mode func scan_en is 0, which
+  # deselects the SI pin of every scan flop, so no setup path from scan_in
+  # is true. The scan trace of scripts/scan_sim_tb.py proves it on each
+  # final netlist: the fan-out of every scan_in ends at SI pins (or
+  # scan_out) through combinational cells only, and every scan flop takes
+  # SE from scan_en through buffers only.
   set_false_path -setup -from [get_ports {scan_in[*]}]
 }

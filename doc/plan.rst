@@ -495,10 +495,15 @@ Each partition port is registered at the boundary. The inside of an input is the
      - -35 ps
      -
      -
-   * - ``dl_out_sample``, ``dl_out_tag``, ``scan_out``
+   * - ``dl_out_sample``, ``dl_out_tag``
      -
      -
      - 700 ps
+     - 10 ps
+   * - ``scan_out``
+     -
+     -
+     - 700 ps (``func``), 5,700 ps (``shift``)
      - 10 ps
    * - ``cl_valid``, ``cl_data``, ``cl_done``
      -
@@ -510,7 +515,7 @@ The outside of an input is the launching register's clock-to-output, the wire, a
 
 - ``dl_in``: 115 ps + 70 ps for the 100 um hop + 46 ps = 231 ps, within 400 ps. The replay into ``u_part0`` starts beside its pins.
 - ``scan_in`` of ``u_part1`` to ``u_part3``: the previous partition's last scan flop, 115 ps + up to 122 ps for the hop of at most 174 um along the band's north edge + 46 ps = 283 ps, within 400 ps, which no longer binds (see ``u_part0``).
-- ``scan_in`` of ``u_part0``: the top's ``scan_in`` port, whose budget is 470 ps in mode ``func`` and 4,000 ps in mode ``shift``. With 20 ps for the input buffer, 91 ps for the hop of about 130 um from the west edge and 46 ps, that is 627 ps in mode ``func`` and 4,157 ps in mode ``shift``. ``scan_in`` is read only while ``scan_en`` is 1: in mode ``func`` ``scan_en`` is 0, which deselects the ``SI`` pin of every scan flop (the flop's next state is its ``D``), so the partition's SDC declares setup from ``scan_in`` false in mode ``func`` and keeps its hold check; in mode ``shift`` the budget is 4,500 ps, which holds 4,157 ps. The exception rests on a proof that the scan trace makes on each final netlist: the fan-out of every ``scan_in`` ends at ``SI`` pins (or at ``scan_out``) through combinational cells only, and every scan flop takes ``SE`` from ``scan_en`` through buffers only. Flat timing applies the same exception at each copy's ``scan_in`` and leaves those pins' setup budget out. The partition's timing view of mode ``func`` therefore has only a hold arc on ``scan_in``, so the top times no setup into ``scan_in`` of any copy, in either mode; in mode ``shift`` the partition's own sign-off times the inside against 4,500 ps and the outside is the top's port budget or one partition's last scan flop and a hop, a few hundred ps of a 10 ns period. A budget of 650 ps in mode ``func`` was tried before (run 011's trial of the partition): the partition's hold repair then stopped against setup at SS and hold missed by 9.7 ps at FF on ``scan_in[1]``, because the first flop of each partition chain is a lane flop clocked up to 34 ps after the mean at FF and needs about 80 ps of delay there; with no setup from ``scan_in`` the hold repair is free to add it (*Cleome-MPS design review*, U1).
+- ``scan_in`` of ``u_part0``: the top's ``scan_in`` port, whose budget is 470 ps in mode ``func`` and 4,000 ps in mode ``shift``. With 20 ps for the input buffer, 91 ps for the hop of about 130 um from the west edge and 46 ps, that is 627 ps in mode ``func`` and 4,157 ps in mode ``shift``. ``scan_in`` is read only while ``scan_en`` is 1: in mode ``func`` ``scan_en`` is 0, which deselects the ``SI`` pin of every scan flop (the flop's next state is its ``D``), so the partition's SDC declares setup from ``scan_in`` false in mode ``func`` and keeps its hold check; in mode ``shift`` the budget is 4,500 ps, which holds 4,157 ps. The exception rests on a proof that the scan trace makes on each final netlist: the fan-out of every ``scan_in`` ends at ``SI`` pins (or at ``scan_out``) through combinational cells only, and every scan flop takes ``SE`` from ``scan_en`` through buffers only. Flat timing applies the same exception at each copy's ``scan_in`` in mode ``func`` only and leaves those pins' setup budget out there. It times mode ``shift`` as well, setup at SS and hold at FF, with every partition pin held to its budget of that mode. In mode ``shift`` ``scan_out`` has an output budget of 5,700 ps, so that the sending copy keeps at most 10,000 - 30 - 5,700 = 4,270 ps inside, and the receiver's outside of 4,270 + 122 + 46 = 4,438 ps stays within its 4,500 ps. The partition's timing view of mode ``func`` therefore has only a hold arc on ``scan_in``, so the top's own timing has no setup into ``scan_in`` of any copy, in either mode. The partition's sign-off times the inside against 4,500 ps in mode ``shift``, and flat timing times the whole path from the top's port or the previous copy's last scan flop. A budget of 650 ps in mode ``func`` was tried before (run 011's trial of the partition): the partition's hold repair then stopped against setup at SS and hold missed by 9.7 ps at FF on ``scan_in[1]``, because the first flop of each partition chain is a lane flop clocked up to 34 ps after the mean at FF and needs about 80 ps of delay there; with no setup from ``scan_in`` the hold repair is free to add it (*Cleome-MPS design review*, U1).
 - ``cg_``, ``cl_cmd``: 115 ps + 30 ps + 46 ps = 191 ps, within 300 ps. Each generator and the reader sit beside their partition's pins.
 - ``rst_n``: 115 ps + 100 ps of buffered fan-out to four partitions + 46 ps = 261 ps, within 400 ps.
 - Minimum: 40 ps of clock-to-output at FF less 46 ps is -6 ps, which the -35 ps budget covers with 29 ps to spare.

@@ -1,6 +1,7 @@
 # Flat timing of mps_top and its partitions
 
 set corners {SS FF}
+set modes {func shift}
 set copies {u_part0 u_part1 u_part2 u_part3}
 set lib_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
 set lib_families {AO_VT_CORNER_nldm_211120.lib.gz INVBUF_VT_CORNER_nldm_220122.lib.gz
@@ -146,7 +147,6 @@ proc uncertainty_of {path mode} {
 }
 
 set port_rows [port_rows $budget_file]
-lassign [uncertainty_of $budget_file func] hold_uncertainty setup_uncertainty
 
 # Inputs whose setup the partition's SDC declares false in mode func. Only
 # scan_in is known: its exception (scan_en at 0 deselects every SI) is
@@ -159,7 +159,7 @@ set stream [open $part_sdc]
 set sdc_text [read $stream]
 close $stream
 set setup_false_inputs {}
-if {[regexp {if \{\$mode eq "func"\} \{\s*set_false_path -setup -from \[get_ports \{scan_in\[\*\]\}\]\s*\}} $sdc_text]} {
+if {[regexp {if \{\$mode eq "func"\} \{\s*(#[^\n]*\n\s*)*set_false_path -setup -from \[get_ports \{scan_in\[\*\]\}\]\s*\}} $sdc_text]} {
   lappend setup_false_inputs scan_in
 }
 puts "flat: inputs without setup in mode func by $part_sdc: [expr {[llength $setup_false_inputs] ? $setup_false_inputs : "none"}]"
@@ -221,27 +221,29 @@ proc pin_arrival {copy pin side} {
   return ""
 }
 
-proc budget_margins {corner side out} {
-  global copies port_rows hold_uncertainty setup_uncertainty setup_false_inputs
+proc budget_margins {corner mode side out} {
+  global copies port_rows budget_file setup_false_inputs
+  lassign [uncertainty_of $budget_file $mode] hold_uncertainty setup_uncertainty
   set period [[sta::find_clock clk] period]
+  set label [expr {$mode eq "func" ? "budgets" : "budgets $mode"}]
   set file [open $out w]
   foreach copy $copies {
     lassign [copy_clock_arrival $copy] early late count
     set mean [expr {$side eq "max" ? $late : $early}]
-    puts "budgets: $copy clock arrival at $count registers, mean early [ps $early] ps, late [ps $late] ps at $corner"
+    puts "$label: $copy clock arrival at $count registers, mean early [ps $early] ps, late [ps $late] ps at $corner"
     foreach pin [get_pins $copy/*] {
       set port [$pin port_name]
       if {$port eq "clk"} continue
       set direction [get_property $pin direction]
       set group [regsub {\[\d+\]$} $port ""]
       set key [expr {$direction eq "input" ? "input_ns" : "output_ns"}]
-      set budget [budget_of $port_rows $port $key func]
+      set budget [budget_of $port_rows $port $key $mode]
       if {![llength $budget]} {
         puts $file [list $copy $port $group $direction $side "no budget" {}]
         continue
       }
       lassign $budget low high
-      if {$direction eq "input" && $side eq "max" && $group in $setup_false_inputs} {
+      if {$mode eq "func" && $direction eq "input" && $side eq "max" && $group in $setup_false_inputs} {
         puts $file [list $copy $port $group $direction $side "no setup" $budget]
         continue
       }
@@ -303,15 +305,16 @@ proc top_spef_copy {corner} {
   return $copy
 }
 
-# One corner in this process
-proc time_corner {corner} {
+# One corner and mode in this process
+proc time_corner {corner mode} {
   global lib_dir lib_families macros part_netlist top_netlist copies no_parasitics part_spef top_spef work
   set failures {}
+  set tag [expr {$mode eq "func" ? $corner : "$mode $corner"}]
   sta::set_thread_count 1
   suppress_msg 1212
 
   # Read the corner's libraries
-  puts "flat $corner: reading libraries"
+  puts "flat $tag: reading libraries"
   foreach vt {LVT RVT} {
     foreach family $lib_families {
       set path $lib_dir/asap7sc7p5t_[string map [list VT $vt CORNER $corner] $family]
@@ -322,7 +325,7 @@ proc time_corner {corner} {
   foreach macro $macros { read_liberty $lib_dir/$macro.lib }
 
   # Link the top over its partitions
-  puts "flat $corner: reading $part_netlist and $top_netlist"
+  puts "flat $tag: reading $part_netlist and $top_netlist"
   read_verilog $part_netlist
   read_verilog $top_netlist
   if {![link_design mps_top]} { give_up "mps_top does not link" }
@@ -336,12 +339,12 @@ proc time_corner {corner} {
   # first: OpenSTA joins a copy's nets to the top's nets at its pins only in
   # that order, and a top SPEF read later replaces the copy's share.
   if {$no_parasitics} {
-    puts "flat $corner: no parasitics read (FLAT_NO_PARASITICS)"
+    puts "flat $tag: no parasitics read (FLAT_NO_PARASITICS)"
   } else {
     set reads [list [top_spef_copy $corner] ""]
     foreach copy $copies { lappend reads $part_spef($corner) $copy }
     foreach {spef path} $reads {
-      puts "flat $corner: reading $spef[expr {$path eq "" ? "" : " into $path"}]"
+      puts "flat $tag: reading $spef[expr {$path eq "" ? "" : " into $path"}]"
       set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
       sta::set_path_divider $divider
       if {$path eq ""} { read_spef $spef } else { read_spef -path $path $spef }
@@ -352,7 +355,7 @@ proc time_corner {corner} {
         || ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
       give_up "report_parasitic_annotation could not be read"
     }
-    puts "flat $corner: $missing drivers without parasitics, $partial partly without, before loads are counted"
+    puts "flat $tag: $missing drivers without parasitics, $partial partly without, before loads are counted"
 
     # Count only drivers of loaded nets, as parasitics are extracted for wires
     # that reach a load: dummy clock loads and unused inputs drive none.
@@ -382,14 +385,14 @@ proc time_corner {corner} {
       if {$loads == 0} { incr unloaded; continue }
       lappend listed "$section $name"
     }
-    puts "flat $corner: [llength $listed] loaded drivers without full parasitics, $unloaded drivers with no load left out"
+    puts "flat $tag: [llength $listed] loaded drivers without full parasitics, $unloaded drivers with no load left out"
     foreach entry [lrange $listed 0 19] { puts "  $entry" }
     if {[llength $listed] > 0} { lappend failures "[llength $listed] loaded drivers without full parasitics" }
   }
 
   # Constrain mode func with propagated clocks and 5% OCV
-  puts "flat $corner: reading constraints/mps_top.sdc in mode func"
-  set ::env(SIGNOFF_MODE) func
+  puts "flat $tag: reading constraints/mps_top.sdc in mode $mode"
+  set ::env(SIGNOFF_MODE) $mode
   set ::env(SCAN_EN_FREE) 0
   set ::env(FLOW_PORT_HOLD_MARGIN) 0
   set ::clock_tree_built 1
@@ -401,7 +404,7 @@ proc time_corner {corner} {
   set_timing_derate -late 1.05 -net_delay
 
   # The partition's setup exceptions of mode func, at each copy's pins
-  foreach copy $::copies {
+  foreach copy [expr {$mode eq "func" ? $::copies : {}}] {
     foreach group $::setup_false_inputs {
       set pins [get_pins -quiet $copy/$group\[*\]]
       if {![llength $pins]} { give_up "$copy has no pin $group" }
@@ -415,97 +418,106 @@ proc time_corner {corner} {
     set worst [sta::worst_slack_cmd $side]
     set total [sta::total_negative_slack_cmd $side]
     set failing [sta::endpoint_violation_count $side]
-    puts "\nflat $corner: $check, 10 worst paths"
+    puts "\nflat $tag: $check, 10 worst paths"
     report_checks -path_delay $side -group_path_count 10 -format summary
     if {$worst > 1e-6} { give_up "no constrained $check path" }
     set verdict [expr {$worst >= 0 ? "PASS" : "FAIL"}]
-    puts [format "check %-5s %s  worst %s ps  total %s ps  failing endpoints %d  %s" \
-      $check $corner [ps $worst] [ps $total] $failing $verdict]
-    if {$verdict ne "PASS"} { lappend failures "$check at $corner" }
+    puts [format "%scheck %-5s %s  worst %s ps  total %s ps  failing endpoints %d  %s" \
+      [expr {$mode eq "func" ? "" : "$mode "}] $check $corner [ps $worst] [ps $total] $failing $verdict]
+    if {$verdict ne "PASS"} { lappend failures "$check at $tag" }
   }
 
   # Measure the partition pins, latest at SS and earliest at FF
   set side [expr {$corner eq "SS" ? "max" : "min"}]
-  puts "\nflat $corner: measuring partition pins against $::budget_file ($side bound)"
-  budget_margins $corner $side $work/budget_$corner.txt
+  puts "\nflat $tag: measuring partition pins against $::budget_file ($side bound)"
+  budget_margins $corner $mode $side $work/budget_${mode}_$corner.txt
 
-  if {[llength $failures]} { puts "FLAT $corner FAIL: [join $failures {, }]"; exit 1 }
-  puts "FLAT $corner PASS"
+  if {[llength $failures]} { puts "FLAT $tag FAIL: [join $failures {, }]"; exit 1 }
+  puts "FLAT $tag PASS"
 }
 
-# Run one corner only, as the loop below asks each process to
+# Run one corner and mode only, as the loop below asks each process to
 if {[setting FLAT_CORNER ""] ne ""} {
-  time_corner $::env(FLAT_CORNER)
+  time_corner $::env(FLAT_CORNER) [setting FLAT_MODE func]
   exit 0
 }
 
-# Time each corner in a process of its own
+# Time each mode and corner in a process of its own
 file mkdir $work
 set failures {}
-foreach corner $corners {
-  file delete $work/budget_$corner.txt
-  set ::env(FLAT_CORNER) $corner
-  set log [open $work/flat_$corner.log w]
-  set started [clock seconds]
-  set child [open "|[list [info nameofexecutable] -no_init -exit [info script]] 2>@1" r]
-  set last ""
-  while {[gets $child line] >= 0} {
-    puts $line
-    puts $log $line
-    set last $line
+foreach mode $modes {
+  foreach corner $corners {
+    set tag [expr {$mode eq "func" ? $corner : "$mode $corner"}]
+    set name [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+    file delete $work/budget_${mode}_$corner.txt
+    set ::env(FLAT_CORNER) $corner
+    set ::env(FLAT_MODE) $mode
+    set log [open $work/flat_$name.log w]
+    set started [clock seconds]
+    set child [open "|[list [info nameofexecutable] -no_init -exit [info script]] 2>@1" r]
+    set last ""
+    while {[gets $child line] >= 0} {
+      puts $line
+      puts $log $line
+      set last $line
+    }
+    if {[catch {close $child}] || $last ne "FLAT $tag PASS"} {
+      set reason [expr {[regexp {^FLAT .* FAIL: (.*)$} $last -> reason] ? $reason : "$tag did not finish"}]
+      if {$reason ni $failures} { lappend failures $reason }
+    }
+    close $log
+    puts "flat $tag: [expr {[clock seconds] - $started}] s, log $work/flat_$name.log"
   }
-  if {[catch {close $child}] || $last ne "FLAT $corner PASS"} {
-    set reason [expr {[regexp {^FLAT \S+ FAIL: (.*)$} $last -> reason] ? $reason : "$corner did not finish"}]
-    if {$reason ni $failures} { lappend failures $reason }
-  }
-  close $log
-  puts "flat $corner: [expr {[clock seconds] - $started}] s, log $work/flat_$corner.log"
 }
-unset ::env(FLAT_CORNER)
+unset ::env(FLAT_CORNER) ::env(FLAT_MODE)
 
-# Combine the budget margins of both corners by copy and port group
-set rows {}
-foreach corner $corners {
-  if {![file readable $work/budget_$corner.txt]} { lappend failures "no budget margins from $corner"; continue }
-  set file [open $work/budget_$corner.txt]
-  while {[gets $file line] >= 0} { lappend rows $line }
-  close $file
-}
-foreach copy [expr {[llength $rows] ? $copies : {}}] {
-  puts "\nbudgets of $copy (margin in ps, worst pin)"
-  puts [format "  %-15s %-6s %-12s %-26s %-26s" group dir "budget ps" "max at SS" "min at FF"]
-  set copy_failures 0
-  set groups {}
-  foreach row $rows {
-    lassign $row row_copy port group direction side margin budget
-    if {$row_copy ne $copy} continue
-    dict set groups $group direction $direction
-    dict set groups $group budget $budget
-    if {![string is double -strict $margin]} {
-      if {[string match held* $margin] || $margin in {unused "no setup"}} {
-        if {![dict exists $groups $group $side]} { dict set groups $group $side $margin }
+# Combine the budget margins of both corners by mode, copy and port group
+foreach mode $modes {
+  set label [expr {$mode eq "func" ? "budgets" : "$mode budgets"}]
+  set rows {}
+  foreach corner $corners {
+    set path $work/budget_${mode}_$corner.txt
+    if {![file readable $path]} { lappend failures "no budget margins from $mode at $corner"; continue }
+    set file [open $path]
+    while {[gets $file line] >= 0} { lappend rows $line }
+    close $file
+  }
+  foreach copy [expr {[llength $rows] ? $copies : {}}] {
+    puts "\n$label of $copy (margin in ps, worst pin)"
+    puts [format "  %-15s %-6s %-12s %-26s %-26s" group dir "budget ps" "max at SS" "min at FF"]
+    set copy_failures 0
+    set groups {}
+    foreach row $rows {
+      lassign $row row_copy port group direction side margin budget
+      if {$row_copy ne $copy} continue
+      dict set groups $group direction $direction
+      dict set groups $group budget $budget
+      if {![string is double -strict $margin]} {
+        if {[string match held* $margin] || $margin in {unused "no setup"}} {
+          if {![dict exists $groups $group $side]} { dict set groups $group $side $margin }
+          continue
+        }
+        dict set groups $group $side "$margin $port"
+        incr copy_failures
         continue
       }
-      dict set groups $group $side "$margin $port"
-      incr copy_failures
-      continue
+      set worst [expr {[dict exists $groups $group $side,margin] ? [dict get $groups $group $side,margin] : ""}]
+      if {$worst eq "" || $margin < $worst} {
+        dict set groups $group $side,margin $margin
+        dict set groups $group $side "[ps $margin] $port"
+      }
+      if {$margin < 0} { incr copy_failures }
     }
-    set worst [expr {[dict exists $groups $group $side,margin] ? [dict get $groups $group $side,margin] : ""}]
-    if {$worst eq "" || $margin < $worst} {
-      dict set groups $group $side,margin $margin
-      dict set groups $group $side "[ps $margin] $port"
+    foreach group [lsort [dict keys $groups]] {
+      set fields [dict get $groups $group]
+      set budget [lmap bound [dict get $fields budget] { format %.0f [expr {$bound * 1e3}] }]
+      set max [expr {[dict exists $fields max] ? [dict get $fields max] : "-"}]
+      set min [expr {[dict exists $fields min] ? [dict get $fields min] : "-"}]
+      puts [format "  %-15s %-6s %-12s %-26s %-26s" $group [dict get $fields direction] [join $budget ..] $max $min]
     }
-    if {$margin < 0} { incr copy_failures }
+    puts "$label $copy: [expr {$copy_failures ? "FAIL at $copy_failures pins" : "PASS"}]"
+    if {$copy_failures} { lappend failures "$label of $copy" }
   }
-  foreach group [lsort [dict keys $groups]] {
-    set fields [dict get $groups $group]
-    set budget [lmap bound [dict get $fields budget] { format %.0f [expr {$bound * 1e3}] }]
-    set max [expr {[dict exists $fields max] ? [dict get $fields max] : "-"}]
-    set min [expr {[dict exists $fields min] ? [dict get $fields min] : "-"}]
-    puts [format "  %-15s %-6s %-12s %-26s %-26s" $group [dict get $fields direction] [join $budget ..] $max $min]
-  }
-  puts "budgets $copy: [expr {$copy_failures ? "FAIL at $copy_failures pins" : "PASS"}]"
-  if {$copy_failures} { lappend failures "budgets of $copy" }
 }
 
 if {$no_parasitics} { lappend failures "no parasitics" }

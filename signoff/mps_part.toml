@@ -37,6 +37,11 @@ output_ns = [0.010, 0.700]
 
 [[timing.port]]
 name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.010, 5.700]
+
+[[timing.port]]
+name = "scan_out*"
 output_ns = [0.010, 0.700]
 
 [[timing.port]]
