@@ -1,7 +1,7 @@
 Cleome-MPS design review
 ========================
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R10 come from the first review. S1 to S5 come from a second review of the revised plan. T1 to T7 come from a third review, of the change that registers each configuration word before its type is read and gives the report output two registers. U1 to U5 come from a fourth review, of the change of the top's scan order that puts the top's own flops behind ``u_part3``. P1 to P3 come from a fifth review, of the change that feeds the top's grid at the bump points in sign-off and doubles the density of its M7, M8 and M9 straps. Each row gives the failing case, its severity, the fix now in *Cleome-MPS design* and *Cleome-MPS interface* (or the reason for none), and the testbench run, model test or sign-off check that covers it.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R10 come from the first review. S1 to S5 come from a second review of the revised plan. T1 to T7 come from a third review, of the change that registers each configuration word before its type is read and gives the report output two registers. U1 to U5 come from a fourth review, of the change of the top's scan order that puts the top's own flops behind ``u_part3``. P1 to P3 come from a fifth review, of the change that feeds the top's grid at the bump points in sign-off and doubles the density of its M7, M8 and M9 straps. V1 to V5 come from a sixth review, of the change that times the partition's ``scan_in`` for hold only in mode ``func`` and gives it 4,500 ps in mode ``shift``. Each row gives the failing case, its severity, the fix now in *Cleome-MPS design* and *Cleome-MPS interface* (or the reason for none), and the testbench run, model test or sign-off check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +162,28 @@ The plan was reviewed against the requirements before design work began, by work
      - minor
      - No fault in the design. The plan gives the measured figure.
      - Sign-off ``ir`` of the partition
+   * - V1
+     - The partition's timing view is written from its mode ``func`` constraints, so it has no setup arc on ``scan_in``, and the top's sign-off of mode ``shift`` times no setup into any copy's ``scan_in``. Flat timing timed mode ``func`` only, so the 4,500 ps budget of mode ``shift`` and the 32 scan entries (eight chains into four copies) were checked nowhere at setup.
+     - moderate
+     - Flat timing times mode ``shift`` as well, setup at SS and hold at FF, applies the exception in mode ``func`` only, and holds every partition pin to its budget of each mode. The SI pin keeps an unconditional hold arc in the cell library, so the view keeps its hold arc under the case analysis.
+     - Flat timing, modes ``func`` and ``shift``
+   * - V2
+     - The exception holds only while ``scan_en`` is 0 at every edge that follows another by 941 ps. With launch-on-shift at speed, a first chain flop whose ``SE`` is still 1 at the capture edge reads ``SI``, and the ``scan_en`` transition is timed in neither mode, since both hold it by case analysis.
+     - moderate
+     - No fault in the design, which supports shift and capture at the test clock and launch-on-capture at speed. *Cleome-MPS integration notes*, section Scan, states that ``scan_en`` must change at least one shift period (10 ns) before the next clock edge, and that launch-on-shift at speed is not supported.
+     - None (usage rule in the integration notes)
+   * - V3
+     - The budgets did not compose across a scan hop in mode ``shift``. The sender's ``scan_out`` budget of 700 ps let its inside reach 10,000 - 700 - 30 = 9,270 ps, while the receiver's 4,500 ps assumed at most 4,500 - 122 - 46 = 4,332 ps, so two copies could each pass their own sign-off and miss the hop.
+     - minor
+     - ``scan_out`` has an output budget of 5,700 ps in mode ``shift``, which leaves the sender at most 4,270 ps inside and the receiver an outside of at most 4,438 ps.
+     - Partition sign-off in mode ``shift``. Flat timing in mode ``shift``
+   * - V4
+     - The top's port table still put ``scan_in`` in the 470 ps row, although no setup is timed from those ports in mode ``func``. The ports and the copies' ``SI`` pins fed only from ``scan_in`` could be reported as unconstrained endpoints.
+     - minor
+     - The plan's top port table says that ``scan_in`` has no setup in mode ``func``. The ports keep their input delays, and their paths keep the hold check, which the top's sign-off counts as a constraint. The top's ``constrained`` check of each run shows whether it agrees.
+     - Top sign-off ``constrained`` and ``sdc`` checks
+   * - V5
+     - The structural proof was described for the partition only, while the exception also depends on the top's connections of ``scan_en`` and ``scan_in`` to each copy, and a hierarchical pin is no valid start point for a flat exception.
+     - minor
+     - No fault in the design. The scan trace runs the same proof on the top netlist, where ``scan_in`` must reach only ``u_part0``'s ``scan_in`` and every copy's ``scan_en`` pin must be driven from the ``scan_en`` port through buffers only, and the chain trace checks that each copy's ``scan_in`` comes from the previous copy's ``scan_out``. Flat timing applies the exception with ``-through`` at the copies' pins.
+     - Scan shift simulation of both levels (its trace). Flat timing

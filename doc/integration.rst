@@ -255,6 +255,8 @@ Scan
 
 Scan is full, with eight chains that shift in mode ``shift`` at 100 MHz with ``scan_en`` at 1. ``scan_en`` is also the test enable of every lane clock gate. Top chain i starts at ``scan_in[i]`` on the west edge, runs through chain i of ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3``, then through the top's own flops of chain i, and ends at ``scan_out[i]`` on the east edge (*Cleome-MPS design*, section Clocks, modes and scan). Every scan flop passes its value on inverted, so a chain with an even number of flops passes it on unchanged.
 
+Shift and capture at the test clock are supported, and so is launch-on-capture at speed. ``scan_en`` is held by case analysis in both modes (0 in ``func``, 1 in ``shift``), so its own transitions are not timed: change it at least one shift period (10 ns) before the next clock edge. Launch-on-shift at speed is not supported. Because ``scan_en`` deselects every ``SI`` pin in mode ``func``, no setup is timed from ``scan_in`` in that mode (its hold is), and its setup budget is that of mode ``shift``.
+
 .. list-table:: Scan chains (run 010)
    :header-rows: 1
 
@@ -276,7 +278,7 @@ Run 010 was built with the earlier chain order, in which the top's flops came fi
 Power
 -----
 
-The block has one supply pair, VDD and VSS, at 0.7 V. Its supply pins are the M9 straps of its mesh. They run north to south over the whole core height (y = 2.151 to 341.019 um), 1.6 um wide, with VDD and VSS alternating every 4 um, so each rail has a strap every 8 um. The 42 VDD straps stand at x = 6.36 + 8k um and the 43 VSS straps at x = 2.36 + 8k um (left edges). M8 carries straps of the same size and pitch east to west, and the mesh reaches the partitions through M7 and M6 straps onto their M5 supply pins.
+The block has one supply pair, VDD and VSS, at 0.7 V. Its supply pins are the M9 straps of its mesh. They run north to south over the whole core height (y = 2.151 to 341.019 um), 1.6 um wide, with VDD and VSS alternating every 2 um, so each rail has a strap every 4 um. The 84 VDD straps stand at x = 4.36 + 4k um and the 85 VSS straps at x = 2.36 + 4k um (left edges, run 011). M8 carries straps of the same size and pitch east to west, and the mesh reaches the partitions through M7 straps (0.544 um on a 5.4 um pitch) and M6 straps onto their M5 supply pins.
 
 Feed the block from bumps over it. The power plan assumes pads of 16 um on a 25 um checkerboard, VDD and VSS alternating, so that each rail has a bump every 50 um along rows and columns (98 bumps a rail), each on the M9 straps of its rail below it (*Cleome-MPS design*, section Power grid and IR drop).
 

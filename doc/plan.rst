@@ -453,7 +453,7 @@ Port budgets count from the mean clock arrival at the port registers, as the sig
      - 501 ps, 447 ps after a clock-to-output of 54 ps
      - 38 ps, covered by the clock-to-output of 45 ps
 
-The input hold figures are met by the input buffer and, where needed, hold buffers that repair places. In mode ``shift`` each port has 4.0 ns of the 10 ns period outside, which leaves more than 5 ns inside. ``scan_in`` ends at ``u_part0``'s scan pins, so its inside is the hop and ``u_part0``'s own (see Partition ports), and the hold delay of that path is inside the partition. The register behind ``scan_out[i]`` is the last top flop of chain i, which the top's tree clocks as any other. The first top flop of each chain is fed by ``u_part3``'s last scan flop, whose clock-to-output at FF (about 40 ps) can fall short of the hold it needs there (8 ps of hold, 8 ps of uncertainty and up to 46 ps of clock difference), so the top's hold repair adds about 20 ps on the short hops of the southern chains. The ``scan_out`` pins stand at the south end of the band's east edge, ``scan_out[0]`` lowest, so the last hop of the northern chains runs up to the band's height (about 114 um), which fits in the 386 ps left after the clock-to-output.
+The input hold figures are met by the input buffer and, where needed, hold buffers that repair places. In mode ``shift`` each port has 4.0 ns of the 10 ns period outside, which leaves more than 5 ns inside. ``scan_in`` ends at ``u_part0``'s scan pins, so its inside is the hop and ``u_part0``'s own (see Partition ports), and the hold delay of that path is inside the partition. Its setup is timed in mode ``shift`` only, so the 470 ps row holds it for hold alone in mode ``func``. The register behind ``scan_out[i]`` is the last top flop of chain i, which the top's tree clocks as any other. The first top flop of each chain is fed by ``u_part3``'s last scan flop, whose clock-to-output at FF (about 40 ps) can fall short of the hold it needs there (8 ps of hold, 8 ps of uncertainty and up to 46 ps of clock difference), so the top's hold repair adds about 20 ps on the short hops of the southern chains. The ``scan_out`` pins stand at the south end of the band's east edge, ``scan_out[0]`` lowest, so the last hop of the northern chains runs up to the band's height (about 114 um), which fits in the 386 ps left after the clock-to-output.
 
 Hold repair in the top's flow aims 15 ps past zero on every path, and 15 ps further on the paths from the data inputs (``FLOW_PORT_HOLD_MARGIN``, which the flow turns into a minimum input delay of -15 ps and which sign-off and the ECO stage leave out). Global route estimates the long nets from the ports slow at FF. In run 009, with the earlier chain order, in which ``scan_in`` fed the top's own flops, the hold slack from ``scan_in[7]`` to ``u_config.port_word[47]`` fell from +18.7 ps at global route to -8.0 ps on the extracted wires, because its hold buffer's net was estimated at 14.7 fF on a detour over M2 and M3 and built at 7.9 fF, while the top's endpoints lost 1.7 ps on average. That register was also clocked 39 ps after the reference register of ``at_mean_arrival``, which is more than the 30 ps assumed above. In run 010, with the extra margin, the top's worst hold at FF on the extracted wires was +5.4 ps inside the sample buffer, and in each mode and corner the worst hold path started at a register, not at a data input; the margin cost 103 more hold buffers (3,702 against 3,599). With the present chain order no ``scan_in`` path ends at a top flop, and these figures are measured again in the next sign-off run.
 
