@@ -403,6 +403,21 @@ proc time_corner {corner mode} {
   set_timing_derate -early 0.95 -net_delay
   set_timing_derate -late 1.05 -net_delay
 
+  # OpenSTA passes no clock edge through a clock gate whose test enable is
+  # held at 1, which leaves the lane registers unclocked in mode shift. Hold
+  # the scan flops' SE pins at 1 there instead of the scan_en port, so that
+  # the gates stay transparent to the clock and scan_en is timed as data.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set enables {}
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
+      lappend enables [get_pins [get_full_name $cell]/SE]
+    }
+    if {![llength $enables]} { give_up "no scan flop found for mode shift" }
+    set_case_analysis 1 $enables
+    puts "flat $tag: scan_en held at 1 on the SE pins of [llength $enables] scan flops"
+  }
+
   # The partition's setup exceptions of mode func, at each copy's pins
   foreach copy [expr {$mode eq "func" ? $::copies : {}}] {
     foreach group $::setup_false_inputs {
