@@ -125,8 +125,8 @@ The plan was reviewed against the requirements before design work began, by work
    * - U1
      - ``u_part0``'s ``scan_in`` is now driven by the top's ``scan_in`` port across about 130 um of the band. With the top's port budget of 470 ps in mode ``func`` (4,000 ps in ``shift``), about 110 ps for the input buffer and the hop and 46 ps of clock difference, the outside at the pin is about 627 ps (4,157 ps), against the partition's ``scan_in`` budget of 400 ps in every mode. Flat timing passes, but the budgets no longer hold in ``u_part0``'s placement.
      - moderate
-     - Open. A partition ``scan_in`` budget of 650 ps in mode ``func`` (4,500 ps in ``shift``) was tried on the partition: its hold repair stopped against setup at SS and hold missed by 9.7 ps at FF, so the budget stays at 400 ps. The remaining fix is to time ``scan_in`` for setup only in mode ``shift`` (``scan_en`` at 0 deselects every ``SI``), at both levels and in flat timing. ``scan_in`` joins the 470 ps row of the top ports table.
-     - Flat timing's budget check of every partition pin in all four placements (fails at ``u_part0``'s ``scan_in`` until the fix). Partition sign-off timing in both modes
+     - A partition ``scan_in`` budget of 650 ps in mode ``func`` (4,500 ps in ``shift``) was tried on the partition first: its hold repair stopped against setup at SS and hold missed by 9.7 ps at FF. The fix is to time ``scan_in`` for hold only in mode ``func``, where ``scan_en`` at 0 deselects every ``SI``, with a proof in the scan trace, and to give it 4,500 ps in mode ``shift``. Flat timing applies the same exception (see V1 to V5). In run 012 the budgets held in all four placements, with ``scan_in`` at +65.4 ps of hold margin or more at FF in mode ``func`` and +375.6 ps of setup margin at SS in mode ``shift``.
+     - Flat timing's budget check of every partition pin in all four placements, both modes. Partition sign-off timing in both modes. Scan trace (proof)
    * - U2
      - The plan did not say which registers stand behind the scan ports. The first register behind ``scan_in[i]`` is now ``u_part0``'s first flop of chain i, clocked by the partition's tree, and the last one before ``scan_out[i]`` is known only once the top's flops are stitched.
      - minor
@@ -170,7 +170,7 @@ The plan was reviewed against the requirements before design work began, by work
    * - V2
      - The exception holds only while ``scan_en`` is 0 at every edge that follows another by 941 ps. With launch-on-shift at speed, a first chain flop whose ``SE`` is still 1 at the capture edge reads ``SI``, and the ``scan_en`` transition is timed in neither mode, since both hold it by case analysis.
      - moderate
-     - No fault in the design, which supports shift and capture at the test clock and launch-on-capture at speed. *Cleome-MPS integration notes*, section Scan, states that ``scan_en`` must change at least one shift period (10 ns) before the next clock edge, and that launch-on-shift at speed is not supported.
+     - No fault in the design, which supports shift and capture at the test clock and launch-on-capture at speed. *Cleome-MPS integration*, section Scan, states that ``scan_en`` must change at least one shift period (10 ns) before the next clock edge, and that launch-on-shift at speed is not supported.
      - None (usage rule in the integration notes)
    * - V3
      - The budgets did not compose across a scan hop in mode ``shift``. The sender's ``scan_out`` budget of 700 ps let its inside reach 10,000 - 700 - 30 = 9,270 ps, while the receiver's 4,500 ps assumed at most 4,500 - 122 - 46 = 4,332 ps, so two copies could each pass their own sign-off and miss the hop.

@@ -3,14 +3,14 @@ Cleome-MPS integration
 
 Cleome-MPS is one of the two multipath searchers of the baseband SoC. You place it as one hard macro, ``mps_top``, which holds four copies of the hardened correlator partition ``mps_part`` and the top's own logic and SRAMs. It runs on one clock, ``clk``, at 1.0625 GHz (941 ps) in mode ``func`` and at 100 MHz in mode ``shift``, and it has no asynchronous input. What the ports carry and when is specified in *Cleome-MPS interface*, and the design behind them in *Cleome-MPS design*. This guide covers what you need to place, clock, power and test the block in the SoC.
 
-The block is not signed off yet. In run 010, the latest full sign-off, the partition gave SIGNOFF PASS and the top gave SIGNOFF OPEN on three rows that the sign-off command cannot judge for this design (see Known weaknesses and open items). Every figure below names the run that measured it, and the figures will be brought to the release run.
+Release 1.0 is the build of run 012, in which both levels gave SIGNOFF PASS. Every figure below names the run that measured it.
 
 Outline and orientation
 -----------------------
 
 The die is 342.954 um wide and 343.17 um high (aspect ratio 1.00), with the core 2.16 um inside each edge. The partitions sit 2 x 2 around a central cross. Its wide arm is a horizontal band from y = 114.583 um to y = 228.401 um that holds the top's logic and its five SRAMs, and its narrow arm is a plain channel 9.99 um wide between the partition columns. The figures in this guide hold for the block as built, with north up.
 
-.. list-table:: Instances of the top (run 010)
+.. list-table:: Instances of the top (run 012)
    :header-rows: 1
 
    * - Instance
@@ -49,7 +49,7 @@ Ports
 
 The signal pins stand within the band, 4 um clear of its edges, from y = 118.572 um to y = 224.604 um. Each is a 0.2 x 0.024 um rectangle on M4 at the die edge. The clock pin is a 0.032 x 0.2 um rectangle on M7. Pin positions below are centres in um from the die's lower left corner.
 
-.. list-table:: Signal pins by edge, from north to south (run 010)
+.. list-table:: Signal pins by edge, from north to south (run 012)
    :header-rows: 1
 
    * - Edge
@@ -78,7 +78,7 @@ The signal pins stand within the band, 4 um clear of its edges, from y = 118.572
      -
      -
 
-.. list-table:: Pin groups on the side edges (run 010)
+.. list-table:: Pin groups on the side edges (run 012)
    :header-rows: 1
 
    * - Edge
@@ -143,7 +143,7 @@ Both modes use the one ``clk`` pin. The block's timing assumes the following of 
 
 Inside the block a scripted trunk runs from the port buffer along the band's south edge to the H centre, and an H reaches the four partition taps. The top's own registers and SRAMs hang on a tree of their own below the H centre (*Cleome-MPS design*, section Clock tree). The arrivals below count from the clock edge at the constraints' driver, so they include its delay into the pin's load, 30 to 35 ps at SS and 18 to 20 ps at FF. They are taken midway between the early and the late arrival.
 
-.. list-table:: Clock arrivals inside the block, from the clk pin (run 010)
+.. list-table:: Clock arrivals inside the block, from the clk pin (run 012)
    :header-rows: 1
 
    * - Figure
@@ -151,31 +151,31 @@ Inside the block a scripted trunk runs from the port buffer along the band's sou
      - FF
      - Limit
    * - Partition taps
-     - 201.2 to 212.8 ps
-     - 130.8 to 141.9 ps
+     - 213.7 to 219.6 ps
+     - 141.6 to 147.3 ps
      - matched within 15 ps
    * - Mean arrival at the top's port registers
-     - 478.4 ps
-     - 287.2 ps (356.2 ps at TT)
+     - 485.1 ps
+     - 291.8 ps (361.6 ps at TT)
      -
    * - Top's own registers and SRAMs
-     - 463.5 to 518.5 ps
-     - 278.3 to 318.4 ps
+     - 473.5 to 524.5 ps
+     - 283.7 to 320.8 ps
      -
    * - Partition registers, all four copies
-     - 456.7 to 519.2 ps
-     - 283.4 to 330.3 ps
+     - 470.3 to 550.5 ps
+     - 290.8 to 353.9 ps
      -
    * - Insertion, latest register or SRAM
-     - 519.2 ps
-     - 330.3 ps
+     - 550.5 ps
+     - 353.9 ps
      - 595 ps
    * - Skew across both levels
-     - 62.5 ps
-     - 52.0 ps
+     - 80.2 ps
+     - 70.2 ps
      - 100 ps
 
-The port budgets below count from the clock's mean arrival at the top's port registers, not from the pin. When you balance your clock tree, treat the ``clk`` pin as a sink with that insertion (478.4 ps at SS and 287.2 ps at FF in run 010), so that your interface registers are clocked together with the block's port registers. Any difference between the two comes out of the budgets. The hand-over tables give the taps and the H-tree of each run (see Hand-off views).
+The port budgets below count from the clock's mean arrival at the top's port registers, not from the pin. When you balance your clock tree, treat the ``clk`` pin as a sink with that insertion (485.1 ps at SS and 291.8 ps at FF in run 012), so that your interface registers are clocked together with the block's port registers. Any difference between the two comes out of the budgets. The hand-over tables give the taps and the H-tree of each run (see Hand-off views).
 
 Port budgets
 ------------
@@ -222,28 +222,28 @@ Each budget is the share of the cycle that the outside of a port may use, counte
      - 4,000 ps
      - 0
 
-The sign-off command holds ``scan_en`` at 0 in mode ``func`` and at 1 in mode ``shift``, so no path from ``scan_en`` is timed in either mode, and the time that a change of ``scan_en`` takes to reach every scan flop and clock gate has not been measured.
+The sign-off command holds ``scan_en`` at 0 in mode ``func`` and at 1 in mode ``shift``, so no path from ``scan_en`` is timed in either mode (see Scan for the rule that follows). ``scan_in`` is timed for hold only in mode ``func``, because it is read only while ``scan_en`` is 1, and its setup budget is that of mode ``shift``.
 
-.. list-table:: Port figures of mps_top at sign-off, mode func (run 010)
+.. list-table:: Port figures of mps_top at sign-off, mode func (run 012)
    :header-rows: 1
 
    * - Figure
      - Measured
      - Limit
    * - Port registers off the mean arrival
-     - 15.3 ps at SS, 13.8 ps at FF (236 registers)
+     - 31.8 ps at SS, 25.8 ps at FF (232 registers)
      - 47.1 ps
    * - Worst output setup slack, SS
-     - +85.8 ps (``rpt_valid``)
+     - +96.8 ps (``rpt_data[24]``)
      - 0
    * - Worst output hold slack, FF
-     - +66.3 ps (``rpt_data[5]``)
+     - +65.1 ps (``scan_out[1]``)
      - 0
    * - Worst setup and hold slack of the top
-     - +22.5 ps at SS, +5.4 ps at FF
+     - +17.7 ps at SS, +8.6 ps at FF
      - 0
 
-The top's worst hold path ends at an address pin of a sample buffer SRAM, whose timing view is typical only, so that figure is an estimate.
+The top's worst hold path ends at a data pin of a sample buffer SRAM, whose timing view is typical only, so that figure is an estimate.
 
 Reset
 -----
@@ -257,7 +257,7 @@ Scan is full, with eight chains that shift in mode ``shift`` at 100 MHz with ``s
 
 Shift and capture at the test clock are supported, and so is launch-on-capture at speed. ``scan_en`` is held by case analysis in both modes (0 in ``func``, 1 in ``shift``), so its own transitions are not timed: change it at least one shift period (10 ns) before the next clock edge. Launch-on-shift at speed is not supported. Because ``scan_en`` deselects every ``SI`` pin in mode ``func``, no setup is timed from ``scan_in`` in that mode (its hold is), and its setup budget is that of mode ``shift``.
 
-.. list-table:: Scan chains (run 010)
+.. list-table:: Scan chains (run 012)
    :header-rows: 1
 
    * - Chains
@@ -273,18 +273,18 @@ Shift and capture at the test clock are supported, and so is launch-on-capture a
      - 4 x 887 in the partitions, 818 of the top
      - 43.66 us
 
-Run 010 was built with the earlier chain order, in which the top's flops came first. The new order keeps the same number of flops in each chain, four partition chains and an eighth of the top's flops, and its lengths and polarities will be measured again by the scan shift simulation (``make scan-sim-mps_top``), which prints them for each netlist. In run 010 every chain passed its value on unchanged.
+The scan shift simulation of run 012's netlist (``make scan-sim-mps_top``) traced every chain in this order and shifted 512 random bits through each. Every chain passed its value on unchanged.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, at 0.7 V. Its supply pins are the M9 straps of its mesh. They run north to south over the whole core height (y = 2.151 to 341.019 um), 1.6 um wide, with VDD and VSS alternating every 2 um, so each rail has a strap every 4 um. The 84 VDD straps stand at x = 4.36 + 4k um and the 85 VSS straps at x = 2.36 + 4k um (left edges, run 011). M8 carries straps of the same size and pitch east to west, and the mesh reaches the partitions through M7 straps (0.544 um on a 5.4 um pitch) and M6 straps onto their M5 supply pins.
+The block has one supply pair, VDD and VSS, at 0.7 V. Its supply pins are the M9 straps of its mesh. They run north to south over the whole core height (y = 2.151 to 341.019 um), 1.6 um wide, with VDD and VSS alternating every 2 um, so each rail has a strap every 4 um. The 84 VDD straps stand at x = 4.36 + 4k um and the 85 VSS straps at x = 2.36 + 4k um (left edges, run 012). M8 carries straps of the same size and pitch east to west, and the mesh reaches the partitions through M7 straps (0.544 um on a 5.4 um pitch) and M6 straps onto their M5 supply pins.
 
 Feed the block from bumps over it. The power plan assumes pads of 16 um on a 25 um checkerboard, VDD and VSS alternating, so that each rail has a bump every 50 um along rows and columns (98 bumps a rail), each on the M9 straps of its rail below it (*Cleome-MPS design*, section Power grid and IR drop).
 
 The 3% limit on static drop per rail is shared out between the two levels of the block, because their drops add. The whole 3% is taken by the block, so none of it is left for the SoC. The drop of your package, bumps and supply network up to the M9 straps is outside these figures and must be budgeted by the SoC.
 
-.. list-table:: Static IR drop by level (run 010)
+.. list-table:: Static IR drop by level (run 012)
    :header-rows: 1
 
    * - Level
@@ -293,18 +293,18 @@ The 3% limit on static drop per rail is shared out between the two levels of the
      - VSS
    * - ``mps_part``, fed at its M5 pins
      - 0.5%
-     - 0.273% (1.91 mV)
-     - 0.289% (2.03 mV)
-   * - ``mps_top``, fed at its M9 straps
+     - 0.337% (2.36 mV)
+     - 0.305% (2.14 mV)
+   * - ``mps_top``, fed at the bump points on its M9 straps
      - 2.5%
-     - 2.226% (15.6 mV)
-     - 2.332% (16.3 mV)
+     - 1.856% (13.0 mV)
+     - 1.965% (13.8 mV)
    * - Both levels added
      - 3.0%
-     - 2.50%
-     - 2.62%
+     - 2.19%
+     - 2.27%
 
-In run 010 the top's drop was computed with every M9 strap held at the supply along its whole length, not at the feed points under the bumps. The drop along the straps between bumps is therefore not in the figure above. The block drew 251.8 mW on the workload run at TT, about 360 mA at 0.7 V. This figure is an estimate, since it takes the SRAMs at their assumed powers (2 mW for each ``fakeram7_256x32``, 5 mW for each ``fakeram_256x128`` and ``fakeram_256x64``).
+The top's figure is computed with a source under each bump of the plan, 98 a rail, at the strap points below the pad (``signoff/mps_top_bumps.toml``), and its worst point lies in ``u_part0``. The block drew 252.3 mW on the workload run at TT, about 360 mA at 0.7 V. This figure is an estimate, since it takes the SRAMs at their assumed powers (2 mW for each ``fakeram7_256x32``, 5 mW for each ``fakeram_256x128`` and ``fakeram_256x64``).
 
 Hand-off views
 --------------
@@ -321,13 +321,16 @@ You build the hand-off views from a clean checkout with the installed tools. Fir
 
 Beside these you get the H-tree script, ``flow/mps_top/htree.tcl``, and the hand-over tables of the run: the port budgets of both levels with the flat timing margins of the partition's budgets in all four placements, a flat timing excerpt, the tap arrivals with insertion, skew and hold-buffer share, and the H-tree as built. After ``make signoff``, ``python3 scripts/handover_tables.py --run "run NNN" --out FILE`` writes them from ``build/reports`` and ``build/signoff``, and stops with a line that starts with ``HANDOVER TABLES FAIL`` if a report or a figure that it needs is missing or unreadable.
 
+Release 1.0 was built this way by ``make release`` in run 012, which ends with ``make handoff``. It wrote 32 views, and its manifest names the run and commit 779e80b. The hand-over tables of that run are *Hand-over tables, run 012*. The ASAP7 kit has one set of extraction rules, so the SPEF files of the three corners are the same.
+
 Known weaknesses and open items
 -------------------------------
 
-These stand as of run 010.
+These stand as of run 012.
 
-- The top is not signed off. Its ``rtl`` and ``equiv`` checks stay open on three rows that the sign-off command cannot judge. In run 010's chain order the top's own flops drove ``u_part0``'s ``scan_in[0]`` to ``[7]``, which the command cannot declare as inserted, and it left 2 of 6,544 registers undecided at its conflict limit. The scan shift simulation and a proof of the two registers at a higher limit stand in. The new chain order gives every partition scan input the same driver in the RTL and the netlist, and the next sign-off run will show whether these rows close.
-- Hold at FF is thin in the partition, +2.2 ps at ``scan_in[0]``. The top's extra hold margin on its data inputs is a setting of the top's flow only.
+- Hold at FF is thin: +9.5 ps in the partition's sign-off, +7.4 ps inside the copies in flat timing and +8.6 ps in the top's sign-off. The top's extra hold margin on its data inputs is a setting of the top's flow only.
 - The ECO stage repairs setup only. Its hold repair needs a full detailed route, which has not been run.
+- The top's ECO stage and sign-off read the partition as its Liberty view, which has no setup arc on ``scan_in``. Flat timing is the only timing of both levels together and the only setup timing of the scan hops in mode ``shift``. In the ``make signoff`` of run 012 its mode ``shift`` failed on a fault of the script, which left the lane registers unclocked. The fixed script passed on the same databases, in both modes and with every partition budget met in all four placements.
+- The transitions of ``scan_en`` are timed in neither mode (see Scan).
 - The top's mutant survivors 1, 18 and 28 are argued to be out of reach of legal inputs, which is not proved, and have no better test.
-- The top's ECO stage and sign-off read the partition as its Liberty view. The flat timing script is the only timing of both levels together. In run 010 it passed with setup +21.9 ps at SS and hold +20.7 ps at SS and +3.9 ps at FF, and the partition's budgets held in all four placements.
+- The SRAMs' timing views are typical only, so the paths that touch them are timed with a 10% derate, and their powers are assumed, so the power and drop figures are estimates.

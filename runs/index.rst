@@ -177,3 +177,30 @@ Each run that decided something has a record beside this table. Timing is OpenRO
      - 0
      - 0 violations; 0 open nets; sign-off DRC and LVS pass
      - 5,219 um2
+   * - 011
+     - both
+     - ``make release`` of commit 902d687, stopped with its machine during the top's sign-off; no record kept
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 012
+     - ``mps_part``
+     - ``make release`` from an empty ``build/`` (SIGNOFF PASS, release PASS); record ``012_release.rst``
+     - +19.8 ps (sign-off)
+     - 0
+     - +9.5 ps (sign-off, FF)
+     - 0
+     - 0 violations; 0 open nets; sign-off DRC and LVS pass
+     - 9,157 um2
+   * - 012
+     - ``mps_top``
+     - ``make release`` from an empty ``build/`` (SIGNOFF PASS)
+     - +17.7 ps (sign-off)
+     - 0
+     - +8.6 ps (sign-off, FF)
+     - 0
+     - 0 violations; 0 open nets; sign-off DRC and LVS pass
+     - 5,187 um2
