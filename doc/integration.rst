@@ -332,5 +332,6 @@ These stand as of run 012.
 - The ECO stage repairs setup only. Its hold repair needs a full detailed route, which has not been run.
 - The top's ECO stage and sign-off read the partition as its Liberty view, which has no setup arc on ``scan_in``. Flat timing is the only timing of both levels together and the only setup timing of the scan hops in mode ``shift``. In the ``make signoff`` of run 012 its mode ``shift`` failed on a fault of the script, which left the lane registers unclocked. The fixed script passed on the same databases, in both modes and with every partition budget met in all four placements.
 - The transitions of ``scan_en`` are timed in neither mode (see Scan).
+- The top's Liberty views of the hand-off disagree on the clock tree path. ``max_clock_tree_path`` of ``clk`` reads 503.2 ps in the slow view, close to the insertion above, but 138.2 ps in the fast and 157.7 ps in the typical view, about the partition taps alone, although the partition views carry their internal insertion at every corner (199.3 ps at FF). The cause has not been found. Balance your tree on the insertion figures of the clock table above, not on these attributes.
 - The top's mutant survivors 1, 18 and 28 are argued to be out of reach of legal inputs, which is not proved, and have no better test.
 - The SRAMs' timing views are typical only, so the paths that touch them are timed with a 10% derate, and their powers are assumed, so the power and drop figures are estimates.
