@@ -270,4 +270,4 @@ What is open
 Continuous integration
 ----------------------
 
-``.ci/run``, with an empty ``HOME`` and a bare environment, in a clean clone of commit b1f52f3 (the code of ee4250c and the hand-over tables' generator) with an empty ``build/``, passed all 11 steps in 16 min 45 s on this machine, beside the top's ``--release`` run.
+``.ci/run``, with an empty ``HOME`` and a bare environment, in a clean clone of commit b1f52f3 (the code of ee4250c and the hand-over tables' generator) with an empty ``build/``, passed all 11 steps in 16 min 45 s on this machine, beside the top's ``--release`` run. The same, in a clean clone of commit f07780c (this record and the README on run 012's figures), passed all 11 steps in 10 min 48 s, alone on the machine.
