@@ -264,7 +264,7 @@ while [ ${#running[@]} -gt 0 ]; do
   finish_one
 done
 [ ${#failures[@]} -eq 0 ] || fail "${failures[*]}"
-grep -h '^handoff: clock-to-output' "$logs"/liberty_check_*.log
+grep -h -E '^handoff: (clock-to-output|clock tree paths)' "$logs"/liberty_check_*.log
 
 # Give each partition copy the partition's extraction under its instance
 # path, as the flat timing reads it
