@@ -3,7 +3,7 @@ Cleome-MPS integration
 
 Cleome-MPS is one of the two multipath searchers of the baseband SoC. You place it as one hard macro, ``mps_top``, which holds four copies of the hardened correlator partition ``mps_part`` and the top's own logic and SRAMs. It runs on one clock, ``clk``, at 1.0625 GHz (941 ps) in mode ``func`` and at 100 MHz in mode ``shift``, and it has no asynchronous input. What the ports carry and when is specified in *Cleome-MPS interface*, and the design behind them in *Cleome-MPS design*. This guide covers what you need to place, clock, power and test the block in the SoC.
 
-Release 1.0 is the build of run 012, in which both levels gave SIGNOFF PASS. Every figure below names the run that measured it.
+Release 1.0 is the build of run 012, in which both levels gave SIGNOFF PASS. Run 013 rebuilt it from an empty build with every figure equal and every check passing, and its hand-off views differ from release 1.0's only in the clock tree paths of the top's Liberty views (see Hand-off views). Every figure below names the run that measured it.
 
 Outline and orientation
 -----------------------
@@ -321,17 +321,19 @@ You build the hand-off views from a clean checkout with the installed tools. Fir
 
 Beside these you get the H-tree script, ``flow/mps_top/htree.tcl``, and the hand-over tables of the run: the port budgets of both levels with the flat timing margins of the partition's budgets in all four placements, a flat timing excerpt, the tap arrivals with insertion, skew and hold-buffer share, and the H-tree as built. After ``make signoff``, ``python3 scripts/handover_tables.py --run "run NNN" --out FILE`` writes them from ``build/reports`` and ``build/signoff``, and stops with a line that starts with ``HANDOVER TABLES FAIL`` if a report or a figure that it needs is missing or unreadable.
 
-Release 1.0 was built this way by ``make release`` in run 012, which ends with ``make handoff``. It wrote 32 views, and its manifest names the run and commit 779e80b. The hand-over tables of that run are *Hand-over tables, run 012*. The ASAP7 kit has one set of extraction rules, so the SPEF files of the three corners are the same.
+Release 1.0 was built this way by ``make release`` in run 012, which ends with ``make handoff``. It wrote 32 views, and its manifest names the run and commit 779e80b. The hand-over tables of that run are *Hand-over tables, run 012*. Run 013 built the same design again by ``make signoff`` and wrote its views by ``make handoff`` at commit e6bd5c5; its hand-over tables are *Hand-over tables, run 013*, with the same figures. The ASAP7 kit has one set of extraction rules, so the SPEF files of the three corners are the same.
+
+The top's Liberty views give ``clk`` a ``min_clock_tree_path`` and a ``max_clock_tree_path``: the earliest and latest clock arrival at any register, SRAM or partition register of the block, with the partitions' internal latency as their views give it, taken as every arc of the views is (with the constraints' derates and no driving cell at ``clk``). In run 013 they read, for a rising edge, 391.5 to 528.3 ps in the slow view, 306.6 to 404.2 ps in the typical view and 255.7 to 344.4 ps in the fast view. Release 1.0's views carried the values of ``write_timing_model``, whose sinks changed from corner to corner (138.2 ps as the fast maximum, within the partitions' clock pins alone): take run 013's views, or write them again with ``make handoff``. The hand-off check requires every fast clock tree path to lie between 0.45 and 0.85 of the slow one, and fails on release 1.0's views. For balancing your tree on the port registers, use the mean arrival of the clock table above.
 
 Known weaknesses and open items
 -------------------------------
 
-These stand as of run 012.
+These stand as of run 013.
 
 - Hold at FF is thin: +9.5 ps in the partition's sign-off, +7.4 ps inside the copies in flat timing and +8.6 ps in the top's sign-off. The top's extra hold margin on its data inputs is a setting of the top's flow only.
 - The ECO stage repairs setup only. Its hold repair needs a full detailed route, which has not been run.
-- The top's ECO stage and sign-off read the partition as its Liberty view, which has no setup arc on ``scan_in``. Flat timing is the only timing of both levels together and the only setup timing of the scan hops in mode ``shift``. In the ``make signoff`` of run 012 its mode ``shift`` failed on a fault of the script, which left the lane registers unclocked. The fixed script passed on the same databases, in both modes and with every partition budget met in all four placements.
+- The top's ECO stage and sign-off read the partition as its Liberty view, which has no setup arc on ``scan_in``. Flat timing is the only timing of both levels together and the only setup timing of the scan hops in mode ``shift``. In the ``make signoff`` of run 012 its mode ``shift`` failed on a fault of the script, which left the lane registers unclocked. With the fixed script, run 013's ``make signoff`` passed it in both modes, with every partition budget met in all four placements.
 - The transitions of ``scan_en`` are timed in neither mode (see Scan).
-- The top's Liberty views of the hand-off disagree on the clock tree path. ``max_clock_tree_path`` of ``clk`` reads 503.2 ps in the slow view, close to the insertion above, but 138.2 ps in the fast and 157.7 ps in the typical view, about the partition taps alone, although the partition views carry their internal insertion at every corner (199.3 ps at FF). The cause has not been found. Balance your tree on the insertion figures of the clock table above, not on these attributes.
+- The partition's Liberty views keep the clock tree paths that ``write_timing_model`` gave, since the top was built and signed off on them: 7 to 15 ps narrower at each end than the partition's own clock latency (SS 220.6 to 305.9 ps against 209.6 to 321.2 ps, rise, on run 012's databases). Flat timing, which reads the partitions' netlists and parasitics, is the check of both levels together.
 - The top's mutant survivors 1, 18 and 28 are argued to be out of reach of legal inputs, which is not proved, and have no better test.
 - The SRAMs' timing views are typical only, so the paths that touch them are timed with a 10% derate, and their powers are assumed, so the power and drop figures are estimates.

@@ -204,3 +204,21 @@ Each run that decided something has a record beside this table. Timing is OpenRO
      - 0
      - 0 violations; 0 open nets; sign-off DRC and LVS pass
      - 5,187 um2
+   * - 013
+     - ``mps_part``
+     - ``make signoff`` from an empty ``build/`` of commit 6ae6c98 (SIGNOFF PASS with ``lock``, ``goals`` and ``record`` judged; every own check PASS); record ``013_signoff.rst``
+     - +19.8 ps (sign-off)
+     - 0
+     - +9.5 ps (sign-off, FF)
+     - 0
+     - 0 violations; 0 open nets; sign-off DRC and LVS pass
+     - 9,157 um2
+   * - 013
+     - ``mps_top``
+     - ``make signoff`` from an empty ``build/`` (SIGNOFF PASS with ``lock``, ``goals`` and ``record`` judged); hand-off at commit e6bd5c5
+     - +17.7 ps (sign-off)
+     - 0
+     - +8.6 ps (sign-off, FF)
+     - 0
+     - 0 violations; 0 open nets; sign-off DRC and LVS pass
+     - 5,187 um2

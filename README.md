@@ -2,13 +2,13 @@
 
 Cleome-MPS is the multipath searcher of a WCDMA base-station baseband SoC. It buffers antenna samples, correlates them against the uplink long scrambling code at 4 x 32 chip offsets per cycle in four copies of one hardened correlator partition (`mps_part`), adds the energies of each offset noncoherently, and reports the strongest paths to the RAKE finger manager. The top (`mps_top`) holds the sample buffer, the code generators, the configuration decoder, the peak sorter and the finger assignment. The design is built in ASAP7 at 1.0625 GHz (941 ps) with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed top of run 012: the four partitions as routed, 2 x 2 around the central band, the sample buffer SRAMs at the band's west end, the path table at its east end, and the top's logic and wiring in the band](runs/mps_top_routed_012.png)
+![Routed top of run 013: the four partitions as routed, 2 x 2 around the central band, the sample buffer SRAMs at the band's west end, the path table at its east end, and the top's logic and wiring in the band](runs/mps_top_routed_013.png)
 
-The picture is the top of run 012 drawn from its merged GDS (`make picture-gds`), with the partitions' routed layout in their four instances. The design is **signed off**: in run 012, a `make release` from an empty `build/` in a clean clone of commit 779e80b, both levels gave **SIGNOFF PASS**, with `lock` and `goals` judged. The partition reads setup +19.8 ps at SS, hold +9.5 ps at FF and static drop 0.337% VDD and 0.305% VSS. The top reads setup +17.7 ps at SS, hold +8.6 ps at FF and static drop 1.856% VDD and 1.965% VSS, fed at the bump points, and its `rtl` and `equiv` checks pass with no pending row. Every own check passed in that run except flat timing, whose new mode `shift` failed on a fault of the script (it left the lane registers unclocked). A second `make signoff` on the same databases, at commit b1f52f3 with the fixed script (commit ee4250c) and without `--record`, rebuilt nothing and gave PASS on every line, `record` judged at both levels. The figures below name the run that made them, and `runs/012_release.rst` is the record.
+The picture is the top of run 013 drawn from its merged GDS (`make picture-gds`), with the partitions' routed layout in their four instances. The design is **signed off**: in run 013, a `make signoff` from an empty `build/` in a clean clone of commit 6ae6c98, both levels gave **SIGNOFF PASS**, with `lock`, `goals` and `record` judged, and every own check passed, flat timing of both modes included. The partition reads setup +19.8 ps at SS, hold +9.5 ps at FF and static drop 0.337% VDD and 0.305% VSS. The top reads setup +17.7 ps at SS, hold +8.6 ps at FF and static drop 1.856% VDD and 1.965% VSS, fed at the bump points, and its `rtl` and `equiv` checks pass with no pending row. Every figure equals that of run 012, the release run of the same design, whose flat timing of mode `shift` had failed on a fault of the script (fixed in commit ee4250c). The figures below name the run that made them; `runs/013_signoff.rst` and `runs/012_release.rst` are the records.
 
 ## Release 1.0
 
-Release 1.0 is commit 779e80b, built and signed off by run 012. The later commits change only the flat timing script, the hand-over tables' generator, the documents and the run records; none of them is an input of any flow stage or of the sign-off command. `make release` ran `make signoff`, then `signoff run --release` on each level and then `make handoff`:
+Release 1.0 is commit 779e80b, built and signed off by run 012. The later commits change only the flat timing script, the hand-over tables' generator, the hand-off scripts, the documents and the run records; none of them is an input of any flow stage or of the sign-off command. Run 013 rebuilt the release from an empty `build/` at commit 6ae6c98 with every figure equal and every own check passing, and its hand-off views, written at commit e6bd5c5, differ from release 1.0's only in the clock tree paths of the top's Liberty views (see below). `make release` ran `make signoff`, then `signoff run --release` on each level and then `make handoff`:
 
 ```
 VERDICT build                  PASS
@@ -31,6 +31,8 @@ RELEASE handoff                PASS
 
 `make release` therefore ended with exit status 1, on the flat timing line alone. The `--release` runs judged `record` against the figures that the run had recorded (16 of 16 items each), and `make handoff` wrote 32 views with a manifest that names run 012 and commit 779e80b (marked dirty for the one file that `--record` rewrote, `runs/signoff.csv`, committed since).
 
+Release 1.0's hand-off Liberty of the top gave `max_clock_tree_path` of 503.2 ps in the slow view and 138.2 ps in the fast one. `write_timing_model` takes these paths over a set of sinks that changes from corner to corner: at FF and TT its range lay within the partitions' clock pins alone, below every register of the block. Since commit e6bd5c5 the hand-off writes the clock latency of the same session, with the partitions' internal latency, into the top's clock tree paths (SS 391.5 to 528.3 ps, TT 306.6 to 404.2 ps, FF 255.7 to 344.4 ps, rise, in run 013), and its Liberty check requires every fast clock tree path to be 0.45 to 0.85 of the slow one; the check fails on release 1.0's views. Take the hand-off views of run 013, or run `make handoff` on a build of a later commit.
+
 The repository keeps no tags, so the release is named by its commit and run.
 
 ## RTL freeze
@@ -42,17 +44,17 @@ The RTL is frozen at commit d674e6a ("Top: shrink the protection slots to 11-bit
 | Item | State | Run |
 |---|---|---|
 | RTL of both levels, `LANES` = 32 | frozen | 001, commit d674e6a |
-| Testbench, 12 runs on the RTL | all pass; per-cycle check of `smp_ready` against the documented rule; `short_jobs` and `profile` carry tie and bank-0 jobs since run 008 | CI; 012 |
-| Coverage, both levels | pass at both levels (partition 100% of lines and branches, top 99.8% of lines and branches) | CI; 012 |
-| Mutants | bars pass at both levels; partition 30 of 30 and 20 of 20 caught, no survivor; top 27 of 30 and 20 of 20: survivors 1, 18 and 28, argued out of reach of legal inputs (arguments, not proofs, in run 010's record), have no better test | 002, 010, 012 |
-| Gate-level runs | 24 of 24 pass at each level on the synthesized and routed netlists | 012 |
-| Partition flow | synthesis to GDS from an empty `build/`; no overflow at global route; detailed routing converged (0 violations after 9 iterations); the ECO stage read setup +2.1 ps and hold +9.5 ps on its own extraction, repaired nothing and kept all 69,521 routed nets' wires | 012 |
-| Top flow | synthesis to GDS on the partition's global-route views, then its routed views; 0 routing violations; the ECO stage read setup +17.7 ps and hold +8.6 ps, repaired nothing and kept all 37,181 routed nets' wires | 012 |
-| Sign-off, `mps_part` | **SIGNOFF PASS**: 28 checks pass with `lock` and `goals`; `signoff run --release`: SIGNOFF PASS, 29 pass with `record` | 012 |
-| Sign-off, `mps_top` | **SIGNOFF PASS**: 29 checks pass with `lock`, `levels` and `goals`; `signoff run --release`: SIGNOFF PASS, 30 pass with `record` | 012 |
-| `signoff/pending` | empty | 012 |
-| Own checks | reset, scan shift and the `scan_in` proof of both levels, function cones, targets, channels and the clock report pass; flat timing passed in mode `func` and failed in mode `shift` on a fault of the script; with the fix (commit ee4250c) every own check passes in the second `make signoff` on run 012's databases | 012 |
-| Hand-off views | `make handoff` PASS: 32 views in `build/handoff/` (GDS, netlists, SPEF, SDC, LEF and Liberty of both levels), listed in its manifest with run 012 and commit 779e80b | 012 |
+| Testbench, 12 runs on the RTL | all pass; per-cycle check of `smp_ready` against the documented rule; `short_jobs` and `profile` carry tie and bank-0 jobs since run 008 | CI; 013 |
+| Coverage, both levels | pass at both levels (partition 100% of lines and branches, top 99.8% of lines and branches) | CI; 013 |
+| Mutants | bars pass at both levels; partition 30 of 30 and 20 of 20 caught, no survivor; top 27 of 30 and 20 of 20: survivors 1, 18 and 28, argued out of reach of legal inputs (arguments, not proofs, in run 010's record), have no better test | 002, 010, 013 |
+| Gate-level runs | 24 of 24 pass at each level on the synthesized and routed netlists | 013 |
+| Partition flow | synthesis to GDS from an empty `build/`; no overflow at global route; detailed routing converged (0 violations after 9 iterations); the ECO stage read setup +2.1 ps and hold +9.5 ps on its own extraction, repaired nothing and kept all 69,521 routed nets' wires | 013 |
+| Top flow | synthesis to GDS on the partition's global-route views, then its routed views; 0 routing violations; the ECO stage read setup +17.7 ps and hold +8.6 ps, repaired nothing and kept all 37,181 routed nets' wires | 013 |
+| Sign-off, `mps_part` | **SIGNOFF PASS**: 29 checks pass with `lock`, `goals` and `record` (run 013); `signoff run --release`: SIGNOFF PASS, 29 pass (run 012) | 013, 012 |
+| Sign-off, `mps_top` | **SIGNOFF PASS**: 30 checks pass with `lock`, `levels`, `goals` and `record` (run 013); `signoff run --release`: SIGNOFF PASS, 30 pass (run 012) | 013, 012 |
+| `signoff/pending` | empty | 013 |
+| Own checks | reset, scan shift and the `scan_in` proof of both levels, function cones, targets, channels, the clock report and flat timing of both modes with the budgets in all four placements pass in one `make signoff` from an empty `build/` | 013 |
+| Hand-off views | `make handoff` PASS: 32 views in `build/handoff/` (GDS, netlists, SPEF, SDC, LEF and Liberty of both levels), listed in its manifest with run 013 and commit e6bd5c5; the top's Liberty clock tree paths from the session's clock latency | 013 |
 
 ## Targets against measured results
 
@@ -60,27 +62,27 @@ Figures name the run that made them. Timing figures are the sign-off command's a
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
-| 128 hypotheses per cycle, sustained at N >= 64 | 128 (workload run, three back-to-back jobs) | CI bench, 012 |
+| 128 hypotheses per cycle, sustained at N >= 64 | 128 (workload run, three back-to-back jobs) | CI bench, 013 |
 | No idle cycle between queued 64-chip jobs | none (run `short_jobs`) | CI bench |
-| Partition about 26,000 cells (estimate) | 67,432 synthesized, 70,185 final; within the sign-off size bar of 78,000 | 012 |
-| Top about 15,000 cells (estimate) | 32,782 synthesized, 36,810 final | 012 |
-| Starting utilization 54% in the partition | 54% set; 59.1% of the core final (cells 51.3%, banks 7.9%) | 012 |
-| Outline at RTL freeze (goal) | partition 18,472 um2 (at most 18,650), top 117,690 um2 (at most 118,800) | 012 |
-| Setup at SS | partition +19.8 ps, top +17.7 ps (on the partition's Liberty view); flat across both levels +17.7 ps | 012 |
-| Hold at SS and FF | partition +9.5 ps at FF, top +8.6 ps at FF; flat +25.7 ps at SS and +7.4 ps at FF (inside the copies) | 012 |
-| Input 470/420 ps, output 380 ps | in the SDC; the `constrained`, `sdc` and `slack` checks pass; output setup +96.8 ps at SS, output hold +65.1 ps at FF | 012 |
-| One set of port budgets in all four placements, flat timing on extracted parasitics | every loaded driver annotated; the budgets hold in all four placements in mode `func` and, with the fixed script, in mode `shift` | 012 |
-| SLVT at most 25% of cells | 0% at both levels (LVT and RVT only) | 012 |
-| Taps matched within 15 ps at SS and FF | 5.9 ps at SS (213.7 to 219.6 ps), 5.7 ps at FF | 012 |
-| Insertion at most 595 ps | 550.5 ps at SS, 353.9 ps at FF | 012 |
-| Skew at most 100 ps across both levels | 80.2 ps at SS, 70.2 ps at FF | 012 |
-| Hold buffers at most 10% of standard-cell area | partition 2.56% (3,220 buffers), top 4.84% (3,444 buffers) | 012 |
-| Static IR drop at most 3% (partition share 0.5%, top 2.5%) | partition 0.337% VDD, 0.305% VSS; top 1.856% VDD, 1.965% VSS, fed at the bump points | 012 |
-| Channel at most 12 um, aspect ratio 1.0 to 1.2 | widest plain channel 9.99 um; die 342.95 x 343.17 um (1.00) | 012 |
-| Layers M1-M5 partition, M1-M7 top, M8-M9 power | set in the flows; both levels route with no router violations, and no net is open | 012 |
-| Power (estimate) | 48.17 mW a partition, 252.3 mW for the block on the workload at TT | 012 |
+| Partition about 26,000 cells (estimate) | 67,432 synthesized, 70,185 final; within the sign-off size bar of 78,000 | 013 |
+| Top about 15,000 cells (estimate) | 32,782 synthesized, 36,810 final | 013 |
+| Starting utilization 54% in the partition | 54% set; 59.1% of the core final (cells 51.3%, banks 7.9%) | 013 |
+| Outline at RTL freeze (goal) | partition 18,472 um2 (at most 18,650), top 117,690 um2 (at most 118,800) | 013 |
+| Setup at SS | partition +19.8 ps, top +17.7 ps (on the partition's Liberty view); flat across both levels +17.7 ps | 013 |
+| Hold at SS and FF | partition +9.5 ps at FF, top +8.6 ps at FF; flat +25.7 ps at SS and +7.4 ps at FF (inside the copies) | 013 |
+| Input 470/420 ps, output 380 ps | in the SDC; the `constrained`, `sdc` and `slack` checks pass; output setup +96.8 ps at SS, output hold +65.1 ps at FF | 013 |
+| One set of port budgets in all four placements, flat timing on extracted parasitics | every loaded driver annotated; the budgets hold in all four placements in modes `func` and `shift` | 013 |
+| SLVT at most 25% of cells | 0% at both levels (LVT and RVT only) | 013 |
+| Taps matched within 15 ps at SS and FF | 5.9 ps at SS (213.7 to 219.6 ps), 5.7 ps at FF | 013 |
+| Insertion at most 595 ps | 550.5 ps at SS, 353.9 ps at FF | 013 |
+| Skew at most 100 ps across both levels | 80.2 ps at SS, 70.2 ps at FF | 013 |
+| Hold buffers at most 10% of standard-cell area | partition 2.56% (3,220 buffers), top 4.84% (3,444 buffers) | 013 |
+| Static IR drop at most 3% (partition share 0.5%, top 2.5%) | partition 0.337% VDD, 0.305% VSS; top 1.856% VDD, 1.965% VSS, fed at the bump points | 013 |
+| Channel at most 12 um, aspect ratio 1.0 to 1.2 | widest plain channel 9.99 um; die 342.95 x 343.17 um (1.00) | 013 |
+| Layers M1-M5 partition, M1-M7 top, M8-M9 power | set in the flows; both levels route with no router violations, and no net is open | 013 |
+| Power (estimate) | 48.17 mW a partition, 252.3 mW for the block on the workload at TT | 013 |
 
-The clock figures come from `scripts/clock_report.tcl` on the final databases of run 012 with their extracted parasitics. The hand-over tables of the run, with the tap arrivals, are `runs/012/handover.rst`.
+The clock figures come from `scripts/clock_report.tcl` on the final databases of run 013 with their extracted parasitics. The hand-over tables of the run, with the tap arrivals, are `runs/013/handover.rst`.
 
 ## Sign-off
 
@@ -88,7 +90,7 @@ The machine's `signoff` command is the project's sign-off, and only its SIGNOFF 
 
 Besides the case analysis on `scan_en`, one timing exception is the project's own: setup from the partition's `scan_in` is false in mode `func`, because `scan_en` is 0 there and deselects every `SI` pin. The scan trace proves it on each final netlist (the fan-out of every `scan_in` reaches only `SI` pins, partition scan inputs or `scan_out` through combinational cells, and every scan flop takes `SE` from `scan_en` through buffers only), and `scripts/scan_proof_test.sh` shows the proof failing on two bad netlists (*Cleome-MPS design*, section Partition ports; *Cleome-MPS design review*, rows U1 and V1 to V5).
 
-Known weaknesses: hold at FF is +9.5 ps in the partition and +7.4 ps inside the copies in flat timing; the ECO stage repairs setup only, and its hold repair (`ECO_REROUTE=1`) needs a full detailed route, which has not been run; the top's mutant survivors 1, 18 and 28 are argued out of reach of legal inputs, not proved, and have no better test; the top's ECO stage and sign-off read the partition as its Liberty view, which has no setup arc on `scan_in`, so flat timing is the only setup timing of the scan hops; the transitions of `scan_en` are timed in neither mode, so the integration notes state how it must change; the SRAMs' timing views are typical only, so paths that touch them and the power figures are estimates; the top's hand-off Liberty gives `max_clock_tree_path` of 503.2 ps in its slow view but 138.2 ps in its fast view, about the partition taps alone, for a cause not yet found (the integration notes give the insertion to use).
+Known weaknesses: hold at FF is +9.5 ps in the partition and +7.4 ps inside the copies in flat timing; the ECO stage repairs setup only, and its hold repair (`ECO_REROUTE=1`) needs a full detailed route, which has not been run; the top's mutant survivors 1, 18 and 28 are argued out of reach of legal inputs, not proved, and have no better test; the top's ECO stage and sign-off read the partition as its Liberty view, which has no setup arc on `scan_in`, so flat timing is the only setup timing of the scan hops; the transitions of `scan_en` are timed in neither mode, so the integration notes state how it must change; the SRAMs' timing views are typical only, so paths that touch them and the power figures are estimates; the partition's hand-off Liberty views keep the clock tree paths that `write_timing_model` gave, 7 to 15 ps narrower at each end than the partition's own clock latency, since the top was built and signed off on them (the top's views carry the session's clock latency since commit e6bd5c5).
 
 ## Using the repository
 
