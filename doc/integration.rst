@@ -323,7 +323,7 @@ Beside these you get the H-tree script, ``flow/mps_top/htree.tcl``, and the hand
 
 Release 1.0 was built this way by ``make release`` in run 012, which ends with ``make handoff``. It wrote 32 views, and its manifest names the run and commit 779e80b. The hand-over tables of that run are *Hand-over tables, run 012*. Run 013 built the same design again by ``make signoff`` and wrote its views by ``make handoff`` at commit e6bd5c5; its hand-over tables are *Hand-over tables, run 013*, with the same figures. The ASAP7 kit has one set of extraction rules, so the SPEF files of the three corners are the same.
 
-The top's Liberty views give ``clk`` a ``min_clock_tree_path`` and a ``max_clock_tree_path``: the earliest and latest clock arrival at any register, SRAM or partition register of the block, with the partitions' internal latency as their views give it, taken as every arc of the views is (with the constraints' derates and no driving cell at ``clk``). In run 013 they read, for a rising edge, 391.5 to 528.3 ps in the slow view, 306.6 to 404.2 ps in the typical view and 255.7 to 344.4 ps in the fast view. Release 1.0's views carried the values of ``write_timing_model``, whose sinks changed from corner to corner (138.2 ps as the fast maximum, within the partitions' clock pins alone): take run 013's views, or write them again with ``make handoff``. The hand-off check requires every fast clock tree path to lie between 0.45 and 0.85 of the slow one, and fails on release 1.0's views. For balancing your tree on the port registers, use the mean arrival of the clock table above.
+The top's Liberty views give ``clk`` a ``min_clock_tree_path`` and a ``max_clock_tree_path``: the earliest and latest clock arrival at any register, SRAM or partition register of the block, with the partitions' internal latency as their views give it, taken as every arc of the views is (with the constraints' derates and no driving cell at ``clk``). In run 013 they read, for a rising edge, 391.5 to 528.3 ps in the slow view, 306.6 to 404.2 ps in the typical view and 255.7 to 344.4 ps in the fast view. Release 1.0's views carried the values of ``write_timing_model``, which do not follow the block's sinks (138.2 ps as the fast maximum, within the partitions' clock pins alone): take run 013's views, or write them again with ``make handoff``. The hand-off check requires every fast clock tree path to lie between 0.45 and 0.85 of the slow one, and fails on release 1.0's views. For balancing your tree on the port registers, use the mean arrival of the clock table above.
 
 Known weaknesses and open items
 -------------------------------

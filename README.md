@@ -8,7 +8,7 @@ The picture is the top of run 013 drawn from its merged GDS (`make picture-gds`)
 
 ## Release 1.0
 
-Release 1.0 is commit 779e80b, built and signed off by run 012. The later commits change only the flat timing script, the hand-over tables' generator, the hand-off scripts, the documents and the run records; none of them is an input of any flow stage or of the sign-off command. Run 013 rebuilt the release from an empty `build/` at commit 6ae6c98 with every figure equal and every own check passing, and its hand-off views, written at commit e6bd5c5, differ from release 1.0's only in the clock tree paths of the top's Liberty views (see below). `make release` ran `make signoff`, then `signoff run --release` on each level and then `make handoff`:
+Release 1.0 is commit 779e80b, built and signed off by run 012. The later commits change only the flat timing script, the hand-over tables' generator, the hand-off scripts, the documents and the run records; none of them is an input of any flow stage or of the sign-off command. Run 013 rebuilt the release from an empty `build/` at commit 6ae6c98 with every figure equal and every own check passing, and its hand-off views, written at commit e6bd5c5, differ from release 1.0's only in the clock tree paths of the top's Liberty views (see below). In run 012, `make release` ran `make signoff`, then `signoff run --release` on each level and then `make handoff`:
 
 ```
 VERDICT build                  PASS
@@ -31,7 +31,7 @@ RELEASE handoff                PASS
 
 `make release` therefore ended with exit status 1, on the flat timing line alone. The `--release` runs judged `record` against the figures that the run had recorded (16 of 16 items each), and `make handoff` wrote 32 views with a manifest that names run 012 and commit 779e80b (marked dirty for the one file that `--record` rewrote, `runs/signoff.csv`, committed since).
 
-Release 1.0's hand-off Liberty of the top gave `max_clock_tree_path` of 503.2 ps in the slow view and 138.2 ps in the fast one. `write_timing_model` takes these paths over a set of sinks that changes from corner to corner: at FF and TT its range lay within the partitions' clock pins alone, below every register of the block. Since commit e6bd5c5 the hand-off writes the clock latency of the same session, with the partitions' internal latency, into the top's clock tree paths (SS 391.5 to 528.3 ps, TT 306.6 to 404.2 ps, FF 255.7 to 344.4 ps, rise, in run 013), and its Liberty check requires every fast clock tree path to be 0.45 to 0.85 of the slow one; the check fails on release 1.0's views. Take the hand-off views of run 013, or run `make handoff` on a build of a later commit.
+Release 1.0's hand-off Liberty of the top gave `max_clock_tree_path` of 503.2 ps in the slow view and 138.2 ps in the fast one. The ranges that `write_timing_model` gave do not follow the block's sinks: at FF and TT they lay within the partitions' clock pins alone, below every register of the block, and at SS the maximum was a flop's. Since commit e6bd5c5 the hand-off writes the clock latency of the same session, with the partitions' internal latency, into the top's clock tree paths (SS 391.5 to 528.3 ps, TT 306.6 to 404.2 ps, FF 255.7 to 344.4 ps, rise, in run 013), and its Liberty check requires every fast clock tree path to be 0.45 to 0.85 of the slow one; the check fails on release 1.0's views. Take the hand-off views of run 013, or run `make handoff` on a build of a later commit.
 
 The repository keeps no tags, so the release is named by its commit and run.
 
