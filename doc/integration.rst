@@ -3,7 +3,7 @@ Cleome-MPS integration
 
 Cleome-MPS is one of the two multipath searchers of the baseband SoC. You place it as one hard macro, ``mps_top``, which holds four copies of the hardened correlator partition ``mps_part`` and the top's own logic and SRAMs. It runs on one clock, ``clk``, at 1.0625 GHz (941 ps) in mode ``func`` and at 100 MHz in mode ``shift``, and it has no asynchronous input. What the ports carry and when is specified in *Cleome-MPS interface*, and the design behind them in *Cleome-MPS design*. This guide covers what you need to place, clock, power and test the block in the SoC.
 
-Release 1.0 is the build of run 012, in which both levels gave SIGNOFF PASS. Run 013 rebuilt it from an empty build with every figure equal and every check passing, and its hand-off views differ from release 1.0's only in the clock tree paths of the top's Liberty views (see Hand-off views). Every figure below names the run that measured it.
+Release 1.0 is the build of run 012, in which both levels gave SIGNOFF PASS. Run 013 rebuilt it from an empty build with every figure equal, every check passing and the release bars of the sign-off command met at both levels, and its hand-off views differ from release 1.0's only in the clock tree paths of the top's Liberty views (see Hand-off views). Every figure below names the run that measured it.
 
 Outline and orientation
 -----------------------

@@ -209,10 +209,30 @@ The manifest names run 013 and commit e6bd5c5 (clean). Against run 012's views, 
 
 The layout picture, ``runs/mps_top_routed_013.png``, was drawn from this run's merged GDS by ``make picture-gds`` (640 x 640), and the hand-over tables, ``runs/013/handover.rst``, by ``scripts/handover_tables.py`` from this run's reports; their figures equal run 012's tables.
 
+Release bars
+------------
+
+After the hand-off, at commit 4855643 (documents only since e6bd5c5), ``signoff run --release`` ran on each level of this build into a folder of its own (14 jobs, 06:49 to 07:29):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed                                             (mps_part)
+   PASS  goals        1 of 1 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS mps_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  lock         2 of 2 items passed                                             (mps_top)
+   PASS  goals        2 of 2 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS mps_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Continuous integration
+----------------------
+
+``.ci/run``, with an empty ``HOME`` and a bare environment, in a clean clone of commit 01ac004 (this record, on the code of e6bd5c5) with an empty ``build/``, passed all 11 steps in 15 min 40 s on this machine, alone on it.
+
 What is open
 ------------
 
 * Hold at FF is thin: +9.5 ps in the partition, +7.4 ps inside the copies in flat timing, +8.6 ps at the top.
 * The top's mutant survivors 1, 18 and 28 have no better test; the arguments of run 010's record are not proofs.
 * The ECO stage's hold repair (``ECO_REROUTE=1``) has not been run.
-* ``signoff run --release`` was not run on this build; run 012's ``--release`` runs passed on the same figures.

@@ -206,7 +206,7 @@ Each run that decided something has a record beside this table. Timing is OpenRO
      - 5,187 um2
    * - 013
      - ``mps_part``
-     - ``make signoff`` from an empty ``build/`` of commit 6ae6c98 (SIGNOFF PASS with ``lock``, ``goals`` and ``record`` judged; every own check PASS); record ``013_signoff.rst``
+     - ``make signoff`` from an empty ``build/`` of commit 6ae6c98 (SIGNOFF PASS with ``lock``, ``goals`` and ``record`` judged; every own check PASS; release PASS); record ``013_signoff.rst``
      - +19.8 ps (sign-off)
      - 0
      - +9.5 ps (sign-off, FF)

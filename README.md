@@ -4,11 +4,11 @@ Cleome-MPS is the multipath searcher of a WCDMA base-station baseband SoC. It bu
 
 ![Routed top of run 013: the four partitions as routed, 2 x 2 around the central band, the sample buffer SRAMs at the band's west end, the path table at its east end, and the top's logic and wiring in the band](runs/mps_top_routed_013.png)
 
-The picture is the top of run 013 drawn from its merged GDS (`make picture-gds`), with the partitions' routed layout in their four instances. The design is **signed off**: in run 013, a `make signoff` from an empty `build/` in a clean clone of commit 6ae6c98, both levels gave **SIGNOFF PASS**, with `lock`, `goals` and `record` judged, and every own check passed, flat timing of both modes included. The partition reads setup +19.8 ps at SS, hold +9.5 ps at FF and static drop 0.337% VDD and 0.305% VSS. The top reads setup +17.7 ps at SS, hold +8.6 ps at FF and static drop 1.856% VDD and 1.965% VSS, fed at the bump points, and its `rtl` and `equiv` checks pass with no pending row. Every figure equals that of run 012, the release run of the same design, whose flat timing of mode `shift` had failed on a fault of the script (fixed in commit ee4250c). The figures below name the run that made them; `runs/013_signoff.rst` and `runs/012_release.rst` are the records.
+The picture is the top of run 013 drawn from its merged GDS (`make picture-gds`), with the partitions' routed layout in their four instances. The design is **signed off**: in run 013, a `make signoff` from an empty `build/` in a clean clone of commit 6ae6c98, both levels gave **SIGNOFF PASS**, with `lock`, `goals` and `record` judged, and every own check passed, flat timing of both modes included; `signoff run --release` then passed at both levels on the same build. The partition reads setup +19.8 ps at SS, hold +9.5 ps at FF and static drop 0.337% VDD and 0.305% VSS. The top reads setup +17.7 ps at SS, hold +8.6 ps at FF and static drop 1.856% VDD and 1.965% VSS, fed at the bump points, and its `rtl` and `equiv` checks pass with no pending row. Every figure equals that of run 012, the release run of the same design, whose flat timing of mode `shift` had failed on a fault of the script (fixed in commit ee4250c). The figures below name the run that made them; `runs/013_signoff.rst` and `runs/012_release.rst` are the records.
 
 ## Release 1.0
 
-Release 1.0 is commit 779e80b, built and signed off by run 012. The later commits change only the flat timing script, the hand-over tables' generator, the hand-off scripts, the documents and the run records; none of them is an input of any flow stage or of the sign-off command. Run 013 rebuilt the release from an empty `build/` at commit 6ae6c98 with every figure equal and every own check passing, and its hand-off views, written at commit e6bd5c5, differ from release 1.0's only in the clock tree paths of the top's Liberty views (see below). In run 012, `make release` ran `make signoff`, then `signoff run --release` on each level and then `make handoff`:
+Release 1.0 is commit 779e80b, built and signed off by run 012. The later commits change only the flat timing script, the hand-over tables' generator, the hand-off scripts, the documents and the run records; none of them is an input of any flow stage or of the sign-off command. Run 013 rebuilt the release from an empty `build/` at commit 6ae6c98 with every figure equal and every own check passing, `signoff run --release` passed at both levels on its build, and its hand-off views, written at commit e6bd5c5, differ from release 1.0's only in the clock tree paths of the top's Liberty views (see below). In run 012, `make release` ran `make signoff`, then `signoff run --release` on each level and then `make handoff`:
 
 ```
 VERDICT build                  PASS
@@ -50,8 +50,8 @@ The RTL is frozen at commit d674e6a ("Top: shrink the protection slots to 11-bit
 | Gate-level runs | 24 of 24 pass at each level on the synthesized and routed netlists | 013 |
 | Partition flow | synthesis to GDS from an empty `build/`; no overflow at global route; detailed routing converged (0 violations after 9 iterations); the ECO stage read setup +2.1 ps and hold +9.5 ps on its own extraction, repaired nothing and kept all 69,521 routed nets' wires | 013 |
 | Top flow | synthesis to GDS on the partition's global-route views, then its routed views; 0 routing violations; the ECO stage read setup +17.7 ps and hold +8.6 ps, repaired nothing and kept all 37,181 routed nets' wires | 013 |
-| Sign-off, `mps_part` | **SIGNOFF PASS**: 29 checks pass with `lock`, `goals` and `record` (run 013); `signoff run --release`: SIGNOFF PASS, 29 pass (run 012) | 013, 012 |
-| Sign-off, `mps_top` | **SIGNOFF PASS**: 30 checks pass with `lock`, `levels`, `goals` and `record` (run 013); `signoff run --release`: SIGNOFF PASS, 30 pass (run 012) | 013, 012 |
+| Sign-off, `mps_part` | **SIGNOFF PASS**: 29 checks pass with `lock`, `goals` and `record` (run 013); `signoff run --release`: SIGNOFF PASS, 29 pass | 013 |
+| Sign-off, `mps_top` | **SIGNOFF PASS**: 30 checks pass with `lock`, `levels`, `goals` and `record` (run 013); `signoff run --release`: SIGNOFF PASS, 30 pass | 013 |
 | `signoff/pending` | empty | 013 |
 | Own checks | reset, scan shift and the `scan_in` proof of both levels, function cones, targets, channels, the clock report and flat timing of both modes with the budgets in all four placements pass in one `make signoff` from an empty `build/` | 013 |
 | Hand-off views | `make handoff` PASS: 32 views in `build/handoff/` (GDS, netlists, SPEF, SDC, LEF and Liberty of both levels), listed in its manifest with run 013 and commit e6bd5c5; the top's Liberty clock tree paths from the session's clock latency | 013 |
