@@ -226,7 +226,7 @@ ci:
 
 # Own checks and reports of both levels
 -include flow/common/checks.mk flow/common/flat.mk flow/common/scan_sim.mk flow/common/function.mk \
-  flow/common/handoff.mk flow/common/picture.mk
+  flow/common/handoff.mk flow/common/picture.mk flow/common/eco1.mk
 
 # Sign-off of both levels from the sources, with one verdict line an item
 .PHONY: signoff

@@ -99,6 +99,9 @@ Bits ``[63:60]`` give the word type. Fields not listed are written as 0 and igno
    * - Type
      - Word
      - Fields
+   * - 0
+     - Filler
+     - none (section Filler words)
    * - 1
      - Seed state
      - ``[59:58]`` partition p, ``[49:25]`` y state, ``[24:0]`` x state
@@ -131,7 +134,7 @@ Words of types 1 to 4 are written into a staging set and overwrite any earlier w
    * - 4
      - The window is written and still held: ``N x M <= (W - S) mod 2^24 <= 4096``, with W of the check cycle (section Samples), and ``(W - S) mod 2^24 <= W`` while fewer than 4,096 chips have been accepted since reset
 
-A word of type 0 or 6 to 15 is dropped with an error report of code 5. A start word that passes every check makes the job pending. The job's window, paths word and seeds are copied out of the staging set at that point, so words sent after the start word go to the next job and never change a pending or running job. A start word that fails sends one error report and starts nothing. Either way, the staging set is marked empty, so the next start needs a complete set again.
+A word of type 6 to 15 is dropped with an error report of code 5. A word of type 0 is a filler word and is dropped without a report (section Filler words). A start word that passes every check makes the job pending. The job's window, paths word and seeds are copied out of the staging set at that point, so words sent after the start word go to the next job and never change a pending or running job. A start word that fails sends one error report and starts nothing. Either way, the staging set is marked empty, so the next start needs a complete set again.
 
 The decoder registers each word before it reads its type, and it handles the word in its decode cycle, which for a start word is called its check cycle. With the word transferred at edge T, the decode cycle is the one that ends at the latest of these edges:
 
@@ -144,6 +147,15 @@ The decoder registers each word before it reads its type, and it handles the wor
 Cycle stamp s belongs to the cycle that ends at edge E0 + 2 + s. A word therefore takes effect only after the word ahead of it has been checked and any error report that the word ahead gave has been transferred on ``rpt_``, so at most one error report is outstanding. ``cfg_ready`` can still be 1 in the cycle after a start word or a word of an unknown type has been transferred, so one more word can be transferred behind it. Apart from that cycle, ``cfg_ready`` stays 0 until the word has been decoded and any error report that it gave has been transferred. A start word can therefore wait in the decoder for a long time, for example while a job is pending.
 
 A start word transferred directly behind another start word waits as given above and is then refused with error code 1. The checks of the first start word mark the staging set empty, and no word can enter the staging set between the two.
+
+Filler words
+~~~~~~~~~~~~
+
+The SoC's configuration path pads each packet to a whole burst with words of all zeros, which are words of type 0. Since release 1.1 such a filler word is dropped in the decoder's port register, which takes every word at its transfer. A filler word is transferred like any other word, at an edge at which ``cfg_valid`` and ``cfg_ready`` are both 1, and is then discarded. It sends no report, leaves the staging set, the pending job and the running job as they are, and costs no cycle.
+
+The rule that you can check cycle by cycle is this: every output of the block, ``cfg_ready`` included, is in every cycle what it would be if ``cfg_valid`` had been 0 at the edge that transferred the filler word. So a filler word can be transferred in any cycle in which ``cfg_ready`` is 1, any word can be transferred at the next edge if ``cfg_ready`` is 1 there, and filler words can follow each other at every edge. The rules of this section that name the word transferred at edge T - 1 leave filler words out, so a filler word at edge T - 1 counts as no transfer at that edge. For example, with a start word transferred at edge T and a filler word at edge T + 1, ``cfg_ready`` is 0 from edge T + 2 until the start word has been decoded, as it is with no transfer at edge T + 1, and the next word can be of any type.
+
+In release 1.0 a word of type 0 was a word of an unknown type. It was dropped with an error report of code 5 and type 0, and ``cfg_ready`` followed the rule for a word of an unknown type given above. Words of types 6 to 15 are still handled that way.
 
 Jobs
 ----

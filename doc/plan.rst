@@ -559,3 +559,16 @@ As built, the partition's strongest current sinks are its clock buffers, and alo
 The top's M6 straps are 0.288 um wide on a 5.4 um pitch, its M7 straps 0.544 um wide on a 5.4 um pitch, and its M8 and M9 straps 1.6 um wide on a 4 um pitch, a strap of each rail every 4 um. In the top's drop analysis the largest currents below M8 flow through the M6 to M7 vias of one M6 strap across the middle of each partition (up to 2.9 mA a via), so each partition's current appears to enter at its middle rather than spread over its M5 pins. Up to run 010 the configuration held every M9 strap at the supply along its whole length, and the top's drop read 2.23% on VDD and 2.33% on VSS. Fed at the bump points instead, run 010's grid (M7 0.544 um wide, M8 and M9 on an 8 um pitch) read 2.52% and 2.62%, above the 2.5% share, and halving the sheet resistance of one layer at a time in that analysis took the VDD drop from 17.65 mV down by 1.30 mV for M6, 0.80 mV for M7, 0.43 mV for M8 and 0.75 mV for M9. The M6 straps are kept, since M6 carries most of the band's horizontal routing, and the grid doubles the metal of M7, M8 and M9 instead, each by halving its pitch. The straps keep their widths, because the DRC deck allows at most 0.64 um of M7 width (rule M7.W.2, which a trial with 1.088 um M7 straps broke 64 times) and pdngen at most 2 um on M8 and M9.
 
 The SRAMs of the block count 4 x 8 + 25 = 57 mW. The partition is fed at its M5 pins everywhere, and in runs 009 and 010 used 2.03 mV of its 3.5 mV share. The top carries the whole block's current from the bumps to the partitions' pins: 251.8 mW at TT in run 010's workload run on the final netlists (about 48 mW for each partition, SRAMs included, and 25 mW for the top's SRAMs), which is the power that the drop analysis of both levels uses.
+
+ECO 1: filler words
+-------------------
+
+Release 1.1 changes one rule of the configuration decoder. A word of type 0 is a filler word, which the SoC's configuration path sends to pad a packet to a whole burst, and the decoder drops it without a report (*Cleome-MPS interface*, section Filler words). Release 1.0 answered each such word with an error report of code 5. The change is made as a functional ECO on the routed and signed-off top of release 1.0, so the partitions, the clock tree, the pins, the outline and the power grid stay as they were.
+
+The RTL change is one term in the decoder's port register. ``port_new``, the flag that marks the port register as holding a new word, is set by ``cfg_valid & cfg_ready`` in 1.0 and by ``cfg_valid & cfg_ready & (cfg_data[63:60] != 0)`` in 1.1. A filler word is still taken into the word register, as every word is in a cycle in which ``cfg_ready`` is 1, but it is never marked valid, so it never moves on to the decoder register. In 1.0 the word register was also loaded in every ready cycle without a transfer, so the block's state after a filler word equals its state after an idle cycle with the same ``cfg_data``. No other register changes its next state, and no register is added.
+
+The netlist change follows from that term. In the routed top of 1.0 the D input of ``u_config.port_new`` is driven by the product of ``cfg_valid`` and ``cfg_ready``. The ECO adds two cells: an OR4 whose inputs are the four type bits ``cfg_data[63:60]`` as the input buffers of those ports deliver them, and an AND2 between the old D net and the D pin, with the OR4's output as its second input. Both cells are placed on free sites beside ``u_config.port_new``, which the script finds by removing only the filler cells that cover those sites. Five existing nets change their pins (the four type-bit nets and the old D net) and two nets are new. No cell is removed apart from those filler cells, and no start cell moves.
+
+The type-bit nets gain one load each, which adds a little delay to the paths from ``cfg_data[63:60]`` into the word register. The new path from ``cfg_data[63:60]`` to ``port_new`` starts at the 420 ps input budget and passes two more gates than the path from ``cfg_valid``, which ends at the same pin, so setup is not expected to bind there. Hold on the new path is repaired by the ECO script if extraction shows a miss.
+
+The [frozen] table of the ECO's sign-off keeps the ports, the pin shapes, the pin order, the outline, the clock tree and the placement of every start cell, with the filler cells that the new cells replace as the only exception. ``logic`` and ``netlist`` are left out because the change is functional, and ``base_layers`` because cells are added.

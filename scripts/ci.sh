@@ -71,6 +71,12 @@ step scan_proof scripts/scan_proof_test.sh
 signoff_step signoff_top_bench signoff/mps_top.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/signoff_top_bench"
 signoff_step signoff_part_bench signoff/mps_part.toml --only lock,design,bench,coverage -j 4 --out "$out/signoff_part_bench"
 
+# ECO 1: the patched sources, their register difference, model and cases,
+# and the bench on the patched RTL
+step eco1_sources make --no-print-directory eco1-sources
+step eco1_model bash -c "cd build/eco1/src && python3 -m pytest -q model/tests && python3 model/make_cases.py --check"
+signoff_step signoff_eco1_bench signoff/mps_top_eco1.toml --only lock,design,bench -j 6 --out "$out/signoff_eco1_bench"
+
 # Early constraint check of the top on its synthesized netlist
 wait $top_pid
 verdict top_synth $?

@@ -321,6 +321,7 @@ state="clean"
 manifest=$out/MANIFEST.txt
 {
   echo "# Cleome-MPS hand-off views"
+  echo "release	$HANDOFF_RELEASE"
   echo "run	$HANDOFF_RUN"
   echo "commit	$commit ($state)"
   echo "written	$(date -u +%Y-%m-%dT%H:%M:%SZ)"

@@ -18,9 +18,9 @@ if ! grep -q -E '^VERDICT build +PASS' "$out/release_signoff.log"; then
   exit 1
 fi
 
-# Judge the release bars of each level, each in a folder of its own
+# Judge the release bars of each level and of ECO 1, each in a folder of its own
 verdicts=()
-for level in mps_part mps_top; do
+for level in mps_part mps_top mps_top_eco1; do
   echo "release: signoff run signoff/$level.toml --release"
   signoff run "signoff/$level.toml" --release -j "${RELEASE_JOBS:-14}" --out "build/release/$level" \
     > "$out/release_$level.log" 2>&1

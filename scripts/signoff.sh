@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Cleome-MPS sign-off of both levels
+# Cleome-MPS sign-off of both levels and ECO 1
 set -uo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -53,9 +53,9 @@ level_verdict() {
   esac
 }
 
-# Build both levels to GDS
-echo "signoff: building mps_part and mps_top to GDS"
-if ! make -j2 --no-print-directory NUM_CORES="$cores" mps_part-abstract mps_top-eco > "$out/build.log" 2>&1; then
+# Build both levels to GDS, then ECO 1 on the top
+echo "signoff: building mps_part and mps_top to GDS, and ECO 1"
+if ! make -j2 --no-print-directory NUM_CORES="$cores" mps_part-abstract mps_top-eco mps_top-eco1 > "$out/build.log" 2>&1; then
   tail -n 40 "$out/build.log"
   echo "VERDICT build FAIL (log $out/build.log)"
   exit 1
@@ -67,9 +67,12 @@ verdict build "PASS"
 level_run mps_part "${SIGNOFF_JOBS_PART:-14}"
 level_verdict mps_part
 
-# The top's run, beside the own checks that read only the flow's databases
-level_run mps_top "${SIGNOFF_JOBS_TOP:-11}" &
+# The runs of the top and of its ECO, beside the own checks that read only
+# the flow's databases
+level_run mps_top "${SIGNOFF_JOBS_TOP:-7}" &
 top_pid=$!
+level_run mps_top_eco1 "${SIGNOFF_JOBS_TOP:-7}" &
+eco1_pid=$!
 own reset_x scripts/reset_x.sh
 own scan_mps_part make --no-print-directory scan-sim-mps_part
 own scan_mps_top make --no-print-directory scan-sim-mps_top
@@ -79,11 +82,25 @@ own targets_mps_part make --no-print-directory check-targets-mps_part
 own targets_mps_top make --no-print-directory check-targets-mps_top
 own clocks_mps_part make --no-print-directory clock-report-mps_part
 own clocks_mps_top make --no-print-directory clock-report-mps_top
+
+# The same checks on the ECO's database, with its reports apart
+eco1_odb=build/flow/mps_top/results/asap7/mps_top/eco1/6_final.odb
+eco1_netlist=${eco1_odb%.odb}.v
+eco1_reports=build/reports/eco1
+own reset_x_eco1 env RESET_X_RTL=build/eco1/src/rtl RESET_X_OUT=build/reset_x_eco1 scripts/reset_x.sh
+own scan_mps_top_eco1 env SCAN_SIM_OUT=build/scan-sim/mps_top_eco1 scripts/scan_sim.sh mps_top "$eco1_netlist" \
+  build/flow/mps_part/results/asap7/mps_part/eco/6_final.v
+own function_mps_top_eco1 make --no-print-directory check-function-mps_top FUNCTION_TOP_NETLIST="$eco1_netlist" CHECK_REPORTS="$eco1_reports"
+own targets_mps_top_eco1 make --no-print-directory check-targets-mps_top CHECK_TOP_ODB="$eco1_odb" CHECK_REPORTS="$eco1_reports"
+own clocks_mps_top_eco1 make --no-print-directory clock-report-mps_top CHECK_TOP_ODB="$eco1_odb" CHECK_REPORTS="$eco1_reports"
 wait "$top_pid"
 level_verdict mps_top
+wait "$eco1_pid"
+level_verdict mps_top_eco1
 
 # Flat timing reads the parasitics that the sign-off runs extracted
 own flat_timing make --no-print-directory flat-sta
+own flat_timing_eco1 make --no-print-directory flat-sta FLAT_TOP=build/signoff/mps_top_eco1 FLAT_WORK=build/flat_eco1
 
 # Print one verdict line an item
 echo

@@ -5,13 +5,16 @@ HANDOFF_RUN ?= unnamed
 
 # Final databases, the partition views and the sign-off runs
 HANDOFF_PART_ODB ?= $(FLOW_WORK)/mps_part/results/asap7/mps_part/eco/6_final.odb
-HANDOFF_TOP_ODB ?= $(FLOW_WORK)/mps_top/results/asap7/mps_top/eco/6_final.odb
+# Release 1.1: the top is the database of ECO 1, signed off on its own
+# configuration, and the partitions are those of release 1.0
+HANDOFF_RELEASE ?= 1.1, ECO 1 (filler words) on the top of release 1.0
+HANDOFF_TOP_ODB ?= $(FLOW_WORK)/mps_top/results/asap7/mps_top/eco1/6_final.odb
 HANDOFF_PART_GDS ?= $(basename $(HANDOFF_PART_ODB)).gds
 HANDOFF_TOP_GDS ?= $(basename $(HANDOFF_TOP_ODB)).gds
 HANDOFF_ABSTRACT ?= $(FLOW_WORK)/abstract
 HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_PART_SIGNOFF ?= $(HANDOFF_SIGNOFF)/mps_part
-HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_SIGNOFF)/mps_top
+HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_SIGNOFF)/mps_top_eco1
 HANDOFF_PART_SDC ?= constraints/mps_part.sdc
 HANDOFF_TOP_SDC ?= constraints/mps_top.sdc
 HANDOFF_SDC_PROCS ?= /opt/signoff/sdc.tcl
@@ -26,7 +29,7 @@ HANDOFF_JOBS ?= 3
 PYTHON_EXE ?= python3
 
 handoff_settings = FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) \
-  HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_RUN='$(HANDOFF_RUN)' \
+  HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_RUN='$(HANDOFF_RUN)' HANDOFF_RELEASE='$(HANDOFF_RELEASE)' \
   HANDOFF_PART_ODB=$(HANDOFF_PART_ODB) HANDOFF_TOP_ODB=$(HANDOFF_TOP_ODB) \
   HANDOFF_PART_GDS=$(HANDOFF_PART_GDS) HANDOFF_TOP_GDS=$(HANDOFF_TOP_GDS) \
   HANDOFF_ABSTRACT=$(HANDOFF_ABSTRACT) \

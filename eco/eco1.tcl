@@ -1,0 +1,297 @@
+# ECO 1: filler words
+
+# Load the routed top of release 1.0 with both corners, its constraints and
+# its extracted wires
+source [file join [file dirname [info script]] .. flow common eco_load.tcl]
+source [file join [file dirname [info script]] .. flow common pre_grt.tcl]
+
+# Take the change from the register difference of the patched RTL, and
+# stop if it names any register but the port flag
+set channel [open $::env(ECO1_DIFF)]
+set changed {}
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^changed (register|signal) (\S+)$} $line -> kind name]} { lappend changed "$kind $name" }
+}
+close $channel
+if {$changed ne {{register port_new}}} {
+  error "ECO1: the patched RTL changes the registers {$changed}; this script makes the change of port_new alone"
+}
+utl::info FLW 980 "ECO1: the patched RTL changes the next state of port_new alone."
+
+# Report the port flag's timing before the edit
+set flag [$block findInst {u_config.port_new$_DFF_P_}]
+if {$flag eq "NULL"} { error "ECO1: u_config.port_new not found" }
+set flag_d [$flag findITerm D]
+report_checks -path_delay max -corner slow -to [get_pins -of_objects [get_cells {u_config.port_new$_DFF_P_}] -filter "direction == input"] -format full_clock_expanded
+report_worst_slack -max
+report_worst_slack -min
+
+# Note each cell's master and place, and each routed net's wires
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc wire_print {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return "" }
+  return [list [$wire length] [$wire count]]
+}
+set wires_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set wires_before [$net getName] [wire_print $net]
+}
+
+# Follow a port through its input buffers to the net that feeds logic
+proc logic_net {port_name} {
+  set net [[ord::get_db_block] findNet $port_name]
+  if {$net eq "NULL"} { error "ECO1: port net $port_name not found" }
+  while {[llength [$net getITerms]] == 1} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $net
+}
+
+set type_nets {}
+foreach bit {60 61 62 63} {
+  set net [logic_net "cfg_data\[$bit\]"]
+  utl::info FLW 981 "ECO1: type bit $bit is taken from net [$net getName]."
+  lappend type_nets $net
+}
+set valid_net [$flag_d getNet]
+utl::info FLW 982 "ECO1: the port flag's D input is net [$valid_net getName]."
+
+# Start incremental global routing before the netlist changes
+global_route -start_incremental
+
+# Add the OR4 of the type bits and the AND2 at the port flag
+set or_master [$db findMaster OR4x1_ASAP7_75t_R]
+set and_master [$db findMaster AND2x2_ASAP7_75t_R]
+set type_gate [odb::dbInst_create $block $or_master eco1_type_nonzero]
+set flag_gate [odb::dbInst_create $block $and_master eco1_port_new_gate]
+set nonzero_net [odb::dbNet_create $block eco1_type_nonzero]
+set flag_net [odb::dbNet_create $block eco1_port_new_d]
+foreach pin {A B C D} net $type_nets {
+  [$type_gate findITerm $pin] connect $net
+}
+[$type_gate findITerm Y] connect $nonzero_net
+$flag_d disconnect
+[$flag_gate findITerm A] connect $valid_net
+[$flag_gate findITerm B] connect $nonzero_net
+[$flag_gate findITerm Y] connect $flag_net
+$flag_d connect $flag_net
+
+# Place a new cell on fill beside a point
+# The nearest run of adjacent fill and decap cells in a row that is wide
+# enough takes the cell, and only the fill cells under it are removed, so
+# that no other cell moves. The gaps left at its ends are filled again at
+# the end of the script.
+set removed_fill {}
+proc place_on_fill {inst x y} {
+  global removed_fill
+  set block [ord::get_db_block]
+  set width [[$inst getMaster] getWidth]
+  set window 20000
+
+  # Collect the fill within the window, row by row
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] > $y + $window || [$box yMax] < $y - $window} continue
+    dict set rows [$box yMin] $row
+  }
+  set fills [dict create]
+  foreach candidate [$block getInsts] {
+    if {[[$candidate getMaster] getType] ne "CORE_SPACER"} continue
+    set box [$candidate getBBox]
+    if {![dict exists $rows [$box yMin]] || [$box xMax] < $x - $window || [$box xMin] > $x + $window} continue
+    dict lappend fills [$box yMin] [list [$box xMin] [$box xMax] $candidate]
+  }
+
+  # Find the nearest run of adjacent fill that is wide enough
+  set best {}
+  set best_cost {}
+  dict for {row_y row_fills} $fills {
+    set row [dict get $rows $row_y]
+    set site [[$row getSite] getWidth]
+    set run {}
+    foreach fill [concat [lsort -integer -index 0 $row_fills] {{-1 -1 {}}}] {
+      lassign $fill left right candidate
+      if {[llength $run] > 0 && $left == [lindex $run end 1]} {
+        lappend run $fill
+        continue
+      }
+      if {[llength $run] > 0} {
+        set run_left [lindex $run 0 0]
+        set run_right [lindex $run end 1]
+        if {$run_right - $run_left >= $width} {
+          set place_x [expr {max($run_left, min($run_right - $width, $x - $width / 2))}]
+          set place_x [expr {$run_left + (($place_x - $run_left) / $site) * $site}]
+          set cost [expr {abs($place_x + $width / 2 - $x) + abs($row_y - $y)}]
+          if {$best_cost eq "" || $cost < $best_cost} {
+            set best_cost $cost
+            set best [list $row $place_x $run]
+          }
+        }
+      }
+      set run [expr {$candidate eq "" ? {} : [list $fill]}]
+    }
+  }
+  if {$best eq ""} { error "ECO1: no fill wide enough within 20 um of ($x, $y) for [$inst getName]" }
+
+  # Remove the fill under the cell and place it
+  lassign $best row place_x run
+  foreach fill $run {
+    lassign $fill left right candidate
+    if {$right <= $place_x || $left >= $place_x + $width} continue
+    lappend removed_fill [$candidate getName]
+    odb::dbInst_destroy $candidate
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $place_x [[$row getBBox] yMin]
+  $inst setPlacementStatus PLACED
+  utl::info FLW 983 "ECO1: [$inst getName] placed at ($place_x, [[$row getBBox] yMin]) in [$row getName]."
+}
+
+# Place both cells beside the port flag
+lassign [$flag getLocation] flag_x flag_y
+place_on_fill $flag_gate $flag_x $flag_y
+place_on_fill $type_gate $flag_x $flag_y
+utl::info FLW 984 "ECO1: [llength $removed_fill] fill cells removed under the new cells: $removed_fill"
+
+# Tie the new cells' supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# Route nets again, with their wires dropped first
+proc route_again {nets round} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  set drc_report $::env(REPORTS_DIR)/6_eco1_drc_$round.rpt
+  set iterations [expr {[info exists ::env(ECO_DRT_ITERATIONS)] ? $::env(ECO_DRT_ITERATIONS) : 64}]
+  detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
+  set violations 0
+  if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    foreach line [split [read $channel] "\n"] {
+      if {[string match "*violation type*" $line]} { incr violations }
+    }
+    close $channel
+  }
+  if {$violations > 0} { error "ECO1: $violations routing violations left, see $drc_report" }
+
+  # Fill the gaps beside new cells
+  filler_placement -prefix ECO1_FILL_${round}_ $::env(FILL_CELLS)
+  global_connect
+}
+
+# Extract the wires in a session of its own and load them at both corners
+proc extract_again {round} {
+  set odb $::env(RESULTS_DIR)/6_eco1_round$round.odb
+  set spef $::env(RESULTS_DIR)/6_eco1_round$round.spef
+  set script $::env(RESULTS_DIR)/6_eco1_extract$round.tcl
+  write_db $odb
+  set channel [open $script w]
+  puts $channel "read_db $odb"
+  puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $channel "write_spef $spef"
+  close $channel
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $script >& $::env(LOG_DIR)/6_eco1_extract$round.log
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Route the changed nets
+route_again [concat $type_nets [list $valid_net $nonzero_net $flag_net]] 1
+extract_again 1
+
+# Report the new paths on extracted wires
+set flag_pins [get_pins -of_objects [get_cells {u_config.port_new$_DFF_P_}] -filter "direction == input"]
+report_checks -path_delay max -corner slow -to $flag_pins -format full_clock_expanded
+report_checks -path_delay min -corner fast -to $flag_pins -format full_clock_expanded
+report_checks -path_delay min -corner fast -from [get_ports {cfg_data[60] cfg_data[61] cfg_data[62] cfg_data[63]}] -group_path_count 8 -format end
+set setup_worst [sta::worst_slack_cmd max]
+set hold_worst [sta::worst_slack_cmd min]
+utl::info FLW 988 "ECO1: worst setup slack [format %.2f [sta::time_sta_ui $setup_worst]] ps, hold [format %.2f [sta::time_sta_ui $hold_worst]] ps on extracted wires after the edit."
+
+# Repair what the edit broke, or what lies under the hold margin
+# The margin is 0 for the release. A margin above the worst hold slack of
+# the start makes the repair run on a copy, to show that it works.
+set margin_hold [expr {[info exists ::env(ECO1_HOLD_MARGIN)] && $::env(ECO1_HOLD_MARGIN) ne "" ? $::env(ECO1_HOLD_MARGIN) : 0}]
+set repair_setup [expr {$setup_worst < 0}]
+set repair_hold [expr {[sta::time_sta_ui $hold_worst] < $margin_hold}]
+if {$repair_setup || $repair_hold} {
+  set known [dict create]
+  foreach inst [$block getInsts] { dict set known [$inst getName] 1 }
+  global_route -start_incremental
+  if {$repair_setup} {
+    repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down -verbose
+  }
+  if {$repair_hold} {
+    repair_timing -hold -hold_margin $margin_hold -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  }
+
+  # Place each repair cell on fill where the repair put it, and route
+  # every net on a new or resized cell
+  set dirty [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $known $name]} {
+      if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
+      if {![dict exists $before $name]} continue
+    } else {
+      lassign [$inst getLocation] x y
+      place_on_fill $inst $x $y
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set dirty [$net getName] $net
+    }
+  }
+  global_connect
+  utl::info FLW 989 "ECO1: the repair touched [dict size $dirty] nets."
+  route_again [dict values $dirty] 2
+  extract_again 2
+  report_checks -path_delay min -corner fast -group_path_count 10 -format end
+  set setup_worst [sta::worst_slack_cmd max]
+  set hold_worst [sta::worst_slack_cmd min]
+  utl::info FLW 990 "ECO1: worst setup slack [format %.2f [sta::time_sta_ui $setup_worst]] ps, hold [format %.2f [sta::time_sta_ui $hold_worst]] ps on extracted wires after the repair."
+}
+check_placement -verbose
+
+# Count what changed against the start
+set added {}
+set moved {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} { lappend added $name; continue }
+  lassign [dict get $before $name] old_master old_x old_y
+  if {[list $old_x $old_y] ne [$inst getLocation]} { lappend moved $name }
+  if {$old_master ne [[$inst getMaster] getName]} { lappend resized $name }
+}
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne [wire_print $net]} { lappend rerouted $name }
+}
+set removed {}
+dict for {name place} $before {
+  if {[$block findInst $name] eq "NULL"} { lappend removed $name }
+}
+utl::info FLW 985 "ECO1: [llength $added] cells added, [llength $removed] removed, [llength $moved] moved, [llength $resized] resized, [llength $rerouted] nets with new wires."
+utl::info FLW 986 "ECO1: added $added"
+utl::info FLW 987 "ECO1: nets with new wires $rerouted"
+if {[llength $moved] > 0} { error "ECO1: start cells moved: [lrange $moved 0 9]" }
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,54 @@
+include = ["signoff/mps_top.limits.toml", "signoff/mps_top_bumps.toml"]
+design = "designs/mps_top_eco1.json"
+
+[files]
+synth = "$synth/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# Modes on the one clock pin
+[[mode]]
+name = "func"
+sdc = ["constraints/mps_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mps_top.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["build/eco1/src/tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/eco1/src/tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/eco1/src/tb/models/fakeram_256x64.sv"]
+
+# Scan chains and the clock-gate test enable are added by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
+
+# Bits that no packet or report defines
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[56]", "cfg_data[57]"]
+reason = "no configuration word defines bits 57:56 (interface description, section Configuration words), so the decoder ignores them"
+
+[[macro]]
+name = "mps_part"
+lef = "$abstract/mps_part.lef"
+gds = "$part/6_final.gds"
+lib = { slow = "$abstract/mps_part_slow.lib", typical = "$abstract/mps_part_typical.lib", fast = "$abstract/mps_part_fast.lib" }
+
+[vars]
+results = "build/flow/mps_top/results/asap7/mps_top/eco1"
+synth = "build/flow/mps_top/results/asap7/mps_top/eco1_synth"
+start = "build/flow/mps_top/results/asap7/mps_top/eco"
+part = "build/flow/mps_part/results/asap7/mps_part/eco"
+abstract = "build/flow/abstract"
