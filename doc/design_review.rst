@@ -1,7 +1,7 @@
 Cleome-MPS design review
 ========================
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R10 come from the first review. S1 to S5 come from a second review of the revised plan. T1 to T7 come from a third review, of the change that registers each configuration word before its type is read and gives the report output two registers. U1 to U5 come from a fourth review, of the change of the top's scan order that puts the top's own flops behind ``u_part3``. P1 to P3 come from a fifth review, of the change that feeds the top's grid at the bump points in sign-off and doubles the density of its M7, M8 and M9 straps. V1 to V5 come from a sixth review, of the change that times the partition's ``scan_in`` for hold only in mode ``func`` and gives it 4,500 ps in mode ``shift``. Each row gives the failing case, its severity, the fix now in *Cleome-MPS design* and *Cleome-MPS interface* (or the reason for none), and the testbench run, model test or sign-off check that covers it.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R10 come from the first review. S1 to S5 come from a second review of the revised plan. T1 to T7 come from a third review, of the change that registers each configuration word before its type is read and gives the report output two registers. U1 to U5 come from a fourth review, of the change of the top's scan order that puts the top's own flops behind ``u_part3``. P1 to P3 come from a fifth review, of the change that feeds the top's grid at the bump points in sign-off and doubles the density of its M7, M8 and M9 straps. V1 to V5 come from a sixth review, of the change that times the partition's ``scan_in`` for hold only in mode ``func`` and gives it 4,500 ps in mode ``shift``. W1 to W6 come from a seventh review, of ECO 1, which drops filler words in the decoder's port register of release 1.1 (*Cleome-MPS design*, section ECO 1: filler words). Each row gives the failing case, its severity, the fix now in *Cleome-MPS design* and *Cleome-MPS interface* (or the reason for none), and the testbench run, model test or sign-off check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +187,33 @@ The plan was reviewed against the requirements before design work began, by work
      - minor
      - No fault in the design. The scan trace runs the same proof on the top netlist, where ``scan_in`` must reach only ``u_part0``'s ``scan_in`` and every copy's ``scan_en`` pin must be driven from the ``scan_en`` port through buffers only, and the chain trace checks that each copy's ``scan_in`` comes from the previous copy's ``scan_out``. Flat timing applies the exception with ``-through`` at the copies' pins.
      - Scan shift simulation of both levels (its trace). Flat timing
+   * - W1
+     - The filler rule is relative (every output as if ``cfg_valid`` had been 0 at the filler's edge), and the ``cfg_ready`` rules it refers to say only when ``cfg_ready`` can be 1 or stays 0. A word of type 7 at T0, a filler at T0 + 1 and the error report transferred at R leave open whether ``cfg_ready`` must be 1 at R + 1, R + 2 or R + 3.
+     - moderate
+     - The filler rule stays relative, and the testbench checks it as such: after the run it resets the block, drives the recorded inputs again with ``cfg_valid`` at 0 at every filler edge, and compares ``smp_ready``, ``cfg_ready``, ``rpt_valid`` and valid ``rpt_data`` cycle by cycle. The absolute ``cfg_ready`` rule of release 1.0 is not made exact, so a testbench written from the interface alone still cannot require the cycle at which ``cfg_ready`` returns to 1.
+     - Bench runs ``errors``, ``reset``, ``pending`` and ``random`` (the rerun)
+   * - W2
+     - The reset text said that ``cfg_ready``, ``smp_ready`` and ``rpt_valid`` are 0 from the first edge that samples ``rst_n`` low, while words and reports transferred at that edge are dropped. A filler transferred at that edge with ``cfg_ready`` 1 before it could be read as a fault.
+     - moderate
+     - *Cleome-MPS interface*, section Reset, now says in which cycles the three outputs are 0 and that a transfer can still take place at the first edge that samples ``rst_n`` low, where it is dropped.
+     - Bench run ``reset`` (mid-traffic reset)
+   * - W3
+     - The plan counted two more gates on the type-bit path than on the ``cfg_valid`` path, left out that the paths from ``cfg_valid`` and from the ``cfg_ready`` flop into ``port_new`` gain the AND2, and gave no figure against the 420 ps input budget.
+     - minor
+     - The plan lists the four changed path groups and gives their slack on extracted wires from the ECO's own report.
+     - ECO stage report; sign-off ``slack`` of ``mps_top_eco1``
+   * - W4
+     - A hold repair after the edit would add buffers, so the cell and net counts of the plan would no longer hold, and a legalization after it would move start cells and fail the ``[frozen]`` placement check.
+     - minor
+     - Every cell that the ECO adds, repair buffers included, goes onto fill cells that the script removes under it, with no legalization of start cells, and the ``[frozen]`` exception names those fill cells. The type bits are taken behind their input and hold buffers. The repair was run once on a copy with a hold margin above the start's worst hold slack.
+     - ``[frozen]`` ``placement``; goals ``cells_moved`` and ``cells_removed``; the repair run on a copy
+   * - W5
+     - Nothing in the ``[frozen]`` table holds the power grid, so an ECO route that cut a strap would pass every kept key.
+     - minor
+     - The ``[frozen]`` table also keeps the wires and vias of M8 and M9, the grid's top layers, which no signal uses. The grid on M1 to M7 is judged by the ``grid``, ``ir`` and ``lvs`` checks, since signal wires change on those layers.
+     - ``[frozen]`` ``layers``; sign-off ``grid`` and ``ir``
+   * - W6
+     - The ECO section did not name its start database or that database's sign-off.
+     - minor
+     - The plan names the start: the final top database of release 1.0 as ``make`` rebuilds it, which passed sign-off in run 013 and again in the run that builds ECO 1.
+     - ``[frozen]`` ``start``; sign-off of ``mps_top`` in the same run

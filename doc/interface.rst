@@ -61,7 +61,7 @@ In mode ``shift`` (``scan_en`` 1, 100 MHz) each of the eight chains shifts one b
 Reset
 -----
 
-``rst_n`` is registered twice at the top and once more in each partition. Call E0 the first rising edge at which ``rst_n`` is sampled 1 after a reset. From the first edge that samples ``rst_n`` low up to and including edge E0+2, ``smp_ready``, ``cfg_ready`` and ``rpt_valid`` are 0. ``smp_ready`` and ``cfg_ready`` are 1 in the cycle that follows edge E0+2, so the first transfer on either port can take place at edge E0+3. A reset ends every job, running or pending, clears the staging set, the sample count, the pass parity, the candidate lists and every pointer, and drops reports that have not been transferred. Every configuration word transferred up to and including the first edge that samples ``rst_n`` low is dropped, among them a start word waiting in the decoder and the word behind it, and so is an error report that has not been transferred. No report sent after the reset refers to a word or job from before it. The contents of the SRAMs are not cleared. Every lane clock gate is enabled while reset is asserted.
+``rst_n`` is registered twice at the top and once more in each partition. Call E0 the first rising edge at which ``rst_n`` is sampled 1 after a reset. Call Er the first edge that samples ``rst_n`` low. ``smp_ready``, ``cfg_ready`` and ``rpt_valid`` are 0 in every cycle from the one that begins at edge Er up to the one that ends at edge E0+2, so no transfer takes place at the edges after Er up to and including E0+2. A transfer can still take place at edge Er itself, and a configuration word transferred there is dropped, as given below. ``smp_ready`` and ``cfg_ready`` are 1 in the cycle that follows edge E0+2, so the first transfer on either port can take place at edge E0+3. A reset ends every job, running or pending, clears the staging set, the sample count, the pass parity, the candidate lists and every pointer, and drops reports that have not been transferred. Every configuration word transferred up to and including the first edge that samples ``rst_n`` low is dropped, among them a start word waiting in the decoder and the word behind it, and so is an error report that has not been transferred. No report sent after the reset refers to a word or job from before it. The contents of the SRAMs are not cleared. Every lane clock gate is enabled while reset is asserted.
 
 Samples
 -------

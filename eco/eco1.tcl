@@ -63,9 +63,6 @@ foreach bit {60 61 62 63} {
 set valid_net [$flag_d getNet]
 utl::info FLW 982 "ECO1: the port flag's D input is net [$valid_net getName]."
 
-# Start incremental global routing before the netlist changes
-global_route -start_incremental
-
 # Add the OR4 of the type bits and the AND2 at the port flag
 set or_master [$db findMaster OR4x1_ASAP7_75t_R]
 set and_master [$db findMaster AND2x2_ASAP7_75t_R]
@@ -166,15 +163,131 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
-# Route nets again, with their wires dropped first
+# Route only the given nets, with every other net held as it is
+# The detailed router rips up and routes again any net near a violation it
+# finds, and the routed top showed it 47 violations spread over the die in
+# its first pass, so nets far from the change would have moved. Every other
+# signal net is therefore taken off its cell pins (ports stay, since the
+# router crashes on a port without a net), its wire is detached and its
+# guides are set aside for the routing, which hides it from both routers,
+# and its wires within the window of the change are copied into routing
+# obstructions, so that the new wires keep clear of them. Marking the nets
+# special instead hid them too, but the router then stopped with DRT-0300
+# when it wrote the pins' access points back, before its wires. The
+# window is the bounding box of the routed nets' pins with 15 um around it,
+# and everything outside it is obstructed on the signal layers. The
+# obstructions are removed and the nets restored afterwards.
 proc route_again {nets round} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set margin 15000
+
+  # Find the window of the change
+  set x0 {}
   foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      if {$x0 eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      }
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+  }
+  set die [$block getDieArea]
+  set x0 [expr {max([$die xMin], $x0 - $margin)}]
+  set y0 [expr {max([$die yMin], $y0 - $margin)}]
+  set x1 [expr {min([$die xMax], $x1 + $margin)}]
+  set y1 [expr {min([$die yMax], $y1 + $margin)}]
+  utl::info FLW 991 "ECO1: routing [llength $nets] nets in the window ($x0, $y0) to ($x1, $y1)."
+
+  # Drop the wires of the nets to route
+  set routed [dict create]
+  foreach net $nets {
+    dict set routed [$net getName] 1
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  global_route -end_incremental
+
+  # Hold every other signal net, and copy its wires in the window
+  set held {}
+  set guides [dict create]
+  set wires [dict create]
+  set obstructions {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $routed [$net getName]]} continue
+    lappend held $net
+    set net_guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend net_guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+    }
+    dict set guides [$net getName] $net_guides
+    $net clearGuides
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      dict set wires [$net getName] {}
+      continue
+    }
+    dict set wires [$net getName] $wire
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape xMax] < $x0 || [$shape xMin] > $x1 || [$shape yMax] < $y0 || [$shape yMin] > $y1} continue
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          lassign [odb::dbShape_getViaXY $shape] via_x via_y
+          foreach box [$via getBoxes] {
+            lappend obstructions [odb::dbObstruction_create $block [$box getTechLayer] \
+              [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]]
+          }
+        } else {
+          lappend obstructions [odb::dbObstruction_create $block [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+
+  # Take the held nets' wires and pins off them, with dont_touch lifted
+  # from cells and nets for the time
+  set untouched {}
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    if {[$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend untouched $object
+    }
+  }
+  set terms [dict create]
+  foreach net $held {
+    set wire [dict get $wires [$net getName]]
+    if {$wire ne ""} { $wire detach }
+    dict set terms [$net getName] [$net getITerms]
+    foreach iterm [$net getITerms] { $iterm disconnect }
+  }
+
+  # Obstruct the signal layers outside the window
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 7} continue
+    foreach box [list [list [$die xMin] [$die yMin] $x0 [$die yMax]] [list $x1 [$die yMin] [$die xMax] [$die yMax]] \
+                      [list $x0 [$die yMin] $x1 $y0] [list $x0 $y1 $x1 [$die yMax]]] {
+      lassign $box bx0 by0 bx1 by1
+      if {$bx1 <= $bx0 || $by1 <= $by0} continue
+      lappend obstructions [odb::dbObstruction_create $block $layer $bx0 $by0 $bx1 $by1]
+    }
+  }
+  utl::info FLW 992 "ECO1: [llength $held] nets held, [llength $obstructions] obstructions."
+
+  # Route the nets
   set drc_report $::env(REPORTS_DIR)/6_eco1_drc_$round.rpt
   set iterations [expr {[info exists ::env(ECO_DRT_ITERATIONS)] ? $::env(ECO_DRT_ITERATIONS) : 64}]
+  global_route -guide_file $::env(RESULTS_DIR)/6_eco1_route$round.guide
   detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
   set violations 0
   if {[file exists $drc_report]} {
@@ -184,7 +297,27 @@ proc route_again {nets round} {
     }
     close $channel
   }
+
+  # Release the held nets
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  foreach net $held {
+    foreach iterm [dict get $terms [$net getName]] { $iterm connect $net }
+    set wire [dict get $wires [$net getName]]
+    if {$wire ne ""} { $wire attach $net }
+    foreach guide [dict get $guides [$net getName]] {
+      lassign $guide layer via_layer gx0 gy0 gx1 gy1 congested
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $gx0 $gy0 $gx1 $gy1] $congested
+    }
+  }
+  foreach object $untouched {
+    $object setDoNotTouch 1
+  }
   if {$violations > 0} { error "ECO1: $violations routing violations left, see $drc_report" }
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} { error "ECO1: net [$net getName] was left without wires" }
+  }
 
   # Fill the gaps beside new cells
   filler_placement -prefix ECO1_FILL_${round}_ $::env(FILL_CELLS)
@@ -230,7 +363,6 @@ set repair_hold [expr {[sta::time_sta_ui $hold_worst] < $margin_hold}]
 if {$repair_setup || $repair_hold} {
   set known [dict create]
   foreach inst [$block getInsts] { dict set known [$inst getName] 1 }
-  global_route -start_incremental
   if {$repair_setup} {
     repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down -verbose
   }

@@ -24,7 +24,12 @@ own() {
   shift
   echo "signoff: running $name"
   "$@" > "$out/$name.log" 2>&1
-  local status=$?
+  own_verdict "$name" $?
+}
+
+# Take the verdict of an own check from its exit status and log
+own_verdict() {
+  local name=$1 status=$2
   local line
   line=$(grep -E '(PASS|FAIL)' "$out/$name.log" | tail -n 1)
   if [ $status -eq 0 ] && [ -n "$line" ] && ! grep -q FAIL <<< "$line"; then
@@ -53,18 +58,28 @@ level_verdict() {
   esac
 }
 
-# Build both levels to GDS, then ECO 1 on the top
-echo "signoff: building mps_part and mps_top to GDS, and ECO 1"
-if ! make -j2 --no-print-directory NUM_CORES="$cores" mps_part-abstract mps_top-eco mps_top-eco1 > "$out/build.log" 2>&1; then
+# Build both levels to GDS
+echo "signoff: building mps_part and mps_top to GDS"
+if ! make -j2 --no-print-directory NUM_CORES="$cores" mps_part-abstract mps_top-eco > "$out/build.log" 2>&1; then
   tail -n 40 "$out/build.log"
   echo "VERDICT build FAIL (log $out/build.log)"
   exit 1
 fi
 verdict build "PASS"
 
-# Judge the partition first, on every core, since the top's levels check
-# reads its run. The sign-off command's results do not depend on its job count.
-level_run mps_part "${SIGNOFF_JOBS_PART:-14}"
+# Judge the partition, since the top's levels check reads its run, while
+# ECO 1 is made on the top. The sign-off command's results do not depend
+# on its job count.
+level_run mps_part "${SIGNOFF_JOBS_PART:-10}" &
+part_pid=$!
+echo "signoff: building ECO 1 on the top"
+if make --no-print-directory NUM_CORES="$cores" mps_top-eco1 > "$out/build_eco1.log" 2>&1; then
+  verdict build_eco1 "PASS"
+else
+  tail -n 40 "$out/build_eco1.log"
+  verdict build_eco1 "FAIL  (log $out/build_eco1.log)"
+fi
+wait "$part_pid"
 level_verdict mps_part
 
 # The runs of the top and of its ECO, beside the own checks that read only
@@ -98,9 +113,14 @@ level_verdict mps_top
 wait "$eco1_pid"
 level_verdict mps_top_eco1
 
-# Flat timing reads the parasitics that the sign-off runs extracted
+# Flat timing reads the parasitics that the sign-off runs extracted. Both
+# designs are timed side by side, each into its own log.
+echo "signoff: running flat_timing_eco1"
+make --no-print-directory flat-sta FLAT_TOP=build/signoff/mps_top_eco1 FLAT_WORK=build/flat_eco1 > "$out/flat_timing_eco1.log" 2>&1 &
+flat_pid=$!
 own flat_timing make --no-print-directory flat-sta
-own flat_timing_eco1 make --no-print-directory flat-sta FLAT_TOP=build/signoff/mps_top_eco1 FLAT_WORK=build/flat_eco1
+wait "$flat_pid"
+own_verdict flat_timing_eco1 $?
 
 # Print one verdict line an item
 echo

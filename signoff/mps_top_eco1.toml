@@ -52,3 +52,33 @@ synth = "build/flow/mps_top/results/asap7/mps_top/eco1_synth"
 start = "build/flow/mps_top/results/asap7/mps_top/eco"
 part = "build/flow/mps_part/results/asap7/mps_part/eco"
 abstract = "build/flow/abstract"
+
+# Release 1.0's final top is the start of ECO 1. The change is functional,
+# so logic and netlist are not kept, and base_layers is not kept because
+# cells are added. The grid's top layers carry no signal and are kept.
+[frozen]
+start = "$start/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["M8", "V8", "M9"]
+except = ["FILLER_294_2245", "FILLER_292_2245"]
+reason = "the OR4 and the AND2 of ECO 1 are placed on the sites of these two fill cells, which the ECO script removes; no other start cell is removed or moved"
+
+# Size of the change (design, section ECO 1: filler words)
+[[goal]]
+figure = "cells_added"
+max = 6
+# the OR4 and the AND2, and at most two fill cells in the gap at each end of them
+
+[[goal]]
+figure = "cells_removed"
+max = 2
+# the two fill cells under the new cells
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 7
+# the four type-bit nets and the old D net of port_new change their pins, and two nets are new

@@ -44,7 +44,10 @@ $(STAMPS)/eco1/eco.hash: FORCE $(STAMPS)/eco1/sources.done $(STAMPS)/mps_top/eco
 	   echo '$(ECO1_HOLD_MARGIN)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-eco1_orfs = $(call orfs,mps_top,,$(ABSTRACT)) FLOW_VARIANT=$(1) FLOW_PORT_HOLD_MARGIN= \
+# The ECO is pinned to 4 threads, since the detailed router's result
+# depends on the thread count
+ECO1_CORES := 4
+eco1_orfs = $(call orfs,mps_top,$(ECO1_CORES),$(ABSTRACT)) FLOW_VARIANT=$(1) FLOW_PORT_HOLD_MARGIN= \
   ECO_SOURCE_DIR=$(CURDIR)/$(TOP_RESULTS)/eco ECO_SOURCE_STAGE=6_final ECO_SDC=$(CURDIR)/constraints/mps_top.sdc \
   ECO1_DIFF=$(CURDIR)/$(ECO1_WORK)/diff.txt
 
