@@ -567,8 +567,10 @@ Release 1.1 changes one rule of the configuration decoder. A word of type 0 is a
 
 The RTL change is one term in the decoder's port register. ``port_new``, the flag that marks the port register as holding a new word, is set by ``cfg_valid & cfg_ready`` in 1.0 and by ``cfg_valid & cfg_ready & (cfg_data[63:60] != 0)`` in 1.1. A filler word is still taken into the word register, as every word is in a cycle in which ``cfg_ready`` is 1, but it is never marked valid, so it never moves on to the decoder register. In 1.0 the word register was also loaded in every ready cycle without a transfer, so the block's state after a filler word equals its state after an idle cycle with the same ``cfg_data``. No other register changes its next state, and no register is added.
 
-The netlist change follows from that term. In the routed top of 1.0 the D input of ``u_config.port_new`` is driven by the product of ``cfg_valid`` and ``cfg_ready``. The ECO adds two cells: an OR4 whose inputs are the four type bits ``cfg_data[63:60]`` as the input buffers of those ports deliver them, and an AND2 between the old D net and the D pin, with the OR4's output as its second input. Both cells are placed on free sites beside ``u_config.port_new``, which the script finds by removing only the filler cells that cover those sites. Five existing nets change their pins (the four type-bit nets and the old D net) and two nets are new. No cell is removed apart from those filler cells, and no start cell moves.
+The netlist change follows from that term. The ECO starts from the final top database of release 1.0 as ``make`` rebuilds it, which passed sign-off in run 013 and passes again in the run that builds ECO 1. There the D input of ``u_config.port_new`` is driven by the product of ``cfg_valid`` and ``cfg_ready``, and that net has no other load. The ECO adds two cells: an OR4 (``eco1_type_or``) whose inputs are the four type bits ``cfg_data[63:60]`` behind their input and hold buffers, and an AND2 (``eco1_port_new_and``) between the old D net and the D pin, with the OR4's output as its second input. Both cells are placed on fill beside ``u_config.port_new``: the script removes only the fill cells under them and fills the gaps at their ends again, so no start cell moves. Five existing nets change their pins (the four type-bit nets and the old D net) and two nets are new.
 
-The type-bit nets gain one load each, which adds a little delay to the paths from ``cfg_data[63:60]`` into the word register. The new path from ``cfg_data[63:60]`` to ``port_new`` starts at the 420 ps input budget and passes two more gates than the path from ``cfg_valid``, which ends at the same pin, so setup is not expected to bind there. Hold on the new path is repaired by the ECO script if extraction shows a miss.
+Only those seven nets are routed. The detailed router rips up and routes again any net near a violation that it finds, and on the routed top of 1.0 it found violations spread over the whole die in its first pass. So for the routing every other signal net is taken off its cell pins, with its wire detached and its guides set aside, and its wires near the change are copied into routing obstructions. Everything outside a window of 15 um around the pins of the seven nets is obstructed on M1 to M7. The nets, wires and guides are restored afterwards, and the script fails if any net but the seven has different wires.
 
-The [frozen] table of the ECO's sign-off keeps the ports, the pin shapes, the pin order, the outline, the clock tree and the placement of every start cell, with the filler cells that the new cells replace as the only exception. ``logic`` and ``netlist`` are left out because the change is functional, and ``base_layers`` because cells are added.
+Four groups of paths change timing: the type bits into ``port_new`` (new), the type bits into ``port_word[63:60]`` (one more load), and ``cfg_valid`` and the ``cfg_ready`` flop into ``port_new`` (one more gate). On the extracted wires of the ECO in run 014 the setup slack at ``port_new`` is 161.7 ps at SS (207.7 ps before), and the hold slack from the type bits is 36.9 ps at FF, so these paths do not bind. If extraction shows a setup miss, or a hold slack below the margin ``ECO1_HOLD_MARGIN`` (0 for the release), the script repairs it with buffers and resizing only, places each new cell on fill in the same way, and routes the nets of those cells in the same way. The repair was run once on a copy with a margin above the worst hold slack of the start, to show that it works.
+
+The ``[frozen]`` table of the ECO's sign-off keeps the ports, the pin shapes, the pin order, the outline, the clock tree and the placement of every start cell, with the two fill cells under the new cells as the only exception. It also keeps the wires and vias of M8 and M9, which carry only the power grid. ``logic`` and ``netlist`` are left out because the change is functional, and ``base_layers`` because cells are added.

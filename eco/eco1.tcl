@@ -61,13 +61,16 @@ foreach bit {60 61 62 63} {
   lappend type_nets $net
 }
 set valid_net [$flag_d getNet]
-utl::info FLW 982 "ECO1: the port flag's D input is net [$valid_net getName]."
+if {[llength [$valid_net getITerms]] != 2 || [llength [$valid_net getBTerms]] != 0} {
+  error "ECO1: net [$valid_net getName] at the port flag's D input has other loads"
+}
+utl::info FLW 982 "ECO1: the port flag's D input is net [$valid_net getName], with no other load."
 
 # Add the OR4 of the type bits and the AND2 at the port flag
 set or_master [$db findMaster OR4x1_ASAP7_75t_R]
 set and_master [$db findMaster AND2x2_ASAP7_75t_R]
-set type_gate [odb::dbInst_create $block $or_master eco1_type_nonzero]
-set flag_gate [odb::dbInst_create $block $and_master eco1_port_new_gate]
+set type_gate [odb::dbInst_create $block $or_master eco1_type_or]
+set flag_gate [odb::dbInst_create $block $and_master eco1_port_new_and]
 set nonzero_net [odb::dbNet_create $block eco1_type_nonzero]
 set flag_net [odb::dbNet_create $block eco1_port_new_d]
 foreach pin {A B C D} net $type_nets {

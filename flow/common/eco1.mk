@@ -63,3 +63,12 @@ $(STAMPS)/eco1/eco.done: $(STAMPS)/eco1/eco.hash
 eco1-sources: $(STAMPS)/eco1/sources.done
 eco1-synth: $(STAMPS)/eco1/synth.done
 mps_top-eco1: $(STAMPS)/eco1/eco.done $(STAMPS)/eco1/synth.done
+
+# The ECO's hold repair on a copy, with a hold margin above the worst hold
+# slack of the start, so that the repair has endpoints to mend. Its result
+# is a record of the repair only, and nothing reads it.
+ECO1_DEMO_MARGIN ?= 10
+.PHONY: mps_top-eco1-hold-demo
+mps_top-eco1-hold-demo: $(STAMPS)/eco1/eco.done
+	@echo "== mps_top eco1 hold repair on a copy, margin $(ECO1_DEMO_MARGIN) ps"
+	$(call eco1_orfs,eco1_hold) ECO1_HOLD_MARGIN=$(ECO1_DEMO_MARGIN) RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=6_eco1_hold run
