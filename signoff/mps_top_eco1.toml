@@ -60,19 +60,18 @@ abstract = "build/flow/abstract"
 start = "$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "V8", "M9"]
-except = ["FILLER_294_2245", "FILLER_292_2245"]
-reason = "the OR4 and the AND2 of ECO 1 are placed on the sites of these two fill cells, which the ECO script removes; no other start cell is removed or moved"
+reason = "ECO 1 adds an OR4 and an AND2 on the sites of two fill cells, which the command does not count as cells, so no exception is needed"
 
 # Size of the change (design, section ECO 1: filler words)
 [[goal]]
 figure = "cells_added"
-max = 6
-# the OR4 and the AND2, and at most two fill cells in the gap at each end of them
+max = 2
+# the OR4 and the AND2; fill cells are not counted
 
 [[goal]]
 figure = "cells_removed"
-max = 2
-# the two fill cells under the new cells
+max = 0
+# no logic cell is removed, and the two fill cells under the new cells are not counted
 
 [[goal]]
 figure = "cells_moved"
