@@ -5,6 +5,13 @@ Cleome-MPS is one of the two multipath searchers of the baseband SoC. You place 
 
 Release 1.0 is the build of run 012, in which both levels gave SIGNOFF PASS. Run 013 rebuilt it from an empty build with every figure equal, every check passing and the release bars of the sign-off command met at both levels, and its hand-off views differ from release 1.0's only in the clock tree paths of the top's Liberty views (see Hand-off views). Every figure below names the run that measured it.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, which drops filler words (*Cleome-MPS interface*, section Filler words). A configuration word of type 0 no longer gives an error report of code 5. It is taken when ``cfg_valid`` and ``cfg_ready`` are both 1 and then discarded, and every output behaves as if ``cfg_valid`` had been 0 at that edge. The configuration path can therefore pad each packet to a whole burst with words of all zeros, and the report stream toward the RAKE finger manager carries no error report for them. Words of types 6 to 15 still give code 5.
+
+Nothing else changes for the SoC. The outline, the pins and their order, the clock tree, the power grid and the four partitions are those of release 1.0, and the LEF views of both levels are unchanged. The top's netlist has two more cells, an OR4 of ``cfg_data[63:60]`` and an AND2 at the D input of the decoder's port flag, and seven of its nets are routed again, all within the area from the west edge to x = 139.9 um and from y = 180.5 um to y = 237.8 um. The paths from ``cfg_data[63:60]`` into the top gain one load each, and the top's Liberty views of 1.1 carry the new arcs from those pins. Take the hand-off views of 1.1, whose manifest names the release, the run and the commit.
+
 Outline and orientation
 -----------------------
 

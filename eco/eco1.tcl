@@ -369,8 +369,24 @@ if {$repair_setup || $repair_hold} {
   if {$repair_setup} {
     repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down -verbose
   }
-  if {$repair_hold} {
-    repair_timing -hold -hold_margin $margin_hold -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  # Repair hold with a delay buffer in front of each endpoint under the
+  # margin, a round at a time. repair_timing -hold on the routed top had not
+  # left its first iteration after ten minutes with three endpoints.
+  set hold_buffers 0
+  for {set round 1} {$repair_hold && $round <= 4} {incr round} {
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $margin_hold] {
+      lappend endpoints [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    if {[llength $endpoints] == 0} break
+    foreach {pin_name slack} $endpoints {
+      incr hold_buffers
+      set pin [get_pins $pin_name]
+      lassign [[lindex [sta::sta_to_db_pin $pin] 0] getAvgXY] found x y
+      insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name eco1_hold$hold_buffers -net_name eco1_hold${hold_buffers}_net
+      utl::info FLW 994 "ECO1: hold buffer eco1_hold$hold_buffers in front of $pin_name (slack [format %.2f $slack] ps)."
+    }
   }
 
   # Place each repair cell on fill where the repair put it, and route

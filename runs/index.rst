@@ -222,3 +222,12 @@ Each run that decided something has a record beside this table. Timing is OpenRO
      - 0
      - 0 violations; 0 open nets; sign-off DRC and LVS pass
      - 5,187 um2
+   * - 014
+     - ``mps_top_eco1``
+     - ECO 1 on release 1.0's top, after 1.0 was rebuilt from an empty ``build/`` (SIGNOFF PASS; ``frozen`` 9 of 9, 2 cells added, 7 nets rerouted); record ``014_eco1.rst``
+     - +17.7 ps (sign-off)
+     - 0
+     - +8.6 ps (sign-off, FF)
+     - 0
+     - 0 violations; 0 open nets; sign-off DRC and LVS pass
+     - 5,188 um2

@@ -27,3 +27,17 @@ mps_top,setup_slack_ns,0.01774
 mps_top,synth_cells,32782
 mps_top,timed_endpoints,27914
 mps_top,wire_length_um,230256
+mps_top_eco1,bench_cycles,2125
+mps_top_eco1,bench_hypotheses_per_cycle,128
+mps_top_eco1,cell_area_um2,5187.59
+mps_top_eco1,core_area_um2,114746
+mps_top_eco1,die_area_um2,117692
+mps_top_eco1,excepted_endpoints,0
+mps_top_eco1,exceptions,1
+mps_top_eco1,hold_slack_ns,0.00855
+mps_top_eco1,period_ns,0.941
+mps_top_eco1,power_mw,252.35
+mps_top_eco1,setup_slack_ns,0.01774
+mps_top_eco1,synth_cells,32857
+mps_top_eco1,timed_endpoints,27914
+mps_top_eco1,wire_length_um,230698

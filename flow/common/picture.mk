@@ -5,7 +5,7 @@
 
 FLOW_WORK ?= build/flow
 PYTHON_EXE ?= python3
-PICTURE_GDS ?= $(FLOW_WORK)/mps_top/results/asap7/mps_top/eco/6_final.gds
+PICTURE_GDS ?= $(FLOW_WORK)/mps_top/results/asap7/mps_top/eco1/6_final.gds
 PICTURE_DIR ?= build/picture
 PICTURE_SIZE ?= 1280
 PICTURE_SMALL_SIZE ?= 640
