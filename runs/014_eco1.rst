@@ -63,6 +63,8 @@ The netlist change
    [INFO FLW-0988] ECO1: worst setup slack 17.74 ps, hold 8.55 ps on extracted wires after the edit.
    [INFO FLW-0985] ECO1: 6 cells added, 2 removed, 0 moved, 0 resized, 7 nets with new wires.
 
+The ECO stage ran with the script of commit 5d2dd18. The script's hold repair was rewritten afterwards (commit 562dfa0), and the ECO stage of that script, built in another folder from the same start database, gave a final database byte for byte equal to the one signed off (SHA-256 6a7b2783...).
+
 The six cells that the script counts as added are the OR4, the AND2 and four fill cells in the gaps at their ends. The sign-off command counts no fill cell, and its ``frozen`` figures agree with the script: 2 cells added, none removed, resized or moved, 7 nets rerouted. On the extracted wires the setup slack at ``u_config.port_new`` went from 207.7 ps to 161.7 ps at SS (from ``cfg_data[61]``), and the hold slack from the type bits is 36.9 ps at FF.
 
 Routing only the seven nets took three tries on this database. With incremental global routing and every other net's wires kept, the detailed router found 47 violations spread over the die in its first pass and stopped with DRT-1231 on a scan-enable pin that the change never touched, after 16 minutes and 16 GB. Marking every other net special hid it from both routers, but the router then stopped with DRT-0300 while writing pin access points back, before its wires. The script now takes every other net off its cell pins, detaches its wire, sets its guides aside and copies its wires near the change into obstructions, and restores all of it after the route, which took 40 s.
@@ -119,10 +121,14 @@ Before and after
      - 32,782
      - 32,857 (the patched RTL synthesized again, for ``equiv``)
 
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN=014`` on the same build passed at 14:52 and wrote 32 views. Its manifest names release 1.1 (ECO 1 on the top of release 1.0), run 014 and commit 776a4be, marked dirty for ``runs/signoff.csv``, which ``--record`` had rewritten and which is committed since. The top's clock tree paths of its fast Liberty view are 0.45 to 0.85 of the slow ones, as the hand-off's check requires.
+
 Open
 ----
 
 - The top's sign-off of release 1.0 in this run failed on ``routing`` only because a tile session was killed for memory. It was started again alone at 14:37 on the same build, with ``--record``, and its result is given in the README once it has ended.
 - ``signoff run signoff/mps_top_eco1.toml --release`` was started at 14:37 on the same build.
-- ``make handoff`` for release 1.1 had not been run when this record was written.
 - The hold repair leaves routing violations beside the SRAM pins (above).
