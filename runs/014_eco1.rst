@@ -121,6 +121,20 @@ Before and after
      - 32,782
      - 32,857 (the patched RTL synthesized again, for ``equiv``)
 
+Release bars
+------------
+
+``signoff run signoff/mps_top_eco1.toml --release -j 8 --out build/release/mps_top_eco1`` on the same build, from 14:37 to 15:09:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mps_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+``record`` compared the run's figures with those that step 4 had recorded.
+
 Hand-off
 --------
 
@@ -130,5 +144,4 @@ Open
 ----
 
 - The top's sign-off of release 1.0 in this run failed on ``routing`` only because a tile session was killed for memory. It was started again alone at 14:37 on the same build, with ``--record``, and its result is given in the README once it has ended.
-- ``signoff run signoff/mps_top_eco1.toml --release`` was started at 14:37 on the same build.
 - The hold repair leaves routing violations beside the SRAM pins (above).
