@@ -121,6 +121,19 @@ Before and after
      - 32,782
      - 32,857 (the patched RTL synthesized again, for ``equiv``)
 
+The top's run again
+-------------------
+
+``signoff run signoff/mps_top.toml -j 6 --record`` on the same build, from 14:37 to 15:19, beside the release run below and the hand-off, and with nothing else:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 611 s
+   PASS  drc          3 of 3 items passed, 2440 s
+   SIGNOFF PASS mps_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures that it recorded equal those of step 4 and of run 013 (``runs/signoff.csv`` did not change). So every level has a SIGNOFF PASS on the databases of run 014, but not from one invocation of ``make signoff``.
+
 Release bars
 ------------
 
@@ -143,5 +156,4 @@ Hand-off
 Open
 ----
 
-- The top's sign-off of release 1.0 in this run failed on ``routing`` only because a tile session was killed for memory. It was started again alone at 14:37 on the same build, with ``--record``, and its result is given in the README once it has ended.
 - The hold repair leaves routing violations beside the SRAM pins (above).

@@ -10,7 +10,7 @@ The picture is drawn from the merged GDS of release 1.1 (`make picture-gds`), wi
 
 | Release | Commit and run | What it is | State |
 |---|---|---|---|
-| 1.0 | 779e80b, run 012; rebuilt in runs 013 and 014 | both levels from the RTL to GDS | SIGNOFF PASS at both levels in runs 012 and 013, `--release` passed; the top's final database of run 014 is byte for byte that of run 012 |
+| 1.0 | 779e80b, run 012; rebuilt in runs 013 and 014 | both levels from the RTL to GDS | SIGNOFF PASS at both levels in runs 012, 013 and 014, `--release` passed in runs 012 and 013; the top's final database of run 014 is byte for byte that of run 012 |
 | 1.1 | run 014, ECO stage at 5d2dd18, sign-off at 776a4be | ECO 1 on the routed top of 1.0: a configuration word of type 0 is a filler word, dropped without a report (*Cleome-MPS interface*, section Filler words) | `mps_top_eco1` SIGNOFF PASS with `frozen` and `goals`, and `--release` SIGNOFF PASS (31 passed, `record` judged); every own check passes on its database; `make handoff` wrote its 32 views |
 
 Release 1.1 changes no port, pin, outline, clock tree, power grid or partition. The top gains an OR4 of `cfg_data[63:60]` and an AND2 at the D input of the decoder's port flag, placed on fill, and seven nets are routed again while every other net is held (*Cleome-MPS design*, section ECO 1: filler words). The integration notes say what the SoC sees change, and `runs/014_eco1.rst` is the run's record.
@@ -19,7 +19,7 @@ Release 1.1 changes no port, pin, outline, clock tree, power grid or partition. 
 
 Open items, as of run 014:
 
-- Run 014 was not one uninterrupted `make signoff`: the build was resumed after the out-of-memory killer stopped the partition's detailed route, and in the sign-off step the top's (1.0) `routing` check was killed for memory, so `mps_top` read SIGNOFF FAIL there and was run again alone. The record gives each step.
+- Run 014 was not one uninterrupted `make signoff`: the build was resumed after the out-of-memory killer stopped the partition's detailed route, and in the sign-off step the top's (1.0) `routing` check was killed for memory, so `mps_top` read SIGNOFF FAIL there. Run again alone on the same build, `mps_top` gave SIGNOFF PASS (29 passed). Every level therefore has a SIGNOFF PASS on run 014's databases, but one clean `make signoff` with all three passing is still to be run. The record gives each step.
 - The ECO script's own hold repair places its buffers on fill, but on the copy where it was tried (hold margin 10 ps) the routing of its nets beside the SRAM pins left 22 violations. The release ECO needed no repair.
 - Hold at FF is thin: +9.5 ps in the partition, +8.6 ps at the top, +7.4 ps inside the copies in flat timing (run 013).
 - The top's mutant survivors 1, 18 and 28 are argued out of reach of legal inputs, not proved, and have no better test.
