@@ -157,3 +157,8 @@ Open
 ----
 
 - The hold repair leaves routing violations beside the SRAM pins (above).
+
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` and a bare environment, in a clean clone of commit e28a15a, passed 14 of 14 steps in 15 min 10 s, the new ones being ``eco1_sources``, ``eco1_model`` and ``signoff_eco1_bench`` (``lock``, ``design`` and ``bench`` of ``mps_top_eco1``).
