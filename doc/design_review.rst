@@ -205,7 +205,7 @@ The plan was reviewed against the requirements before design work began, by work
    * - W4
      - A hold repair after the edit would add buffers, so the cell and net counts of the plan would no longer hold, and a legalization after it would move start cells and fail the ``[frozen]`` placement check.
      - minor
-     - Every cell that the ECO adds, repair buffers included, goes onto fill cells that the script removes under it, with no legalization of start cells. The sign-off command counts no fill cell, so the ``[frozen]`` table needs no exception for them. The type bits are taken behind their input and hold buffers. The repair was run once on a copy with a hold margin above the start's worst hold slack, where it placed six buffers on fill but left 22 routing violations beside the SRAM pins, which stay open.
+     - Every cell that the ECO adds, repair buffers included, goes onto fill cells that the script removes under it, with no legalization of start cells. The sign-off command counts no fill cell, so the ``[frozen]`` table needs no exception for them. The type bits are taken behind their input and hold buffers. The repair was run on a copy with a hold margin above the start's worst hold slack. In run 014 it placed six buffers beside SRAM pins and left 22 routing violations there; since run 015 a macro input keeps its wire, the buffer goes in front of the buffer that drives it, midway along that net, and the copy routed clean with the worst hold slack above the margin after one pass.
      - ``[frozen]`` ``placement``; goals ``cells_moved`` and ``cells_removed``; the repair run on a copy
    * - W5
      - Nothing in the ``[frozen]`` table holds the power grid, so an ECO route that cut a strap would pass every kept key.

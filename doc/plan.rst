@@ -571,6 +571,8 @@ The netlist change follows from that term. The ECO starts from the final top dat
 
 Only those seven nets are routed. The detailed router rips up and routes again any net near a violation that it finds, and on the routed top of 1.0 it found violations spread over the whole die in its first pass. So for the routing every other signal net is taken off its cell pins, with its wire detached and its guides set aside, and its wires near the change are copied into routing obstructions. Everything outside a window of 15 um around the pins of the seven nets is obstructed on M1 to M7. The nets, wires and guides are restored afterwards, and the script fails if any net but the seven has different wires.
 
-Four groups of paths change timing: the type bits into ``port_new`` (new), the type bits into ``port_word[63:60]`` (one more load), and ``cfg_valid`` and the ``cfg_ready`` flop into ``port_new`` (one more gate). On the extracted wires of the ECO in run 014 the setup slack at ``port_new`` is 161.7 ps at SS (207.7 ps before), and the hold slack from the type bits is 36.9 ps at FF, so these paths do not bind. If extraction shows a setup miss, or a hold slack below the margin ``ECO1_HOLD_MARGIN`` (0 for the release), the script repairs it with buffers and resizing only, places each new cell on fill in the same way, and routes the nets of those cells in the same way. The repair was run once on a copy with a hold margin of 10 ps, above the start's worst hold slack of 8.55 ps (run 014). It placed six buffers in front of SRAM inputs, but the routing of their nets beside the SRAM pins left 22 violations, so the repair's routing is not yet shown to work.
+Four groups of paths change timing: the type bits into ``port_new`` (new), the type bits into ``port_word[63:60]`` (one more load), and ``cfg_valid`` and the ``cfg_ready`` flop into ``port_new`` (one more gate). On the extracted wires of the ECO in run 014 the setup slack at ``port_new`` is 161.7 ps at SS (207.7 ps before), and the hold slack from the type bits is 36.9 ps at FF, so these paths do not bind. If extraction shows a setup miss, or a hold slack below the margin ``ECO1_HOLD_MARGIN`` (0 for the release), the script repairs it in passes, at most three, each on extracted wires. Setup is repaired by ``repair_timing`` with buffers and resizing only. Hold is repaired by the script itself, since ``repair_timing -hold`` on the routed top had not left its first iteration after ten minutes with three endpoints: a BUFx2 goes in front of each target pin, where the target of an endpoint is the endpoint itself, or, for a macro input driven by a buffer whose every load has at least 50 ps of setup slack (``ECO1_HOLD_SETUP_ROOM``), the input of that driving buffer, so that the macro pin keeps its wire. Each new cell goes on fill midway between its net's driver and the target pin, in the same way as the edit's cells, and only the nets of new or resized cells are routed, in the same way as the edit's nets. If the router leaves violations, the held nets with a wire within 0.1 um of one are set free and routed too, at most twice, and count as rerouted. The pass then extracts again, and the gaps beside all new cells are filled once at the end.
+
+The repair was run on a copy with a hold margin of 10 ps, above the start's worst hold slack of 8.55 ps (run 015). Three endpoints lay under the margin, all on SRAM inputs of the sample buffer, and each got a buffer in front of the buffer that drives it, away from the SRAM edge. Six nets were routed with no violation, and after one pass the worst hold slack was 10.03 ps and the worst setup slack 17.74 ps, with no start cell moved. In run 014 the repair put its buffers beside the SRAM pins instead, and routing their nets there left 22 violations.
 
 The ``[frozen]`` table of the ECO's sign-off keeps the ports, the pin shapes, the pin order, the outline, the clock tree and the placement of every start cell. It needs no exception, because the sign-off command counts no fill cell, so the two fill cells under the new cells are neither removed cells nor moved ones. It also keeps the wires and vias of M8 and M9, which carry only the power grid. ``logic`` and ``netlist`` are left out because the change is functional, and ``base_layers`` because cells are added.

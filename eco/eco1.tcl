@@ -31,10 +31,24 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+# A wire's print is the corners of its shapes in order. Its length and
+# shape count alone missed a net that the hold repair on a copy had routed
+# again (net5222).
+set ::print_path [odb::dbWirePath]
+set ::print_shape [odb::dbWirePathShape]
+set ::print_paths [odb::dbWirePathItr]
 proc wire_print {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} { return "" }
-  return [list [$wire length] [$wire count]]
+  set corners {}
+  $::print_paths begin $wire
+  while {[$::print_paths getNextPath $::print_path]} {
+    while {[$::print_paths getNextShape $::print_shape]} {
+      set shape [$::print_shape cget -shape]
+      lappend corners [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+    }
+  }
+  return $corners
 }
 set wires_before [dict create]
 foreach net [$block getNets] {
@@ -180,7 +194,7 @@ global_connect
 # window is the bounding box of the routed nets' pins with 15 um around it,
 # and everything outside it is obstructed on the signal layers. The
 # obstructions are removed and the nets restored afterwards.
-proc route_again {nets round} {
+proc route_again {nets round {attempt 1}} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set margin 15000
@@ -216,6 +230,7 @@ proc route_again {nets round} {
 
   # Hold every other signal net, and copy its wires in the window
   set held {}
+  set near {}
   set guides [dict create]
   set wires [dict create]
   set obstructions {}
@@ -248,11 +263,13 @@ proc route_again {nets round} {
           if {$via eq "NULL"} { set via [$shape getVia] }
           lassign [odb::dbShape_getViaXY $shape] via_x via_y
           foreach box [$via getBoxes] {
-            lappend obstructions [odb::dbObstruction_create $block [$box getTechLayer] \
-              [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]]
+            set corners [list [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]]
+            lappend obstructions [odb::dbObstruction_create $block [$box getTechLayer] {*}$corners]
+            lappend near [list [$net getName] [[$box getTechLayer] getName] {*}$corners]
           }
         } else {
           lappend obstructions [odb::dbObstruction_create $block [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          lappend near [list [$net getName] [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
       }
     }
@@ -288,18 +305,32 @@ proc route_again {nets round} {
   utl::info FLW 992 "ECO1: [llength $held] nets held, [llength $obstructions] obstructions."
 
   # Route the nets
-  set drc_report $::env(REPORTS_DIR)/6_eco1_drc_$round.rpt
-  set iterations [expr {[info exists ::env(ECO_DRT_ITERATIONS)] ? $::env(ECO_DRT_ITERATIONS) : 64}]
-  global_route -guide_file $::env(RESULTS_DIR)/6_eco1_route$round.guide
+  set suffix [expr {$attempt == 1 ? $round : "${round}_$attempt"}]
+  set drc_report $::env(REPORTS_DIR)/6_eco1_drc_$suffix.rpt
+  set iterations [expr {[info exists ::env(ECO_DRT_ITERATIONS)] ? $::env(ECO_DRT_ITERATIONS) : 16}]
+  file delete -force $drc_report
+  global_route -guide_file $::env(RESULTS_DIR)/6_eco1_route$suffix.guide
   detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
+  # Count the violations, and find the held nets with a wire within
+  # 0.1 um of each on its layer
   set violations 0
-  if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    foreach line [split [read $channel] "\n"] {
-      if {[string match "*violation type*" $line]} { incr violations }
+  set neighbours [dict create]
+  set unit [$block getDbUnitsPerMicron]
+  if {![file exists $drc_report]} { error "ECO1: the router wrote no report $drc_report" }
+  set channel [open $drc_report]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "*violation type*" $line]} { incr violations }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> vx0 vy0 vx1 vy1 vlayer]} {
+      set grow [expr {0.1 * $unit}]
+      foreach var {vx0 vy0 vx1 vy1} { set $var [expr {round([set $var] * $unit)}] }
+      foreach item $near {
+        lassign $item name layer nx0 ny0 nx1 ny1
+        if {$layer ne $vlayer || $nx1 < $vx0 - $grow || $nx0 > $vx1 + $grow || $ny1 < $vy0 - $grow || $ny0 > $vy1 + $grow} continue
+        dict set neighbours $name 1
+      }
     }
-    close $channel
   }
+  close $channel
 
   # Release the held nets
   foreach obstruction $obstructions {
@@ -317,14 +348,19 @@ proc route_again {nets round} {
   foreach object $untouched {
     $object setDoNotTouch 1
   }
+  # Route again with the held nets beside the violations set free, which
+  # then count as rerouted
+  if {$violations > 0 && $attempt < 3 && [dict size $neighbours] > 0} {
+    utl::warn FLW 997 "ECO1: $violations routing violations left in attempt $attempt; routing again with the held nets beside them: [dict keys $neighbours]"
+    set more $nets
+    foreach name [dict keys $neighbours] { lappend more [$block findNet $name] }
+    return [route_again $more $round [expr {$attempt + 1}]]
+  }
   if {$violations > 0} { error "ECO1: $violations routing violations left, see $drc_report" }
   foreach net $nets {
     if {[$net getWire] eq "NULL"} { error "ECO1: net [$net getName] was left without wires" }
   }
 
-  # Fill the gaps beside new cells
-  filler_placement -prefix ECO1_FILL_${round}_ $::env(FILL_CELLS)
-  global_connect
 }
 
 # Extract the wires in a session of its own and load them at both corners
@@ -361,61 +397,151 @@ utl::info FLW 988 "ECO1: worst setup slack [format %.2f [sta::time_sta_ui $setup
 # The margin is 0 for the release. A margin above the worst hold slack of
 # the start makes the repair run on a copy, to show that it works.
 set margin_hold [expr {[info exists ::env(ECO1_HOLD_MARGIN)] && $::env(ECO1_HOLD_MARGIN) ne "" ? $::env(ECO1_HOLD_MARGIN) : 0}]
+set setup_room [expr {[info exists ::env(ECO1_HOLD_SETUP_ROOM)] ? $::env(ECO1_HOLD_SETUP_ROOM) : 50}]
+
+# The pin that takes the delay buffer for a hold endpoint. A macro's input
+# pin keeps its wire: where a buffer drives it, and every load of that
+# buffer's net has at least the setup room, the delay buffer goes in front
+# of the driving buffer, away from the macro's edge, and delays every load
+# of the net. Else the buffer goes in front of the endpoint. On a copy with
+# a 10 ps margin, buffers beside the sample buffer's SRAM pins left 22
+# routing violations at those pins (run 014). Pins are found by their exact
+# names, since a bus index in a name reads as a pattern.
+proc sta_pin {iterm} {
+  return [sta::find_pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+}
+proc hold_target {pin_name room} {
+  set iterm [lindex [sta::sta_to_db_pin [sta::find_pin $pin_name]] 0]
+  if {$iterm eq "NULL" || ![[$iterm getInst] isBlock]} { return $pin_name }
+  set net [$iterm getNet]
+  if {[llength [$net getBTerms]] > 0} { return $pin_name }
+  set driver {}
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      lappend driver $other
+      continue
+    }
+    set load [sta_pin $other]
+    if {$load eq "NULL" || $load eq "" || ![string is double -strict [get_property $load slack_max]] || [get_property $load slack_max] < $room} {
+      return $pin_name
+    }
+  }
+  if {[llength $driver] != 1} { return $pin_name }
+  set cell [[lindex $driver 0] getInst]
+  if {![string match BUF* [[$cell getMaster] getName]]} { return $pin_name }
+  set inputs {}
+  foreach other [$cell getITerms] {
+    if {[$other isInputSignal]} { lappend inputs $other }
+  }
+  if {[llength $inputs] != 1} { return $pin_name }
+  set input [sta_pin [lindex $inputs 0]]
+  if {$input eq "NULL" || $input eq ""} { return $pin_name }
+  return [get_full_name $input]
+}
+
+# Repair in passes. Each pass repairs on extracted wires, places its new
+# cells on fill, routes their nets and extracts again, since the parasitics
+# of a net whose pins change are lost until it is extracted: a second
+# insertion on the same wires saw the sample buffer's other SRAM 5 ps worse
+# than it was. repair_timing -hold on the routed top had not left its first
+# iteration after ten minutes with three endpoints, so hold is repaired
+# with a delay buffer in front of each target pin.
+set hold_buffers 0
+set pass 0
 set repair_setup [expr {$setup_worst < 0}]
 set repair_hold [expr {[sta::time_sta_ui $hold_worst] < $margin_hold}]
-if {$repair_setup || $repair_hold} {
-  set known [dict create]
-  foreach inst [$block getInsts] { dict set known [$inst getName] 1 }
+while {($repair_setup || $repair_hold) && $pass < 3} {
+  incr pass
+  set masters [dict create]
+  foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
   if {$repair_setup} {
     repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down -verbose
   }
-  # Repair hold with a delay buffer in front of each endpoint under the
-  # margin, a round at a time. repair_timing -hold on the routed top had not
-  # left its first iteration after ten minutes with three endpoints.
-  set hold_buffers 0
-  for {set round 1} {$repair_hold && $round <= 4} {incr round} {
+  if {$repair_hold} {
+    # Take the endpoints first: reading other slacks frees the paths
     set endpoints {}
     foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $margin_hold] {
       lappend endpoints [get_full_name [get_property $path endpoint]] [get_property $path slack]
     }
-    if {[llength $endpoints] == 0} break
+    set targets [dict create]
     foreach {pin_name slack} $endpoints {
+      set target [hold_target $pin_name $setup_room]
+      utl::info FLW 993 "ECO1: pass $pass, hold endpoint $pin_name at [format %.2f $slack] ps, delay buffer in front of $target."
+      if {![dict exists $targets $target] || $slack < [dict get $targets $target]} {
+        dict set targets $target $slack
+      }
+    }
+    dict for {pin_name slack} $targets {
       incr hold_buffers
-      set pin [get_pins $pin_name]
-      lassign [[lindex [sta::sta_to_db_pin $pin] 0] getAvgXY] found x y
+      # Midway between the net's driver and the pin, so that the buffer's
+      # output wire does not start in the pin access of the load cell
+      set pin [sta::find_pin $pin_name]
+      set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+      lassign [$iterm getAvgXY] found x y
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          lassign [$other getAvgXY] found driver_x driver_y
+          set x [expr {($x + $driver_x) / 2}]
+          set y [expr {($y + $driver_y) / 2}]
+          break
+        }
+      }
       insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
         -buffer_name eco1_hold$hold_buffers -net_name eco1_hold${hold_buffers}_net
-      utl::info FLW 994 "ECO1: hold buffer eco1_hold$hold_buffers in front of $pin_name (slack [format %.2f $slack] ps)."
+      utl::info FLW 994 "ECO1: hold buffer eco1_hold$hold_buffers in front of $pin_name (worst slack behind it [format %.2f $slack] ps)."
     }
   }
 
-  # Place each repair cell on fill where the repair put it, and route
-  # every net on a new or resized cell
-  set dirty [dict create]
+  # Place each new cell on fill where the repair put it, and route every
+  # net on a new or resized cell
+  # The changed cells are listed first, since placing a cell removes fill
+  # cells from the block
+  set changed {}
+  set added {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $known $name]} {
-      if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
-      if {![dict exists $before $name]} continue
-    } else {
-      lassign [$inst getLocation] x y
-      place_on_fill $inst $x $y
+    if {![dict exists $masters $name]} {
+      lappend added $inst
+      lappend changed $inst
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
     }
+  }
+  foreach inst $added {
+    lassign [$inst getLocation] x y
+    place_on_fill $inst $x $y
+  }
+  set dirty [dict create]
+  foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       dict set dirty [$net getName] $net
     }
   }
+  if {[dict size $dirty] == 0} {
+    utl::warn FLW 995 "ECO1: pass $pass changed no cell."
+    break
+  }
   global_connect
-  utl::info FLW 989 "ECO1: the repair touched [dict size $dirty] nets."
-  route_again [dict values $dirty] 2
-  extract_again 2
+  utl::info FLW 989 "ECO1: pass $pass touched [dict size $dirty] nets."
+  route_again [dict values $dirty] [expr {$pass + 1}]
+  extract_again [expr {$pass + 1}]
   report_checks -path_delay min -corner fast -group_path_count 10 -format end
   set setup_worst [sta::worst_slack_cmd max]
   set hold_worst [sta::worst_slack_cmd min]
-  utl::info FLW 990 "ECO1: worst setup slack [format %.2f [sta::time_sta_ui $setup_worst]] ps, hold [format %.2f [sta::time_sta_ui $hold_worst]] ps on extracted wires after the repair."
+  utl::info FLW 990 "ECO1: worst setup slack [format %.2f [sta::time_sta_ui $setup_worst]] ps, hold [format %.2f [sta::time_sta_ui $hold_worst]] ps on extracted wires after pass $pass."
+  set repair_setup [expr {$setup_worst < 0}]
+  set repair_hold [expr {[sta::time_sta_ui $hold_worst] < $margin_hold}]
 }
+if {$repair_setup || $repair_hold} {
+  utl::warn FLW 996 "ECO1: after $pass passes the worst setup slack is [format %.2f [sta::time_sta_ui $setup_worst]] ps and the worst hold slack [format %.2f [sta::time_sta_ui $hold_worst]] ps, against a hold margin of $margin_hold ps."
+}
+# Fill the gaps beside the new cells once all are placed. A second fill
+# after a repair pass placed its cells over the first fill's (DPL-0005).
+# The prefix is that of release 1.1's database.
+filler_placement -prefix ECO1_FILL_1_ $::env(FILL_CELLS)
+global_connect
 check_placement -verbose
 
 # Count what changed against the start

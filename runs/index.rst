@@ -231,3 +231,12 @@ Each run that decided something has a record beside this table. Timing is OpenRO
      - 0
      - 0 violations; 0 open nets; sign-off DRC and LVS pass
      - 5,188 um2
+   * - 015
+     - ``mps_part``, ``mps_top``, ``mps_top_eco1``
+     - one clean ``make signoff`` from an empty ``build/`` at commit c337d01: SIGNOFF PASS on all three and every own check; ``--release`` on ``mps_top_eco1``; hand-off of release 1.1; the ECO's hold repair on a copy routed clean; record ``015_release_1_1.rst``
+     - +17.7 ps (sign-off)
+     - 0
+     - +8.6 ps (sign-off, FF)
+     - 0
+     - 0 violations; 0 open nets; sign-off DRC and LVS pass
+     - 5,188 um2

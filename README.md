@@ -10,18 +10,17 @@ The picture is drawn from the merged GDS of release 1.1 (`make picture-gds`), wi
 
 | Release | Commit and run | What it is | State |
 |---|---|---|---|
-| 1.0 | 779e80b, run 012; rebuilt in runs 013 and 014 | both levels from the RTL to GDS | SIGNOFF PASS at both levels in runs 012, 013 and 014, `--release` passed in runs 012 and 013; the top's final database of run 014 is byte for byte that of run 012 |
-| 1.1 | run 014, ECO stage at 5d2dd18, sign-off at 776a4be | ECO 1 on the routed top of 1.0: a configuration word of type 0 is a filler word, dropped without a report (*Cleome-MPS interface*, section Filler words) | `mps_top_eco1` SIGNOFF PASS with `frozen` and `goals`, and `--release` SIGNOFF PASS (31 passed, `record` judged); every own check passes on its database; `make handoff` wrote its 32 views |
+| 1.0 | 779e80b, run 012; rebuilt in runs 013, 014 and 015 | both levels from the RTL to GDS | SIGNOFF PASS at both levels in runs 012 to 015, `--release` passed in runs 012 and 013; the top's final database of run 015 is byte for byte that of run 012 |
+| 1.1 | c337d01, run 015 (first built in run 014) | ECO 1 on the routed top of 1.0: a configuration word of type 0 is a filler word, dropped without a report (*Cleome-MPS interface*, section Filler words) | one clean `make signoff` of run 015: SIGNOFF PASS on `mps_part`, `mps_top` and `mps_top_eco1` (with `frozen` and `goals`) and every own check; `--release` on `mps_top_eco1` RELEASE_RESULT; `make handoff` wrote its 32 views |
 
-Release 1.1 changes no port, pin, outline, clock tree, power grid or partition. The top gains an OR4 of `cfg_data[63:60]` and an AND2 at the D input of the decoder's port flag, placed on fill, and seven nets are routed again while every other net is held (*Cleome-MPS design*, section ECO 1: filler words). The integration notes say what the SoC sees change, and `runs/014_eco1.rst` is the run's record.
+Release 1.1 changes no port, pin, outline, clock tree, power grid or partition. The top gains an OR4 of `cfg_data[63:60]` and an AND2 at the D input of the decoder's port flag, placed on fill, and seven nets are routed again while every other net is held (*Cleome-MPS design*, section ECO 1: filler words). The integration notes say what the SoC sees change; `runs/015_release_1_1.rst` records the release run and `runs/014_eco1.rst` the ECO's first build.
 
 ## Status
 
-Open items, as of run 014:
+Open items, as of run 015 (commit c337d01; the ECO script's hold repair was changed after the run, and the changed script's ECO stage gives the signed-off database byte for byte):
 
-- Run 014 was not one uninterrupted `make signoff`: the build was resumed after the out-of-memory killer stopped the partition's detailed route, and in the sign-off step the top's (1.0) `routing` check was killed for memory, so `mps_top` read SIGNOFF FAIL there. Run again alone on the same build, `mps_top` gave SIGNOFF PASS (29 passed). Every level therefore has a SIGNOFF PASS on run 014's databases, but one clean `make signoff` with all three passing is still to be run. The record gives each step.
-- The ECO script's own hold repair places its buffers on fill, but on the copy where it was tried (hold margin 10 ps) the routing of its nets beside the SRAM pins left 22 violations. The release ECO needed no repair.
-- Hold at FF is thin: +9.5 ps in the partition, +8.6 ps at the top, +7.4 ps inside the copies in flat timing (run 013).
+- The ECO script's hold repair is shown on a copy with a hold margin of 10 ps: three buffers in front of the buffers that drive the sample buffer's SRAM inputs, routed clean, worst hold slack 10.03 ps after one pass. Its retry, which also reroutes the held nets beside a routing violation, has not been seen to clear one.
+- Hold at FF is thin: +9.5 ps in the partition, +8.6 ps at the top, +7.4 ps inside the copies in flat timing (run 015).
 - The top's mutant survivors 1, 18 and 28 are argued out of reach of legal inputs, not proved, and have no better test.
 - The SRAMs have typical timing views only, so their paths and the power figures are estimates. The transitions of `scan_en` are timed in neither mode (integration notes give the rule).
 
@@ -33,17 +32,17 @@ Timing is the sign-off command's at SS with 5% OCV and 30 ps setup uncertainty, 
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
-| 128 hypotheses per cycle, sustained at N >= 64 | 128 on 1.0 and on 1.1 | 014 |
-| Setup at SS | partition +19.8 ps; top 1.1 +17.7 ps; flat across both levels pass | 014 |
-| Hold at SS and FF | partition +9.5 ps, top 1.1 +8.6 ps at FF; flat pass | 014 |
-| Input 420/470 ps, output 380 ps; one set of port budgets in all four placements | flat timing of 1.0 and of 1.1 passes in modes `func` and `shift` | 014 |
+| 128 hypotheses per cycle, sustained at N >= 64 | 128 on 1.0 and on 1.1 | 015 |
+| Setup at SS | partition +19.8 ps; top 1.1 +17.7 ps; flat across both levels pass | 015 |
+| Hold at SS and FF | partition +9.5 ps, top 1.1 +8.6 ps at FF; flat pass | 015 |
+| Input 420/470 ps, output 380 ps; one set of port budgets in all four placements | flat timing of 1.0 and of 1.1 passes in modes `func` and `shift` | 015 |
 | SLVT at most 25% of cells | 0% at both levels | 013 |
-| Taps within 15 ps, insertion at most 595 ps, skew at most 100 ps | 5.9 ps, 550.5 ps, 80.2 ps at SS; the clock report passes on 1.1 | 013, 014 |
+| Taps within 15 ps, insertion at most 595 ps, skew at most 100 ps | 5.9 ps, 550.5 ps, 80.2 ps at SS; the clock report passes on 1.1 | 013, 015 |
 | Hold buffers at most 10% of cell area | partition 2.56%, top 4.84% | 013 |
-| Static IR drop at most 3% (partition 0.5%, top 2.5%) | partition 0.337%, top 1.1 1.965% | 014 |
-| Channel at most 12 um, aspect ratio 1.0 to 1.2 | 9.99 um; die 342.95 x 343.17 um | 014 |
-| Layers M1-M5 partition, M1-M7 top, M8-M9 power | routed with no violation, no open net | 014 |
-| Power (estimate) | 48.17 mW a partition, 252.3 mW for the block at TT | 014 |
+| Static IR drop at most 3% (partition 0.5%, top 2.5%) | partition 0.337%, top 1.1 1.965% | 015 |
+| Channel at most 12 um, aspect ratio 1.0 to 1.2 | 9.99 um; die 342.95 x 343.17 um | 015 |
+| Layers M1-M5 partition, M1-M7 top, M8-M9 power | routed with no violation, no open net | 015 |
+| Power (estimate) | 48.17 mW a partition, 252.3 mW for the block at TT | 015 |
 
 ## Using the repository
 
