@@ -61,7 +61,18 @@ Flat timing of 1.1, both netlists with the parasitics that the sign-off runs ext
 Release bars
 ------------
 
-RELEASE_PLACEHOLDER
+``signoff run signoff/mps_top_eco1.toml --release -j 8 --out build/release/mps_top_eco1`` on the same build, from 18:36 to 19:08, beside the hand-off and the ECO script checks below:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 123 s
+   PASS  drc          3 of 3 items passed, 1952 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mps_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+``record`` compared the run's figures with ``runs/signoff.csv`` as this run's ``make signoff`` left it, which is the file of commit c337d01.
 
 Hand-off
 --------

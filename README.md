@@ -11,13 +11,13 @@ The picture is drawn from the merged GDS of release 1.1 (`make picture-gds`), wi
 | Release | Commit and run | What it is | State |
 |---|---|---|---|
 | 1.0 | 779e80b, run 012; rebuilt in runs 013, 014 and 015 | both levels from the RTL to GDS | SIGNOFF PASS at both levels in runs 012 to 015, `--release` passed in runs 012 and 013; the top's final database of run 015 is byte for byte that of run 012 |
-| 1.1 | c337d01, run 015 (first built in run 014) | ECO 1 on the routed top of 1.0: a configuration word of type 0 is a filler word, dropped without a report (*Cleome-MPS interface*, section Filler words) | one clean `make signoff` of run 015: SIGNOFF PASS on `mps_part`, `mps_top` and `mps_top_eco1` (with `frozen` and `goals`) and every own check; `--release` on `mps_top_eco1` RELEASE_RESULT; `make handoff` wrote its 32 views |
+| 1.1 | c337d01, run 015 (first built in run 014) | ECO 1 on the routed top of 1.0: a configuration word of type 0 is a filler word, dropped without a report (*Cleome-MPS interface*, section Filler words) | one clean `make signoff` of run 015: SIGNOFF PASS on `mps_part`, `mps_top` and `mps_top_eco1` (with `frozen` and `goals`) and every own check; `--release` on `mps_top_eco1` SIGNOFF PASS (31 passed, `record` 16 of 16); `make handoff` wrote its 32 views |
 
 Release 1.1 changes no port, pin, outline, clock tree, power grid or partition. The top gains an OR4 of `cfg_data[63:60]` and an AND2 at the D input of the decoder's port flag, placed on fill, and seven nets are routed again while every other net is held (*Cleome-MPS design*, section ECO 1: filler words). The integration notes say what the SoC sees change; `runs/015_release_1_1.rst` records the release run and `runs/014_eco1.rst` the ECO's first build.
 
 ## Status
 
-Open items, as of run 015 (commit c337d01; the ECO script's hold repair was changed after the run, and the changed script's ECO stage gives the signed-off database byte for byte):
+Open items, as of run 015 (commit c337d01; the ECO script's hold repair was changed after the run, at dbbb6af, and the changed script's ECO stage gives the signed-off database byte for byte):
 
 - The ECO script's hold repair is shown on a copy with a hold margin of 10 ps: three buffers in front of the buffers that drive the sample buffer's SRAM inputs, routed clean, worst hold slack 10.03 ps after one pass. Its retry, which also reroutes the held nets beside a routing violation, has not been seen to clear one.
 - Hold at FF is thin: +9.5 ps in the partition, +8.6 ps at the top, +7.4 ps inside the copies in flat timing (run 015).
