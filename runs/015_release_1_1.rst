@@ -160,3 +160,8 @@ Open
 
 - The retry with the held nets beside a violation has not been seen to clear one.
 - As before: thin hold at FF (+7.4 ps inside the copies in flat timing), the top's mutant survivors 1, 18 and 28 argued rather than proved, typical-only SRAM views, ``scan_en`` transitions untimed.
+
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` and a bare environment, in a clean clone of commit d5a180e, from 19:10 to 19:20: 14 of 14 steps passed (``failed steps: none``).
