@@ -36,20 +36,35 @@ ABSTRACT := $(FLOW_WORK)/abstract
 ABSTRACT_GRT := $(FLOW_WORK)/abstract_grt
 ABSTRACT_CORNERS := slow typical fast
 
+# Views of release 2.0's partition, in folders of their own
+ABSTRACT_COMPACT := $(FLOW_WORK)/abstract_compact
+ABSTRACT_COMPACT_GRT := $(FLOW_WORK)/abstract_compact_grt
+mps_top_compact_abstract := $(ABSTRACT_COMPACT)
+mps_top_compact_abstract_grt := $(ABSTRACT_COMPACT_GRT)
+
+# Release 2.0 levels (NAME_compact) read the scripts and constraints of
+# their 1.x level beside their own
+base_level = $(patsubst %_compact,%,$(1))
+level_dirs = flow/$(1) $(if $(filter %_compact,$(1)),flow/$(call base_level,$(1)))
+level_files = $(foreach dir,$(call level_dirs,$(1)),$(addprefix $(dir)/,$(2)))
+
 # Stage inputs beside the previous stage
 mps_part_rtl := rtl/mps_pkg.sv $(wildcard rtl/part_*.sv) rtl/clock_gate.sv rtl/sram_256x32.sv rtl/mps_part.sv
 mps_top_rtl := rtl/mps_pkg.sv rtl/mps_top.sv $(wildcard rtl/top_*.sv) rtl/sram_256x128.sv rtl/sram_256x64.sv
-synth_inputs = $($(1)_rtl) constraints/$(1).sdc $(wildcard flow/$(1)/map_registers.tcl)
-floorplan_inputs = $(wildcard flow/common/scan.tcl flow/common/layer_rc.tcl signoff/$(1)_bumps.toml $(addprefix flow/$(1)/,layer_rc.tcl floorplan.tcl pins.tcl macros.tcl straps.tcl lanes.tcl pdn.tcl post_pdn.tcl bank_pockets.tcl scan_swap.tcl tapcell.tcl bumps.tcl))
-gp_inputs = $(wildcard flow/$(1)/scan_stitch.tcl)
+mps_part_compact_rtl := $(mps_part_rtl)
+synth_inputs = $($(1)_rtl) constraints/$(call base_level,$(1)).sdc $(wildcard $(call level_files,$(1),map_registers.tcl))
+floorplan_inputs = $(wildcard flow/common/scan.tcl flow/common/layer_rc.tcl signoff/$(1)_bumps.toml $(call level_files,$(1),layer_rc.tcl floorplan.tcl pins.tcl macros.tcl straps.tcl lanes.tcl pdn.tcl post_pdn.tcl bank_pockets.tcl scan_swap.tcl tapcell.tcl bumps.tcl))
+gp_inputs = $(wildcard $(call level_files,$(1),scan_stitch.tcl))
 place_inputs =
-cts_inputs = $(wildcard $(addprefix flow/$(1)/,pre_cts.tcl htree.tcl post_cts.tcl)) flow/common/macro_clock.tcl constraints/$(1).sdc
+cts_inputs = $(wildcard $(call level_files,$(1),pre_cts.tcl htree.tcl post_cts.tcl)) flow/common/macro_clock.tcl constraints/$(call base_level,$(1)).sdc
 grt_inputs = flow/common/pre_grt.tcl
 route_inputs =
-final_inputs = $(wildcard flow/$(1)/final_report.tcl)
+final_inputs = $(wildcard $(call level_files,$(1),final_report.tcl))
 
-# The top starts from the partition's views
+# The top starts from the partition's views. Release 2.0's top synthesizes
+# the RTL of release 1.1, which ECO 1's patches make.
 mps_top_synth_after := mps_part/abstract_grt
+mps_top_compact_synth_after := mps_part_compact/abstract_grt eco1/sources
 synth_after :=
 floorplan_after := synth
 gp_after := floorplan
@@ -65,7 +80,7 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/$(FLOW_WORK)/$(1) \
   NUM_CORES=$(or $(2),$(NUM_CORES)) \
-  PART_ABSTRACT_DIR=$(CURDIR)/$(or $(3),$(ABSTRACT_GRT)) \
+  PART_ABSTRACT_DIR=$(CURDIR)/$(or $(3),$($(1)_abstract_grt),$(ABSTRACT_GRT)) \
   PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/common/pre_grt.tcl \
   DONT_USE_CELLS='$(DONT_USE)' $(ORFS_EXTRA)
 
@@ -73,15 +88,15 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # reruns when that changes, whatever the files' dates. A stage that reruns
 # makes every later stage stale through its own hash.
 define stage_rules
-$(STAMPS)/$(1)/$(2).hash: FORCE $(if $($(2)_after),$(STAMPS)/$(1)/$($(2)_after).done) $(if $($(1)_$(2)_after),$(STAMPS)/$($(1)_$(2)_after).done)
+$(STAMPS)/$(1)/$(2).hash: FORCE $(if $($(2)_after),$(STAMPS)/$(1)/$($(2)_after).done) $(addsuffix .done,$(addprefix $(STAMPS)/,$($(1)_$(2)_after)))
 	@mkdir -p $$(@D)
-	@{ grep -h -v -E '^\s*(#|//|$$$$)' flow/$(1)/config.mk $(call $(2)_inputs,$(1)); \
+	@{ grep -h -v -E '^\s*(#|//|$$$$)' $(call level_files,$(1),config.mk) $(call $(2)_inputs,$(1)); \
 	   $(if $($(2)_after),cat $(STAMPS)/$(1)/$($(2)_after).done;) \
-	   $(if $($(1)_$(2)_after),cat $(STAMPS)/$($(1)_$(2)_after).done;) echo '$(DONT_USE)'; \
+	   $(if $($(1)_$(2)_after),cat $(addsuffix .done,$(addprefix $(STAMPS)/,$($(1)_$(2)_after)));) echo '$(DONT_USE)'; \
 	   $(if $(ORFS_EXTRA),echo '$(ORFS_EXTRA)';) } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(STAMPS)/$(1)/$(2).done: $(STAMPS)/$(1)/$(2).hash $(if $($(2)_after),$(STAMPS)/$(1)/$($(2)_after).done) $(if $($(1)_$(2)_after),$(STAMPS)/$($(1)_$(2)_after).done)
+$(STAMPS)/$(1)/$(2).done: $(STAMPS)/$(1)/$(2).hash $(if $($(2)_after),$(STAMPS)/$(1)/$($(2)_after).done) $(addsuffix .done,$(addprefix $(STAMPS)/,$($(1)_$(2)_after)))
 	@echo "== $(1) $(2)"
 	@start=$$$$(date +%s); \
 	$$(call orfs,$(1),$($(2)_cores)) $($(2)_steps) && \
@@ -102,17 +117,17 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(
 # top's input ports (FLOW_PORT_HOLD_MARGIN) is left out of it.
 define eco_rules
 $(STAMPS)/$(1)/eco.hash: FORCE $(STAMPS)/$(1)/route.done $(addprefix $(STAMPS)/,$($(1)_eco_after))
-	@{ grep -h -v -E '^\s*(#|//|$$$$)' flow/common/eco.tcl flow/common/eco_load.tcl flow/common/eco_swaps.tcl flow/common/pre_grt.tcl constraints/$(1).sdc $(wildcard flow/$(1)/final_report.tcl); \
+	@{ grep -h -v -E '^\s*(#|//|$$$$)' flow/common/eco.tcl flow/common/eco_load.tcl flow/common/eco_swaps.tcl flow/common/pre_grt.tcl constraints/$(call base_level,$(1)).sdc $(wildcard $(call level_files,$(1),final_report.tcl)); \
 	   cat $(STAMPS)/$(1)/route.done $(addprefix $(STAMPS)/,$($(1)_eco_after)); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(STAMPS)/$(1)/eco.done: $(STAMPS)/$(1)/eco.hash $(STAMPS)/$(1)/route.done $(addprefix $(STAMPS)/,$($(1)_eco_after))
 	@echo "== $(1) eco"
 	@start=$$$$(date +%s); \
-	$$(call orfs,$(1),,$(ABSTRACT)) FLOW_VARIANT=eco FLOW_PORT_HOLD_MARGIN= ECO_SOURCE_DIR=$(CURDIR)/$(FLOW_WORK)/$(1)/results/asap7/$(1)/base \
+	$$(call orfs,$(1),,$(or $($(1)_abstract),$(ABSTRACT))) FLOW_VARIANT=eco FLOW_PORT_HOLD_MARGIN= ECO_SOURCE_DIR=$(CURDIR)/$(FLOW_WORK)/$(1)/results/asap7/$(call base_level,$(1))/base \
 	  ECO_SOURCE_STAGE=5_route \
-	  ECO_SDC=$(CURDIR)/constraints/$(1).sdc RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run && \
-	$$(call orfs,$(1),,$(ABSTRACT)) FLOW_VARIANT=eco FLOW_PORT_HOLD_MARGIN= do-6_report do-gds && \
+	  ECO_SDC=$(CURDIR)/constraints/$(call base_level,$(1)).sdc RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run && \
+	$$(call orfs,$(1),,$(or $($(1)_abstract),$(ABSTRACT))) FLOW_VARIANT=eco FLOW_PORT_HOLD_MARGIN= do-6_report do-gds && \
 	echo "$(1) eco $$$$(( $$$$(date +%s) - start )) s" >> $(STAMPS)/$(1)/runtime.txt
 	@cp $$< $$@
 
@@ -123,23 +138,25 @@ endef
 # The top's ECO stage times it on the views of the routed partition and
 # streams the routed partition's GDS into its own
 mps_top_eco_after := mps_part/abstract.done mps_part/eco.done
+mps_top_compact_eco_after := mps_part_compact/abstract.done mps_part_compact/eco.done
 
 $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
 
 # Write the partition's views, one session a corner, because with several
 # corners loaded the fast view gets the slow delays.
-# Arguments: stamp name, source database, stamp it follows, views folder.
+# Arguments: stamp name, source database, stamp it follows, views folder,
+# partition level.
 define abstract_rules
-$(STAMPS)/mps_part/$(1).hash: FORCE $(STAMPS)/mps_part/$(3).done
+$(STAMPS)/$(5)/$(1).hash: FORCE $(STAMPS)/$(5)/$(3).done
 	@{ grep -h -v -E '^\s*(#|//|$$$$)' flow/mps_top/abstract.tcl constraints/mps_part.sdc; \
-	   echo $(notdir $(2)); cat $(STAMPS)/mps_part/$(3).done; } | sha256sum > $$@.new
+	   echo $(notdir $(2)); cat $(STAMPS)/$(5)/$(3).done; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(STAMPS)/mps_part/$(1).done: $(STAMPS)/mps_part/$(1).hash $(STAMPS)/mps_part/$(3).done
-	@echo "== mps_part $(1)"
+$(STAMPS)/$(5)/$(1).done: $(STAMPS)/$(5)/$(1).hash $(STAMPS)/$(5)/$(3).done
+	@echo "== $(5) $(1)"
 	@mkdir -p $(4)
 	@pids=""; for corner in $(ABSTRACT_CORNERS); do \
-	  $$(call orfs,mps_part) WORK_HOME=$(CURDIR)/$(4)/work \
+	  $$(call orfs,$(5)) WORK_HOME=$(CURDIR)/$(4)/work \
 	    ABSTRACT_CORNER=$$$$corner ABSTRACT_SOURCE_DB=$(CURDIR)/$(2) ABSTRACT_DIR=$(CURDIR)/$(4) \
 	    RUN_SCRIPT=$(CURDIR)/flow/mps_top/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner run \
 	    > $(4)/abstract_$$$$corner.log 2>&1 & pids="$$$$pids $$$$!"; \
@@ -148,13 +165,17 @@ $(STAMPS)/mps_part/$(1).done: $(STAMPS)/mps_part/$(1).hash $(STAMPS)/mps_part/$(
 	grep -h 'clock insertion' $(4)/abstract_*.log; exit $$$$status
 	@cp $$< $$@
 
-.PHONY: mps_part-$(1)
-mps_part-$(1): $(STAMPS)/mps_part/$(1).done
+.PHONY: $(5)-$(1)
+$(5)-$(1): $(STAMPS)/$(5)/$(1).done
 endef
 
 PART_RESULTS := $(FLOW_WORK)/mps_part/results/asap7/mps_part
-$(eval $(call abstract_rules,abstract,$(PART_RESULTS)/eco/6_final.odb,eco,$(ABSTRACT)))
-$(eval $(call abstract_rules,abstract_grt,$(PART_RESULTS)/base/5_1_grt.odb,grt,$(ABSTRACT_GRT)))
+$(eval $(call abstract_rules,abstract,$(PART_RESULTS)/eco/6_final.odb,eco,$(ABSTRACT),mps_part))
+$(eval $(call abstract_rules,abstract_grt,$(PART_RESULTS)/base/5_1_grt.odb,grt,$(ABSTRACT_GRT),mps_part))
+
+COMPACT_PART_RESULTS := $(FLOW_WORK)/mps_part_compact/results/asap7/mps_part
+$(eval $(call abstract_rules,abstract,$(COMPACT_PART_RESULTS)/eco/6_final.odb,eco,$(ABSTRACT_COMPACT),mps_part_compact))
+$(eval $(call abstract_rules,abstract_grt,$(COMPACT_PART_RESULTS)/base/5_1_grt.odb,grt,$(ABSTRACT_COMPACT_GRT),mps_part_compact))
 
 # Figures and a picture of a placed level
 define level_rules
@@ -229,9 +250,14 @@ ci:
   flow/common/handoff.mk flow/common/picture.mk flow/common/eco1.mk
 
 # Sign-off of both levels from the sources, with one verdict line an item
-.PHONY: signoff
+.PHONY: signoff signoff-1.1
 signoff:
-	NUM_CORES=$(NUM_CORES) scripts/signoff.sh
+	NUM_CORES=$(NUM_CORES) scripts/signoff_1_1.sh
+
+# Releases 1.0 and 1.1: both levels of 1.0 rebuilt, ECO 1 applied, and the
+# three configurations of 1.1 signed off
+signoff-1.1:
+	NUM_CORES=$(NUM_CORES) scripts/signoff_1_1.sh
 
 # Release: sign-off, the release bars of both levels, then the hand-off views
 .PHONY: release

@@ -11,7 +11,7 @@ status=0
 
 # Build and sign off both levels from the sources
 echo "release: make signoff ($cores threads a run)"
-NUM_CORES="$cores" scripts/signoff.sh 2>&1 | tee "$out/release_signoff.log"
+NUM_CORES="$cores" scripts/signoff_1_1.sh 2>&1 | tee "$out/release_signoff.log"
 [ "${PIPESTATUS[0]}" -eq 0 ] || status=1
 if ! grep -q -E '^VERDICT build +PASS' "$out/release_signoff.log"; then
   echo "RELEASE FAIL: the build did not finish, so nothing can be released"

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Cleome-MPS sign-off of both levels and ECO 1
+# Cleome-MPS sign-off of releases 1.0 and 1.1
 set -uo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
