@@ -7,8 +7,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../mps_part/config.mk
 # 1.08 um, so that every copy, mirrored or not, puts its M4 and M5 pins on the
 # top's tracks and its rows on the top's rows (plan, section Release 2.0
 # outline). The core keeps the 1.08 um margin of release 1.0.
-PART_WIDTH ?= 158.760
-PART_HEIGHT ?= 115.560
+PART_WIDTH ?= 147.960
+PART_HEIGHT ?= 124.200
 export CORE_UTILIZATION =
 export DIE_AREA = 0 0 $(PART_WIDTH) $(PART_HEIGHT)
 export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) \
