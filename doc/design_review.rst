@@ -1,7 +1,7 @@
 Cleome-MPS design review
 ========================
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R10 come from the first review. S1 to S5 come from a second review of the revised plan. T1 to T7 come from a third review, of the change that registers each configuration word before its type is read and gives the report output two registers. U1 to U5 come from a fourth review, of the change of the top's scan order that puts the top's own flops behind ``u_part3``. P1 to P3 come from a fifth review, of the change that feeds the top's grid at the bump points in sign-off and doubles the density of its M7, M8 and M9 straps. V1 to V5 come from a sixth review, of the change that times the partition's ``scan_in`` for hold only in mode ``func`` and gives it 4,500 ps in mode ``shift``. W1 to W6 come from a seventh review, of ECO 1, which drops filler words in the decoder's port register of release 1.1 (*Cleome-MPS design*, section ECO 1: filler words). Each row gives the failing case, its severity, the fix now in *Cleome-MPS design* and *Cleome-MPS interface* (or the reason for none), and the testbench run, model test or sign-off check that covers it.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R10 come from the first review. S1 to S5 come from a second review of the revised plan. T1 to T7 come from a third review, of the change that registers each configuration word before its type is read and gives the report output two registers. U1 to U5 come from a fourth review, of the change of the top's scan order that puts the top's own flops behind ``u_part3``. P1 to P3 come from a fifth review, of the change that feeds the top's grid at the bump points in sign-off and doubles the density of its M7, M8 and M9 straps. V1 to V5 come from a sixth review, of the change that times the partition's ``scan_in`` for hold only in mode ``func`` and gives it 4,500 ps in mode ``shift``. W1 to W6 come from a seventh review, of ECO 1, which drops filler words in the decoder's port register of release 1.1 (*Cleome-MPS design*, section ECO 1: filler words). X1 to X7 come from an eighth review, of release 2.0's compact outline and of timing ``scan_en`` in mode ``shift`` (*Cleome-MPS design*, section Release 2.0: compact outline and timed scan enable). Each row gives the failing case, its severity, the fix now in *Cleome-MPS design* and *Cleome-MPS interface* (or the reason for none), and the testbench run, model test or sign-off check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +217,38 @@ The plan was reviewed against the requirements before design work began, by work
      - minor
      - The plan names the start: the final top database of release 1.0 as ``make`` rebuilds it, which passed sign-off in run 013 and again in the run that builds ECO 1.
      - ``[frozen]`` ``start``; sign-off of ``mps_top`` in the same run
+   * - X1
+     - The goals on ``die_area_um2`` were the outlines' areas rounded to the nearest 0.1 um\ :sup:`2`: 18,346.3 against an exact 18,346.3056 um\ :sup:`2` and 109,932.0 against 109,932.0336 um\ :sup:`2` (the outline reviewed then). As upper bounds they would fail the outlines they were meant to admit.
+     - serious
+     - Each goal is the exact area of the chosen outline rounded up in its second decimal: 18,376.64 um\ :sup:`2` for the partition (147.96 x 124.2 um) and 108,126.45 um\ :sup:`2` for the die (309.96 x 348.84 um).
+     - Sign-off ``goals`` of ``mps_part_compact`` and ``mps_top_compact``
+   * - X2
+     - The plan said that the current per bump rises by the share by which the die shrinks. On a 25 um checkerboard the bump count falls faster than the area (196 bumps on 1.x's die, 169 on the 331.56 um die reviewed, 168 on the chosen one), so the current per bump rises by about 16.7%, and run 015's 1.965% top drop scales to about 2.29% against the 2.5% share.
+     - minor
+     - The plan gives the bump count and the scaled drop. The bump pattern stays the SoC's (16 um bumps, 25 um checkerboard) rather than a 24 um pitch that would keep 196 bumps, because the block's bump pattern is the SoC's, and the drop is measured on the new feed points at sign-off.
+     - Sign-off ``ir`` of ``mps_top_compact`` on ``signoff/mps_top_compact_bumps.toml``
+   * - X3
+     - The plan put the sample SRAMs 5.94 um above the band's south edge. At that height every pin centre of a ``fakeram_256x128`` (0.060 + k x 0.288 um from its origin) lies 0.012 um off the top's M4 tracks, and the path table's pins likewise. It also said that the strips beside the SRAMs hold their input hold buffers, while their pins face the gaps between them.
+     - minor
+     - The plan states what the placement script does: each SRAM starts about 6 um above the band's edge and moves by whole rows until every pin centre lies on an M4 track. The strips carry the clock arms, and the hold buffers stand in the 20 um gaps in front of the pins.
+     - Floorplan log of ``mps_top_compact`` (placement of each SRAM); sign-off ``drc`` and ``routing``
+   * - X4
+     - Read from the 1.x text of the clock tree (a bar along the middle of the band with legs to the taps), the west junction of the H and the west legs fall on sample SRAM C in the compact band, where no tree buffer can stand.
+     - minor
+     - No fault in the tree as built: its bar runs north and south from the centre buffer to four arm buffers 3 um inside the band's edges, and each arm runs along its band edge, below or above the SRAMs, to a tap, with no buffer at a tap. The 2.0 section of the plan describes the H as built.
+     - Clock stage log of ``mps_top_compact`` (tree buffer places); clock report and tap table
+   * - X5
+     - Neither candidate of the plan was the grid outline nearest 54% (the square candidate, at 54.21%, was more than one width step above it and had an aspect ratio of exactly 1.000), and the plan did not say which candidate it chose.
+     - minor
+     - The plan states a rule (the smallest die on the grids whose partition core is at least 54% and under 54% one width step wider, with an aspect ratio of 1.0 to 1.2 and a lane ring that fits beside the banks), lists the outlines it compares, and names the chosen one: 147.96 x 124.2 um, die 309.96 x 348.84 um.
+     - Floorplan logs of the outlines compared (lane ring) and placement trials at both ends of the range
+   * - X6
+     - A grid check written in microns with ``fmod`` stops on a correct floorplan: ``fmod(213.84, 2.16)`` is 2.1599999 in floating point, not 0.
+     - minor
+     - The floorplan's grid stop and the grid check of the routed top compute in database units.
+     - ``make check-grid`` on the routed top and ``make check-grid-test`` on a copy placed one site off its grid point
+   * - X7
+     - The plan's count of ``scan_en`` loads cited a trial that the plan did not contain.
+     - minor
+     - The plan names the trial that counted them (the placement trial at 142.776 um).
+     - Plan text

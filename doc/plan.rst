@@ -576,3 +576,120 @@ Four groups of paths change timing: the type bits into ``port_new`` (new), the t
 The repair was run on a copy with a hold margin of 10 ps, above the start's worst hold slack of 8.55 ps (run 015). Three endpoints lay under the margin, all on SRAM inputs of the sample buffer, and each got a buffer in front of the buffer that drives it, away from the SRAM edge. Six nets were routed with no violation, and after one pass the worst hold slack was 10.03 ps and the worst setup slack 17.74 ps, with no start cell moved. In run 014 the repair put its buffers beside the SRAM pins instead, and routing their nets there left 22 violations.
 
 The ``[frozen]`` table of the ECO's sign-off keeps the ports, the pin shapes, the pin order, the outline, the clock tree and the placement of every start cell. It needs no exception, because the sign-off command counts no fill cell, so the two fill cells under the new cells are neither removed cells nor moved ones. It also keeps the wires and vias of M8 and M9, which carry only the power grid. ``logic`` and ``netlist`` are left out because the change is functional, and ``base_layers`` because cells are added.
+
+Release 2.0: compact outline and timed scan enable
+--------------------------------------------------
+
+Release 2.0 implements the function of release 1.1 again from the sources in a smaller outline. The RTL is that of 1.1 (``rtl/`` with ECO 1's decoder patch), the partition's synthesized netlist is that of 1.0, and every limit, pin, port budget, clock and mode of 1.1 stands. Two things change: the partition's shape and its grid, and the timing of ``scan_en`` in mode ``shift``. The flow of 2.0 is a variant beside that of 1.x (levels ``mps_part_compact`` and ``mps_top_compact``, configurations ``signoff/mps_part_compact.toml`` and ``signoff/mps_top_compact.toml``), so ``make`` still rebuilds the databases of 1.0 and 1.1 as they were.
+
+Outline
+~~~~~~~
+
+In 1.x the partition is 164.3 x 112.4 um (aspect ratio 0.68), and four such copies around a 96 um band would make the die wider than high, so the top grew the band to 113.8 um. In 2.0 the band keeps the height that the standing sample SRAMs need (84 um of SRAM and 6 um on each side for rows, halo and the hop crossings), and the partition takes the shape that puts the die within the aspect ratio limit of 1.0 to 1.2 around that band.
+
+The die follows from the partition outline W x H, the channel C, the band B and a margin of eight rows (2.16 um) on each side:
+
+- die width = 2 x W + C + 4.32 um
+- die height = 2 x H + B + 4.32 um
+- partition core = (W - 2.16) x (H - 2.16) um, which the synthesized netlist (9,626.4 um\ :sup:`2` with the banks) must fill to 54%, that is about 17,830 um\ :sup:`2`
+
+The grid fixes the steps of W, H, C and B. The top's sites are 0.054 um wide and its rows 0.27 um high, its vertical tracks are M1 and M3 at 0.009 + k x 0.036 um and M5 at 0.012 + k x 0.048 um, and its horizontal tracks are M2 in a pattern of period 0.27 um and M4 at 0.012 + k x 0.048 um. The partition has the same tracks from its own origin. A copy mirrored about its vertical axis (``MY``, ``R180``) with its lower left corner at x0 maps a partition track at a to x0 + W - a. For M5 that is a top track when x0 + W is 0.024 um more than a multiple of 0.048 um, and for sites when x0 + W is a multiple of 0.054 um. With x0 on a grid of 0.432 um (the least common multiple of 0.054, 0.036 and 0.048 um), W must therefore be an odd multiple of 0.216 um. In the same way a copy mirrored about its horizontal axis (``MX``, ``R180``) with y0 on a grid of 2.16 um puts its M4 tracks and its rows on the top's when H is an odd multiple of 1.08 um. The M2 pattern is symmetric within its period and follows the rows.
+
+A width that is a multiple of 0.432 um, as release 1.x's plan proposed, puts the M5 pins of the two x-mirrored copies 0.024 um off the top's tracks, and a height that is a multiple of 2.16 um puts the M4 pins of the two y-mirrored copies 0.024 um off. M1 and M3 cannot be brought onto the top's tracks together with M5 in an x-mirrored copy at any width, because M1 needs x0 + W to be an odd multiple of 0.018 um and M5 an odd multiple of 0.024 um, which are odd and even multiples of 0.006 um. The partition has no pin on M1 to M3, and its abstract blocks M1 to M5 over its whole area at the top, so those tracks of the mirrored copies meet no top wire. The grid check reports their offset and does not fail on it.
+
+The copies stand at x0 = 2.16 um and 2.16 + W + C um, and y0 = 2.16 um and 2.16 + H + B um. Both are on the 0.432 and 2.16 um grids when C is an odd multiple of 0.216 um and B an odd multiple of 1.08 um, so the channel is 9.72 um and the band 96.12 um.
+
+The outline is chosen by a rule: the smallest die among the outlines on these grids whose partition core is filled to at least 54% and to less than 54% one width step wider, whose die has an aspect ratio of 1.0 to 1.2, and whose lane ring fits beside the banks (section Partition inside the outline). For each height the first two conditions give one width, and the die grows as the partition gets wider:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition W x H (aspect)
+     - Core use
+     - Die (aspect)
+     - Die area
+     - Lane ring at the floorplan
+   * - 143.208 x 128.520 um (0.897)
+     - 54.0%
+     - 300.456 x 357.480 um (1.190)
+     - 107,407 um\ :sup:`2`
+     - not tried; 142.776 um wide, it wanted 25.9 um and had 22.7 um
+   * - 145.368 x 126.360 um (0.869)
+     - 54.1%
+     - 304.776 x 353.160 um (1.159)
+     - 107,635 um\ :sup:`2`
+     - wanted 25.8 um, had 24.8 um
+   * - 147.960 x 124.200 um (0.839)
+     - 54.1%
+     - 309.960 x 348.840 um (1.125)
+     - 108,126 um\ :sup:`2`
+     - fits, 25.8 um deep, regions filled to 0.56 to 0.63
+   * - 150.552 x 122.040 um (0.811)
+     - 54.1%
+     - 315.144 x 344.520 um (1.093)
+     - 108,573 um\ :sup:`2`
+     - fits, 25.7 um deep, regions filled to 0.58 to 0.62
+   * - 156.168 x 117.720 um (0.754)
+     - 54.1%
+     - 326.376 x 335.880 um (1.029)
+     - 109,623 um\ :sup:`2`
+     - not tried; 158.760 um wide, it fits, 25.4 um deep, regions filled to 0.54 to 0.69
+
+The partition of release 2.0 is therefore 147.960 x 124.200 um (aspect ratio 0.839, 18,376.6 um\ :sup:`2`), with its core filled to 54.1% by the synthesized netlist (54.3% as the floorplan counts it, in whole sites), and the die is 309.960 x 348.840 um (aspect ratio 1.125, 108,126.4 um\ :sup:`2`), 8.1% less than the 117,691.5 um\ :sup:`2` of release 1.1.
+
+Two outlines at the ends of the range were placed in trials, each at 4 threads from the same netlist, and then routed globally (the partition's own placed report, ``make mps_part_compact-report``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial outline
+     - Setup WNS and TNS at SS after placement
+     - Global route use, overflow
+     - Wire length
+   * - 158.760 x 115.560 um
+     - -17.2 ps, -17.2 ps
+     - 34.9%, 0
+     - 492,713 um
+   * - 142.776 x 128.520 um
+     - -16.1 ps, -33.9 ps
+     - 35.9%, 0
+     - 500,064 um
+
+Neither shape changed the timing or the congestion materially, so the choice rests on the die area and on the lane ring, whose fill sets how far each lane's cells spread. The chosen outline lies between the two trials.
+
+Partition inside the outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's scripts are those of 1.x, which find their sizes from the outline: the banks stand in two facing pairs on the M5 strap grid at the middle of the core (a block 86.31 um wide and 42 um high), the lane ring is sized for its cells at a fill of 0.60 between the banks and the core's edge, each side of the ring takes a whole number of lanes, and the pins are placed by edge (``dl_in`` at the northeast corner of the north edge, ``dl_out`` on the east edge below it, ``clk`` at the middle of the north edge, and the control, code, candidate and scan pins along the inner half of the north edge). In the chosen outline the ring is 25.8 um deep, with 11, 7, 9 and 5 lanes on the north, west, south and east sides and regions filled to 0.56 to 0.63 (1.x: 25.1 um, 12, 6, 10 and 4 lanes, 0.55 to 0.63). A narrower partition leaves less room than the ring wants beside the banks, and the script then makes the ring shallower and its regions fuller (0.60 to 0.71 in the trial at 142.776 um), which is why the rule above asks for a ring that fits. The north edge carries 96 pins over 148 um, the east edge 34.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The band is 96.12 um and the channel 9.72 um. The top's scripts are those of 1.x, with the channel and band as settings, and the floorplan stops if the die leaves the aspect ratio limit or a copy's corner misses its grid point. The check is made in database units, since a remainder taken in microns in floating point misses by a rounding error (``fmod(213.84, 2.16)`` gives 2.1599999). The sample SRAMs stand 84 um high in the band. The script that places them starts about 6 um above the band's south edge and moves each one by whole rows until every pin centre lies on an M4 track, as in 1.x, so about 6 um of rows stay below and above them. The clock arms run along those strips, below and above the SRAMs, and the SRAMs' input hold buffers stand in the 20 um gaps in front of their pins. The chain hops of ``u_part0`` to ``u_part1`` and ``u_part2`` to ``u_part3`` cross the band beside the channel, about 100 um (1.x: about 118 um), and ``u_part1`` to ``u_part2`` crosses the channel at the band's north edge, about 15 um. The hops keep the rule of 1.x: wire and repeaters at the top, hold delay inside the receiving partition (section Chain hop hold). A shorter hop has less wire delay, which helps setup and does not change hold, because the hold delay that the partition's input budget makes its repair place (at least 51 ps at FF) does not depend on the hop.
+
+Clock tree
+~~~~~~~~~~
+
+The trunk and the H are placed by the script of 1.x from the tap positions. As built in 1.x, the H's bar runs north and south from its centre buffer to four arm buffers beside it, 3 um inside the band's edges, and each arm runs along its band edge to a tap, so no tree buffer stands at a tap. Each tap is at the middle of a partition's band edge, 78.84 um east or west of the die's centre line and 48.06 um above or below the band's centre, so the arms are 78.8 um and the bar's halves 48.1 um (1.x: 87.2 um and 56.9 um). The trunk runs 129.4 um north from the clock pin to 3 um inside the band, then 146.8 um east and 45.1 um north to the H centre (1.x: 117.6, 163.3 and 54.0 um). The path from the clock pin to a tap is therefore about 448 um long against 479 um in 1.x, and the partition's own tree is about as deep (tap to farthest clock pin up to 72 + 122 um in its core, against 80 + 110 um). Run 015 measured 550.5 ps of insertion at SS against the cap of 595 ps, so 2.0 is expected to land within a few picoseconds of that, and the tap match within 15 ps and skew within 100 ps are measured again at SS and FF.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The partition's grid is that of 1.x. The top's grid keeps its straps, widths and pitches, and its bump array follows the die with the SoC's bump pattern: 16 um bumps on a 25 um checkerboard, each rail's bumps 50 um apart along rows and columns. The die of 309.96 x 348.84 um takes 12 x 14 = 168 bumps, against 14 x 14 = 196 on the 342.95 um die of 1.x. The block's power is unchanged, so the current per bump rises by 16.7% (84 bumps a rail against 98), more than the 8.1% by which the die shrinks. Scaled by that, run 015's top drop of 1.965% would become about 2.29% against the 2.5% share. The drop is measured at sign-off on the new feed points. The feed points that the flow writes for the new grid are kept in ``signoff/mps_top_compact_bumps.toml``, and the floorplan stage stops unless the two agree.
+
+Scan
+~~~~
+
+The chains are those of 1.x. The top's own flops are stitched in eight stripes of equal count across the band, which is now 96.12 um high, so the last hop of the northern chains to ``scan_out`` is at most about 96 um.
+
+Scan enable in mode shift
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In 1.x sign-off holds ``scan_en`` at 1 in mode ``shift`` by case analysis, so its own transitions are timed in neither mode. In 2.0 mode ``shift`` leaves ``scan_en`` free at both levels and in flat timing, and mode ``func`` still holds it at 0. ``scan_en`` is then an input like any other in mode ``shift``: the top's locked limits give every port 4.0 ns outside the 10 ns period, the partition's own configuration gives its ``scan_en`` pin 4,500 ps at most and -35 ps at least, and its paths to the ``SE`` pin of every scan flop and the test enable of every lane clock gate are timed for setup at SS and hold at FF. Every functional path is timed at 10 ns in mode ``shift`` as well, which covers the capture cycle of a stuck-at test at the shift clock. The constraints of both levels take the setting ``SCAN_EN_TIMED``, which 2.0's sign-off configurations set in mode ``shift`` only, so the constraints of 1.x read as before.
+
+The net has about 7,100 scan flops and 32 clock gates in each partition (7,093 and 32 in the placed netlist of the trial at 142.776 um above), four times over, and the top's own scan flops. The flows of both levels already leave ``scan_en`` free in their functional timing (``SCAN_EN_FREE``), with the partition's minimum of -35 ps and the top's of 0, so their repair builds its buffer tree for slew, capacitance and hold, and the flow's setup check of it at 941 ps is far tighter than the 5.97 ns that mode ``shift`` leaves after the 4.0 ns budget and 30 ps of uncertainty. At the top the port buffer on the west edge drives the four partition pins, which stand on the inner half of each band edge near the centre, and a tree over the top's own flops; in each partition the pin on the inner half of the north edge drives a tree of buffers placed among the loads, on M2 to M5. Its hold at FF needs the tree's delay to exceed the hold time and uncertainty of the far flops (about 16 ps) plus their clock's lateness against the mean arrival and the 35 ps of the partition's minimum. Flat timing holds each copy's ``scan_en`` pin to its budget of mode ``shift``, as it holds the other pins.
+
+Sign-off goals
+~~~~~~~~~~~~~~
+
+Each configuration of 2.0 adds a goal on ``die_area_um2`` to its level's locked limits, which allow 18,650 um\ :sup:`2` for the partition and 118,800 um\ :sup:`2` for the top. The partition's goal is its outline on the grid, 147.96 x 124.2 um = 18,376.632 um\ :sup:`2`, and the top's is the chosen die, 309.96 x 348.84 um = 108,126.4464 um\ :sup:`2`, below the 112,000 um\ :sup:`2` that 2.0 was asked to reach. Each goal is the exact area rounded up in its second decimal (18,376.64 and 108,126.45 um\ :sup:`2`), so that the outline itself passes and no larger one does.
