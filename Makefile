@@ -183,10 +183,10 @@ define level_rules
 $(1)-report: $(STAMPS)/$(1)/place.done
 	REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc REPORT_ROUTE=1 \
 	  $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/placed_report.tcl RUN_LOG_NAME_STEM=placed_report
-	grep '^figure' $(FLOW_WORK)/$(1)/logs/asap7/$(1)/base/placed_report.log
+	grep '^figure' $(FLOW_WORK)/$(1)/logs/asap7/$(call base_level,$(1))/base/placed_report.log
 
 $(1)-picture: $(STAMPS)/$(1)/place.done
-	PICTURE_ODB=$(FLOW_WORK)/$(1)/results/asap7/$(1)/base/3_place.odb PICTURE_PNG=$(FLOW_WORK)/$(1)/$(1)_placed.png \
+	PICTURE_ODB=$(FLOW_WORK)/$(1)/results/asap7/$(call base_level,$(1))/base/3_place.odb PICTURE_PNG=$(FLOW_WORK)/$(1)/$(1)_placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl
 endef
 
@@ -201,13 +201,20 @@ FORCE:
 # diverged (GPL-0307) in the floorplan with 26 um bank channels.
 CI_LEVEL := mps_part
 CI_WORK := build/flow-ci
-CI_RESULTS = $(CI_WORK)/$(CI_LEVEL)/results/asap7/$(CI_LEVEL)/base
-CI_SDC ?= constraints/$(CI_LEVEL).sdc
+CI_CORES := 8
+CI_RESULTS = $(CI_WORK)/$(CI_LEVEL)/results/asap7/$(call base_level,$(CI_LEVEL))/base
+CI_SDC ?= constraints/$(call base_level,$(CI_LEVEL)).sdc
 
-.PHONY: ci-flow ci-flow-check
+.PHONY: ci-flow ci-flow-check ci-flow-compact
 ci-flow:
-	$(MAKE) --no-print-directory FLOW_WORK=$(CI_WORK) NUM_CORES=8 $(CI_LEVEL)-gp
+	$(MAKE) --no-print-directory FLOW_WORK=$(CI_WORK) NUM_CORES=$(CI_CORES) $(CI_LEVEL)-gp
 	$(MAKE) --no-print-directory FLOW_WORK=$(CI_WORK) ci-flow-check
+
+# Release 2.0's partition with the same checks, beside the one of 1.x. Its
+# global placement is pinned to 4 threads in either case, so the other
+# stages get 4 as well.
+ci-flow-compact:
+	$(MAKE) --no-print-directory CI_LEVEL=mps_part_compact CI_WORK=build/flow-ci-compact CI_CORES=4 ci-flow
 
 # In shift, scan_en stays free: OpenSTA passes no edge through a clock gate
 # whose SE is held at 1, and would call the gated registers unclocked.
@@ -247,19 +254,23 @@ ci:
 
 # Own checks and reports of both levels
 -include flow/common/checks.mk flow/common/flat.mk flow/common/scan_sim.mk flow/common/function.mk \
-  flow/common/handoff.mk flow/common/picture.mk flow/common/eco1.mk
+  flow/common/handoff.mk flow/common/picture.mk flow/common/eco1.mk flow/common/grid.mk
 
-# Sign-off of both levels from the sources, with one verdict line an item
+# Release 2.0: both compact levels built from the sources and signed off,
+# with one verdict line an item
 .PHONY: signoff signoff-1.1
 signoff:
-	NUM_CORES=$(NUM_CORES) scripts/signoff_1_1.sh
+	NUM_CORES=$(NUM_CORES) scripts/signoff.sh
 
 # Releases 1.0 and 1.1: both levels of 1.0 rebuilt, ECO 1 applied, and the
 # three configurations of 1.1 signed off
 signoff-1.1:
 	NUM_CORES=$(NUM_CORES) scripts/signoff_1_1.sh
 
-# Release: sign-off, the release bars of both levels, then the hand-off views
-.PHONY: release
+# Release: sign-off, the release bars of every level, then the hand-off views
+.PHONY: release release-1.1
 release:
 	NUM_CORES=$(NUM_CORES) scripts/release.sh
+
+release-1.1:
+	NUM_CORES=$(NUM_CORES) scripts/release_1_1.sh

@@ -15,12 +15,19 @@ proc give_up {reason} {
   exit 1
 }
 
-# Read the settings that the flow exports
+# Read the settings that the flow exports, with those of an included
+# level's file in the place of its include line
 proc read_settings {path} {
   set settings {}
   set file [open $path]
   while {[gets $file line] >= 0} {
-    if {[regexp {^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} { dict set settings $name $value }
+    if {[regexp {^\s*-?include\s+(.*?)\s*$} $line -> included]} {
+      set included [string map [list {$(dir $(lastword $(MAKEFILE_LIST)))} "[file dirname $path]/"] $included]
+      if {[string first {$(} $included] >= 0} { give_up "cannot read the include of $path: $line" }
+      set settings [dict merge $settings [read_settings $included]]
+    } elseif {[regexp {^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
   close $file
   return $settings
@@ -47,8 +54,11 @@ set die [$block getDieArea]
 proc um {value} { return [expr {$value / double($::dbu)}] }
 proc area {box} { return [expr {[um [$box dx]] * [um [$box dy]]}] }
 
-# Utilization: the synthesized netlist over the core, as the floorplan sized it
-set target [dict get $settings CORE_UTILIZATION]
+# Utilization: the synthesized netlist over the core, as the floorplan sized
+# it. A level with a fixed outline has an empty CORE_UTILIZATION, and its
+# core is held to the starting utilization of 54% directly.
+set target 54
+set setting [dict get $settings CORE_UTILIZATION]
 set stat [string map {/results/ /reports/} [file dirname $::env(CHECK_ODB)]]/synth_stat.txt
 if {![file exists $stat]} { give_up "no synthesis report $stat" }
 set text [read [set file [open $stat]]]
@@ -64,8 +74,9 @@ foreach inst [$block getInsts] {
   set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set now [expr {100.0 * $placed_area / [area $core]}]
-check utilization [expr {$target == 54 && abs($start - $target) <= 1.5}] \
-  [format "start %.1f%% (setting %s%%), now %.1f%% with scan, taps and repair" $start $target $now]
+check utilization [expr {($setting eq "" || $setting == $target) && abs($start - $target) <= 1.5}] \
+  [format "start %.1f%% (setting %s), now %.1f%% with scan, taps and repair" $start \
+    [expr {$setting eq "" ? "none, fixed outline" : "$setting%"}] $now]
 
 # Macros: four banks, in the core, apart, on the grid, in their halos
 set banks {}

@@ -15,6 +15,7 @@ declare -A odb=([mps_part]=$HANDOFF_PART_ODB [mps_top]=$HANDOFF_TOP_ODB)
 declare -A gds=([mps_part]=$HANDOFF_PART_GDS [mps_top]=$HANDOFF_TOP_GDS)
 declare -A sdc=([mps_part]=$HANDOFF_PART_SDC [mps_top]=$HANDOFF_TOP_SDC)
 declare -A signoff=([mps_part]=$HANDOFF_PART_SIGNOFF [mps_top]=$HANDOFF_TOP_SIGNOFF)
+declare -A config=([mps_part]=$HANDOFF_PART_CONFIG [mps_top]=$HANDOFF_TOP_CONFIG)
 declare -A role=([SS]=slow [TT]=typical [FF]=fast)
 abstract=$HANDOFF_ABSTRACT
 sdc_procs=$HANDOFF_SDC_PROCS
@@ -54,6 +55,8 @@ done
 need constraints "${sdc[mps_part]}"
 need constraints "${sdc[mps_top]}"
 need constraints "$sdc_procs"
+need "flow settings" "${config[mps_part]}"
+need "flow settings" "${config[mps_top]}"
 [ $missing -eq 0 ] || exit 1
 
 # Refuse an extraction corner that the views would leave out
@@ -110,7 +113,7 @@ mkdir -p "$out"/{gds,netlist,spef,sdc,lef,lib} "$logs" || fail "cannot make $out
 # libraries take the partition views that it was signed off on.
 abstract_dir=$(realpath "$abstract")
 for level in "${levels[@]}"; do
-  settings=$(MAKEFLAGS= make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PWD/flow/$level/config.mk" \
+  settings=$(MAKEFLAGS= make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PWD/${config[$level]}" \
     PART_ABSTRACT_DIR="$abstract_dir" print-SLOW_LIB_FILES print-FAST_LIB_FILES print-TC_NLDM_LIB_FILES \
     print-ADDITIONAL_LIBS print-PLATFORM_DIR | sed -n "s/^\([A-Z_]*\): \(.*\)\$/${level}_\1='\2'/p")
   eval "$settings"
@@ -198,7 +201,11 @@ amended() {
   done
 }
 
-# Constraints of each mode as sign-off reads them, at every sign-off corner
+# Constraints of each mode as sign-off reads them, at every sign-off corner.
+# Where the release times scan_en in mode shift, its shift constraints are
+# read with SCAN_EN_TIMED=1, as its sign-off configurations give them.
+declare -A mode_settings=([func]="" [shift]="")
+[ "${HANDOFF_SCAN_EN_TIMED:-0}" = 1 ] && mode_settings[shift]="SCAN_EN_TIMED=1"
 for level in mps_part mps_top; do
   corner_settings=()
   for corner in "${corners[@]}"; do
@@ -210,7 +217,7 @@ for level in mps_part mps_top; do
     view=$out/sdc/$level.$mode.sdc
     start sdc_${level}_$mode "$view" openroad_run scripts/handoff_sdc.tcl HANDOFF_ODB="${odb[$level]}" HANDOFF_SDC="${sdc[$level]}" \
       HANDOFF_CORNERS="${corners[*]}" "${corner_settings[@]}" HANDOFF_OUTPUT="$view" \
-      SIGNOFF_MODE=$mode SCAN_EN_FREE=0 FLOW_PORT_HOLD_MARGIN=
+      SIGNOFF_MODE=$mode SCAN_EN_FREE=0 FLOW_PORT_HOLD_MARGIN= ${mode_settings[$mode]}
   done
 done
 
@@ -289,7 +296,7 @@ for level in "${levels[@]}"; do
     origin[spef/$level.$corner.spef]="${signoff[$level]}/parasitics/$corner.spef"
   done
   for mode in func shift; do
-    origin[sdc/$level.$mode.sdc]="${odb[$level]} ${sdc[$level]} SIGNOFF_MODE=$mode, corners ${corners[*]}"
+    origin[sdc/$level.$mode.sdc]="${odb[$level]} ${sdc[$level]} SIGNOFF_MODE=$mode${mode_settings[$mode]:+ ${mode_settings[$mode]}}, corners ${corners[*]}"
   done
 done
 origin[gds/mps_part.gds]=${gds[mps_part]}

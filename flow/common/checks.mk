@@ -6,6 +6,10 @@ CHECK_PART_ODB ?= $(FLOW_WORK)/mps_part/results/asap7/mps_part/eco/6_final.odb
 CHECK_TOP_ODB ?= $(FLOW_WORK)/mps_top/results/asap7/mps_top/eco/6_final.odb
 CHECK_TOP_ABSTRACT ?= $(FLOW_WORK)/abstract
 
+# Flow levels whose settings the checks read, for the compact levels too
+CHECK_PART_FLOW ?= mps_part
+CHECK_TOP_FLOW ?= mps_top
+
 # The final stage writes its SPEF beside the database. Without one the
 # clock report estimates parasitics from a global route.
 CHECK_PART_SPEF ?= $(wildcard $(basename $(CHECK_PART_ODB)).spef)
@@ -65,7 +69,7 @@ check-targets-mps_top:
 $(CHECK_REPORTS)/clock_mps_part_%.txt: $(CHECK_PART_ODB) scripts/clock_report.tcl constraints/mps_part.sdc
 	@mkdir -p $(CHECK_REPORTS)
 	@echo "== mps_part clock report, corner $*, $(CHECK_PART_ODB)"
-	@eval "$$($(call check_settings,mps_part))"; \
+	@eval "$$($(call check_settings,$(CHECK_PART_FLOW)))"; \
 	  if [ $* = slow ]; then libs="$$SLOW_LIB_FILES"; else libs="$$FAST_LIB_FILES"; fi; \
 	  CHECK_ODB=$(CHECK_PART_ODB) CHECK_LEVEL=mps_part CHECK_CORNER=$* CHECK_SPEF=$(CHECK_PART_SPEF) \
 	  CHECK_SDC=constraints/mps_part.sdc CHECK_LIBS="$$libs" \
@@ -83,7 +87,7 @@ clock-report-mps_part:
 # corners, which are made again when the partition database is newer
 clock-report-mps_top: $(CHECK_PART_CLOCK)
 	@mkdir -p $(CHECK_REPORTS)
-	@eval "$$($(call check_settings,mps_top))"; \
+	@eval "$$($(call check_settings,$(CHECK_TOP_FLOW)))"; \
 	for corner in slow fast; do \
 	  echo "== mps_top clock report, corner $$corner, $(CHECK_TOP_ODB)"; \
 	  if [ $$corner = slow ]; then libs="$$SLOW_LIB_FILES"; else libs="$$FAST_LIB_FILES"; fi; \

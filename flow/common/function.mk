@@ -20,13 +20,13 @@ function_verdict = grep -h -E '^(Seeds|Function cone|Scan path only|Apart|no fun
 check-function-mps_part:
 	@mkdir -p $(CHECK_REPORTS)
 	@echo "== mps_part function cone, $(FUNCTION_PART_NETLIST)"
-	@CHECK_NETLIST=$(FUNCTION_PART_NETLIST) CHECK_LEVEL=mps_part CHECK_LEFS="$$($(call function_lefs,mps_part))" \
+	@CHECK_NETLIST=$(FUNCTION_PART_NETLIST) CHECK_LEVEL=mps_part CHECK_LEFS="$$($(call function_lefs,$(CHECK_PART_FLOW)))" \
 	  $(call check_run,function_mps_part,scripts/function_cone.tcl,FUNCTION CHECK)
 	@$(call function_verdict,$(CHECK_REPORTS)/function_mps_part.txt)
 
 check-function-mps_top:
 	@mkdir -p $(CHECK_REPORTS)
 	@echo "== mps_top function cone, $(FUNCTION_TOP_NETLIST)"
-	@CHECK_NETLIST=$(FUNCTION_TOP_NETLIST) CHECK_LEVEL=mps_top CHECK_LEFS="$$($(call function_lefs,mps_top))" \
+	@CHECK_NETLIST=$(FUNCTION_TOP_NETLIST) CHECK_LEVEL=mps_top CHECK_LEFS="$$($(call function_lefs,$(CHECK_TOP_FLOW)))" \
 	  $(call check_run,function_mps_top,scripts/function_cone.tcl,FUNCTION CHECK)
 	@$(call function_verdict,$(CHECK_REPORTS)/function_mps_top.txt)

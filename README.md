@@ -4,7 +4,7 @@ Cleome-MPS is the multipath searcher of a WCDMA base-station baseband SoC. It bu
 
 ![Routed top of release 1.1 (run 014): the four partitions as routed, 2 x 2 around the central band, the sample buffer SRAMs at the band's west end, the path table at its east end](runs/mps_top_routed_014.png)
 
-The picture is drawn from the merged GDS of release 1.1 (`make picture-gds`), with the partitions' routed layout in their four instances.
+The picture is drawn from the merged GDS of release 1.1 (`make picture-gds-1.1`), with the partitions' routed layout in their four instances.
 
 ## Releases
 
@@ -50,14 +50,16 @@ You need the tools of this machine: the sign-off command `signoff` (only its SIG
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` installs what it needs and calls it): model, cases, reset simulation, bench, coverage and mutants, the ECO's patched sources and bench, the partition flow through global placement with its checks, and the early sign-off checks |
-| `make signoff` | builds both levels of 1.0 from the sources, applies ECO 1, runs `signoff run` on `mps_part`, `mps_top` and `mps_top_eco1` and every own check, and ends with one `VERDICT` line an item (`SIGNOFF_RECORD=1` adds `--record`) |
-| `make release` | `make signoff`, the `--release` bars of each configuration, then `make handoff` |
-| `make handoff` | the views of release 1.1 in `build/handoff/` (GDS with the partitions merged, netlists, SPEF, SDC, LEF, Liberty) with a manifest that names the release, run and commit |
+| `make ci` | the test command (`.ci/run` installs what it needs and calls it): model, cases, reset simulation, bench, coverage and mutants, the ECO's patched sources and bench, the partition flows of 1.x and 2.0 through global placement with their checks, and the early sign-off checks of all four levels |
+| `make signoff` | release 2.0: builds `mps_part_compact` and `mps_top_compact` from the sources, runs `signoff run` on both and every own check (flat timing with `scan_en` timed in mode `shift`, and the grid check of the copies), and ends with one `VERDICT` line an item (`SIGNOFF_RECORD=1` adds `--record`), with its reports in `build/reports/compact/` |
+| `make signoff-1.1` | releases 1.0 and 1.1: builds both levels of 1.0 from the sources, applies ECO 1, runs `signoff run` on `mps_part`, `mps_top` and `mps_top_eco1` and every own check, with the same `VERDICT` lines |
+| `make release`, `make release-1.1` | `make signoff` (or `signoff-1.1`), the `--release` bars of each configuration, then the hand-off of that release |
+| `make handoff` | the views of release 2.0 in `build/handoff-2.0/` (GDS with the partitions merged, netlists, SPEF, SDC, LEF, Liberty) with a manifest that names the release, run and commit |
+| `make handoff-1.1` | the same views of release 1.1 in `build/handoff/` |
 | `make mps_top-eco1` | ECO 1 alone: the patched sources (`eco/*.patch` on a copy under `build/eco1/src`), their register difference, the patched RTL synthesized again, and the ECO script `eco/eco1.tcl` on the top's final database |
 | `make mps_top-eco1-hold-demo` | the ECO script's hold repair on a copy, with a hold margin above the start's worst hold slack |
-| `make mps_part-STAGE`, `make mps_top-STAGE` | one level through a stage (`synth`, `floorplan`, `gp`, `place`, `cts`, `grt`, `route`, `final`, `eco`); a stage reruns when its inputs' content changes |
-| `make picture-gds` | the layout picture of the routed top of 1.1 |
+| `make mps_part-STAGE`, `make mps_top-STAGE` | one level through a stage (`synth`, `floorplan`, `gp`, `place`, `cts`, `grt`, `route`, `final`, `eco`); a stage reruns when its inputs' content changes. The levels of 2.0 are `mps_part_compact` and `mps_top_compact`. |
+| `make picture-gds`, `make picture-gds-1.1` | the layout picture of the routed top of 2.0, or of 1.1 |
 
 Release 1.0's RTL, testbench, constraints and flow are frozen, and `make` still rebuilds its databases. The 1.1 changes of the RTL, model, cases and testbench are patches in `eco/`. `build/` holds every result and is not committed.
 
