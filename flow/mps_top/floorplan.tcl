@@ -19,14 +19,23 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 
+# Read a setting from the environment, else take its default
+proc floorplan_setting { name default } {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    return $::env($name)
+  }
+  return $default
+}
+
 # Channel, band and margin in database units
-set channel [expr {round(10.0 * $dbu)}]
-set band [expr {round(96.0 * $dbu)}]
+set channel [expr {round([floorplan_setting TOP_CHANNEL 10.0] * $dbu)}]
+set band [expr {round([floorplan_setting TOP_BAND 96.0] * $dbu)}]
 set margin [expr {8 * $row_height}]
 
-# Grow the band where wide partitions would make the die wider than high
+# Grow the band where wide partitions would make the die wider than high,
+# unless the band is fixed
 set core_width [expr {2 * $part_width + $channel}]
-if { 2 * $part_height + $band < $core_width } {
+if { [floorplan_setting TOP_BAND_GROW 1] && 2 * $part_height + $band < $core_width } {
   set band [expr {$core_width - 2 * $part_height}]
   utl::warn FLW 904 [format "Band grown to %.3f um to keep the die at least as high as wide." \
     [expr {$band / double($dbu)}]]
@@ -51,6 +60,28 @@ if { $channel_um > 12.0 } {
 }
 if { $aspect < 1.0 || $aspect > 1.2 } {
   utl::error FLW 903 "Aspect ratio $aspect lies outside 1.0 to 1.2."
+}
+
+# Check the copies' corners against the partition grid, where one is set.
+# The corners are those that the macro placement starts from.
+set part_grid [floorplan_setting TOP_PART_GRID ""]
+if { $part_grid ne "" } {
+  lassign $part_grid grid_x grid_y
+  set grid_x [expr {round($grid_x * $dbu)}]
+  set grid_y [expr {round($grid_y * $dbu)}]
+  set west_x $margin
+  set east_x [expr {$margin + (($core_width - $part_width) / $site_width) * $site_width}]
+  set south_y $margin
+  set north_y [expr {$margin + (($core_height - $part_height) / $row_height) * $row_height}]
+  foreach {name x y} [list southwest $west_x $south_y northwest $west_x $north_y \
+                        northeast $east_x $north_y southeast $east_x $south_y] {
+    puts [format "Copy %-9s at %.3f %.3f um" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if { $x % $grid_x != 0 || $y % $grid_y != 0 } {
+      utl::error FLW 905 [format "The %s copy at %.3f %.3f um is off the %.3f x %.3f um grid." \
+        $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+        [expr {$grid_x / double($dbu)}] [expr {$grid_y / double($dbu)}]]
+    }
+  }
 }
 
 # Hand the areas to initialize_floorplan
