@@ -6,6 +6,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
 if {$mode ni {func shift}} { error "mps_part.sdc: unknown mode $mode" }
 set scan_en_free [expr {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)}]
+set scan_en_timed 0
+if {[info exists ::env(SCAN_EN_TIMED)]} { set scan_en_timed $::env(SCAN_EN_TIMED) }
+if {[info exists ::SCAN_EN_TIMED]} { set scan_en_timed $::SCAN_EN_TIMED }
+if {$scan_en_timed eq ""} { set scan_en_timed 0 }
+if {$scan_en_timed ni {0 1}} { error "mps_part.sdc: SCAN_EN_TIMED is $scan_en_timed, not 0 or 1" }
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
 # Clock
@@ -27,7 +32,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 
 # Hold scan_en at its mode value for sign-off. The flow leaves it free
 # (SCAN_EN_FREE=1) so that shift paths are timed and get hold repair.
-if {!$scan_en_free} {
+# With SCAN_EN_TIMED=1 (release 2.0) scan_en stays free in mode shift as
+# well, so that its paths to every SE pin and clock gate test enable are
+# timed against its shift budget, and every functional path at the shift
+# period covers the capture cycle. Release 1.x holds it at 1 there.
+if {!$scan_en_free && !($scan_en_timed && $mode eq "shift")} {
   set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
 }
 

@@ -229,7 +229,7 @@ Each budget is the share of the cycle that the outside of a port may use, counte
      - 4,000 ps
      - 0
 
-The sign-off command holds ``scan_en`` at 0 in mode ``func`` and at 1 in mode ``shift``, so no path from ``scan_en`` is timed in either mode (see Scan for the rule that follows). ``scan_in`` is timed for hold only in mode ``func``, because it is read only while ``scan_en`` is 1, and its setup budget is that of mode ``shift``.
+``scan_en`` is held at 0 in mode ``func``, so its row of that mode is not used. In release 2.0 it is timed in mode ``shift`` with the budget of that mode, and in releases 1.0 and 1.1 it is held at 1 there (see Scan). ``scan_in`` is timed for hold only in mode ``func``, because it is read only while ``scan_en`` is 1, and its setup budget is that of mode ``shift``.
 
 .. list-table:: Port figures of mps_top at sign-off, mode func (run 012)
    :header-rows: 1
@@ -262,7 +262,45 @@ Scan
 
 Scan is full, with eight chains that shift in mode ``shift`` at 100 MHz with ``scan_en`` at 1. ``scan_en`` is also the test enable of every lane clock gate. Top chain i starts at ``scan_in[i]`` on the west edge, runs through chain i of ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3``, then through the top's own flops of chain i, and ends at ``scan_out[i]`` on the east edge (*Cleome-MPS design*, section Clocks, modes and scan). Every scan flop passes its value on inverted, so a chain with an even number of flops passes it on unchanged.
 
-Shift and capture at the test clock are supported, and so is launch-on-capture at speed. ``scan_en`` is held by case analysis in both modes (0 in ``func``, 1 in ``shift``), so its own transitions are not timed: change it at least one shift period (10 ns) before the next clock edge. Launch-on-shift at speed is not supported. Because ``scan_en`` deselects every ``SI`` pin in mode ``func``, no setup is timed from ``scan_in`` in that mode (its hold is), and its setup budget is that of mode ``shift``.
+Shift and capture at the test clock are supported, and so is launch-on-capture at speed. Launch-on-shift at speed is not supported. The timing of ``scan_en`` depends on the release:
+
+.. list-table:: Timing of scan_en
+   :header-rows: 1
+
+   * - Release
+     - Mode
+     - ``scan_en``
+     - Input max
+     - Input min
+     - Timed paths from the pin
+   * - 2.0
+     - ``func``
+     - 0
+     -
+     -
+     - none (held at 0)
+   * - 2.0
+     - ``shift``
+     - 1 while shifting, 0 in a capture cycle
+     - 4,000 ps
+     - 0
+     - setup and hold to every scan flop's ``SE`` pin and every lane clock gate's test enable, in the four partitions and the top
+   * - 1.0, 1.1
+     - ``func``
+     - 0
+     -
+     -
+     - none (held at 0)
+   * - 1.0, 1.1
+     - ``shift``
+     - 1
+     -
+     -
+     - none (held at 1)
+
+In release 2.0, ``scan_en`` is an input of mode ``shift`` like the others. Drive it from a register of your test controller on ``clk``, as by a ``BUFx4_ASAP7_75t_R``. It may change up to 4,000 ps after the clock reaches the block's port registers and must not change before then, as for any input (see Port budgets). The block's timing checks that a change within that budget reaches every scan-enable pin in time for the next edge of the 100 MHz test clock, for setup at SS and for hold at SS and FF. Every functional path of the block is timed at the 10 ns period as well, so the capture cycle of a stuck-at test at the test clock is covered. Any clock edge that follows a change of ``scan_en`` by less than 10 ns, such as the pulses of an at-speed test, is outside this timing, so keep ``scan_en`` stable for one shift period before such a pulse. The flat timing report of a sign-off run of release 2.0 gives the worst setup and hold slack of the paths from ``scan_en``, its arrival at each partition's pin against the partition's budget of mode ``shift``, and the worst transition at the scan-enable pins.
+
+Releases 1.0 and 1.1 keep their rule. There ``scan_en`` is held by case analysis in both modes and its own transitions are not timed, so you must change it at least one shift period (10 ns) before the next clock edge. Because ``scan_en`` deselects every ``SI`` pin in mode ``func``, no setup is timed from ``scan_in`` in that mode (its hold is), and its setup budget is that of mode ``shift``.
 
 .. list-table:: Scan chains (run 012)
    :header-rows: 1
@@ -340,7 +378,7 @@ These stand as of run 013.
 - Hold at FF is thin: +9.5 ps in the partition's sign-off, +7.4 ps inside the copies in flat timing and +8.6 ps in the top's sign-off. The top's extra hold margin on its data inputs is a setting of the top's flow only.
 - The ECO stage repairs setup only. Its hold repair needs a full detailed route, which has not been run.
 - The top's ECO stage and sign-off read the partition as its Liberty view, which has no setup arc on ``scan_in``. Flat timing is the only timing of both levels together and the only setup timing of the scan hops in mode ``shift``. In the ``make signoff`` of run 012 its mode ``shift`` failed on a fault of the script, which left the lane registers unclocked. With the fixed script, run 013's ``make signoff`` passed it in both modes, with every partition budget met in all four placements.
-- The transitions of ``scan_en`` are timed in neither mode (see Scan).
+- In releases 1.0 and 1.1 the transitions of ``scan_en`` are timed in neither mode (see Scan). Release 2.0 times them in mode ``shift``.
 - The partition's Liberty views keep the clock tree paths that ``write_timing_model`` gave, since the top was built and signed off on them: 7 to 15 ps narrower at each end than the partition's own clock latency (SS 220.6 to 305.9 ps against 209.6 to 321.2 ps, rise, on run 012's databases). Flat timing, which reads the partitions' netlists and parasitics, is the check of both levels together.
 - The top's mutant survivors 1, 18 and 28 are argued to be out of reach of legal inputs, which is not proved, and have no better test.
 - The SRAMs' timing views are typical only, so the paths that touch them are timed with a 10% derate, and their powers are assumed, so the power and drop figures are estimates.

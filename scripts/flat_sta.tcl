@@ -33,6 +33,14 @@ proc give_up {reason} {
 
 proc ps {seconds} { format %.1f [expr {$seconds * 1e12}] }
 
+# Modes to run, and scan_en as data in mode shift
+set modes [setting FLAT_MODES $modes]
+foreach mode $modes {
+  if {$mode ni {func shift}} { give_up "FLAT_MODES names $mode, not func or shift" }
+}
+set scan_en_timed [setting FLAT_SCAN_EN_TIMED 0]
+if {$scan_en_timed ni {0 1}} { give_up "FLAT_SCAN_EN_TIMED is $scan_en_timed, not 0 or 1" }
+
 # Check that every input exists
 set inputs [list $part_netlist $top_netlist $budget_file]
 if {!$no_parasitics} {
@@ -260,8 +268,57 @@ proc budget_margins {corner mode side out} {
       } else {
         set margin [expr {$relative - ($hold_uncertainty - $low) * 1e-9}]
       }
-      puts $file [list $copy $port $group $direction $side $margin $budget]
+      puts $file [list $copy $port $group $direction $side $margin $budget $relative]
     }
+  }
+  close $file
+}
+
+# Scan-enable pins of the scan flops and clock gates, by copy and top
+proc scan_enables {} {
+  global copies
+  set found [dict create top {}]
+  foreach copy $copies { dict set found $copy {} }
+  foreach pattern {SDFH* ICG*} {
+    foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ $pattern"] {
+      set name [get_full_name $cell]
+      set place top
+      foreach copy $copies {
+        if {[string match $copy/* $name]} { set place $copy }
+      }
+      dict lappend found $place [get_pins $name/SE]
+    }
+  }
+  return $found
+}
+
+# Figures of scan_en in mode shift: worst slack of its paths, and at every
+# scan-enable pin whether it is reached and the worst transition there
+proc scan_en_figures {corner out} {
+  set file [open $out w]
+  foreach side [expr {$corner eq "SS" ? {max min} : {min}}] {
+    set ends [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} { give_up "no [expr {$side eq "max" ? "setup" : "hold"}] path from scan_en at $corner" }
+    set end [lindex $ends 0]
+    puts $file [list slack $side [$end slack] [get_full_name [$end pin]]]
+  }
+  dict for {place pins} [scan_enables] {
+    set untimed 0
+    set worst 0.0
+    set worst_pin ""
+    foreach pin $pins {
+      set vertex [lindex [$pin vertices] 0]
+      if {[sta::pin_sim_logic_value $pin] in {0 1} || [sta::vertex_worst_arrival_path $vertex max] eq "NULL"} {
+        incr untimed
+        continue
+      }
+      set slew [sta::time_ui_sta [get_property $pin slew_max]]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    puts $file [list pins $place [llength $pins] $untimed $worst $worst_pin]
   }
   close $file
 }
@@ -394,6 +451,7 @@ proc time_corner {corner mode} {
   puts "flat $tag: reading constraints/mps_top.sdc in mode $mode"
   set ::env(SIGNOFF_MODE) $mode
   set ::env(SCAN_EN_FREE) 0
+  set ::env(SCAN_EN_TIMED) $::scan_en_timed
   set ::env(FLOW_PORT_HOLD_MARGIN) 0
   set ::clock_tree_built 1
   read_sdc constraints/mps_top.sdc
@@ -407,7 +465,9 @@ proc time_corner {corner mode} {
   # held at 1, which leaves the lane registers unclocked in mode shift. Hold
   # the scan flops' SE pins at 1 there instead of the scan_en port, so that
   # the gates stay transparent to the clock and scan_en is timed as data.
-  if {$mode eq "shift"} {
+  # With FLAT_SCAN_EN_TIMED=1 the top's SDC leaves scan_en free in mode
+  # shift, and its paths to the SE pins are timed instead.
+  if {$mode eq "shift" && !$::scan_en_timed} {
     unset_case_analysis [get_ports scan_en]
     set enables {}
     foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
@@ -447,6 +507,12 @@ proc time_corner {corner mode} {
   puts "\nflat $tag: measuring partition pins against $::budget_file ($side bound)"
   budget_margins $corner $mode $side $work/budget_${mode}_$corner.txt
 
+  # Measure scan_en at every scan-enable pin
+  if {$mode eq "shift" && $::scan_en_timed} {
+    puts "\nflat $tag: measuring scan_en at the scan-enable pins"
+    scan_en_figures $corner $work/scan_en_$corner.txt
+  }
+
   if {[llength $failures]} { puts "FLAT $tag FAIL: [join $failures {, }]"; exit 1 }
   puts "FLAT $tag PASS"
 }
@@ -464,7 +530,7 @@ foreach mode $modes {
   foreach corner $corners {
     set tag [expr {$mode eq "func" ? $corner : "$mode $corner"}]
     set name [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
-    file delete $work/budget_${mode}_$corner.txt
+    file delete $work/budget_${mode}_$corner.txt $work/scan_en_$corner.txt
     set ::env(FLAT_CORNER) $corner
     set ::env(FLAT_MODE) $mode
     set log [open $work/flat_$name.log w]
@@ -535,7 +601,85 @@ foreach mode $modes {
   }
 }
 
+# Sum up scan_en in mode shift by copy and top, from both corners
+if {$scan_en_timed && "shift" in $modes} {
+  set figures {}
+  foreach corner $corners {
+    set path $work/scan_en_$corner.txt
+    if {![file readable $path]} { lappend failures "no scan_en figures from shift at $corner"; continue }
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+      if {[lindex $line 0] eq "slack"} {
+        lassign $line kind side slack pin
+        dict set figures slack $side,$corner [list $slack $pin]
+      } else {
+        lassign $line kind place count untimed slew pin
+        dict set figures pins $place $corner [list $count $untimed $slew $pin]
+      }
+    }
+    close $file
+  }
+  puts "\nscan_en in mode shift (worst transition at the scan-enable pins in ps)"
+  puts [format "  %-8s %-8s %-8s %-8s %-8s %s" place "SE pins" untimed SS FF "worst pin at SS"]
+  set places [expr {[dict exists $figures pins] ? [dict keys [dict get $figures pins]] : {}}]
+  foreach place [concat $copies top] {
+    if {$place ni $places} { lappend failures "no scan_en figures of $place"; continue }
+    set slews {}
+    set counts {}
+    set worst_pin -
+    foreach corner $corners {
+      if {![dict exists $figures pins $place $corner]} { lappend slews -; continue }
+      lassign [dict get $figures pins $place $corner] count untimed slew pin
+      lappend counts [list $count $untimed]
+      lappend slews [ps $slew]
+      if {$corner eq "SS"} { set worst_pin $pin }
+      if {$count == 0} { lappend failures "no scan-enable pin in $place" }
+      if {$untimed > 0} { lappend failures "$untimed scan-enable pins of $place not timed from scan_en" }
+    }
+    lassign [lindex $counts 0] count untimed
+    puts [format "  %-8s %-8s %-8s %-8s %-8s %s" $place $count $untimed {*}$slews $worst_pin]
+  }
+  foreach {side corner check} {max SS setup min SS hold min FF hold} {
+    if {![dict exists $figures slack $side,$corner]} continue
+    lassign [dict get $figures slack $side,$corner] slack pin
+    puts "scan_en worst $check slack at $corner: [ps $slack] ps at $pin"
+    if {$slack < 0} { lappend failures "scan_en $check at $corner" }
+  }
+
+  # The copies' scan_en pins against the partition's budget of mode shift
+  set rows {}
+  foreach corner $corners {
+    set path $work/budget_shift_$corner.txt
+    if {![file readable $path]} continue
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+      if {[lindex $line 1] eq "scan_en"} { lappend rows $line }
+    }
+    close $file
+  }
+  foreach copy $copies {
+    set fields {}
+    foreach row $rows {
+      lassign $row row_copy port group direction side margin budget relative
+      if {$row_copy eq $copy} { dict set fields $side [list $margin $relative $budget] }
+    }
+    if {![dict exists $fields max] || ![dict exists $fields min]
+        || ![string is double -strict [lindex [dict get $fields max] 0]]
+        || ![string is double -strict [lindex [dict get $fields min] 0]]} {
+      puts "scan_en $copy: pin not measured in both corners: FAIL"
+      lappend failures "scan_en pin of $copy not measured"
+      continue
+    }
+    lassign [dict get $fields max] late_margin late budget
+    lassign [dict get $fields min] early_margin early
+    set budget [join [lmap bound $budget { format %.0f [expr {$bound * 1e3}] }] ..]
+    set verdict [expr {$late_margin >= 0 && $early_margin >= 0 ? "PASS" : "FAIL"}]
+    puts "scan_en $copy: pin [ps $late] ps after the copy's mean late clock arrival at SS, [ps $early] ps after its mean early one at FF, budget $budget ps, margins [ps $late_margin] and [ps $early_margin] ps: $verdict"
+  }
+}
+
 if {$no_parasitics} { lappend failures "no parasitics" }
+if {$modes ne {func shift}} { lappend failures "modes [join $modes { and }] only" }
 if {[llength $failures]} {
   puts "FLAT FAIL: [join $failures {, }]"
   exit 1
