@@ -166,9 +166,18 @@ set net [tree_buffer clk_hcentre $net $centre_x $centre_y]
 # The H runs its bar north and south from the centre and its arms along the
 # band edges, because the SRAMs leave no rows for buffers on the centre line.
 # Each arm buffer stands at the foot of the bar and drives one arm to its tap.
+# With HTREE_ARMS_AT_TAPS=1 each arm buffer stands below its tap instead, and
+# the arms join the bar's net. The global router keeps only clock nets that
+# drive no register clock pin on the clock layers, so an arm that drives its
+# partition's pin gets whatever layer the router picks: one arm of release
+# 2.0 went on M2 and its tap came 30 ps after the others.
+set arms_at_taps [expr {[info exists ::env(HTREE_ARMS_AT_TAPS)] && $::env(HTREE_ARMS_AT_TAPS) == 1}]
 foreach index {0 1 2 3} arm_x [list [expr {$centre_x - $inset}] [expr {$centre_x - $inset}] \
           [expr {$centre_x + $inset}] [expr {$centre_x + $inset}]] \
         arm_y [list $south_y $north_y $north_y $south_y] {
+  if { $arms_at_taps } {
+    set arm_x $tap_x($index)
+  }
   tree_buffer clk_harm$index $net $arm_x $arm_y [tap_pins $index]
 }
 

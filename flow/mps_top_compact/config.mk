@@ -22,3 +22,8 @@ export TOP_BAND = 96.12
 export TOP_BAND_GROW = 0
 export TOP_PART_GRID = 0.432 2.16
 export BUMP_SOURCES = $(PROJECT_ROOT)/signoff/mps_top_compact_bumps.toml
+
+# Clock tree
+# The arm buffers stand at the taps, so that the arms are routed with the
+# bar on the clock layers
+export HTREE_ARMS_AT_TAPS = 1
