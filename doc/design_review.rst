@@ -235,7 +235,7 @@ The plan was reviewed against the requirements before design work began, by work
    * - X4
      - Read from the 1.x text of the clock tree (a bar along the middle of the band with legs to the taps), the west junction of the H and the west legs fall on sample SRAM C in the compact band, where no tree buffer can stand.
      - minor
-     - No fault in the tree as built: its bar runs north and south from the centre buffer to four arm buffers 3 um inside the band's edges, and each arm runs along its band edge, below or above the SRAMs, to a tap, with no buffer at a tap. The 2.0 section of the plan describes the H as built.
+     - No buffer stands on an SRAM: the bar runs north and south from the centre buffer, and each arm runs along its band edge, below or above the SRAMs. In 2.0 the arm buffers stand at the taps, 3 um inside the band, in the rows between the partitions' edges and the SRAMs' halos, since an arm routed as a leaf net left the clock layers (the 2.0 section of the plan gives the case). The plan describes the H as built.
      - Clock stage log of ``mps_top_compact`` (tree buffer places); clock report and tap table
    * - X5
      - Neither candidate of the plan was the grid outline nearest 54% (the square candidate, at 54.21%, was more than one width step above it and had an aspect ratio of exactly 1.000), and the plan did not say which candidate it chose.

@@ -670,7 +670,7 @@ The band is 96.12 um and the channel 9.72 um. The top's scripts are those of 1.x
 Clock tree
 ~~~~~~~~~~
 
-The trunk and the H are placed by the script of 1.x from the tap positions. As built in 1.x, the H's bar runs north and south from its centre buffer to four arm buffers beside it, 3 um inside the band's edges, and each arm runs along its band edge to a tap, so no tree buffer stands at a tap. Each tap is at the middle of a partition's band edge, 78.84 um east or west of the die's centre line and 48.06 um above or below the band's centre, so the arms are 78.8 um and the bar's halves 48.1 um (1.x: 87.2 um and 56.9 um). The trunk runs 129.4 um north from the clock pin to 3 um inside the band, then 146.8 um east and 45.1 um north to the H centre (1.x: 117.6, 163.3 and 54.0 um). The path from the clock pin to a tap is therefore about 448 um long against 479 um in 1.x, and the partition's own tree is about as deep (tap to farthest clock pin up to 72 + 122 um in its core, against 80 + 110 um). Run 015 measured 550.5 ps of insertion at SS against the cap of 595 ps, so 2.0 is expected to land within a few picoseconds of that, and the tap match within 15 ps and skew within 100 ps are measured again at SS and FF.
+The trunk and the H are placed by the script of 1.x from the tap positions. In 1.x the H's bar runs north and south from its centre buffer to four arm buffers beside it, 3 um inside the band's edges, and each arm runs along its band edge from its buffer to a tap. An arm drives a partition's clock pin, so the global router takes it for a leaf net and does not keep it on the clock layers (M6 and M7). On 2.0's first global route one arm went on M2 while the other three went on M4, and its tap came 30 ps after the others at SS, against the 15 ps limit. In 2.0 each arm buffer therefore stands at its tap, 3 um inside the band, and the arms belong to the bar's net, which drives only buffers and stays on M6 and M7. The arm buffers stand in the rows below and above the sample SRAMs, clear of their halos. Each tap is at the middle of a partition's band edge, 78.84 um east or west of the die's centre line and 48.06 um above or below the band's centre, so the arms are 78.8 um and the bar's halves 48.1 um (1.x: 87.2 um and 56.9 um). The trunk runs 129.4 um north from the clock pin to 3 um inside the band, then 146.8 um east and 45.1 um north to the H centre (1.x: 117.6, 163.3 and 54.0 um). The path from the clock pin to a tap is therefore about 448 um long against 479 um in 1.x, and the partition's own tree is about as deep (tap to farthest clock pin up to 72 + 122 um in its core, against 80 + 110 um). Run 015 measured 550.5 ps of insertion at SS against the cap of 595 ps, so 2.0 is expected to land within a few picoseconds of that, and the tap match within 15 ps and skew within 100 ps are measured again at SS and FF.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
