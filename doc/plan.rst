@@ -685,9 +685,148 @@ The chains are those of 1.x. The top's own flops are stitched in eight stripes o
 Scan enable in mode shift
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In 1.x sign-off holds ``scan_en`` at 1 in mode ``shift`` by case analysis, so its own transitions are timed in neither mode. In 2.0 mode ``shift`` leaves ``scan_en`` free at both levels and in flat timing, and mode ``func`` still holds it at 0. ``scan_en`` is then an input like any other in mode ``shift``: the top's locked limits give every port 4.0 ns outside the 10 ns period, the partition's own configuration gives its ``scan_en`` pin 4,500 ps at most and -35 ps at least, and its paths to the ``SE`` pin of every scan flop and the test enable of every lane clock gate are timed for setup at SS and hold at FF. Every functional path is timed at 10 ns in mode ``shift`` as well, which covers the capture cycle of a stuck-at test at the shift clock. The constraints of both levels take the setting ``SCAN_EN_TIMED``, which 2.0's sign-off configurations set in mode ``shift`` only, so the constraints of 1.x read as before.
+In release 1.x the sign-off holds ``scan_en`` at 1 in mode ``shift`` by case analysis, so its own transitions are timed nowhere. In 2.0 it is an input of mode ``shift`` like the others, with the top's budget of that mode (0 to 4,000 ps), and its paths to the ``SE`` pin of every scan flop and to the test enable of every lane clock gate are timed for setup at SS and for hold at SS and FF at 100 MHz, in each level's sign-off and in flat timing in all four placements. Mode ``func`` still holds it at 0. Both SDCs read the variable ``SCAN_EN_TIMED``, which the sign-off configurations of 2.0 set to 1 for mode ``shift``. Left unset, it gives the constraints of 1.x.
 
-The net has about 7,100 scan flops and 32 clock gates in each partition (7,093 and 32 in the placed netlist of the trial at 142.776 um above), four times over, and the top's own scan flops. The flows of both levels already leave ``scan_en`` free in their functional timing (``SCAN_EN_FREE``), with the partition's minimum of -35 ps and the top's of 0, so their repair builds its buffer tree for slew, capacitance and hold, and the flow's setup check of it at 941 ps is far tighter than the 5.97 ns that mode ``shift`` leaves after the 4.0 ns budget and 30 ps of uncertainty. At the top the port buffer on the west edge drives the four partition pins, which stand on the inner half of each band edge near the centre, and a tree over the top's own flops; in each partition the pin on the inner half of the north edge drives a tree of buffers placed among the loads, on M2 to M5. Its hold at FF needs the tree's delay to exceed the hold time and uncertainty of the far flops (about 16 ps) plus their clock's lateness against the mean arrival and the 35 ps of the partition's minimum. Flat timing holds each copy's ``scan_en`` pin to its budget of mode ``shift``, as it holds the other pins.
+Two other things follow from leaving ``scan_en`` free in mode ``shift``. Every functional path is timed at the 10 ns period as well, which covers the capture cycle of a stuck-at test at the test clock and adds no constraint, since the same paths meet 941 ps in mode ``func``. The lane clock gates also pass the clock in mode ``shift``, which they do not while ``scan_en`` is held at 1, since OpenSTA passes no edge through a clock gate whose test enable is held at 1. In the first flat timing of run 012, which held it so, only 3,157 of each copy's 7,093 registers were clocked in mode ``shift``.
+
+*Loads.*
+
+``scan_en`` drives every scan flop and every lane clock gate of the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Scan flops
+     - Clock gates
+     - Loads
+   * - partition, each copy
+     - 7,093
+     - 32
+     - 7,125
+   * - four copies
+     - 28,372
+     - 128
+     - 28,500
+   * - top
+     - 6,544
+     - 0
+     - 6,544
+   * - block
+     - 34,916
+     - 128
+     - 35,044
+
+The partition's figures are counted in its synthesized netlist, the netlist of 1.0 that 2.0 places again (7,093 flops and 32 ``ICGx1_ASAP7_75t_R``), whose flops the floorplan stage makes ``SDFHx1`` scan flops, and the placed partition of 2.0 holds 7,093 of them. The top's are counted in the synthesized netlist of 2.0's top, on 1.1's RTL (6,544 flops and no clock gate), which agrees with the eight chains of run 012 (818 top flops each). The block therefore has 35,044 scan-enable loads, fewer than the 42,000 flops of the estimate before synthesis.
+
+*Tree at the top.*
+
+The ``scan_en`` port is on the west edge in the control group, at y = 164.32 um in the placed top of 2.0. The partitions' ``scan_en`` pins are on M5 on the inner half of their north edges, 77.00 um from the partition's west edge, so they stand on the band's edges at two places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Orientation
+     - ``scan_en`` pin (um)
+     - Route from the port
+   * - ``u_part0``
+     - R0
+     - 79.16, 126.17
+     - about 117 um
+   * - ``u_part1``
+     - MX
+     - 79.16, 222.67
+     - about 138 um
+   * - ``u_part2``
+     - R180
+     - 230.80, 222.67
+     - about 289 um
+   * - ``u_part3``
+     - MY
+     - 230.80, 126.17
+     - about 269 um
+
+The flow's buffering after placement splits the port's net into a tree by location along the band, and the four partition pins hang on it among the top's 6,544 flops, on M2 to M7 as signal nets with no layer reserved. A branch of their own for the partition pins would keep the top's flops off their arrival; it is not built, because the budget below leaves room for the shared tree.
+
+The partition pin's budget of mode ``shift`` sets the length of the first branch. Counted as for ``scan_in`` (see Partition ports), the outside at a copy's pin is 4,000 ps at the port, 20 ps for the input buffer, the buffered route at about 0.7 ps/um and 46 ps of clock difference:
+
+- ``u_part0``: 4,000 + 20 + 82 + 46 = 4,148 ps, within 4,500 ps.
+- ``u_part1``: 4,000 + 20 + 97 + 46 = 4,163 ps.
+- ``u_part3``: 4,000 + 20 + 188 + 46 = 4,254 ps.
+- ``u_part2``: 4,000 + 20 + 202 + 46 = 4,268 ps.
+
+The branch may therefore take at most 4,500 - 4,000 - 20 - 46 = 434 ps at SS to any partition pin. On the hold side the outside at a copy's pin is 0 at the port plus the input buffer and the route at FF, less 46 ps of clock difference, so the budget of -35 ps holds once the buffer and the route take 11 ps, which the shortest route, 117 um, exceeds.
+
+*Tree in the partition.*
+
+The flow puts a buffer behind the pin, and the repair of the placement stage splits the pin's net into a tree by location, aiming every transition 20% under the limit (``SLEW_MARGIN``). The farthest scan flops lie in the south corners, about 200 um of route from the pin. The tree is routed on M2 to M5, the partition's signal layers, under the top's straps.
+
+The Liberty of the kit gives every ``SE`` pin, of ``SDFHx1`` and of ``ICGx1``, a transition limit of 320 ps at every corner, which the sign-off of each level holds, and the flow aims at 256 ps. The transition moves the checks at ``SE`` only a little:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check at ``SE``
+     - Transition up to 80 ps
+     - 160 ps
+     - 320 ps
+   * - Setup of ``SDFHx1`` (LVT) at SS
+     - 61 ps
+     - 72 ps
+     - 89 ps
+   * - Setup of ``ICGx1`` (RVT) at SS
+     - 86 ps
+     - 98 ps
+     - 117 ps
+   * - Hold of ``SDFHx1`` (LVT) at FF
+     - 13 ps
+     - 13 ps
+     - 13 ps
+
+The figures are the largest of the Liberty tables for a clock transition of up to 80 ps. The hold of ``ICGx1``'s test enable is negative at both corners.
+
+*Hold at FF.*
+
+``scan_en`` comes from a register of the SoC's test controller, so its hold is set by the port budgets, not by a clock-to-output inside the block. An ``SE`` pin needs its data after the late clock arrival of its register, plus 8 ps of hold uncertainty and its hold time, while the budget counts from the mean early clock arrival. The difference between the two is the spread of the registers above the mean plus the OCV of both clock paths. The figures below take it from the flat timing of release 1.x, whose partition and top trees 2.0 builds again: the latest partition register at 353.9 ps at FF (run 012, midway between early and late), 371.6 ps late, against a mean early arrival of 302.7 ps in ``u_part0`` (run 013), and the latest top register at 320.8 ps (336.8 ps late) against a mean of 291.8 ps at the top's port registers (277.2 ps early).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold at FF (ps)
+     - Partition, from its pin
+     - Top, from the port
+     - Flat, from the port to a partition's flops
+   * - Earliest outside arrival
+     - -35
+     - 0
+     - 0
+   * - Hold uncertainty
+     - 8
+     - 8
+     - 8
+   * - Hold time of ``SE``
+     - 13
+     - 13
+     - 13
+   * - Latest register, late, after the mean early arrival
+     - 69
+     - 60
+     - 94
+   * - Delay needed from the pin or port
+     - 125
+     - 81
+     - 115
+
+These figures take the latest register of the whole level against the earliest outside arrival, so they bound the need from above. The check is made per register, against that register's own clock. The flows of both levels exclude every path from ``scan_en`` from repair after the clock tree (a false path in the clock stage's script and in the ECO stage), as in 1.x, so the hold of ``scan_en`` in 2.0 rests on the delay of the tree that the placement stage's buffering builds. On the global route of 2.0's partition (run 017's build, extraction estimated from the global route) the worst hold slack from ``scan_en`` at FF is +11.6 ps, at a candidate-list flop behind the pin's input buffer and one more buffer (55 ps of tree), and +54.1 ps at SS. On the top's global route it is +48.4 ps at FF. The routed partition of 1.1, timed the same way, misses by 12.5 ps at 15 flops, so the margin depends on where the tree's first branches land. If sign-off shows a miss, the exclusion becomes setup-only in 2.0's flow, so that the hold repair adds the delay at the root of each tree, where one chain of cells serves every load behind it.
+
+*Setup at 10 ns.*
+
+The inside of the partition has 10,000 - 30 - 4,500 = 5,470 ps, less the setup at ``SE`` (at most 117 ps) and the spread between the mean late and the earliest early clock arrival at its registers (93 ps by the figures of runs 012 and 013), which leaves more than 5.2 ns for the tree and its hold delay. The top has 10,000 - 30 - 4,000 = 5,970 ps, less 89 ps of setup and 60 ps of spread (run 012), so more than 5.8 ns. Neither tree comes near these figures. Setup binds only at the partition pins, through the 434 ps left for the first branch at the top.
+
+*Flat timing.*
+
+With ``FLAT_SCAN_EN_TIMED`` at 1, flat timing leaves ``scan_en`` free in mode ``shift`` and times it from the top's port to every ``SE`` pin in the four copies and the top, setup at SS and hold at SS and FF. It holds each copy's ``scan_en`` pin to the partition's budget of mode ``shift`` from the partition's sign-off configuration, -35 to 4,500 ps from the copy's mean clock arrival, late at SS for the maximum and early at FF for the minimum, as it does every other partition pin. It prints the worst setup and hold slack of the paths from ``scan_en``, each copy's pin arrival against that budget, and the number of ``SE`` pins and their worst transition in each copy and the top, and it fails if any ``SE`` pin is not reached from the port.
 
 Sign-off goals
 ~~~~~~~~~~~~~~
