@@ -240,3 +240,30 @@ Each run that decided something has a record beside this table. Timing is OpenRO
      - 0
      - 0 violations; 0 open nets; sign-off DRC and LVS pass
      - 5,188 um2
+   * - 016
+     - ``mps_part_compact``
+     - outline trials of release 2.0: two outlines placed and routed globally, three more to the floorplan; record ``016_outline_trials.rst``
+     - -17.2 ps and -16.1 ps (placement, ideal clocks)
+     - -17.2 ps and -33.9 ps
+     - 
+     - 0
+     - not run
+     - 8,596 and 8,607 um2
+   * - 017
+     - ``mps_part_compact``, ``mps_top_compact``
+     - first ``make signoff`` of release 2.0 from an empty ``build/`` at commit 4bbb94c: partition SIGNOFF FAIL on hold at FF only, top's own utilization check over its limit; record ``017_release_2_0.rst``
+     - +18.3 ps partition, +28.9 ps top (sign-off)
+     - 0
+     - -4.05 ps partition, +0.5 ps top (sign-off, FF)
+     - 0
+     - 0 violations (partition sign-off DRC and LVS pass)
+     - 9,178 um2 partition
+   * - 018
+     - ``mps_part``, ``mps_top``, ``mps_top_eco1``
+     - ``make signoff-1.1`` from an empty ``build/`` at commit ab20220: the final databases of 1.0's top and of ECO 1 equal run 015's; ``mps_top_eco1``'s sign-off stopped by the out-of-memory killer; record ``018_rebuild_1_1.rst``
+     - +19.8 ps partition, +17.7 ps top (sign-off)
+     - 0
+     - +9.5 ps partition, +8.6 ps top (sign-off, FF)
+     - 0
+     - 0 violations
+     - 9,157 um2 partition

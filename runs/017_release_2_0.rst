@@ -1,0 +1,144 @@
+Run 017: release 2.0 from an empty build
+========================================
+
+Run 017 is the first ``make signoff`` of release 2.0: both compact levels built from the sources in a clean clone beside the locked files (the lock copy changed no file), signed off, and every own check run on them. It did not give SIGNOFF PASS: the partition misses hold at FF by 3.9 ps and 4.05 ps at two of its inputs, and the top's own utilization check reads 80.7% against its 80%. Everything else that has finished passed. Release 2.0 is therefore not signed off, and ``--release`` and the hand-off of 2.0 were not run.
+
+How it ran
+----------
+
+``SIGNOFF_RECORD=1 make signoff NUM_CORES=8`` in a clone of commit 1dc6064, from 22:25. At 22:59, before any stage of the top had started, the clone was brought to commit 4bbb94c, which changes only ``flow/mps_top/htree.tcl`` and ``flow/mps_top_compact/config.mk`` (the H's arm buffers at the taps). The partition's stages read neither file, and the top's first stage hashed its inputs at 23:04, so every stage of the run hashed the files of 4bbb94c. The run shared the machine with run 018 and with development runs, and stage times are longer than on a quiet machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``mps_part_compact``
+     - ``mps_top_compact``
+   * - synthesis
+     - 199 s
+     - 69 s
+   * - floorplan
+     - 140 s
+     - 68 s
+   * - global placement (4 threads)
+     - 833 s
+     - 176 s
+   * - placement
+     - 248 s
+     - 134 s
+   * - clock tree
+     - 194 s
+     - 247 s
+   * - global route
+     - 725 s
+     - 276 s
+   * - detailed route
+     - 3,322 s (0 violations after 9 iterations)
+     - 1,739 s (0 violations)
+   * - ECO stage (nothing to repair on the flow's extraction)
+     - 327 s
+     - 326 s
+
+The partition's synthesized netlist is byte for byte that of release 1.0 (SHA-256 cf914967...). The final databases are ``mps_part_compact`` 03032853... and ``mps_top_compact`` 53e9ad17....
+
+Verdicts
+--------
+
+The command's lines and those of the own checks that have finished:
+
+.. code-block:: text
+
+   VERDICT build                      PASS
+   SIGNOFF FAIL mps_part_compact (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL  slack        34 of 36 items passed
+         fail hold/func/FF: -0.003892 ns (at least 0), scan_in[0] to g_lane[10].u_lane.g_value[0].acc_i[11]$_DFF_P_/SI; 1 of 14354 endpoints miss
+         fail hold/shift/FF: -0.004051 ns (at least 0), scan_en to u_candidates.u_list.slots[129]$_DFFE_PP_/SE; 10 of 21479 endpoints miss
+   reset_x                    RESET_X PASS: no unknown control output in 400 cycles after reset
+   scan_mps_part_compact      SCAN PASS
+   function_mps_part_compact  FUNCTION CHECK PASS
+   targets_mps_part_compact   TARGETS CHECK PASS: mps_part
+   clocks_mps_part_compact    CLOCK REPORT PASS: mps_part fast
+   scan_mps_top_compact       SCAN PASS
+   function_mps_top_compact   FUNCTION CHECK PASS
+   targets_mps_top_compact    TARGETS CHECK FAIL: mps_top, 1 of 3 checks failed (utilization 80.7%, limit 80%); CHANNEL CHECK PASS: 10 channels, widest 9.72 um
+   clocks_mps_top_compact     CLOCK REPORT PASS: mps_top fast
+   grid_mps_top_compact       GRID CHECK PASS: 4 copies, 31 checks
+
+At the partition every other check passed: ``drc``, ``lvs``, ``routing``, ``ir``, ``goals`` (``die_area_um2`` 18,376.632 against 18,376.64 and the locked 18,650), ``bench`` (128 hypotheses per cycle), ``mutants``, ``gatesim`` and the timing checks other than hold at FF.
+
+The misses
+----------
+
+Both hold misses are on paths from the partition's own input ports, whose minimum budget of -35 ps lets the outside arrive before the mean clock of the partition's registers. The ``scan_en`` path runs through the pin's input buffer and one buffer of its tree (55 ps at FF) to a candidate-list flop whose clock comes 28 ps after the reference register of the budget:
+
+.. code-block:: text
+
+   -0.0350    0.1414 v input external delay
+    0.0136    0.1550 v scan_en (in)
+    0.0294    0.1843 v input83/Y (BUFx8_ASAP7_75t_R)
+    0.0249    0.2093 v place5009/Y (BUFx6f_ASAP7_75t_R)
+    0.0018    0.2111 v u_candidates.u_list.slots[129]$_DFFE_PP_/SE (SDFHx1_ASAP7_75t_L)
+              0.2043 ^ u_candidates.u_list.slots[129]$_DFFE_PP_/CLK
+              0.2151   data required time
+             -0.0041   slack (VIOLATED)
+
+The flow leaves every path from ``scan_en`` out of its repair after the clock tree, as in 1.x, where sign-off held ``scan_en`` constant (*Cleome-MPS design*, section Scan enable in mode shift). The flow's own extraction read both endpoints about 13 ps better than sign-off did (+8.8 ps and +9.0 ps), so its hold margin of 15 ps at the clock stage left too little on them. On the flow's extraction 15 endpoints of the partition lie under 10 ps of hold slack and 93 under 15 ps, in both modes together.
+
+A hold repair on the routed partition was tried on a copy: a delay buffer on fill in front of each of the 93 endpoints under 15 ps, and only the 178 changed nets routed with every other net held, as release 1.1's ECO script does on the top. The endpoints lie all over the partition, so the routing window was the whole partition, and holding 69,197 nets as 2,899,706 obstructions took the router to 28.5 GB, at which the kernel's out-of-memory killer stopped it. The script is not in the flow. The next attempt is a rerun from the clock stage with the exclusion of ``scan_en`` made setup-only in 2.0's flow, so that its hold repair covers ``scan_en``, and with a hold margin on the partition's inputs, as the top has one on its data inputs.
+
+The top's utilization check is the project's own: it divides all placed area, macros included, by the core. The compact band was the aim of 2.0, so the partitions and SRAMs now take 75.8% of the top's core and the standard cells 4.9%, against a limit of 80% that was set for release 1.x. The top's cells use about 25% of the band's rows.
+
+Release 1.1 against release 2.0
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (runs 015 and 018)
+     - 2.0 (run 017)
+   * - Partition outline, aspect ratio
+     - 164.312 x 112.423 um, 0.684
+     - 147.960 x 124.200 um, 0.839
+   * - Partition on the grids
+     - width and height on no grid step; copies placed where their pins land on tracks
+     - width 685 x 0.216 um, height 115 x 1.08 um; copies at (2.16, 2.16), (2.16, 222.48), (159.84, 222.48), (159.84, 2.16) um, all pins on track (grid check)
+   * - Die, area, aspect ratio
+     - 342.954 x 343.170 um, 117,691.5 um\ :sup:`2`, 1.001
+     - 309.960 x 348.840 um, 108,126.4 um\ :sup:`2`, 1.125
+   * - Band, channel
+     - 113.8 um (17.4% of its rows used, run 003), 9.99 um
+     - 96.12 um (about 25% of its rows used), 9.72 um
+   * - Placed cells, partition and top
+     - 70,185 and 36,812
+     - 69,934 and 36,436 (top, as the targets check counts them)
+   * - Setup at SS, partition and top
+     - +19.8 ps, +17.7 ps
+     - +18.3 ps, +28.9 ps
+   * - Hold at SS and FF, partition
+     - +27.0 ps, +9.5 ps
+     - +28.2 ps, -3.9 ps (func) and -4.05 ps (shift, ``scan_en``)
+   * - Hold at SS and FF, top
+     - +33.2 ps, +8.55 ps
+     - +33.7 ps, +0.5 ps
+   * - Taps, insertion, skew at SS
+     - 5.9 ps, 550.5 ps, 80.2 ps (run 013)
+     - 2.3 ps, 572.2 ps, 67.3 ps
+   * - Taps, insertion, skew at FF
+     -
+     - 2.0 ps, 356.2 ps, 60.2 ps
+   * - IR drop, partition
+     - 0.337%
+     - 0.343%
+   * - Hold buffers, partition and top
+     - 2.56% and 4.84% of cell area (run 013)
+     - 2,627 buffers; 3,123 buffers, 4.39% of the top's cell area
+   * - ``scan_en`` in mode ``shift``
+     - not timed
+     - partition: setup +4,092.6 ps at SS (worst of the mode), hold -4.05 ps at FF
+   * - Power at TT, partition
+     - 48.17 mW
+     - 48.38 mW
+   * - Partition detailed route
+     - 2,791 s (run 015), 3,437 s (run 018)
+     - 3,322 s

@@ -2,47 +2,55 @@
 
 Cleome-MPS is the multipath searcher of a WCDMA base-station baseband SoC. It buffers antenna samples, correlates them against the uplink long scrambling code at 4 x 32 chip offsets per cycle in four copies of one hardened correlator partition (`mps_part`), adds the energies of each offset noncoherently, and reports the strongest paths to the RAKE finger manager. The top (`mps_top`) holds the sample buffer, the code generators, the configuration decoder, the peak sorter and the finger assignment. It is built in ASAP7 at 1.0625 GHz (941 ps) with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed top of release 1.1 (run 014): the four partitions as routed, 2 x 2 around the central band, the sample buffer SRAMs at the band's west end, the path table at its east end](runs/mps_top_routed_014.png)
+![Routed top of release 2.0 (run 017): the four partitions 2 x 2 around the 96.12 um band, the sample buffer SRAMs at the band's west end, the path table at its east end, and the 9.72 um channel between the partition columns](runs/mps_top_compact_routed_017.png)
 
-The picture is drawn from the merged GDS of release 1.1 (`make picture-gds-1.1`), with the partitions' routed layout in their four instances.
+The picture is drawn from the merged GDS of release 2.0 (`make picture-gds`), with the partitions' routed layout in their four instances. Release 1.1's picture stays in `runs/mps_top_routed_014.png`.
 
 ## Releases
 
 | Release | Commit and run | What it is | State |
 |---|---|---|---|
-| 1.0 | 779e80b, run 012; rebuilt in runs 013, 014 and 015 | both levels from the RTL to GDS | SIGNOFF PASS at both levels in runs 012 to 015, `--release` passed in runs 012 and 013; the top's final database of run 015 is byte for byte that of run 012 |
-| 1.1 | c337d01, run 015 (first built in run 014) | ECO 1 on the routed top of 1.0: a configuration word of type 0 is a filler word, dropped without a report (*Cleome-MPS interface*, section Filler words) | one clean `make signoff` of run 015: SIGNOFF PASS on `mps_part`, `mps_top` and `mps_top_eco1` (with `frozen` and `goals`) and every own check; `--release` on `mps_top_eco1` SIGNOFF PASS (31 passed, `record` 16 of 16); `make handoff` wrote its 32 views |
+| 1.0 | 779e80b, run 012; rebuilt in runs 013, 014, 015 and 018 | both levels from the RTL to GDS | SIGNOFF PASS at both levels in runs 012 to 015 and 018; the top's final database of run 018 is byte for byte that of run 012 |
+| 1.1 | c337d01, run 015; rebuilt in run 018 | ECO 1 on the routed top of 1.0: a configuration word of type 0 is a filler word, dropped without a report (*Cleome-MPS interface*, section Filler words) | SIGNOFF PASS on all three configurations and `--release` in run 015; in run 018 the ECO's database is byte for byte run 015's, and its sign-off run was stopped by the machine's out-of-memory killer |
+| 2.0 | 4bbb94c, run 017 | 1.1's function in the compact outline, `scan_en` timed in mode `shift` | not signed off: the partition misses hold at FF by 4 ps at two inputs, and the top's own utilization check reads 80.7% against 80% |
 
-Release 1.1 changes no port, pin, outline, clock tree, power grid or partition. The top gains an OR4 of `cfg_data[63:60]` and an AND2 at the D input of the decoder's port flag, placed on fill, and seven nets are routed again while every other net is held (*Cleome-MPS design*, section ECO 1: filler words). The integration notes say what the SoC sees change; `runs/015_release_1_1.rst` records the release run and `runs/014_eco1.rst` the ECO's first build.
+## Release 2.0
+
+Release 2.0 implements release 1.1 again from the sources: the same RTL (`rtl/` with `eco/decoder.patch`), bench, limits, pins, port budgets, clock and modes. It is built by the levels `mps_part_compact` and `mps_top_compact` beside those of 1.x, which still rebuild their databases (`make signoff-1.1`). What the SoC sees change:
+
+- The die is 309.96 x 348.84 um (108,126.4 um2), 8.1% less than 1.1's 342.95 x 343.17 um. The band keeps the 96.12 um that the sample SRAMs need, and the partition is 147.96 x 124.2 um, an odd multiple of 0.216 um by an odd multiple of 1.08 um, so that every copy, mirrored or not, stands on the top's sites, rows and M4 and M5 tracks (*Cleome-MPS design*, section Release 2.0: compact outline and timed scan enable).
+- The pins keep their order and edges, at new positions along the shorter west and east edges of the band; the LEF is that of the new outline.
+- `scan_en` is an input of mode `shift` with the 4.0 ns budget of every port there, timed for setup and hold at 100 MHz to every scan-enable pin. Releases 1.0 and 1.1 keep their rule, in which it is held and not timed (*Cleome-MPS integration*, section Scan).
+
+`runs/016_outline_trials.rst` records how the outline was chosen and `runs/017_release_2_0.rst` the first build and sign-off of 2.0.
 
 ## Status
 
-Open items, as of run 015 (commit c337d01; the ECO script's hold repair was changed after the run, at dbbb6af, and the changed script's ECO stage gives the signed-off database byte for byte):
+Release 2.0 is not signed off. Its open items, which `signoff/pending` lists with their figures:
 
-- The ECO script's hold repair is shown on a copy with a hold margin of 10 ps: three buffers in front of the buffers that drive the sample buffer's SRAM inputs, routed clean, worst hold slack 10.03 ps after one pass. Its retry, which also reroutes the held nets beside a routing violation, has not been seen to clear one.
-- Hold at FF is thin: +9.5 ps in the partition, +8.6 ps at the top, +7.4 ps inside the copies in flat timing (run 015).
-- The top's mutant survivors 1, 18 and 28 are argued out of reach of legal inputs, not proved, and have no better test.
-- The SRAMs have typical timing views only, so their paths and the power figures are estimates. The transitions of `scan_en` are timed in neither mode (integration notes give the rule).
+- Hold at FF in the partition: -3.9 ps from `scan_in[0]` and -4.05 ps from `scan_en`, both on paths from the partition's own inputs (run 017). The flow leaves `scan_en` out of its hold repair after the clock tree, as 1.x did, and its own extraction read both paths 13 ps better than sign-off. A hold repair on the routed partition with every other net held ran out of memory, because the endpoints lie all over the partition. The next attempt reruns the partition from its clock stage with `scan_en`'s exclusion made setup-only and a hold margin on its inputs.
+- The top's own utilization check counts the partitions and SRAMs with the cells: 80.7% of the compact core against its limit of 80%, which was set for 1.x.
+- Hold at FF is thin at the top of 2.0: +0.5 ps on an SRAM input of the sample buffer.
 
-`signoff/pending` is empty.
+Open from 1.x: the top's mutant survivors 1, 18 and 28 are argued out of reach of legal inputs, not proved; the SRAMs have typical timing views only, so their paths and the power figures are estimates; the ECO script's hold repair is shown on a copy only.
 
 ## Targets against measured results
 
-Timing is the sign-off command's at SS with 5% OCV and 30 ps setup uncertainty, hold at FF, on extracted parasitics.
+Timing is the sign-off command's at SS with 5% OCV and 30 ps setup uncertainty, hold at FF, on extracted parasitics. The figures are release 2.0's, from run 017, with release 1.1's (run 015) in parentheses.
 
-| Target (requirements) | Measured | Run |
-|---|---|---|
-| 128 hypotheses per cycle, sustained at N >= 64 | 128 on 1.0 and on 1.1 | 015 |
-| Setup at SS | partition +19.8 ps; top 1.1 +17.7 ps; flat across both levels pass | 015 |
-| Hold at SS and FF | partition +9.5 ps, top 1.1 +8.6 ps at FF; flat pass | 015 |
-| Input 420/470 ps, output 380 ps; one set of port budgets in all four placements | flat timing of 1.0 and of 1.1 passes in modes `func` and `shift` | 015 |
-| SLVT at most 25% of cells | 0% at both levels | 013 |
-| Taps within 15 ps, insertion at most 595 ps, skew at most 100 ps | 5.9 ps, 550.5 ps, 80.2 ps at SS; the clock report passes on 1.1 | 013, 015 |
-| Hold buffers at most 10% of cell area | partition 2.56%, top 4.84% | 013 |
-| Static IR drop at most 3% (partition 0.5%, top 2.5%) | partition 0.337%, top 1.1 1.965% | 015 |
-| Channel at most 12 um, aspect ratio 1.0 to 1.2 | 9.99 um; die 342.95 x 343.17 um | 015 |
-| Layers M1-M5 partition, M1-M7 top, M8-M9 power | routed with no violation, no open net | 015 |
-| Power (estimate) | 48.17 mW a partition, 252.3 mW for the block at TT | 015 |
+| Target (requirements) | Measured, 2.0 (1.1) |
+|---|---|
+| 128 hypotheses per cycle, sustained at N >= 64 | 128 (128) |
+| Setup at SS | partition +18.3 ps, top +28.9 ps (+19.8 ps, +17.7 ps) |
+| Hold at SS and FF | partition +28.2 ps at SS, -4.05 ps at FF, not met; top +33.7 ps, +0.5 ps (partition +9.5 ps, top +8.6 ps at FF) |
+| Input 420/470 ps, output 380 ps; one set of port budgets in all four placements | flat timing of 2.0 not finished in run 017 (1.1: passes in modes `func` and `shift`) |
+| SLVT at most 25% of cells | 0% at both levels (0%) |
+| Taps within 15 ps, insertion at most 595 ps, skew at most 100 ps | 2.3 ps, 572.2 ps, 67.3 ps at SS (5.9 ps, 550.5 ps, 80.2 ps) |
+| Hold buffers at most 10% of cell area | top 4.39% (partition 2.56%, top 4.84%) |
+| Static IR drop at most 3% (partition 0.5%, top 2.5%) | partition 0.343% (0.337%, top 1.965%) |
+| Channel at most 12 um, aspect ratio 1.0 to 1.2 | 9.72 um, 1.125 (9.99 um, 1.001) |
+| Layers M1-M5 partition, M1-M7 top, M8-M9 power | both levels routed with no violation; partition DRC and LVS pass |
+| Power (estimate) | 48.38 mW a partition (48.17 mW) |
 
 ## Using the repository
 
