@@ -124,10 +124,10 @@ $(STAMPS)/$(1)/eco.hash: FORCE $(STAMPS)/$(1)/route.done $(addprefix $(STAMPS)/,
 $(STAMPS)/$(1)/eco.done: $(STAMPS)/$(1)/eco.hash $(STAMPS)/$(1)/route.done $(addprefix $(STAMPS)/,$($(1)_eco_after))
 	@echo "== $(1) eco"
 	@start=$$$$(date +%s); \
-	$$(call orfs,$(1),,$(or $($(1)_abstract),$(ABSTRACT))) FLOW_VARIANT=eco FLOW_PORT_HOLD_MARGIN= ECO_SOURCE_DIR=$(CURDIR)/$(FLOW_WORK)/$(1)/results/asap7/$(call base_level,$(1))/base \
+	$$(call orfs,$(1),,$(or $($(1)_abstract),$(ABSTRACT))) FLOW_VARIANT=eco FLOW_PORT_HOLD_MARGIN= $(if $(filter %_compact,$(1)),FLOW_SCAN_HOLD_MARGIN= )ECO_SOURCE_DIR=$(CURDIR)/$(FLOW_WORK)/$(1)/results/asap7/$(call base_level,$(1))/base \
 	  ECO_SOURCE_STAGE=5_route \
 	  ECO_SDC=$(CURDIR)/constraints/$(call base_level,$(1)).sdc RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run && \
-	$$(call orfs,$(1),,$(or $($(1)_abstract),$(ABSTRACT))) FLOW_VARIANT=eco FLOW_PORT_HOLD_MARGIN= do-6_report do-gds && \
+	$$(call orfs,$(1),,$(or $($(1)_abstract),$(ABSTRACT))) FLOW_VARIANT=eco FLOW_PORT_HOLD_MARGIN= $(if $(filter %_compact,$(1)),FLOW_SCAN_HOLD_MARGIN= )do-6_report do-gds && \
 	echo "$(1) eco $$$$(( $$$$(date +%s) - start )) s" >> $(STAMPS)/$(1)/runtime.txt
 	@cp $$< $$@
 

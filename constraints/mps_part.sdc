@@ -71,9 +71,18 @@ set_output_delay {*}$outside -min 10 [get_ports {cl_valid cl_data[*] cl_done}]
 set_output_delay {*}$outside -max 600 [get_ports {cl_valid cl_data[*] cl_done}]
 
 # Scan
-set_input_delay {*}$outside -min -35 [get_ports scan_en]
+# FLOW_SCAN_HOLD_MARGIN (release 2.0's flow) pushes hold repair further on
+# the paths from scan_en and scan_in, whose setup has nanoseconds to spare in
+# mode shift and is not judged in mode func. Run 017's sign-off read two of
+# them 13 ps below the flow's own extraction, and missed hold by 4 ps. Sign-off
+# and the ECO stage leave it unset.
+set scan_min -35
+if {[info exists ::env(FLOW_SCAN_HOLD_MARGIN)] && $::env(FLOW_SCAN_HOLD_MARGIN) ne ""} {
+  set scan_min [expr {-35 - $::env(FLOW_SCAN_HOLD_MARGIN)}]
+}
+set_input_delay {*}$outside -min $scan_min [get_ports scan_en]
 set_input_delay {*}$outside -max [dict get {func 300 shift 4500} $mode] [get_ports scan_en]
-set_input_delay {*}$outside -min -35 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min $scan_min [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -max [dict get {func 400 shift 4500} $mode] [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -min 10 [get_ports {scan_out[*]}]
 # Leave the next copy's scan_in its 4,500 ps in mode shift, after a hop of

@@ -12,6 +12,38 @@ Release 1.1 is release 1.0 with ECO 1, which drops filler words (*Cleome-MPS int
 
 Nothing else changes for the SoC. The outline, the pins and their order, the clock tree, the power grid and the four partitions are those of release 1.0, and the LEF views of both levels are unchanged. The top's netlist has two more cells, an OR4 of ``cfg_data[63:60]`` and an AND2 at the D input of the decoder's port flag, and seven of its nets are routed again, all within the area from the west edge to x = 139.9 um and from y = 180.5 um to y = 237.8 um. The paths from ``cfg_data[63:60]`` into the top gain one load each, and the top's Liberty views of 1.1 carry the new arcs from those pins. Take the hand-off views of 1.1, whose manifest names the release, the run and the commit.
 
+Release 2.0
+-----------
+
+Release 2.0 has the function of release 1.1 in a smaller outline, built again from the sources (*Cleome-MPS design*, section Release 2.0: compact outline and timed scan enable). It is not signed off yet: its first build (run 017) misses hold at FF by 4 ps at two inputs of the partition, so no hand-off views of 2.0 exist, and you integrate release 1.1 until they do. What changes for the SoC when they come:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - Die
+     - 342.954 x 343.170 um
+     - 309.960 x 348.840 um
+   * - Partition outline
+     - 164.312 x 112.423 um
+     - 147.960 x 124.200 um
+   * - Band, channel
+     - 113.8 um, 9.99 um
+     - 96.12 um, 9.72 um
+   * - Side pins
+     - on M4 along the band's height on the west and east edges
+     - the same order, layer and edges, spread over the band from 130.36 to 218.48 um above the south edge, 4 um inside the band
+   * - Clock pin
+     - M7 on the south edge, 6 um east of the core's west edge
+     - the same place relative to the core
+   * - ``scan_en`` in mode ``shift``
+     - held, not timed
+     - an input with the 4,000 ps budget of mode ``shift``, timed for setup and hold (see Scan)
+
+The LEF of 2.0 is that of the new outline, so take the pin positions from it. The bump pattern is unchanged (16 um bumps on a 25 um checkerboard), which puts 12 x 14 bumps on the new die.
+
 Outline and orientation
 -----------------------
 

@@ -11,8 +11,15 @@ read_sdc $::env(PART_SDC)
 
 # Leave out paths from scan_en. The flow leaves it free so that shift paths
 # are timed, but sign-off holds it constant in both modes, so its own paths
-# to the scan-enable pins are never judged and need no repair.
-set_false_path -from [get_ports scan_en]
+# to the scan-enable pins are never judged and need no repair. Release 2.0
+# times scan_en in mode shift (SCAN_EN_HOLD_REPAIR=1), so there only its
+# setup at the functional period is left out, and its hold, which is the
+# same at either period, is repaired.
+if {[info exists ::env(SCAN_EN_HOLD_REPAIR)] && $::env(SCAN_EN_HOLD_REPAIR) == 1} {
+  set_false_path -setup -from [get_ports scan_en]
+} else {
+  set_false_path -from [get_ports scan_en]
+}
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 

@@ -13,3 +13,11 @@ export CORE_UTILIZATION =
 export DIE_AREA = 0 0 $(PART_WIDTH) $(PART_HEIGHT)
 export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) \
   $(shell awk 'BEGIN { printf "%.3f %.3f", $(PART_WIDTH) - $(CORE_MARGIN), $(PART_HEIGHT) - $(CORE_MARGIN) }')
+
+# Hold repair of the scan inputs
+# scan_en is timed in mode shift, so its hold is repaired after the clock
+# tree, and the paths from scan_en and scan_in get 15 ps more hold margin in
+# the flow, since run 017's sign-off read them 13 ps below the flow's own
+# extraction
+export SCAN_EN_HOLD_REPAIR = 1
+export FLOW_SCAN_HOLD_MARGIN = 15
