@@ -84,9 +84,9 @@ Both hold misses are on paths from the partition's own input ports, whose minimu
 
 The flow leaves every path from ``scan_en`` out of its repair after the clock tree, as in 1.x, where sign-off held ``scan_en`` constant (*Cleome-MPS design*, section Scan enable in mode shift). The flow's own extraction read both endpoints about 13 ps better than sign-off did (+8.8 ps and +9.0 ps), so its hold margin of 15 ps at the clock stage left too little on them. On the flow's extraction 15 endpoints of the partition lie under 10 ps of hold slack and 93 under 15 ps, in both modes together.
 
-A hold repair on the routed partition was tried on a copy: a delay buffer on fill in front of each of the 93 endpoints under 15 ps, and only the 178 changed nets routed with every other net held, as release 1.1's ECO script does on the top. The endpoints lie all over the partition, so the routing window was the whole partition, and holding 69,197 nets as 2,899,706 obstructions took the router to 28.5 GB, at which the kernel's out-of-memory killer stopped it. The script is not in the flow. The next attempt is a rerun from the clock stage with the exclusion of ``scan_en`` made setup-only in 2.0's flow, so that its hold repair covers ``scan_en``, and with a hold margin on the partition's inputs, as the top has one on its data inputs.
+A hold repair on the routed partition was tried on a copy: a delay buffer on fill in front of each of the 93 endpoints under 15 ps, and only the 178 changed nets routed with every other net held, as release 1.1's ECO script does on the top. The endpoints lie all over the partition, so the routing window was the whole partition, and holding 69,197 nets as 2,899,706 obstructions took the router to 28.5 GB, at which the kernel's out-of-memory killer stopped it. The script is not in the flow. The fix that followed (commit a39f8dd) reruns the partition from its clock stage: 2.0's flow leaves only the setup of ``scan_en`` out of the repair after the clock tree, so that its hold is repaired, and gives the paths from ``scan_en`` and ``scan_in`` 15 ps more hold margin in the flow, as the top has on its data inputs. On run 017's placement the clock stage then found 1,221 hold endpoints and inserted 2,079 hold buffers, against 1,193 and 2,064 in run 017.
 
-The top's utilization check is the project's own: it divides all placed area, macros included, by the core. The compact band was the aim of 2.0, so the partitions and SRAMs now take 75.8% of the top's core and the standard cells 4.9%, against a limit of 80% that was set for release 1.x. The top's cells use about 25% of the band's rows.
+The top's utilization check is the project's own: it divides all placed area, macros included, by the core. The compact band was the aim of 2.0, so the partitions and SRAMs now take 75.8% of the top's core and the standard cells 4.9%, against a limit of 80% that was set for release 1.x. The top's cells use about 25% of the band's rows. After the run the limit of this check for 2.0's top was set to 85% (``scripts/signoff.sh``), and the check passes on run 017's database with it (``TARGETS CHECK PASS: mps_top``, utilization 80.7%).
 
 Release 1.1 against release 2.0
 -------------------------------

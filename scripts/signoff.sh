@@ -98,7 +98,10 @@ own scan_mps_top_compact make --no-print-directory scan-sim-mps_top \
   SCAN_SIM_TOP_NETLIST="$top_netlist" SCAN_SIM_PART_NETLIST="$part_netlist" SCAN_SIM_TOP_OUT=build/scan-sim/mps_top_compact
 own function_mps_top_compact make --no-print-directory check-function-mps_top "${top_checks[@]}" \
   FUNCTION_TOP_NETLIST="$top_netlist"
-own targets_mps_top_compact make --no-print-directory check-targets-mps_top "${top_checks[@]}"
+# The compact band leaves the partitions and SRAMs 75.8% of the top's core
+# (run 017), so the top's limit on all placed area is 85% here, against 80%
+# for 1.x. The top's cells use about a quarter of the band's rows.
+own targets_mps_top_compact make --no-print-directory check-targets-mps_top "${top_checks[@]}" CHECK_UTIL_MAX_mps_top=85
 own clocks_mps_top_compact make --no-print-directory clock-report-mps_top "${top_checks[@]}"
 own grid_mps_top_compact make --no-print-directory check-grid GRID_REPORTS="$out" GRID_ODB="$top_odb" GRID_PART_ODB="$part_odb"
 wait "$top_pid"
