@@ -818,7 +818,7 @@ The figures are the largest of the Liberty tables for a clock transition of up t
      - 81
      - 115
 
-These figures take the latest register of the whole level against the earliest outside arrival, so they bound the need from above. The check is made per register, against that register's own clock. The flows of both levels exclude every path from ``scan_en`` from repair after the clock tree (a false path in the clock stage's script and in the ECO stage), as in 1.x, so the hold of ``scan_en`` in 2.0 rests on the delay of the tree that the placement stage's buffering builds. On a global route of 2.0's partition in a development build (the netlist, scripts and placement of run 017, wires estimated from the global route) the worst hold slack from ``scan_en`` at FF is +11.6 ps, at a candidate-list flop behind the pin's input buffer and one more buffer (55 ps of tree), and +54.1 ps at SS. On the top's global route it is +48.4 ps at FF. The routed partition of 1.1, timed the same way, misses by 12.5 ps at 15 flops, so the margin depends on where the tree's first branches land. Run 017's sign-off of the routed partition read -4.05 ps at FF at ten candidate-list flops, whose clock comes 28 ps after the mean and whose ``scan_en`` passes two buffers (55 ps), so the margin is not there. The exclusion is to become setup-only in 2.0's flow, so that the hold repair adds the delay at the root of each tree, where one chain of cells serves every load behind it. That change and its run are still to be made.
+These figures take the latest register of the whole level against the earliest outside arrival, so they bound the need from above. The check is made per register, against that register's own clock. The flows of both levels exclude every path from ``scan_en`` from repair after the clock tree (a false path in the clock stage's script and in the ECO stage), as in 1.x, so the hold of ``scan_en`` in 2.0 rests on the delay of the tree that the placement stage's buffering builds. On a global route of 2.0's partition in a development build (the netlist, scripts and placement of run 017, wires estimated from the global route) the worst hold slack from ``scan_en`` at FF is +11.6 ps, at a candidate-list flop behind the pin's input buffer and one more buffer (55 ps of tree), and +54.1 ps at SS. On the top's global route it is +48.4 ps at FF. The routed partition of 1.1, timed the same way, misses by 12.5 ps at 15 flops, so the margin depends on where the tree's first branches land. Run 017's sign-off of the routed partition read -4.05 ps at FF at ten candidate-list flops, whose clock comes 28 ps after the mean and whose ``scan_en`` passes two buffers (55 ps), so the margin is not there. In 2.0's flow the exclusion is therefore setup-only (``SCAN_EN_HOLD_REPAIR``), so that the hold repair after the clock tree adds the delay, and the paths from ``scan_en`` and ``scan_in`` get 15 ps more hold margin there (``FLOW_SCAN_HOLD_MARGIN``), since run 017's sign-off read them 13 ps below the flow's own extraction. Their setup has nanoseconds to spare in mode ``shift`` and is not judged in mode ``func``, so the delay costs nothing. The routed partition with this change has not been signed off yet.
 
 *Setup at 10 ns.*
 
