@@ -63,8 +63,11 @@ The command's lines and those of the own checks that have finished:
    targets_mps_top_compact    TARGETS CHECK FAIL: mps_top, 1 of 3 checks failed (utilization 80.7%, limit 80%); CHANNEL CHECK PASS: 10 channels, widest 9.72 um
    clocks_mps_top_compact     CLOCK REPORT PASS: mps_top fast
    grid_mps_top_compact       GRID CHECK PASS: 4 copies, 31 checks
+   SIGNOFF FAIL mps_top_compact (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+   FAIL  levels       0 of 1 items passed
+         fail mps_part: build/signoff/mps_part_compact/report.json says FAIL
 
-At the partition every other check passed: ``drc``, ``lvs``, ``routing``, ``ir``, ``goals`` (``die_area_um2`` 18,376.632 against 18,376.64 and the locked 18,650), ``bench`` (128 hypotheses per cycle), ``mutants``, ``gatesim`` and the timing checks other than hold at FF.
+The top failed ``levels`` only, because the partition's run failed, and passed every other check: ``slack`` (setup +28.9 ps at SS, hold +0.5 ps at FF), ``drc`` (0 violations on the windows the deck ran), ``lvs``, ``routing``, ``ir`` (2.36% on VDD and 2.33% on VSS, fed at the 1,008 points a rail of ``signoff/mps_top_compact_bumps.toml``), ``mutants``, ``gatesim``, ``bench`` (128 hypotheses per cycle) and ``goals`` (``die_area_um2`` 108,126.4464 against 108,126.45). At the partition every other check passed: ``drc``, ``lvs``, ``routing``, ``ir``, ``goals`` (``die_area_um2`` 18,376.632 against 18,376.64 and the locked 18,650), ``bench`` (128 hypotheses per cycle), ``mutants``, ``gatesim`` and the timing checks other than hold at FF.
 
 The misses
 ----------
@@ -109,9 +112,9 @@ Release 1.1 against release 2.0
    * - Band, channel
      - 113.8 um (17.4% of its rows used, run 003), 9.99 um
      - 96.12 um (about 25% of its rows used), 9.72 um
-   * - Placed cells, partition and top
-     - 70,185 and 36,812
-     - 69,934 and 36,436 (top, as the targets check counts them)
+   * - Placed cells, partition and top; cells of both levels
+     - 70,185 and 36,812; 282,038 (1.0)
+     - 69,934 and 36,436; 282,088
    * - Setup at SS, partition and top
      - +19.8 ps, +17.7 ps
      - +18.3 ps, +28.9 ps
@@ -127,18 +130,18 @@ Release 1.1 against release 2.0
    * - Taps, insertion, skew at FF
      -
      - 2.0 ps, 356.2 ps, 60.2 ps
-   * - IR drop, partition
-     - 0.337%
-     - 0.343%
+   * - IR drop, partition and top
+     - 0.337%, 1.965%
+     - 0.343%, 2.359%
    * - Hold buffers, partition and top
      - 2.56% and 4.84% of cell area (run 013)
      - 2,627 buffers; 3,123 buffers, 4.39% of the top's cell area
    * - ``scan_en`` in mode ``shift``
      - not timed
      - partition: setup +4,092.6 ps at SS (worst of the mode), hold -4.05 ps at FF
-   * - Power at TT, partition
-     - 48.17 mW
-     - 48.38 mW
+   * - Power at TT, partition and block
+     - 48.17 mW, 252.35 mW
+     - 48.38 mW, 253.02 mW
    * - Partition detailed route
      - 2,791 s (run 015), 3,437 s (run 018)
      - 3,322 s

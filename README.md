@@ -12,7 +12,7 @@ The picture is drawn from the merged GDS of release 2.0 (`make picture-gds`), wi
 |---|---|---|---|
 | 1.0 | 779e80b, run 012; rebuilt in runs 013, 014, 015 and 018 | both levels from the RTL to GDS | SIGNOFF PASS at both levels in runs 012 to 015 and 018; the top's final database of run 018 is byte for byte that of run 012 |
 | 1.1 | c337d01, run 015; rebuilt in run 018 | ECO 1 on the routed top of 1.0: a configuration word of type 0 is a filler word, dropped without a report (*Cleome-MPS interface*, section Filler words) | SIGNOFF PASS on all three configurations and `--release` in run 015; in run 018 the ECO's database is byte for byte run 015's, and its sign-off run was stopped by the machine's out-of-memory killer |
-| 2.0 | 4bbb94c, run 017 | 1.1's function in the compact outline, `scan_en` timed in mode `shift` | not signed off: the partition misses hold at FF by 4 ps at two inputs, and the top's own utilization check reads 80.7% against 80% |
+| 2.0 | 4bbb94c, run 017 | 1.1's function in the compact outline, `scan_en` timed in mode `shift` | not signed off: the partition misses hold at FF by 4 ps at two inputs, so the top's `levels` check fails too; every other check of the sign-off command passed at both levels |
 
 ## Release 2.0
 
@@ -47,10 +47,10 @@ Timing is the sign-off command's at SS with 5% OCV and 30 ps setup uncertainty, 
 | SLVT at most 25% of cells | 0% at both levels (0%) |
 | Taps within 15 ps, insertion at most 595 ps, skew at most 100 ps | 2.3 ps, 572.2 ps, 67.3 ps at SS (5.9 ps, 550.5 ps, 80.2 ps) |
 | Hold buffers at most 10% of cell area | top 4.39% (partition 2.56%, top 4.84%) |
-| Static IR drop at most 3% (partition 0.5%, top 2.5%) | partition 0.343% (0.337%, top 1.965%) |
+| Static IR drop at most 3% (partition 0.5%, top 2.5%) | partition 0.343%, top 2.359% (0.337%, 1.965%) |
 | Channel at most 12 um, aspect ratio 1.0 to 1.2 | 9.72 um, 1.125 (9.99 um, 1.001) |
-| Layers M1-M5 partition, M1-M7 top, M8-M9 power | both levels routed with no violation; partition DRC and LVS pass |
-| Power (estimate) | 48.38 mW a partition (48.17 mW) |
+| Layers M1-M5 partition, M1-M7 top, M8-M9 power | both levels routed with no violation; DRC and LVS pass at both levels |
+| Power (estimate) | 48.38 mW a partition, 253.02 mW for the block at TT (48.17 mW, 252.35 mW) |
 
 ## Using the repository
 
