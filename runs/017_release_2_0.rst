@@ -1,7 +1,7 @@
 Run 017: release 2.0 from an empty build
 ========================================
 
-Run 017 is the first ``make signoff`` of release 2.0: both compact levels built from the sources in a clean clone beside the locked files (the lock copy changed no file), signed off, and every own check run on them. It did not give SIGNOFF PASS: the partition misses hold at FF by 3.9 ps and 4.05 ps at two of its inputs, and the top's own utilization check reads 80.7% against its 80%. Everything else that has finished passed. Release 2.0 is therefore not signed off, and ``--release`` and the hand-off of 2.0 were not run.
+Run 017 is the first ``make signoff`` of release 2.0: both compact levels built from the sources in a clean clone beside the locked files (the lock copy changed no file), signed off, and every own check run on them. It did not give SIGNOFF PASS: the partition misses hold at FF by 3.9 ps and 4.05 ps at two of its inputs, the top's ``levels`` check fails with it, and the top's own utilization check reads 80.7% against its 80%. Every other check passed, flat timing in both modes among them. Release 2.0 is therefore not signed off, and ``--release`` and the hand-off of 2.0 were not run.
 
 How it ran
 ----------
@@ -44,30 +44,52 @@ The partition's synthesized netlist is byte for byte that of release 1.0 (SHA-25
 Verdicts
 --------
 
-The command's lines and those of the own checks that have finished:
-
 .. code-block:: text
 
    VERDICT build                      PASS
-   SIGNOFF FAIL mps_part_compact (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   VERDICT reset_x                    PASS  RESET_X PASS: no unknown control output in 400 cycles after reset
+   VERDICT scan_mps_part_compact      PASS  SCAN PASS
+   VERDICT function_mps_part_compact  PASS  FUNCTION CHECK PASS
+   VERDICT targets_mps_part_compact   PASS  TARGETS CHECK PASS: mps_part
+   VERDICT clocks_mps_part_compact    PASS  CLOCK REPORT PASS: mps_part fast
+   VERDICT signoff mps_part_compact   FAIL  SIGNOFF FAIL mps_part_compact (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record (log build/reports/compact/signoff_mps_part_compact.log)
+   VERDICT scan_mps_top_compact       PASS  SCAN PASS
+   VERDICT function_mps_top_compact   PASS  FUNCTION CHECK PASS
+   VERDICT targets_mps_top_compact    FAIL  CHANNEL CHECK PASS: 10 channels, widest 9.72 um, limit 12 um (exit 2, log build/reports/compact/targets_mps_top_compact.log)
+   VERDICT clocks_mps_top_compact     PASS  CLOCK REPORT PASS: mps_top fast
+   VERDICT grid_mps_top_compact       PASS  GRID CHECK PASS: 4 copies, 31 checks
+   VERDICT signoff mps_top_compact    FAIL  SIGNOFF FAIL mps_top_compact (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record (log build/reports/compact/signoff_mps_top_compact.log)
+   VERDICT flat_timing_compact        PASS  FLAT PASS
+
+The run ended at 01:20. The lines of the failed items:
+
+.. code-block:: text
+
    FAIL  slack        34 of 36 items passed
          fail hold/func/FF: -0.003892 ns (at least 0), scan_in[0] to g_lane[10].u_lane.g_value[0].acc_i[11]$_DFF_P_/SI; 1 of 14354 endpoints miss
          fail hold/shift/FF: -0.004051 ns (at least 0), scan_en to u_candidates.u_list.slots[129]$_DFFE_PP_/SE; 10 of 21479 endpoints miss
-   reset_x                    RESET_X PASS: no unknown control output in 400 cycles after reset
-   scan_mps_part_compact      SCAN PASS
-   function_mps_part_compact  FUNCTION CHECK PASS
-   targets_mps_part_compact   TARGETS CHECK PASS: mps_part
-   clocks_mps_part_compact    CLOCK REPORT PASS: mps_part fast
-   scan_mps_top_compact       SCAN PASS
-   function_mps_top_compact   FUNCTION CHECK PASS
-   targets_mps_top_compact    TARGETS CHECK FAIL: mps_top, 1 of 3 checks failed (utilization 80.7%, limit 80%); CHANNEL CHECK PASS: 10 channels, widest 9.72 um
-   clocks_mps_top_compact     CLOCK REPORT PASS: mps_top fast
-   grid_mps_top_compact       GRID CHECK PASS: 4 copies, 31 checks
-   SIGNOFF FAIL mps_top_compact (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
    FAIL  levels       0 of 1 items passed
          fail mps_part: build/signoff/mps_part_compact/report.json says FAIL
+   check utilization  FAIL  80.7% of 105299.1 um2 core (cells 4.9%, macros 75.8%), limit 80%
+   TARGETS CHECK FAIL: mps_top, 1 of 3 checks failed
 
-The top failed ``levels`` only, because the partition's run failed, and passed every other check: ``slack`` (setup +28.9 ps at SS, hold +0.5 ps at FF), ``drc`` (0 violations on the windows the deck ran), ``lvs``, ``routing``, ``ir`` (2.36% on VDD and 2.33% on VSS, fed at the 1,008 points a rail of ``signoff/mps_top_compact_bumps.toml``), ``mutants``, ``gatesim``, ``bench`` (128 hypotheses per cycle) and ``goals`` (``die_area_um2`` 108,126.4464 against 108,126.45). At the partition every other check passed: ``drc``, ``lvs``, ``routing``, ``ir``, ``goals`` (``die_area_um2`` 18,376.632 against 18,376.64 and the locked 18,650), ``bench`` (128 hypotheses per cycle), ``mutants``, ``gatesim`` and the timing checks other than hold at FF.
+The top failed ``levels`` only, because the partition's run failed, and passed every other check: ``slack`` (setup +28.9 ps at SS, hold +0.5 ps at FF), ``drc`` (0 violations on the windows the deck ran), ``lvs``, ``routing``, ``ir`` (2.36% on VDD and 2.33% on VSS, fed at the 1,008 points a rail of ``signoff/mps_top_compact_bumps.toml``), ``mutants``, ``gatesim``, ``bench`` (128 hypotheses per cycle) and ``goals`` (``die_area_um2`` 108,126.4464 against 108,126.45). At the partition every other check passed: ``drc``, ``lvs``, ``routing``, ``ir``, ``goals`` (``die_area_um2`` 18,376.632 against 18,376.64 and the locked 18,650), ``bench`` (128 hypotheses per cycle), ``mutants``, ``gatesim`` and the timing checks other than hold at FF. ``--record`` wrote both levels' figures into ``runs/signoff.csv``.
+
+Flat timing of both netlists with the parasitics that the two sign-off runs extracted, all four placements, passed in both modes with ``scan_en`` timed in mode ``shift``:
+
+.. code-block:: text
+
+   check setup SS  worst 18.3 ps  total 0.0 ps  failing endpoints 0  PASS
+   check hold  SS  worst 30.4 ps  total 0.0 ps  failing endpoints 0  PASS
+   check hold  FF  worst 0.5 ps  total 0.0 ps  failing endpoints 0  PASS
+   shift check setup SS  worst 4833.0 ps  total 0.0 ps  failing endpoints 0  PASS
+   shift check hold  FF  worst 0.5 ps  total 0.0 ps  failing endpoints 0  PASS
+   scan_en worst setup slack at SS: 4833.0 ps at g_part[2].u_code_gen.g_delay.code_line[223]$_DFF_P_/SE
+   scan_en worst hold slack at FF: 44.2 ps at u_sample_input.chip[31]$_DFF_P_/SE
+   scan_en u_part0: pin 4288.9 ps after the copy's mean late clock arrival at SS, 130.1 ps after its mean early one at FF, budget -35..4500 ps, margins 211.1 and 165.1 ps: PASS
+   scan_en u_part3: pin 4298.9 ps after the copy's mean late clock arrival at SS, 155.6 ps after its mean early one at FF, budget -35..4500 ps, margins 201.1 and 190.6 ps: PASS
+
+Every one of the 4 x 7,125 scan-enable pins of the copies and the top's 6,544 is reached from the port, with a worst transition of 261.8 ps at SS in the copies and 210.0 ps at the top (limit 320 ps). Across both levels ``scan_en`` holds by 44.2 ps at FF, because the top's tree brings it to each copy's pin at least 130 ps after the copy's mean clock. The partition's own sign-off instead assumes the earliest arrival its budget allows, 35 ps before that mean, which is where it misses by 4 ps.
 
 The misses
 ----------
@@ -136,9 +158,12 @@ Release 1.1 against release 2.0
    * - Hold buffers, partition and top
      - 2.56% and 4.84% of cell area (run 013)
      - 2,627 buffers; 3,123 buffers, 4.39% of the top's cell area
+   * - Flat timing, both modes, four placements
+     - pass (setup +17.7 ps, hold +7.4 ps at FF)
+     - pass (setup +18.3 ps, hold +0.5 ps at FF)
    * - ``scan_en`` in mode ``shift``
      - not timed
-     - partition: setup +4,092.6 ps at SS (worst of the mode), hold -4.05 ps at FF
+     - flat: setup +4,833.0 ps, hold +44.2 ps at FF; partition alone against its budget: hold -4.05 ps at FF
    * - Power at TT, partition and block
      - 48.17 mW, 252.35 mW
      - 48.38 mW, 253.02 mW

@@ -42,8 +42,8 @@ Timing is the sign-off command's at SS with 5% OCV and 30 ps setup uncertainty, 
 |---|---|
 | 128 hypotheses per cycle, sustained at N >= 64 | 128 (128) |
 | Setup at SS | partition +18.3 ps, top +28.9 ps (+19.8 ps, +17.7 ps) |
-| Hold at SS and FF | partition +28.2 ps at SS, -4.05 ps at FF, not met; top +33.7 ps, +0.5 ps (partition +9.5 ps, top +8.6 ps at FF) |
-| Input 420/470 ps, output 380 ps; one set of port budgets in all four placements | flat timing of 2.0 not finished in run 017 (1.1: passes in modes `func` and `shift`) |
+| Hold at SS and FF | partition +28.2 ps at SS, -4.05 ps at FF, not met; top +33.7 ps, +0.5 ps; flat +30.4 ps, +0.5 ps (partition +9.5 ps, top +8.6 ps at FF) |
+| Input 420/470 ps, output 380 ps; one set of port budgets in all four placements | flat timing of 2.0 passes in modes `func` and `shift` with `scan_en` timed (setup +18.3 ps, hold +0.5 ps at FF; `scan_en` hold +44.2 ps at FF); the partition's own hold at its `scan_en` and `scan_in[0]` budgets misses by 4 ps (1.1: passes in both modes) |
 | SLVT at most 25% of cells | 0% at both levels (0%) |
 | Taps within 15 ps, insertion at most 595 ps, skew at most 100 ps | 2.3 ps, 572.2 ps, 67.3 ps at SS (5.9 ps, 550.5 ps, 80.2 ps) |
 | Hold buffers at most 10% of cell area | top 4.39% (partition 2.56%, top 4.84%) |
