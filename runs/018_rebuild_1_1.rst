@@ -54,3 +54,8 @@ The command's own lines for the two levels that finished:
    SIGNOFF PASS mps_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The sign-off run of ``mps_top_eco1`` gives no verdict because the kernel's out-of-memory killer stopped it at 22:45, 13 minutes in (``Out of memory: Killed process 20117 (python3)``, 10.4 GB resident), while release 2.0's partition and top ran their placement and clock stages beside it, ten minutes after the same killer had stopped a development route of 2.0's partition (20.8 GB). The failure is of the machine's load, not of the design. The flat timing of 1.1 read the parasitics that the stopped run had already extracted.
+
+Later commits
+-------------
+
+The commits after ab20220 that release 2.0 needed also touch files that 1.x reads: ``constraints/mps_part.sdc`` and ``constraints/mps_top.sdc`` (``SCAN_EN_TIMED``, and the partition's ``FLOW_SCAN_HOLD_MARGIN``), ``flow/mps_top/floorplan.tcl`` (channel, band and grid as settings), ``flow/mps_top/htree.tcl`` (``HTREE_ARMS_AT_TAPS``), ``flow/mps_part/post_cts.tcl`` (``SCAN_EN_HOLD_REPAIR``) and the Makefile. Each new setting is unset for 1.x, where it gives the lines of ab20220, and ``make -n`` of ``mps_part-final``, ``mps_part-abstract`` and ``mps_top-eco`` prints the same commands as at ab20220. ``make signoff-1.1`` has not been run again at the later commits, so the byte-for-byte equality above is shown at ab20220 only.
