@@ -1,7 +1,7 @@
 Run 017: release 2.0 from an empty build
 ========================================
 
-Run 017 is the first ``make signoff`` of release 2.0: both compact levels built from the sources in a clean clone beside the locked files (the lock copy changed no file), signed off, and every own check run on them. It did not give SIGNOFF PASS: the partition misses hold at FF by 3.9 ps and 4.05 ps at two of its inputs, the top's ``levels`` check fails with it, and the top's own utilization check reads 80.7% against its 80%. Every other check passed, flat timing in both modes among them. Release 2.0 is therefore not signed off, and ``--release`` and the hand-off of 2.0 were not run.
+Run 017 is the first ``make signoff`` of release 2.0: both compact levels built from the sources in a clean clone beside the locked files (the lock copy changed no file), signed off, and every own check run on them. It did not give SIGNOFF PASS: the partition misses hold at FF by 3.9 ps and 4.05 ps at two of its inputs, the top's ``levels`` check fails with it, and the top's own utilization check reads 80.7% against its 80%. Every other check passed, flat timing in both modes among them. Release 2.0 is therefore not signed off, and ``--release`` was not run. ``make handoff HANDOFF_RUN=017`` on the run's build wrote its 32 views (``HANDOFF PASS: 32 views in build/handoff-2.0``), with a manifest that names release 2.0, run 017, commit 4bbb94c (marked dirty, since ``--record`` had rewritten ``runs/signoff.csv``) and both levels' SIGNOFF FAIL, so they are views of a build that is not signed off.
 
 How it ran
 ----------
