@@ -55,6 +55,15 @@ The command's own lines for the two levels that finished:
 
 The sign-off run of ``mps_top_eco1`` gives no verdict because the kernel's out-of-memory killer stopped it at 22:45, 13 minutes in (``Out of memory: Killed process 20117 (python3)``, 10.4 GB resident), while release 2.0's partition and top ran their placement and clock stages beside it, ten minutes after the same killer had stopped a development route of 2.0's partition (20.8 GB). The failure is of the machine's load, not of the design. The flat timing of 1.1 read the parasitics that the stopped run had already extracted.
 
+The same command was run again on the run's build, ``signoff run signoff/mps_top_eco1.toml -j 6``, first at 23:39, when the out-of-memory killer stopped it again at 23:42 while release 2.0's two levels were in detailed routing, and then at 00:33, with nothing but release 2.0's sign-off beside it:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3489 s
+   SIGNOFF PASS mps_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+So all three configurations of 1.1 pass on the databases of run 018, with ``frozen`` and ``goals`` judged, though not within one uninterrupted ``make signoff-1.1``.
+
 Later commits
 -------------
 

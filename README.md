@@ -11,7 +11,7 @@ The picture is drawn from the merged GDS of release 2.0 (`make picture-gds`), wi
 | Release | Commit and run | What it is | State |
 |---|---|---|---|
 | 1.0 | 779e80b, run 012; rebuilt in runs 013, 014, 015 and 018 | both levels from the RTL to GDS | SIGNOFF PASS at both levels in runs 012 to 015 and 018; the top's final database of run 018 is byte for byte that of run 012 |
-| 1.1 | c337d01, run 015; rebuilt in run 018 | ECO 1 on the routed top of 1.0: a configuration word of type 0 is a filler word, dropped without a report (*Cleome-MPS interface*, section Filler words) | SIGNOFF PASS on all three configurations and `--release` in run 015; in run 018 the ECO's database is byte for byte run 015's, and its sign-off run was stopped by the machine's out-of-memory killer |
+| 1.1 | c337d01, run 015; rebuilt in run 018 | ECO 1 on the routed top of 1.0: a configuration word of type 0 is a filler word, dropped without a report (*Cleome-MPS interface*, section Filler words) | SIGNOFF PASS on all three configurations and `--release` in run 015; in run 018 the ECO's database is byte for byte run 015's, and all three pass again, the ECO's after a rerun of its sign-off, which the machine's out-of-memory killer had stopped |
 | 2.0 | 4bbb94c, run 017 | 1.1's function in the compact outline, `scan_en` timed in mode `shift` | not signed off: the partition misses hold at FF by 4 ps at two inputs, so the top's `levels` check fails too; every other check of the sign-off command passed at both levels |
 
 ## Release 2.0
