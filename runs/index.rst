@@ -260,7 +260,7 @@ Each run that decided something has a record beside this table. Timing is OpenRO
      - 9,178 um2 partition
    * - 018
      - ``mps_part``, ``mps_top``, ``mps_top_eco1``
-     - ``make signoff-1.1`` from an empty ``build/`` at commit ab20220: the final databases of 1.0's top and of ECO 1 equal run 015's; ``mps_top_eco1``'s sign-off stopped by the out-of-memory killer; record ``018_rebuild_1_1.rst``
+     - ``make signoff-1.1`` from an empty ``build/`` at commit ab20220: the final databases of 1.0's top and of ECO 1 equal run 015's; SIGNOFF PASS on all three, ``mps_top_eco1``'s on a rerun after the out-of-memory killer stopped it; record ``018_rebuild_1_1.rst``
      - +19.8 ps partition, +17.7 ps top (sign-off)
      - 0
      - +9.5 ps partition, +8.6 ps top (sign-off, FF)
