@@ -31,6 +31,7 @@ Release 2.0 is not signed off. Its open items, which `signoff/pending` lists wit
 - Hold at FF in the partition: -3.9 ps from `scan_in[0]` and -4.05 ps from `scan_en`, both on paths from the partition's own inputs (run 017). The flow leaves `scan_en` out of its hold repair after the clock tree, as 1.x did, and its own extraction read both paths 13 ps better than sign-off. A hold repair on the routed partition with every other net held ran out of memory, because the endpoints lie all over the partition. The fix reruns the partition from its clock stage with `scan_en`'s exclusion made setup-only and 15 ps more hold margin on the paths from `scan_en` and `scan_in` (commit a39f8dd); it has not yet been signed off.
 - The top's own utilization check counts the partitions and SRAMs with the cells: 80.7% of the compact core in run 017, against the limit of 80% set for 1.x. 2.0's limit is now 85%, with which run 017's top passes the check.
 - Hold at FF is thin at the top of 2.0: +0.5 ps on an SRAM input of the sample buffer.
+- `--release` has not been run on 2.0. `make handoff` wrote 2.0's views from run 017's build, and their manifest says SIGNOFF FAIL for both levels; release 1.1's views (`make handoff-1.1`) are the ones to integrate.
 
 Open from 1.x: the top's mutant survivors 1, 18 and 28 are argued out of reach of legal inputs, not proved; the SRAMs have typical timing views only, so their paths and the power figures are estimates; the ECO script's hold repair is shown on a copy only.
 
