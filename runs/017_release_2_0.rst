@@ -174,5 +174,5 @@ Release 1.1 against release 2.0
 CI
 --
 
-``.ci/run`` with an empty HOME in a clean clone passed all 18 steps at commit 608310c (21 min 29 s) and at commit 624a895 (40 min 30 s), each beside the sign-off runs of runs 017 and 018 on the same machine. The steps of 2.0 are the compact partition through global placement with its flow and floorplan checks, its early sign-off check, and the compact top's synthesis with its early check.
+``.ci/run`` with an empty HOME in a clean clone passed all 18 steps at commit 608310c (21 min 29 s) and at commit 624a895 (40 min 30 s), each beside the sign-off runs of runs 017 and 018 on the same machine, and at commit eafec6f (16 min 10 s), whose later commits change only the README. The steps of 2.0 are the compact partition through global placement with its flow and floorplan checks, its early sign-off check, and the compact top's synthesis with its early check.
 
