@@ -82,11 +82,11 @@ Each transfer carries one chip: two antennas, each with an on-time sample and a 
    * - ``[27:24]``, ``[31:28]``
      - Antenna 1 late I, Q
 
-The sample count C is the number of chips accepted since reset, modulo 2\ :sup:`24`. Chip number c (the chip accepted when C was c) is stored at word ``c[11:2]`` of the sample buffer, which holds 4,096 chips. The chips held are the 4,096 accepted before the last four-chip word boundary, so a chip is held until chip ``c + 4096`` rounded down to a multiple of 4 is accepted.
+The sample count C is the number of chips accepted since reset, modulo 2\ :sup:`24`. Chip number c (the chip accepted when C was c) is stored at word ``c[11:2]`` of the sample buffer, which holds 4,096 chips. The chips held are the 4,096 accepted before the last four-chip word boundary, so chip c is held until the four-chip word that holds chip ``c + 4096`` has been filled.
 
-``smp_ready`` is 0 when accepting the next chip would begin a word that overwrites a chip of a protected window. A window is protected from the cycle after the check cycle of its start word (section Configuration words) until the job's last chip has been replayed. In each cycle, let C count the chips transferred up to the edge that begins the cycle, and let W be the start of the word being filled (C rounded down to a multiple of 4). ``smp_ready`` is 0 while, for some protected job with start S and length N x M, ``(W - 4096 - S) mod 2^24 < N x M``.
+``smp_ready`` is 0 when accepting the next chip would begin a word that overwrites a chip of a protected window. A window is protected from the cycle after the check cycle of its start word (section Configuration words) up to and including the cycle in which the job's last chip is stamped. In each cycle, let C count the chips transferred up to the edge that begins the cycle, and let W be the start of the word being filled (C rounded down to a multiple of 4). ``smp_ready`` is 0 while, for some protected job with start S and length N x M, ``(W - 4096 - S) mod 2^24 < N x M``.
 
-``smp_ready`` is also 0 in the check cycle of every start word, whether the start passes or not. No chip can therefore be transferred between the check and the start of the protection, and check 4 uses W of the check cycle. If ``(W - S) mod 2^24 = 4096`` in the check cycle, with S from the last window word accepted and rounded down to a multiple of 4, ``smp_ready`` is also 0 in the cycle after the check, even if the start fails. If no window word has been accepted since reset, ``smp_ready`` can be 0 in that cycle.
+``smp_ready`` is also 0 in the check cycle of every start word, whether the start passes or not. No chip can therefore be transferred between the check and the start of the protection, and check 4 uses W of the check cycle. If ``(W - S) mod 2^24 = 4096`` in the check cycle, with S from the last window word decoded before the check and rounded down to a multiple of 4, ``smp_ready`` is also 0 in the cycle after the check, even if the start fails. If no window word has been decoded since reset, ``smp_ready`` can be 0 in that cycle. In all other cycles after edge E0+2, ``smp_ready`` is 1.
 
 Configuration words
 -------------------
@@ -139,12 +139,13 @@ A word of type 6 to 15 is dropped with an error report of code 5. A word of type
 The decoder registers each word before it reads its type, and it handles the word in its decode cycle, which for a start word is called its check cycle. With the word transferred at edge T, the decode cycle is the one that ends at the latest of these edges:
 
 - T + 2.
+- D + 1, where the decode cycle of the word transferred ahead of it (filler words left out) ends at edge D.
 - R + 4, if the word transferred at edge T - 1 gave an error report and that report was transferred at edge R.
 - P + 2, if the word transferred at edge T - 1 is a start word that passed, with its check cycle ending at edge P.
 - For a start word, F - 4, where the first chip of the job of the last start word that passed before it is stamped in the cycle that ends at edge F.
 - For a start word, L, where the last chip of the job of the start word that passed before that one is stamped in the cycle that ends at edge L.
 
-Cycle stamp s belongs to the cycle that ends at edge E0 + 2 + s. A word therefore takes effect only after the word ahead of it has been checked and any error report that the word ahead gave has been transferred on ``rpt_``, so at most one error report is outstanding. ``cfg_ready`` can still be 1 in the cycle after a start word or a word of an unknown type has been transferred, so one more word can be transferred behind it. Apart from that cycle, ``cfg_ready`` stays 0 until the word has been decoded and any error report that it gave has been transferred. A start word can therefore wait in the decoder for a long time, for example while a job is pending.
+Cycle stamp s belongs to the cycle that ends at edge E0 + 2 + s. A word therefore takes effect only after the word ahead of it has been checked and any error report that the word ahead gave has been transferred on ``rpt_``, so at most one error report is outstanding. ``cfg_ready`` can still be 1 in the cycle after a start word or a word of an unknown type has been transferred, so one more word can be transferred behind it. Apart from that cycle, ``cfg_ready`` stays 0 until the word has been decoded and any error report that it gave has been transferred. A start word can therefore wait in the decoder for a long time, for example while a job is pending. Otherwise ``cfg_ready`` is 1, at the latest from the third cycle after every word transferred has been decoded and every error report transferred.
 
 A start word transferred directly behind another start word waits as given above and is then refused with error code 1. The checks of the first start word mark the staging set empty, and no word can enter the staging set between the two.
 
@@ -160,12 +161,18 @@ In release 1.0 a word of type 0 was a word of an unknown type. It was dropped wi
 Jobs
 ----
 
-A job replays chips S to S + N x M - 1, one per cycle, W times. Each replay is a pass, and each pass consists of M coherent rounds of N chips. Passes follow each other with no idle cycle. A pending job starts in the cycle after the running job's last chip, with no idle cycle, when all of these hold. Otherwise it starts in the first cycle in which they do.
+A job replays chips S to S + N x M - 1, one per cycle, W times. Each replay is a pass, and each pass consists of M coherent rounds of N chips. Passes follow each other with no idle cycle. A pending job starts in the cycle after the running job's last chip, with no idle cycle, when all of these hold:
 
-- The job before it did not ask for a profile, or that profile has been sent.
+- The job before it did not ask for a profile, or its last profile report has been transferred.
 - No earlier job that uses the same path-table slot still has reports to send.
 
-With every queued job at N >= 64 and no profile, jobs therefore follow each other with no idle cycle as long as ``rpt_ready`` is 1, at 4 x L hypotheses per cycle.
+A pending job's first chip is stamped in the cycle that ends at the latest of these edges:
+
+- E + 1, where the running job's last chip is stamped in the cycle that ends at edge E.
+- P + 6, where the check cycle of its start word ends at edge P.
+- R + 8, where R transfers the job-end report of an earlier job on its slot or the last profile report of the job before it.
+
+With every queued job at N >= 64 and no profile, each on a slot that none of the floor(L/16) + 2 jobs before it uses (four at 32 lanes, five at 48), jobs follow each other with no idle cycle as long as ``rpt_ready`` is 1, at 4 x L hypotheses per cycle.
 
 Code
 ----
@@ -186,7 +193,7 @@ Lane k of a partition sums the despread values of each coherent round in 15-bit 
 
 Bin ``b = 2 x (w x L + k) + h`` holds pass w, lane k and phase h, with h = 1 for the on-time and h = 0 for the late sample. A bin lies at offset ``2 x B + b`` half chips, an 18-bit value. Bins 0 to 2 x W x L - 1 are used.
 
-On the last round of each pass, the bin of the larger of lane k's two energies (the on-time bin if they are equal) enters the partition's list of the eight largest. A new entry goes below entries of equal energy. The top merges the four lists of a job into eight paths, largest energy first. Equal energies keep the order of partition number, then list position.
+On the last round of each pass, the bin of the larger of lane k's two energies (the on-time bin if they are equal) enters the partition's list of the eight largest. Lanes enter in the order k = 0 to L - 1, pass by pass. A new entry goes below entries of equal energy. The top merges the four lists of a job into eight paths, largest energy first. Equal energies keep the order of partition number, then list position.
 
 Paths and reports
 -----------------
@@ -212,9 +219,11 @@ Finger assignment walks the eight paths in order. A path is kept when its energy
      - Profile
      - ``[59:55]`` slot, ``[51:50]`` partition, ``[33:24]`` bin, ``[23:0]`` energy
 
+Bits outside the listed fields are 0.
+
 The cycle stamp is a 24-bit count of cycles since reset, taken in the cycle in which a chip is presented at ``dl_in`` of ``u_part0``. A job's first and last chips are those of its first and last passes, so for a job with no idle cycle, last minus first is W x N x M - 1, and the first chip of the next job is stamped one after the last of this one.
 
-Reports of one job keep the order above, and jobs are reported in the order they started. An error report is transferred ahead of every path, profile or job-end report, except at most two that are transferred after the edge that ends the decode cycle of its word. The order between error reports and the reports of a job is otherwise free. No report is lost or overwritten while ``rpt_ready`` is 0, however long it stays 0, and only a reset drops reports.
+Reports of one job keep the order above. Jobs are reported in the order they started, and every report of a job is sent before any report of the next job. An error report is transferred ahead of every path, profile or job-end report, except at most two that are transferred after the edge that ends the decode cycle of its word. The order between error reports and the reports of a job is otherwise free. No report is lost or overwritten while ``rpt_ready`` is 0, however long it stays 0, and only a reset drops reports.
 
 Partition ports
 ---------------

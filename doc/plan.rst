@@ -33,7 +33,7 @@ Samples arrive on ``smp_``, one chip per transfer, and are packed four to a 128-
 
 Lane k of a partition despreads the chip at its stage against the code chip that the top broadcasts to the partition, and sums N chips coherently. At the end of each round the partition's energy unit squares the sums and adds them into one bin per lane and sample phase in the energy banks. On the last round of each pass the stronger bin of each lane enters the partition's list of the eight strongest candidates. As soon as a partition has finished a job, the top reads its list. The peak sorter merges the four lists into the job's slot of the path table, and finger assignment reports the paths that pass the job's threshold and separation rules on ``rpt_``.
 
-A cycle in which all 4 x L lanes hold a chip tests 4 x L hypotheses. Rounds, passes and jobs follow each other with no idle cycle for as long as jobs are queued, and the block sustains 128 hypotheses per cycle at 32 lanes for any N of 64 or more.
+A cycle in which all 4 x L lanes hold a chip tests 4 x L hypotheses. A job waits for the job-end report of the last job before it on its path-table slot. Rounds, passes and jobs therefore follow each other with no idle cycle for as long as jobs without a profile are queued, each on a slot that none of the floor(L/16) + 2 jobs before it uses (four at 32 lanes, five at 48). The block then sustains 128 hypotheses per cycle at 32 lanes for any N of 64 or more.
 
 Units
 -----
@@ -171,7 +171,7 @@ The top's candidate reader reads each partition's list as soon as ``cl_done`` ri
 - Job J + 1 has at least 64 chips, as does the first round of job J + 2. Job J + 2 therefore makes its first insertion in partition p no earlier than 129 - L cycles after job J's last one.
 - The list is therefore free 117 - L cycles before it is needed. The testbench measured 93, 85, 77 and 69 cycles at 24, 32, 40 and 48 lanes with ``rpt_ready`` held low, and an assertion in the reader fires if a list is still unread when its reuse could begin.
 
-No job waits for a candidate list, and queued 64-chip jobs run with no idle cycle.
+No job waits for a candidate list.
 
 A job's entries merge in the order of partition number and then list position, because partitions finish in chain order, and a new entry goes below entries of equal energy. The four lists of a job complete over 3 x L cycles, while jobs start at least 64 cycles apart, so a set of paths is busy for about 3 x L + 19 cycles. The sorter keeps two sets at up to 32 lanes and three above. After the last partition's list, the set is written into the job's slot of the path table, and the job joins the queue of the finger assignment.
 
@@ -184,16 +184,16 @@ Jobs and configuration
 
 You configure a job with packet words on ``cfg_``: a seed-state and a seed-position word for each partition, a job-window word, a job-paths word and a start word. The formats, the checks and their error codes are given in *Cleome-MPS interface*, section Configuration words. Words of types 1 to 4 go into the staging set, and a later word of the same type and partition replaces an earlier one. A start word is checked against the whole staging set, and the first check that fails gives the error code. A start word that passes makes the job pending. Its window, paths word and seeds are copied out of the staging set at the check, the seeds into each code generator's own pending registers one cycle later, when no word can enter the staging set. Words for the next job can therefore follow the start word at once, and none of them changes the pending or the running job. A start word that fails sends one error report and starts nothing. Either way the staging set is marked empty, and the next start needs a complete set again. ``cfg_ready`` is 0 while an error report waits to be sent, and no word behind the one that gave it is decoded until it has left, so at most one error report is outstanding.
 
-At most one job runs and one is pending. A pending job starts in the cycle after the running job's last chip, when both of these hold, and otherwise in the first cycle in which they do:
+At most one job runs and one is pending. A pending job starts in the cycle after the running job's last chip when both of these hold, and otherwise with the latency given in *Cleome-MPS interface*, section Jobs:
 
-- The running job did not ask for a profile, or its profile has been sent, because the next job rewrites the banks.
+- The running job did not ask for a profile, or its last profile report has been transferred, because the next job rewrites the banks.
 - No earlier job that uses the same path-table slot still has reports to send.
 
 At the pending job's first chip, each generator loads the job's seed into its waiting pair, and ``cg_job`` marks the chip to the partitions in turn.
 
 If you send a start word while a job is pending, the decoder holds it until the pending job has started, and ``cfg_ready`` is 0 from the cycle after next until then (the decoder registers each word before it reads the type, so one more word can be taken and waits behind it). Its checks, the window check included, are made when it leaves the wait. If it passes, it becomes the pending job, and its window is protected from the next cycle. While the word waits, its window is not protected, and the sample stream can overwrite it, in which case the job is refused with error 4.
 
-A window is protected from the cycle after the check cycle of its start word until the job's last chip has been replayed. The decoder predicts the check one cycle ahead and holds ``smp_ready`` at 0 in the check cycle, so that no chip is taken between the check and the start of the protection, and the count that the check sees is the one that the protection starts from. At most two windows are protected at a time, those of the running and the pending job. ``smp_ready`` is 0 while accepting the next chip would begin a buffer word that overwrites a chip of a protected window (the exact rule is in *Cleome-MPS interface*, section Samples). The replay reads one of the four sample SRAMs in one cycle of every four, and the packer writes at most one word every four cycles. Replay reads have priority, and a write that meets a read waits one cycle in the holding register.
+A window is protected from the cycle after the check cycle of its start word up to and including the cycle in which the job's last chip is stamped. The decoder predicts the check one cycle ahead and holds ``smp_ready`` at 0 in the check cycle, so that no chip is taken between the check and the start of the protection, and the count that the check sees is the one that the protection starts from. At most two windows are protected at a time, those of the running and the pending job. ``smp_ready`` is 0 while accepting the next chip would begin a buffer word that overwrites a chip of a protected window (the exact rule is in *Cleome-MPS interface*, section Samples). The replay reads one of the four sample SRAMs in one cycle of every four, and the packer writes at most one word every four cycles. Replay reads have priority, and a write that meets a read waits one cycle in the holding register.
 
 Reset
 -----
