@@ -50,6 +50,16 @@ set_load 5 $outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Output hold budget
+# Release 2.0 sets PART_OUTPUT_MIN to -10, so that an output holds until
+# 18 ps after the sending copy's mean clock, which the next copy's -35 ps
+# input minimum covers across 46 ps of clock difference. Release 1.x keeps
+# its frozen +10.
+set out_min 10
+if {[info exists ::env(PART_OUTPUT_MIN)] && $::env(PART_OUTPUT_MIN) ne ""} { set out_min $::env(PART_OUTPUT_MIN) }
+if {[info exists ::PART_OUTPUT_MIN] && $::PART_OUTPUT_MIN ne ""} { set out_min $::PART_OUTPUT_MIN }
+if {$out_min ni {10 -10}} { error "mps_part.sdc: PART_OUTPUT_MIN is $out_min, not 10 or -10" }
+
 # Reset
 set_input_delay {*}$outside -min -35 [get_ports rst_n]
 set_input_delay {*}$outside -max 400 [get_ports rst_n]
@@ -57,7 +67,7 @@ set_input_delay {*}$outside -max 400 [get_ports rst_n]
 # Delay line
 set_input_delay {*}$outside -min -35 [get_ports {dl_in_sample[*] dl_in_tag[*]}]
 set_input_delay {*}$outside -max 400 [get_ports {dl_in_sample[*] dl_in_tag[*]}]
-set_output_delay {*}$outside -min 10 [get_ports {dl_out_sample[*] dl_out_tag[*]}]
+set_output_delay {*}$outside -min $out_min [get_ports {dl_out_sample[*] dl_out_tag[*]}]
 set_output_delay {*}$outside -max 700 [get_ports {dl_out_sample[*] dl_out_tag[*]}]
 
 # Code
@@ -67,7 +77,7 @@ set_input_delay {*}$outside -max 300 [get_ports {cg_code[*] cg_job}]
 # Candidates
 set_input_delay {*}$outside -min -35 [get_ports {cl_cmd[*]}]
 set_input_delay {*}$outside -max 300 [get_ports {cl_cmd[*]}]
-set_output_delay {*}$outside -min 10 [get_ports {cl_valid cl_data[*] cl_done}]
+set_output_delay {*}$outside -min $out_min [get_ports {cl_valid cl_data[*] cl_done}]
 set_output_delay {*}$outside -max 600 [get_ports {cl_valid cl_data[*] cl_done}]
 
 # Scan
@@ -84,7 +94,7 @@ set_input_delay {*}$outside -min $scan_min [get_ports scan_en]
 set_input_delay {*}$outside -max [dict get {func 300 shift 4500} $mode] [get_ports scan_en]
 set_input_delay {*}$outside -min $scan_min [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -max [dict get {func 400 shift 4500} $mode] [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -min 10 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min $out_min [get_ports {scan_out[*]}]
 # Leave the next copy's scan_in its 4,500 ps in mode shift, after a hop of
 # up to 122 ps and 46 ps of clock difference
 set_output_delay {*}$outside -max [dict get {func 700 shift 5700} $mode] [get_ports {scan_out[*]}]

@@ -81,13 +81,14 @@ python3 scripts/part_stub_lib.py "$out/mps_part_stub_compact.lib" > "$out/top_co
     DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' do-yosys-canonicalize do-yosys >> "$out/top_compact_synth.log" 2>&1 &
 top_compact_pid=$!
 
-# Testbench, coverage and mutants at the top, bench and coverage at the partition
-signoff_step signoff_top_bench signoff/mps_top.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/signoff_top_bench"
+# Testbench of release 1.0's top, bench and coverage at the partition
+signoff_step signoff_top_bench signoff/mps_top.toml --only lock,design,bench -j 6 --out "$out/signoff_top_bench"
 signoff_step signoff_part_bench signoff/mps_part.toml --only lock,design,bench,coverage -j 4 --out "$out/signoff_part_bench"
 
-# ECO 1: model and cases, and the bench on the patched RTL
+# ECO 1's patched RTL, which releases 1.1 and 2.0 ship: model and cases,
+# and the bench with coverage and mutants
 step eco1_model bash -c "cd build/eco1/src && python3 -m pytest -q model/tests && python3 model/make_cases.py --check"
-signoff_step signoff_eco1_bench signoff/mps_top_eco1.toml --only lock,design,bench -j 6 --out "$out/signoff_eco1_bench"
+signoff_step signoff_eco1_bench signoff/mps_top_eco1.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/signoff_eco1_bench"
 
 # Early constraint check of the top on its synthesized netlist
 wait $top_pid

@@ -323,6 +323,27 @@ proc scan_en_figures {corner out} {
   close $file
 }
 
+# Worst hold slack of the paths that leave each copy through an output
+# group, that is across its hops to the next copy or to the top
+proc hop_holds {out} {
+  global copies
+  set file [open $out w]
+  foreach copy $copies {
+    foreach {group patterns} {dl_out {dl_out_sample[*] dl_out_tag[*]} cl_ {cl_valid cl_data[*] cl_done} scan_out {scan_out[*]}} {
+      set pins [get_pins -quiet [lmap pattern $patterns { string cat $copy/ $pattern }]]
+      if {![llength $pins]} { give_up "$copy has no pin of $group" }
+      set ends [find_timing_paths -through $pins -path_delay min -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $ends]} {
+        puts $file [list $copy $group none -]
+        continue
+      }
+      set end [lindex $ends 0]
+      puts $file [list $copy $group [$end slack] [get_full_name [$end pin]]]
+    }
+  }
+  close $file
+}
+
 # The top's SPEF with '/' as its divider, so that a flat name that holds a
 # '/' (such as u_sample_input.u_ready/_01_, which the SPEF writes with the
 # divider '|') is read as one escaped name, as the netlist gives it. The top's
@@ -507,6 +528,12 @@ proc time_corner {corner mode} {
   puts "\nflat $tag: measuring partition pins against $::budget_file ($side bound)"
   budget_margins $corner $mode $side $work/budget_${mode}_$corner.txt
 
+  # Measure hold across the hops
+  if {$corner eq "FF"} {
+    puts "\nflat $tag: measuring hold across the hops"
+    hop_holds $work/hops_$mode.txt
+  }
+
   # Measure scan_en at every scan-enable pin
   if {$mode eq "shift" && $::scan_en_timed} {
     puts "\nflat $tag: measuring scan_en at the scan-enable pins"
@@ -530,7 +557,7 @@ foreach mode $modes {
   foreach corner $corners {
     set tag [expr {$mode eq "func" ? $corner : "$mode $corner"}]
     set name [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
-    file delete $work/budget_${mode}_$corner.txt $work/scan_en_$corner.txt
+    file delete $work/budget_${mode}_$corner.txt $work/scan_en_$corner.txt $work/hops_$mode.txt
     set ::env(FLAT_CORNER) $corner
     set ::env(FLAT_MODE) $mode
     set log [open $work/flat_$name.log w]
@@ -599,6 +626,19 @@ foreach mode $modes {
     puts "$label $copy: [expr {$copy_failures ? "FAIL at $copy_failures pins" : "PASS"}]"
     if {$copy_failures} { lappend failures "$label of $copy" }
   }
+}
+
+# Hold across the hops at FF, by mode, sending copy and output group
+foreach mode $modes {
+  set path $work/hops_$mode.txt
+  if {![file readable $path]} { lappend failures "no hop figures from $mode at FF"; continue }
+  puts "\nhops in mode $mode: worst hold slack at FF of the paths through each copy's outputs (ps, endpoint)"
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    lassign $line copy group slack pin
+    puts [format "  %-8s %-9s %-8s %s" $copy $group [expr {$slack eq "none" ? "none" : [ps $slack]}] $pin]
+  }
+  close $file
 }
 
 # Sum up scan_en in mode shift by copy and top, from both corners

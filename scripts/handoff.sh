@@ -206,6 +206,8 @@ amended() {
 # read with SCAN_EN_TIMED=1, as its sign-off configurations give them.
 declare -A mode_settings=([func]="" [shift]="")
 [ "${HANDOFF_SCAN_EN_TIMED:-0}" = 1 ] && mode_settings[shift]="SCAN_EN_TIMED=1"
+[ -n "${HANDOFF_PART_OUTPUT_MIN:-}" ] || fail "HANDOFF_PART_OUTPUT_MIN is not set"
+declare -A level_settings=([mps_part]="PART_OUTPUT_MIN=$HANDOFF_PART_OUTPUT_MIN" [mps_top]="")
 for level in mps_part mps_top; do
   corner_settings=()
   for corner in "${corners[@]}"; do
@@ -217,7 +219,7 @@ for level in mps_part mps_top; do
     view=$out/sdc/$level.$mode.sdc
     start sdc_${level}_$mode "$view" openroad_run scripts/handoff_sdc.tcl HANDOFF_ODB="${odb[$level]}" HANDOFF_SDC="${sdc[$level]}" \
       HANDOFF_CORNERS="${corners[*]}" "${corner_settings[@]}" HANDOFF_OUTPUT="$view" \
-      SIGNOFF_MODE=$mode SCAN_EN_FREE=0 FLOW_PORT_HOLD_MARGIN= ${mode_settings[$mode]}
+      SIGNOFF_MODE=$mode SCAN_EN_FREE=0 FLOW_PORT_HOLD_MARGIN= ${mode_settings[$mode]} ${level_settings[$level]}
   done
 done
 
@@ -296,7 +298,7 @@ for level in "${levels[@]}"; do
     origin[spef/$level.$corner.spef]="${signoff[$level]}/parasitics/$corner.spef"
   done
   for mode in func shift; do
-    origin[sdc/$level.$mode.sdc]="${odb[$level]} ${sdc[$level]} SIGNOFF_MODE=$mode${mode_settings[$mode]:+ ${mode_settings[$mode]}}, corners ${corners[*]}"
+    origin[sdc/$level.$mode.sdc]="${odb[$level]} ${sdc[$level]} SIGNOFF_MODE=$mode${mode_settings[$mode]:+ ${mode_settings[$mode]}}${level_settings[$level]:+ ${level_settings[$level]}}, corners ${corners[*]}"
   done
 done
 origin[gds/mps_part.gds]=${gds[mps_part]}

@@ -6,11 +6,13 @@ synth = "$base/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
-# Port budgets, one set for all four placements (plan, section Partition port budgets)
+# Port budgets, one set for all four placements (plan, section Partition
+# ports). An output's minimum of -10 ps holds it until 18 ps after the
+# sender's mean clock, which the next copy's input minimum of -35 ps covers.
 [[timing.port]]
 name = "*"
 input_ns = [-0.035, 0.300]
-output_ns = [0.010, 0.600]
+output_ns = [-0.010, 0.600]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -33,16 +35,16 @@ input_ns = [-0.035, 0.400]
 
 [[timing.port]]
 name = "dl_out_*"
-output_ns = [0.010, 0.700]
+output_ns = [-0.010, 0.700]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.010, 5.700]
+output_ns = [-0.010, 5.700]
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.010, 0.700]
+output_ns = [-0.010, 0.700]
 
 [[timing.port]]
 name = "scan_en"
@@ -53,11 +55,12 @@ input_ns = [-0.035, 4.500]
 [[mode]]
 name = "func"
 sdc = ["constraints/mps_part.sdc"]
+vars = { PART_OUTPUT_MIN = "-10" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/mps_part.sdc"]
-vars = { SCAN_EN_TIMED = "1" }
+vars = { SCAN_EN_TIMED = "1", PART_OUTPUT_MIN = "-10" }
 
 [[macro]]
 name = "fakeram7_256x32"

@@ -41,6 +41,15 @@ if {$reroute} {
 set setup_worst [sta::worst_slack_cmd max]
 set hold_worst [sta::worst_slack_cmd min]
 utl::info FLW 972 "ECO: worst setup slack [format %.2f [sta::time_sta_ui $setup_worst]], hold [format %.2f [sta::time_sta_ui $hold_worst]] on extracted wires."
+
+# Report the hold of the paths from scan_en at the fast corner, which
+# sign-off's mode shift judges in release 2.0
+if {$scan_en_hold_repair} {
+  set scan_en_ends [find_timing_paths -from [get_ports scan_en] -path_delay min -corner fast -group_path_count 1]
+  if {![llength $scan_en_ends]} { error "ECO: no hold path from scan_en at the fast corner" }
+  set scan_en_end [lindex $scan_en_ends 0]
+  utl::info FLW 977 "ECO: worst hold slack from scan_en [format %.2f [sta::time_sta_ui [$scan_en_end slack]]] at the fast corner, at [get_full_name [$scan_en_end pin]], on extracted wires."
+}
 if {$setup_worst < 0 && !$reroute} {
   # The swaps are chosen in a session of their own (flow/common/eco_swaps.tcl)
   # and made here with plain swaps, which keep every wire

@@ -14,10 +14,16 @@ if {[info exists ::env(DONT_USE_CELLS)]} { set_dont_use $::env(DONT_USE_CELLS) }
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 
-# Leave out paths from scan_en. The flow leaves it free so that shift paths
-# are timed, but sign-off holds it constant in both modes, so its own paths
-# to the scan-enable pins are never judged and need no repair.
-set_false_path -from [get_ports scan_en]
+# Leave out paths from scan_en where sign-off does not time them. Release
+# 1.x holds it constant in both modes, so all of them go. Release 2.0
+# (SCAN_EN_HOLD_REPAIR=1) times it in mode shift, so only its setup at the
+# functional period goes, and its hold, the same at either period, is kept.
+set scan_en_hold_repair [expr {[info exists ::env(SCAN_EN_HOLD_REPAIR)] && $::env(SCAN_EN_HOLD_REPAIR) == 1}]
+if {$scan_en_hold_repair} {
+  set_false_path -setup -from [get_ports scan_en]
+} else {
+  set_false_path -from [get_ports scan_en]
+}
 
 # Extract the routed wires in a session of its own, since extract_parasitics
 # drops the router's patches from the database that it runs on, and load

@@ -21,3 +21,6 @@ export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) \
 # extraction
 export SCAN_EN_HOLD_REPAIR = 1
 export FLOW_SCAN_HOLD_MARGIN = 15
+
+# Output hold budget of -10 ps, which covers the next copy's input minimum
+export PART_OUTPUT_MIN = -10

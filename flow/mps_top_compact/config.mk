@@ -27,3 +27,7 @@ export BUMP_SOURCES = $(PROJECT_ROOT)/signoff/mps_top_compact_bumps.toml
 # The arm buffers stand at the taps, so that the arms are routed with the
 # bar on the clock layers
 export HTREE_ARMS_AT_TAPS = 1
+
+# scan_en is timed in mode shift, so its hold is repaired after the clock
+# tree and in the ECO stage
+export SCAN_EN_HOLD_REPAIR = 1
