@@ -284,6 +284,24 @@ Each budget is the share of the cycle that the outside of a port may use, counte
 
 The top's worst hold path ends at a data pin of a sample buffer SRAM, whose timing view is typical only, so that figure is an estimate.
 
+Inside the block each partition's outputs feed the next copy or the top's reader, and the partition's budgets are set so that a sender that just meets its output budget still meets the receiver's input budget (*Cleome-MPS design*, section Partition ports). In release 2.0 a partition output must hold until 18 ps after the sending copy's mean clock (output minimum -10 ps), which the receiver's input minimum of -35 ps covers across 46 ps of clock difference. The frozen constraints of releases 1.0 and 1.1 keep an output minimum of +10 ps, which does not cover it by itself. Their hops meet hold on the real pins, and flat timing of both releases (run 019, equal figures) measured the worst hold slack at FF of the paths that leave each copy:
+
+.. list-table:: Hold across the partition hops of releases 1.0 and 1.1 at FF (run 019)
+   :header-rows: 1
+
+   * - Outputs
+     - Receiver
+     - Worst hold slack
+   * - ``dl_out``
+     - next copy's ``dl_in``
+     - +127.0 ps (``u_part1`` to ``u_part2``)
+   * - ``cl_valid``, ``cl_data``, ``cl_done``
+     - the top's reader
+     - +40.1 ps (``u_part3``)
+   * - ``scan_out``
+     - next copy's ``scan_in``, or the top's first scan flop after ``u_part3``
+     - +48.9 ps (``u_part3`` to the top), +129.1 ps between copies
+
 Reset
 -----
 
@@ -325,14 +343,14 @@ Shift and capture at the test clock are supported, and so is launch-on-capture a
      - none (held at 0)
    * - 1.0, 1.1
      - ``shift``
-     - 1
-     -
-     -
-     - none (held at 1)
+     - 1 while shifting, 0 in a capture cycle
+     - 4,000 ps
+     - 0
+     - setup and hold to every ``SE`` pin and clock gate test enable, in flat timing only
 
 In release 2.0, ``scan_en`` is an input of mode ``shift`` like the others. Drive it from a register of your test controller on ``clk``, as by a ``BUFx4_ASAP7_75t_R``. It may change up to 4,000 ps after the clock reaches the block's port registers and must not change before then, as for any input (see Port budgets). The block's timing checks that a change within that budget reaches every scan-enable pin in time for the next edge of the 100 MHz test clock, for setup at SS and for hold at SS and FF. Every functional path of the block is timed at the 10 ns period as well, so the capture cycle of a stuck-at test at the test clock is covered. Any clock edge that follows a change of ``scan_en`` by less than 10 ns, such as the pulses of an at-speed test, is outside this timing, so keep ``scan_en`` stable for one shift period before such a pulse. The flat timing report of a sign-off run of release 2.0 gives the worst setup and hold slack of the paths from ``scan_en``, its arrival at each partition's pin against the partition's budget of mode ``shift``, and the worst transition at the scan-enable pins.
 
-Releases 1.0 and 1.1 keep their rule. There ``scan_en`` is held by case analysis in both modes and its own transitions are not timed, so you must change it at least one shift period (10 ns) before the next clock edge. Because ``scan_en`` deselects every ``SI`` pin in mode ``func``, no setup is timed from ``scan_in`` in that mode (its hold is), and its setup budget is that of mode ``shift``.
+In releases 1.0 and 1.1 the sign-off of each level holds ``scan_en`` by case analysis in both modes, and flat timing across both levels times it in mode ``shift`` as in release 2.0. On run 019's databases, with ``scan_en`` changing at the mean clock arrival of the top's port registers at the earliest and 4,000 ps after it at the latest, its worst setup slack is +4,928.3 ps at SS and its worst hold slack +106.2 ps at SS and +67.1 ps at FF, at the scan-enable pins of the top's sample buffer, in both releases. Each copy's ``scan_en`` pin meets the partition's budget of mode ``shift`` by at least 120.7 ps at FF. The rule of 2.0 therefore holds for 1.0 and 1.1 as well: change ``scan_en`` from a register on ``clk``, no earlier than the clock's arrival at the block's port registers and no later than 4,000 ps after it. Because ``scan_en`` deselects every ``SI`` pin in mode ``func``, no setup is timed from ``scan_in`` in that mode (its hold is), and its setup budget is that of mode ``shift``.
 
 .. list-table:: Scan chains (run 012)
    :header-rows: 1
@@ -410,7 +428,7 @@ These stand as of run 013.
 - Hold at FF is thin: +9.5 ps in the partition's sign-off, +7.4 ps inside the copies in flat timing and +8.6 ps in the top's sign-off. The top's extra hold margin on its data inputs is a setting of the top's flow only.
 - The ECO stage repairs setup only. Its hold repair needs a full detailed route, which has not been run.
 - The top's ECO stage and sign-off read the partition as its Liberty view, which has no setup arc on ``scan_in``. Flat timing is the only timing of both levels together and the only setup timing of the scan hops in mode ``shift``. In the ``make signoff`` of run 012 its mode ``shift`` failed on a fault of the script, which left the lane registers unclocked. With the fixed script, run 013's ``make signoff`` passed it in both modes, with every partition budget met in all four placements.
-- In releases 1.0 and 1.1 the transitions of ``scan_en`` are timed in neither mode (see Scan). Release 2.0 times them in mode ``shift``.
+- In releases 1.0 and 1.1 the transitions of ``scan_en`` are timed in mode ``shift`` by flat timing only, not by either level's own sign-off (see Scan).
 - The partition's Liberty views keep the clock tree paths that ``write_timing_model`` gave, since the top was built and signed off on them: 7 to 15 ps narrower at each end than the partition's own clock latency (SS 220.6 to 305.9 ps against 209.6 to 321.2 ps, rise, on run 012's databases). Flat timing, which reads the partitions' netlists and parasitics, is the check of both levels together.
 - The top's mutant survivors 1, 18 and 28 are argued to be out of reach of legal inputs, which is not proved, and have no better test.
 - The SRAMs' timing views are typical only, so the paths that touch them are timed with a 10% derate, and their powers are assumed, so the power and drop figures are estimates.

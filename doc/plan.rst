@@ -499,17 +499,17 @@ Each partition port is registered at the boundary. The inside of an input is the
      -
      -
      - 700 ps
-     - 10 ps
+     - -10 ps (1.x: 10 ps)
    * - ``scan_out``
      -
      -
      - 700 ps (``func``), 5,700 ps (``shift``)
-     - 10 ps
+     - -10 ps (1.x: 10 ps)
    * - ``cl_valid``, ``cl_data``, ``cl_done``
      -
      -
      - 600 ps
-     - 10 ps
+     - -10 ps (1.x: 10 ps)
 
 The outside of an input is the launching register's clock-to-output, the wire, and up to 46 ps of clock difference (31 ps of OCV and 15 ps of tap mismatch, or the match between the top's tree and the taps):
 
@@ -524,7 +524,7 @@ The outside of an output is the wire, the receiving side's inside and setup, and
 
 - ``dl_out``: 70 ps + 100 ps of hold delay at SS + 36 ps + 46 ps = 252 ps, within 700 ps. Inside, 941 - 700 - 30 - 30 = 181 ps covers a clock-to-output of 115 ps. This is the tightest partition budget, so the last stage and the last scan flop must drive their pins directly.
 - ``cl_``: 30 ps + 36 ps + 46 ps = 112 ps, within 600 ps, with 281 ps inside.
-- Minimum: the receiving side needs 10 ps, which the clock-to-output of 40 ps covers.
+- Minimum: an output minimum of -10 ps holds the output until 8 + 10 = 18 ps after the sending copy's mean clock arrival. At a receiver clocked up to 46 ps later, that is -28 ps, which its input minimum of -35 ps covers, and at the top's reader of ``cl_`` it is covered in the same way by the top's own hold timing. The clock-to-output of 40 ps at FF covers the 18 ps. Releases 1.0 and 1.1 keep the frozen +10 ps, which only asks the output to hold until -2 ps, so a partition that just meets it could present new data at -48 ps of the receiver's mean, 13 ps earlier than the receiver's budget allows. Their hops are met because each output is a flop whose clock-to-output is about 40 ps, and flat timing measures them (*Cleome-MPS integration*, section Port budgets).
 
 Across a hop the two budgets leave room for each other. With the sending partition at its 181 ps limit and the receiving one at 941 - 400 - 30 - 30 = 481 ps including setup, a hop of up to 941 - 30 - 46 - 181 - 481 = 203 ps of wire still meets setup. Flat timing on extracted parasitics across both levels proves every one of these figures.
 
@@ -685,7 +685,7 @@ The chains are those of 1.x. The top's own flops are stitched in eight stripes o
 Scan enable in mode shift
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In release 1.x the sign-off holds ``scan_en`` at 1 in mode ``shift`` by case analysis, so its own transitions are timed nowhere. In 2.0 it is an input of mode ``shift`` like the others, with the top's budget of that mode (0 to 4,000 ps), and its paths to the ``SE`` pin of every scan flop and to the test enable of every lane clock gate are timed for setup at SS and for hold at SS and FF at 100 MHz, in each level's sign-off and in flat timing in all four placements. Mode ``func`` still holds it at 0. Both SDCs read the variable ``SCAN_EN_TIMED``, which the sign-off configurations of 2.0 set to 1 for mode ``shift``. Left unset, it gives the constraints of 1.x.
+In release 1.x each level's sign-off holds ``scan_en`` at 1 in mode ``shift`` by case analysis, so its own transitions are timed only by flat timing across both levels, where the top's tree brings it to every partition pin well after the copy's mean clock (run 019: hold +67.1 ps at FF). In 2.0 it is an input of mode ``shift`` like the others, with the top's budget of that mode (0 to 4,000 ps), and its paths to the ``SE`` pin of every scan flop and to the test enable of every lane clock gate are timed for setup at SS and for hold at SS and FF at 100 MHz, in each level's sign-off and in flat timing in all four placements. Mode ``func`` still holds it at 0. Both SDCs read the variable ``SCAN_EN_TIMED``, which the sign-off configurations of 2.0 set to 1 for mode ``shift``. Left unset, it gives the constraints of 1.x.
 
 Two other things follow from leaving ``scan_en`` free in mode ``shift``. Every functional path is timed at the 10 ns period as well, which covers the capture cycle of a stuck-at test at the test clock and adds no constraint, since the same paths meet 941 ps in mode ``func``. The lane clock gates also pass the clock in mode ``shift``, which they do not while ``scan_en`` is held at 1, since OpenSTA passes no edge through a clock gate whose test enable is held at 1. In the first flat timing of run 012, which held it so, only 3,157 of each copy's 7,093 registers were clocked in mode ``shift``.
 
@@ -818,7 +818,7 @@ The figures are the largest of the Liberty tables for a clock transition of up t
      - 81
      - 115
 
-These figures take the latest register of the whole level against the earliest outside arrival, so they bound the need from above. The check is made per register, against that register's own clock. The flows of both levels exclude every path from ``scan_en`` from repair after the clock tree (a false path in the clock stage's script and in the ECO stage), as in 1.x, so the hold of ``scan_en`` in 2.0 rests on the delay of the tree that the placement stage's buffering builds. On a global route of 2.0's partition in a development build (the netlist, scripts and placement of run 017, wires estimated from the global route) the worst hold slack from ``scan_en`` at FF is +11.6 ps, at a candidate-list flop behind the pin's input buffer and one more buffer (55 ps of tree), and +54.1 ps at SS. On the top's global route it is +48.4 ps at FF. The routed partition of 1.1, timed the same way, misses by 12.5 ps at 15 flops, so the margin depends on where the tree's first branches land. Run 017's sign-off of the routed partition read -4.05 ps at FF at ten candidate-list flops, whose clock comes 28 ps after the mean and whose ``scan_en`` passes two buffers (55 ps), so the margin is not there. In 2.0's flow the exclusion is therefore setup-only (``SCAN_EN_HOLD_REPAIR``), so that the hold repair after the clock tree adds the delay, and the paths from ``scan_en`` and ``scan_in`` get 15 ps more hold margin there (``FLOW_SCAN_HOLD_MARGIN``), since run 017's sign-off read them 13 ps below the flow's own extraction. Their setup has nanoseconds to spare in mode ``shift`` and is not judged in mode ``func``, so the delay costs nothing. The routed partition with this change has not been signed off yet.
+These figures take the latest register of the whole level against the earliest outside arrival, so they bound the need from above. The check is made per register, against that register's own clock. In 2.0 the flows of both levels leave only the setup of ``scan_en`` out of repair after the clock tree and in the ECO stage (``SCAN_EN_HOLD_REPAIR``), so that its hold is repaired on estimated and on extracted wires, and the ECO stage reports its worst hold slack at FF. Its setup has nanoseconds to spare in mode ``shift`` and is not judged in mode ``func``. Without that setting, as in 1.x, every path from ``scan_en`` is left out, and its hold rests on the delay of the tree that the placement stage's buffering builds. On a global route of 2.0's partition in a development build (the netlist, scripts and placement of run 017, wires estimated from the global route) the worst hold slack from ``scan_en`` at FF is +11.6 ps, at a candidate-list flop behind the pin's input buffer and one more buffer (55 ps of tree), and +54.1 ps at SS. On the top's global route it is +48.4 ps at FF. The routed partition of 1.1, timed the same way, misses by 12.5 ps at 15 flops, so the margin depends on where the tree's first branches land. Run 017's sign-off of the routed partition read -4.05 ps at FF at ten candidate-list flops, whose clock comes 28 ps after the mean and whose ``scan_en`` passes two buffers (55 ps), so the margin is not there. The paths from ``scan_en`` and ``scan_in`` also get 15 ps more hold margin in the clock stage (``FLOW_SCAN_HOLD_MARGIN``), since run 017's sign-off read them 13 ps below the flow's own extraction.
 
 *Setup at 10 ns.*
 

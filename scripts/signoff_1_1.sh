@@ -64,13 +64,13 @@ wait "$eco1_pid"
 level_verdict mps_top_eco1
 
 # Flat timing reads the parasitics that the sign-off runs extracted. Both
-# designs are timed side by side, each into its own log. Release 1.1 is
-# timed with scan_en free in mode shift, so that its paths to every
-# scan-enable pin are checked for setup and hold.
+# designs are timed side by side, each into its own log, with scan_en free
+# in mode shift, so that its paths to every scan-enable pin are checked for
+# setup and hold.
 echo "signoff: running flat_timing_eco1"
 make --no-print-directory flat-sta FLAT_TOP=build/signoff/mps_top_eco1 FLAT_WORK=build/flat_eco1 FLAT_SCAN_EN_TIMED=1 > "$out/flat_timing_eco1.log" 2>&1 &
 flat_pid=$!
-own flat_timing make --no-print-directory flat-sta
+own flat_timing make --no-print-directory flat-sta FLAT_SCAN_EN_TIMED=1
 wait "$flat_pid"
 own_verdict flat_timing_eco1 $?
 
