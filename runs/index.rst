@@ -267,3 +267,12 @@ Each run that decided something has a record beside this table. Timing is OpenRO
      - 0
      - 0 violations
      - 9,157 um2 partition
+   * - 019
+     - ``mps_part``, ``mps_top``, ``mps_top_eco1``
+     - ``make signoff-1.1`` from an empty ``build/`` at commit f761528: both top databases equal run 015's; SIGNOFF PASS on all three; flat timing of 1.0 and 1.1 with ``scan_en`` timed in mode ``shift`` passes (``scan_en`` setup +4,928.3 ps at SS, hold +67.1 ps at FF); record ``019_scan_en_1_x.rst``
+     - +19.8 ps partition, +17.7 ps top (sign-off)
+     - 0
+     - +9.5 ps partition, +8.6 ps top (sign-off, FF)
+     - 0
+     - 0 violations
+     - 9,157 um2 partition

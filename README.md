@@ -10,8 +10,8 @@ The picture is drawn from the merged GDS of release 2.0 (`make picture-gds`), wi
 
 | Release | Commit and run | What it is | State |
 |---|---|---|---|
-| 1.0 | 779e80b, run 012; rebuilt in runs 013, 014, 015 and 018 | both levels from the RTL to GDS | SIGNOFF PASS at both levels in runs 012 to 015 and 018; the top's final database of run 018 is byte for byte that of run 012 |
-| 1.1 | c337d01, run 015; rebuilt in run 018 | ECO 1 on the routed top of 1.0: a configuration word of type 0 is a filler word, dropped without a report (*Cleome-MPS interface*, section Filler words) | SIGNOFF PASS on all three configurations and `--release` in run 015; in run 018 the ECO's database is byte for byte run 015's, and all three pass again, the ECO's after a rerun of its sign-off, which the machine's out-of-memory killer had stopped |
+| 1.0 | 779e80b, run 012; rebuilt in runs 013, 014, 015, 018 and 019 | both levels from the RTL to GDS | SIGNOFF PASS at both levels in runs 012 to 015, 018 and 019; the top's final database of run 019 is byte for byte that of run 012 |
+| 1.1 | c337d01, run 015; rebuilt in runs 018 and 019 | ECO 1 on the routed top of 1.0: a configuration word of type 0 is a filler word, dropped without a report (*Cleome-MPS interface*, section Filler words) | SIGNOFF PASS on all three configurations and `--release` in run 015; in runs 018 and 019 the ECO's database is byte for byte run 015's, and all three pass again; run 019's flat timing times `scan_en` in mode `shift` and passes (see the targets below) |
 | 2.0 | 4bbb94c, run 017 | 1.1's function in the compact outline, `scan_en` timed in mode `shift` | not signed off: the partition misses hold at FF by 4 ps at two inputs, so the top's `levels` check fails too; every other check of the sign-off command passed at both levels |
 
 ## Release 2.0
@@ -20,7 +20,8 @@ Release 2.0 implements release 1.1 again from the sources: the same RTL (`rtl/` 
 
 - The die is 309.96 x 348.84 um (108,126.4 um2), 8.1% less than 1.1's 342.95 x 343.17 um. The band keeps the 96.12 um that the sample SRAMs need, and the partition is 147.96 x 124.2 um, an odd multiple of 0.216 um by an odd multiple of 1.08 um, so that every copy, mirrored or not, stands on the top's sites, rows and M4 and M5 tracks (*Cleome-MPS design*, section Release 2.0: compact outline and timed scan enable).
 - The pins keep their order and edges, at new positions along the shorter west and east edges of the band; the LEF is that of the new outline.
-- `scan_en` is an input of mode `shift` with the 4.0 ns budget of every port there, timed for setup and hold at 100 MHz to every scan-enable pin. Releases 1.0 and 1.1 keep their rule, in which it is held and not timed (*Cleome-MPS integration*, section Scan).
+- `scan_en` is an input of mode `shift` with the 4.0 ns budget of every port there, timed for setup and hold at 100 MHz to every scan-enable pin in each level's sign-off and in flat timing. In releases 1.0 and 1.1 only flat timing times it, with the same budget and rule (*Cleome-MPS integration*, section Scan).
+- A partition output must hold until 18 ps after the sending copy's mean clock (output minimum -10 ps), so that the output budgets cover the input minimum of -35 ps of whatever they feed. The frozen constraints of 1.x keep +10 ps, and their hops are measured in flat timing (*Cleome-MPS integration*, section Port budgets).
 
 `runs/016_outline_trials.rst` records how the outline was chosen and `runs/017_release_2_0.rst` the first build and sign-off of 2.0.
 
@@ -59,9 +60,9 @@ You need the tools of this machine: the sign-off command `signoff` (only its SIG
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` installs what it needs and calls it): model, cases, reset simulation, bench, coverage and mutants, the ECO's patched sources and bench, the partition flows of 1.x and 2.0 through global placement with their checks, and the early sign-off checks of all four levels |
+| `make ci` | the test command (`.ci/run` installs what it needs and calls it): model, cases, reset simulation, the benches of 1.0's top and the partition, ECO 1's patched sources with bench, coverage and mutants on them (the RTL that 1.1 and 2.0 ship), the partition flows of 1.x and 2.0 through global placement with their checks, and the early sign-off checks of all four levels |
 | `make signoff` | release 2.0: builds `mps_part_compact` and `mps_top_compact` from the sources, runs `signoff run` on both and every own check (flat timing with `scan_en` timed in mode `shift`, and the grid check of the copies), and ends with one `VERDICT` line an item (`SIGNOFF_RECORD=1` adds `--record`), with its reports in `build/reports/compact/` |
-| `make signoff-1.1` | releases 1.0 and 1.1: builds both levels of 1.0 from the sources, applies ECO 1, runs `signoff run` on `mps_part`, `mps_top` and `mps_top_eco1` and every own check, with the same `VERDICT` lines |
+| `make signoff-1.1` | releases 1.0 and 1.1: builds both levels of 1.0 from the sources, applies ECO 1, runs `signoff run` on `mps_part`, `mps_top` and `mps_top_eco1` and every own check (flat timing of both releases with `scan_en` timed in mode `shift`), with the same `VERDICT` lines |
 | `make release`, `make release-1.1` | `make signoff` (or `signoff-1.1`), the `--release` bars of each configuration, then the hand-off of that release |
 | `make handoff` | the views of release 2.0 in `build/handoff-2.0/` (GDS with the partitions merged, netlists, SPEF, SDC, LEF, Liberty) with a manifest that names the release, run and commit |
 | `make handoff-1.1` | the same views of release 1.1 in `build/handoff/` |
