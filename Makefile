@@ -118,16 +118,16 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(
 define eco_rules
 $(STAMPS)/$(1)/eco.hash: FORCE $(STAMPS)/$(1)/route.done $(addprefix $(STAMPS)/,$($(1)_eco_after))
 	@{ grep -h -v -E '^\s*(#|//|$$$$)' flow/common/eco.tcl flow/common/eco_load.tcl flow/common/eco_swaps.tcl flow/common/pre_grt.tcl constraints/$(call base_level,$(1)).sdc $(wildcard $(call level_files,$(1),final_report.tcl)); \
-	   cat $(STAMPS)/$(1)/route.done $(addprefix $(STAMPS)/,$($(1)_eco_after)); } | sha256sum > $$@.new
+	   $(if $($(1)_eco_settings),echo '$($(1)_eco_settings)';) cat $(STAMPS)/$(1)/route.done $(addprefix $(STAMPS)/,$($(1)_eco_after)); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(STAMPS)/$(1)/eco.done: $(STAMPS)/$(1)/eco.hash $(STAMPS)/$(1)/route.done $(addprefix $(STAMPS)/,$($(1)_eco_after))
 	@echo "== $(1) eco"
 	@start=$$$$(date +%s); \
-	$$(call orfs,$(1),,$(or $($(1)_abstract),$(ABSTRACT))) FLOW_VARIANT=eco FLOW_PORT_HOLD_MARGIN= $(if $(filter %_compact,$(1)),FLOW_SCAN_HOLD_MARGIN= )ECO_SOURCE_DIR=$(CURDIR)/$(FLOW_WORK)/$(1)/results/asap7/$(call base_level,$(1))/base \
+	$$(call orfs,$(1),,$(or $($(1)_abstract),$(ABSTRACT))) FLOW_VARIANT=eco FLOW_PORT_HOLD_MARGIN= $(if $(filter %_compact,$(1)),FLOW_SCAN_HOLD_MARGIN= )$($(1)_eco_settings) ECO_SOURCE_DIR=$(CURDIR)/$(FLOW_WORK)/$(1)/results/asap7/$(call base_level,$(1))/base \
 	  ECO_SOURCE_STAGE=5_route \
 	  ECO_SDC=$(CURDIR)/constraints/$(call base_level,$(1)).sdc RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run && \
-	$$(call orfs,$(1),,$(or $($(1)_abstract),$(ABSTRACT))) FLOW_VARIANT=eco FLOW_PORT_HOLD_MARGIN= $(if $(filter %_compact,$(1)),FLOW_SCAN_HOLD_MARGIN= )do-6_report do-gds && \
+	$$(call orfs,$(1),,$(or $($(1)_abstract),$(ABSTRACT))) FLOW_VARIANT=eco FLOW_PORT_HOLD_MARGIN= $(if $(filter %_compact,$(1)),FLOW_SCAN_HOLD_MARGIN= )$($(1)_eco_settings) do-6_report do-gds && \
 	echo "$(1) eco $$$$(( $$$$(date +%s) - start )) s" >> $(STAMPS)/$(1)/runtime.txt
 	@cp $$< $$@
 
@@ -137,6 +137,12 @@ endef
 
 # The top's ECO stage times it on the views of the routed partition and
 # streams the routed partition's GDS into its own
+# The compact partition's sign-off read its worst setup path 8 ps below the
+# flow's extraction (run 020: +4.0 ps against -4.0 ps, at scan_out[6]), so
+# its ECO stage swaps threshold voltages below 15 ps of setup slack, up to
+# 15 ps
+mps_part_compact_eco_settings := ECO_SETUP_TRIGGER=15 ECO_SETUP_MARGIN=15
+
 mps_top_eco_after := mps_part/abstract.done mps_part/eco.done
 mps_top_compact_eco_after := mps_part_compact/abstract.done mps_part_compact/eco.done
 

@@ -818,7 +818,9 @@ The figures are the largest of the Liberty tables for a clock transition of up t
      - 81
      - 115
 
-These figures take the latest register of the whole level against the earliest outside arrival, so they bound the need from above. The check is made per register, against that register's own clock. In 2.0 the flows of both levels leave only the setup of ``scan_en`` out of repair after the clock tree and in the ECO stage (``SCAN_EN_HOLD_REPAIR``), so that its hold is repaired on estimated and on extracted wires, and the ECO stage reports its worst hold slack at FF. Its setup has nanoseconds to spare in mode ``shift`` and is not judged in mode ``func``. Without that setting, as in 1.x, every path from ``scan_en`` is left out, and its hold rests on the delay of the tree that the placement stage's buffering builds. On a global route of 2.0's partition in a development build (the netlist, scripts and placement of run 017, wires estimated from the global route) the worst hold slack from ``scan_en`` at FF is +11.6 ps, at a candidate-list flop behind the pin's input buffer and one more buffer (55 ps of tree), and +54.1 ps at SS. On the top's global route it is +48.4 ps at FF. The routed partition of 1.1, timed the same way, misses by 12.5 ps at 15 flops, so the margin depends on where the tree's first branches land. Run 017's sign-off of the routed partition read -4.05 ps at FF at ten candidate-list flops, whose clock comes 28 ps after the mean and whose ``scan_en`` passes two buffers (55 ps), so the margin is not there. The paths from ``scan_en`` and ``scan_in`` also get 15 ps more hold margin in the clock stage (``FLOW_SCAN_HOLD_MARGIN``), since run 017's sign-off read them 13 ps below the flow's own extraction.
+These figures take the latest register of the whole level against the earliest outside arrival, so they bound the need from above. The check is made per register, against that register's own clock. In 2.0 the flows of both levels leave only the setup of ``scan_en`` out of repair after the clock tree and in the ECO stage (``SCAN_EN_HOLD_REPAIR``), so that its hold is repaired after the clock tree and judged on extracted wires by the ECO stage, which reports its worst hold slack at FF (run 020: +46.2 ps in the partition, where sign-off read +38.0 ps at the same flop). Its setup has nanoseconds to spare in mode ``shift`` and is not judged in mode ``func``. Without that setting, as in 1.x, every path from ``scan_en`` is left out, and its hold rests on the delay of the tree that the placement stage's buffering builds. On a global route of 2.0's partition in a development build (the netlist, scripts and placement of run 017, wires estimated from the global route) the worst hold slack from ``scan_en`` at FF is +11.6 ps, at a candidate-list flop behind the pin's input buffer and one more buffer (55 ps of tree), and +54.1 ps at SS. On the top's global route it is +48.4 ps at FF. The routed partition of 1.1, timed the same way, misses by 12.5 ps at 15 flops, so the margin depends on where the tree's first branches land. Run 017's sign-off of the routed partition read -4.05 ps at FF at ten candidate-list flops, whose clock comes 28 ps after the mean and whose ``scan_en`` passes two buffers (55 ps), so the margin is not there. The paths from ``scan_en`` and ``scan_in`` also get 15 ps more hold margin in the clock stage (``FLOW_SCAN_HOLD_MARGIN``), since run 017's sign-off read them 13 ps below the flow's own extraction.
+
+The partition's output minimum of -10 ps (see Partition ports) makes the clock stage add hold buffers on the short output paths, which costs them setup: in run 020 the path from the last flop of chain 6 to ``scan_out[6]`` took two, and sign-off read its setup in mode ``func`` at -4.0 ps, 8 ps below the flow's extraction. The partition's ECO stage of 2.0 therefore swaps threshold voltages wherever its own extraction reads less than 15 ps of setup, up to 15 ps (``ECO_SETUP_TRIGGER`` and ``ECO_SETUP_MARGIN``). These swaps keep every wire.
 
 *Setup at 10 ns.*
 

@@ -50,7 +50,8 @@ if {$scan_en_hold_repair} {
   set scan_en_end [lindex $scan_en_ends 0]
   utl::info FLW 977 "ECO: worst hold slack from scan_en [format %.2f [sta::time_sta_ui [$scan_en_end slack]]] at the fast corner, at [get_full_name [$scan_en_end pin]], on extracted wires."
 }
-if {$setup_worst < 0 && !$reroute} {
+set setup_trigger [expr {[info exists ::env(ECO_SETUP_TRIGGER)] && $::env(ECO_SETUP_TRIGGER) ne "" ? $::env(ECO_SETUP_TRIGGER) : 0}]
+if {$setup_worst < [sta::time_ui_sta $setup_trigger] && !$reroute} {
   # The swaps are chosen in a session of their own (flow/common/eco_swaps.tcl)
   # and made here with plain swaps, which keep every wire
   set swaps_file $::env(RESULTS_DIR)/6_eco_swaps.txt
