@@ -15,18 +15,18 @@ mps_part,timed_endpoints,28856
 mps_part,wire_length_um,400775
 mps_part_compact,bench_cycles,2125
 mps_part_compact,bench_hypotheses_per_cycle,128
-mps_part_compact,cell_area_um2,9177.61
+mps_part_compact,cell_area_um2,9190.71
 mps_part_compact,core_area_um2,17793.4
 mps_part_compact,die_area_um2,18376.6
 mps_part_compact,excepted_endpoints,8
 mps_part_compact,exceptions,2
-mps_part_compact,hold_slack_ns,-0.004051
+mps_part_compact,hold_slack_ns,0.006797
 mps_part_compact,period_ns,0.941
-mps_part_compact,power_mw,48.3772
-mps_part_compact,setup_slack_ns,0.018251
+mps_part_compact,power_mw,48.412
+mps_part_compact,setup_slack_ns,-0.003955
 mps_part_compact,synth_cells,67432
 mps_part_compact,timed_endpoints,35981
-mps_part_compact,wire_length_um,427551
+mps_part_compact,wire_length_um,427242
 mps_top,bench_cycles,2125
 mps_top,bench_hypotheses_per_cycle,128
 mps_top,cell_area_um2,5187.4
