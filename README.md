@@ -2,9 +2,9 @@
 
 Cleome-MPS is the multipath searcher of a WCDMA base-station baseband SoC. It buffers antenna samples, correlates them against the uplink long scrambling code at 4 x 32 chip offsets per cycle in four copies of one hardened correlator partition (`mps_part`), adds the energies of each offset noncoherently, and reports the strongest paths to the RAKE finger manager. The top (`mps_top`) holds the sample buffer, the code generators, the configuration decoder, the peak sorter and the finger assignment. It is built in ASAP7 at 1.0625 GHz (941 ps) with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed top of release 2.0 (run 017): the four partitions 2 x 2 around the 96.12 um band, the sample buffer SRAMs at the band's west end, the path table at its east end, and the 9.72 um channel between the partition columns](runs/mps_top_compact_routed_017.png)
+![Routed top of release 2.0 (run 020, with the partition's ECO stage run again): the four partitions 2 x 2 around the 96.12 um band, the sample buffer SRAMs at the band's west end, the path table at its east end, and the 9.72 um channel between the partition columns](runs/mps_top_compact_routed_020.png)
 
-The picture is drawn from the merged GDS of release 2.0 (`make picture-gds`), with the partitions' routed layout in their four instances. Release 1.1's picture stays in `runs/mps_top_routed_014.png`.
+The picture is drawn from the merged GDS of release 2.0 (`make picture-gds`), with the partitions' routed layout in their four instances. Run 017's picture stays in `runs/mps_top_compact_routed_017.png`. Release 1.1's picture stays in `runs/mps_top_routed_014.png`.
 
 ## Releases
 
