@@ -111,3 +111,8 @@ Not done
 - The top's sign-off on the copy had not ended when this record was written, so the top of 2.0 is not signed off.
 - The own checks of ``make signoff`` other than flat timing (scan shift, function, targets, clocks, grid) ran on run 020's build before the partition's ECO stage was run again, and not on the copy; the swap changes one buffer's threshold voltage only.
 - ``--release`` and the hand-off views were not run. ``runs/signoff.csv`` holds run 020's recorded figures of the partition from ``make signoff`` (setup -4.0 ps), not those after its ECO.
+
+CI
+--
+
+``.ci/run`` with an empty HOME in a clean clone passed all 18 steps at commit ce18723 (13 min 25 s) and at commit 73c502b (37 min 36 s, beside three sign-off runs). Coverage and mutants now run on ECO 1's patched RTL, which 1.1 and 2.0 ship: 90% of all mutants caught (27 of 30, survivors 1, 18 and 28 as on 1.0's RTL) and 100% of the control mutants (20 of 20), in 4 min 50 s on a quiet machine.
