@@ -108,7 +108,14 @@ Not done
 --------
 
 - Run 020's own ``make signoff`` did not end with a top verdict: its top sign-off was stopped when the partition had failed, to give the machine to the sign-off of the copy.
-- The top's sign-off on the copy had not ended when this record was written, so the top of 2.0 is not signed off.
+- The top's sign-off on the copy ended in SIGNOFF FAIL for a cause of the run, not of the design: it was started before the partition's sign-off had written its report, so three items stopped on the missing file and ``record`` missed the power figure. Its other 26 items passed (setup +31.5 ps at SS, hold +5.6 ps at FF, DRC, LVS, mutants). The top of 2.0 is not signed off.
+
+  .. code-block:: text
+
+     ERROR power        0 of 1 items passed, 995 s
+             error run: macro.report: there is no file build/signoff/mps_part_compact/report.json
+     ERROR levels       0 of 1 items passed, 0 s
+     SIGNOFF FAIL mps_top_compact (not signed off): 26 passed; failed: power, ir, levels, record; not applicable: frozen, antenna, rebuilt, faults
 - The own checks of ``make signoff`` other than flat timing (scan shift, function, targets, clocks, grid) ran on run 020's build before the partition's ECO stage was run again, and not on the copy; the swap changes one buffer's threshold voltage only.
 - ``--release`` and the hand-off views were not run. ``runs/signoff.csv`` holds run 020's recorded figures of the partition from ``make signoff`` (setup -4.0 ps), not those after its ECO.
 

@@ -278,10 +278,10 @@ Each run that decided something has a record beside this table. Timing is OpenRO
      - 9,157 um2 partition
    * - 020
      - ``mps_part_compact``, ``mps_top_compact``
-     - ``make signoff`` of 2.0 from an empty ``build/`` at commit 82731c1: the partition's hold misses of run 017 gone, SIGNOFF FAIL on ``scan_out[6]`` setup (-4.0 ps); after the ECO stage of 73c502b on a copy, partition SIGNOFF PASS; flat timing passes setup and hold but misses the copies' budgets at ``scan_out[6]`` and ``rst_n``; the top's sign-off not ended; record ``020_release_2_0.rst``
-     - +11.5 ps partition after the ECO (sign-off), +15.9 ps flat
+     - ``make signoff`` of 2.0 from an empty ``build/`` at commit 82731c1: the partition's hold misses of run 017 gone, SIGNOFF FAIL on ``scan_out[6]`` setup (-4.0 ps); after the ECO stage of 73c502b on a copy, partition SIGNOFF PASS; flat timing passes setup and hold but misses the copies' budgets at ``scan_out[6]`` and ``rst_n``; the top's sign-off on the copy passed 26 items, with levels, power and drop not judged (started before the partition's report existed); record ``020_release_2_0.rst``
+     - +11.5 ps partition after the ECO, +31.5 ps top (sign-off), +15.9 ps flat
      - 0
-     - +6.8 ps partition (sign-off, FF), +5.6 ps flat
+     - +6.8 ps partition, +5.6 ps top (sign-off, FF), +5.6 ps flat
      - 0
      - 0 violations
      - 9,191 um2 partition

@@ -12,7 +12,7 @@ The picture is drawn from the merged GDS of release 2.0 (`make picture-gds`), wi
 |---|---|---|---|
 | 1.0 | 779e80b, run 012; rebuilt in runs 013, 014, 015, 018 and 019 | both levels from the RTL to GDS | SIGNOFF PASS at both levels in runs 012 to 015, 018 and 019; the top's final database of run 019 is byte for byte that of run 012 |
 | 1.1 | c337d01, run 015; rebuilt in runs 018 and 019 | ECO 1 on the routed top of 1.0: a configuration word of type 0 is a filler word, dropped without a report (*Cleome-MPS interface*, section Filler words) | SIGNOFF PASS on all three configurations and `--release` in run 015; in runs 018 and 019 the ECO's database is byte for byte run 015's, and all three pass again; run 019's flat timing times `scan_en` in mode `shift` and passes (see the targets below) |
-| 2.0 | 82731c1, run 020, with the partition's ECO stage of 73c502b | 1.1's function in the compact outline, `scan_en` timed in mode `shift`, output hold budgets that cover the input budgets they feed | not signed off: the partition gives SIGNOFF PASS after its ECO stage, run again on a copy of run 020's build; the top's sign-off on that copy had not ended when this was written, and flat timing misses the copies' budgets at `scan_out[6]` and `rst_n` (see Status) |
+| 2.0 | 82731c1, run 020, with the partition's ECO stage of 73c502b | 1.1's function in the compact outline, `scan_en` timed in mode `shift`, output hold budgets that cover the input budgets they feed | not signed off: the partition gives SIGNOFF PASS after its ECO stage, run again on a copy of run 020's build; the top's sign-off on that copy passed 26 items but was started before the partition's report existed, so `levels`, `power` and `ir` were not judged; flat timing misses the copies' budgets at `scan_out[6]` and `rst_n` (see Status) |
 
 ## Release 2.0
 
@@ -30,7 +30,7 @@ Release 2.0 implements release 1.1 again from the sources: the same RTL (`rtl/` 
 Release 2.0 is not signed off. Run 020 rebuilt it from an empty build with `scan_en`'s hold repaired in both levels' flows and the partition's output minimum at -10 ps. Its open items, which `signoff/pending` lists with their figures:
 
 - The partition's `make signoff` result was SIGNOFF FAIL on one output: `scan_out[6]` missed setup in mode `func` by 4.0 ps, behind two hold buffers that the -10 ps output minimum brought, where the flow's extraction read +4.0 ps. Both hold misses of run 017 are gone (hold +6.8 ps at FF). The ECO stage now swaps threshold voltages below 15 ps of setup on its own extraction (commit 73c502b). Run again on a copy of run 020's build, it swapped one hold buffer, and the partition then gave SIGNOFF PASS (setup +11.5 ps, hold +6.8 ps at FF). This is not one `make signoff` from an empty build.
-- The top's sign-off on that copy (its database is run 020's, unchanged by its ECO stage) had not ended when this was written, so the top is not signed off.
+- The top's sign-off on that copy (its database is run 020's, unchanged by its ECO stage) ended in SIGNOFF FAIL because it was started before the partition's report existed: `levels`, `power` and `ir` stopped with an error for that missing file, and `record` missed the power figure. Its other 26 items passed, among them setup (+31.5 ps), hold (+5.6 ps at FF), DRC and LVS. The top is therefore not signed off.
 - Flat timing of that copy passes setup (+15.9 ps) and hold (+5.6 ps at FF) in both modes, with `scan_en` timed (hold +30.4 ps at FF), but fails its check of the copies' pins against the partition's budgets: `scan_out[6]` misses its 700 ps output budget of mode `func` by up to 34.3 ps (in `u_part1`), because the pin drives the hop's wire rather than the budget's 5 fF, and `rst_n` reaches `u_part2` 23.2 ps after its 400 ps input budget.
 - `--release` has not been run on 2.0, and its hand-off views have not been written from run 020. Release 1.1's views (`make handoff-1.1`) are the ones to integrate.
 
@@ -43,15 +43,15 @@ Timing is the sign-off command's at SS with 5% OCV and 30 ps setup uncertainty, 
 | Target (requirements) | Measured, 2.0 (1.1) |
 |---|---|
 | 128 hypotheses per cycle, sustained at N >= 64 | 128 (128) |
-| Setup at SS | partition +11.5 ps, top: sign-off not ended (+19.8 ps, +17.7 ps) |
-| Hold at SS and FF | partition +26.5 ps at SS, +6.8 ps at FF; flat +29.7 ps, +5.6 ps (partition +9.5 ps, top +8.6 ps at FF) |
+| Setup at SS | partition +11.5 ps, top +31.5 ps (+19.8 ps, +17.7 ps) |
+| Hold at SS and FF | partition +26.5 ps at SS, +6.8 ps at FF; top +5.6 ps at FF; flat +29.7 ps, +5.6 ps (partition +9.5 ps, top +8.6 ps at FF) |
 | Input 420/470 ps, output 380 ps; one set of port budgets in all four placements | flat timing of 2.0 passes setup and hold in modes `func` and `shift` with `scan_en` timed (`scan_en` setup +4,683.1 ps at SS, hold +30.4 ps at FF), but the copies miss the partition's budgets at `scan_out[6]` (up to -34.3 ps) and `rst_n` (-23.2 ps), not met (1.1: passes in both modes, with `scan_en` timed in mode `shift`: setup +4,928.3 ps at SS, hold +106.2 ps at SS and +67.1 ps at FF) |
 | SLVT at most 25% of cells | 0% at both levels (0%) |
 | Taps within 15 ps, insertion at most 595 ps, skew at most 100 ps | run 017: 2.3 ps, 572.2 ps, 67.3 ps at SS (5.9 ps, 550.5 ps, 80.2 ps) |
 | Hold buffers at most 10% of cell area | run 017: top 4.39% (partition 2.56%, top 4.84%) |
 | Static IR drop at most 3% (partition 0.5%, top 2.5%) | partition 0.343%, top 2.359% in run 017 (0.337%, 1.965%) |
 | Channel at most 12 um, aspect ratio 1.0 to 1.2 | 9.72 um, 1.125 (9.99 um, 1.001) |
-| Layers M1-M5 partition, M1-M7 top, M8-M9 power | both levels routed with no violation; DRC and LVS pass at the partition (run 020), and at the top in run 017 |
+| Layers M1-M5 partition, M1-M7 top, M8-M9 power | both levels routed with no violation; DRC and LVS pass at both levels (run 020 with the partition's ECO) |
 | Power (estimate) | 48.41 mW a partition, 253.02 mW for the block at TT in run 017 (48.17 mW, 252.35 mW) |
 
 ## Using the repository
