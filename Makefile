@@ -41,6 +41,7 @@ ABSTRACT_COMPACT := $(FLOW_WORK)/abstract_compact
 ABSTRACT_COMPACT_GRT := $(FLOW_WORK)/abstract_compact_grt
 mps_top_compact_abstract := $(ABSTRACT_COMPACT)
 mps_top_compact_abstract_grt := $(ABSTRACT_COMPACT_GRT)
+mps_part_compact_view_budgets := signoff/mps_part_compact.toml
 
 # Release 2.0 levels (NAME_compact) read the scripts and constraints of
 # their 1.x level beside their own
@@ -149,12 +150,18 @@ mps_top_compact_eco_after := mps_part_compact/abstract.done mps_part_compact/eco
 $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
 
 # Write the partition's views, one session a corner, because with several
-# corners loaded the fast view gets the slow delays.
+# corners loaded the fast view gets the slow delays. Release 2.0 then holds
+# each view's input constraints to the partition's budgets where those are
+# tighter (scripts/view_budgets.py), so that the top, which is timed by the
+# views, delivers every input within its budget in every placement: run 020's
+# top, timed by the partition's own constraints, brought rst_n to u_part2
+# 23.2 ps after its 400 ps budget where the partition had 166 ps to spare.
 # Arguments: stamp name, source database, stamp it follows, views folder,
 # partition level.
 define abstract_rules
 $(STAMPS)/$(5)/$(1).hash: FORCE $(STAMPS)/$(5)/$(3).done
-	@{ grep -h -v -E '^\s*(#|//|$$$$)' flow/mps_top/abstract.tcl constraints/mps_part.sdc; \
+	@{ grep -h -v -E '^\s*(#|//|$$$$)' flow/mps_top/abstract.tcl constraints/mps_part.sdc \
+	     $(if $($(5)_view_budgets),scripts/view_budgets.py $($(5)_view_budgets)); \
 	   echo $(notdir $(2)); cat $(STAMPS)/$(5)/$(3).done; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
@@ -169,7 +176,12 @@ $(STAMPS)/$(5)/$(1).done: $(STAMPS)/$(5)/$(1).hash $(STAMPS)/$(5)/$(3).done
 	done; \
 	status=0; for pid in $$$$pids; do wait $$$$pid || status=1; done; \
 	grep -h 'clock insertion' $(4)/abstract_*.log; exit $$$$status
-	@cp $$< $$@
+$(if $($(5)_view_budgets),	@for corner in $(ABSTRACT_CORNERS); do \
+	  mv $(4)/mps_part_$$$$corner.lib $(4)/mps_part_$$$$corner.model.lib && \
+	  python3 scripts/view_budgets.py $($(5)_view_budgets) $(4)/mps_part_$$$$corner.insertion \
+	    $(4)/mps_part_$$$$corner.model.lib $(4)/mps_part_$$$$corner.lib || exit 1; \
+	done
+)	@cp $$< $$@
 
 .PHONY: $(5)-$(1)
 $(5)-$(1): $(STAMPS)/$(5)/$(1).done

@@ -41,10 +41,19 @@ if {!$scan_en_free && !($scan_en_timed && $mode eq "shift")} {
 }
 
 # Drivers and loads
+# Release 2.0 sets PART_OUTPUT_LOAD to 45 fF, which covers the wire of every
+# hop and of the top's readers in its floorplan: run 020's top put up to
+# 35.8 fF of wire on a copy's output (scan_out of u_part1), and an output
+# timed into 5 fF missed its budget there by 34.3 ps. Release 1.x keeps its
+# frozen 5 fF.
+set out_load 5
+if {[info exists ::env(PART_OUTPUT_LOAD)] && $::env(PART_OUTPUT_LOAD) ne ""} { set out_load $::env(PART_OUTPUT_LOAD) }
+if {[info exists ::PART_OUTPUT_LOAD] && $::PART_OUTPUT_LOAD ne ""} { set out_load $::PART_OUTPUT_LOAD }
+if {$out_load ni {5 45}} { error "mps_part.sdc: PART_OUTPUT_LOAD is $out_load, not 5 or 45" }
 set inputs [all_inputs]
 set outputs [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
-set_load 5 $outputs
+set_load $out_load $outputs
 
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

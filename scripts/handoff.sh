@@ -207,7 +207,8 @@ amended() {
 declare -A mode_settings=([func]="" [shift]="")
 [ "${HANDOFF_SCAN_EN_TIMED:-0}" = 1 ] && mode_settings[shift]="SCAN_EN_TIMED=1"
 [ -n "${HANDOFF_PART_OUTPUT_MIN:-}" ] || fail "HANDOFF_PART_OUTPUT_MIN is not set"
-declare -A level_settings=([mps_part]="PART_OUTPUT_MIN=$HANDOFF_PART_OUTPUT_MIN" [mps_top]="")
+[ -n "${HANDOFF_PART_OUTPUT_LOAD:-}" ] || fail "HANDOFF_PART_OUTPUT_LOAD is not set"
+declare -A level_settings=([mps_part]="PART_OUTPUT_MIN=$HANDOFF_PART_OUTPUT_MIN PART_OUTPUT_LOAD=$HANDOFF_PART_OUTPUT_LOAD" [mps_top]="")
 for level in mps_part mps_top; do
   corner_settings=()
   for corner in "${corners[@]}"; do

@@ -9,12 +9,14 @@ gds = "$results/6_final.gds"
 # Port budgets, one set for all four placements (plan, section Partition
 # ports). An output's minimum of -10 ps holds it until 18 ps after the
 # sender's mean clock, which the next copy's input minimum of -35 ps covers.
+# Outputs are timed into 45 fF, which covers the wire of every hop and of
+# the top's readers.
 [[timing.port]]
 name = "*"
 input_ns = [-0.035, 0.300]
 output_ns = [-0.010, 0.600]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
+load_ff = 45
 
 [[timing.port]]
 name = "dl_in_*"
@@ -55,12 +57,12 @@ input_ns = [-0.035, 4.500]
 [[mode]]
 name = "func"
 sdc = ["constraints/mps_part.sdc"]
-vars = { PART_OUTPUT_MIN = "-10" }
+vars = { PART_OUTPUT_MIN = "-10", PART_OUTPUT_LOAD = "45" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/mps_part.sdc"]
-vars = { SCAN_EN_TIMED = "1", PART_OUTPUT_MIN = "-10" }
+vars = { SCAN_EN_TIMED = "1", PART_OUTPUT_MIN = "-10", PART_OUTPUT_LOAD = "45" }
 
 [[macro]]
 name = "fakeram7_256x32"

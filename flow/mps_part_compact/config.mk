@@ -24,3 +24,6 @@ export FLOW_SCAN_HOLD_MARGIN = 15
 
 # Output hold budget of -10 ps, which covers the next copy's input minimum
 export PART_OUTPUT_MIN = -10
+
+# Outputs timed into 45 fF, which covers the wire of every hop and reader
+export PART_OUTPUT_LOAD = 45
