@@ -155,7 +155,7 @@ $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
 # tighter (scripts/view_budgets.py), so that the top, which is timed by the
 # views, delivers every input within its budget in every placement: run 020's
 # top, timed by the partition's own constraints, brought rst_n to u_part2
-# 23.2 ps after its 400 ps budget where the partition had 166 ps to spare.
+# 23.2 ps after its 400 ps budget, with 165.8 ps of slack left inside.
 # Arguments: stamp name, source database, stamp it follows, views folder,
 # partition level.
 define abstract_rules

@@ -1,7 +1,7 @@
 Cleome-MPS design review
 ========================
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R10 come from the first review. S1 to S5 come from a second review of the revised plan. T1 to T7 come from a third review, of the change that registers each configuration word before its type is read and gives the report output two registers. U1 to U5 come from a fourth review, of the change of the top's scan order that puts the top's own flops behind ``u_part3``. P1 to P3 come from a fifth review, of the change that feeds the top's grid at the bump points in sign-off and doubles the density of its M7, M8 and M9 straps. V1 to V5 come from a sixth review, of the change that times the partition's ``scan_in`` for hold only in mode ``func`` and gives it 4,500 ps in mode ``shift``. W1 to W6 come from a seventh review, of ECO 1, which drops filler words in the decoder's port register of release 1.1 (*Cleome-MPS design*, section ECO 1: filler words). X1 to X7 come from an eighth review, of release 2.0's compact outline and of timing ``scan_en`` in mode ``shift`` (*Cleome-MPS design*, section Release 2.0: compact outline and timed scan enable). Each row gives the failing case, its severity, the fix now in *Cleome-MPS design* and *Cleome-MPS interface* (or the reason for none), and the testbench run, model test or sign-off check that covers it.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R10 come from the first review. S1 to S5 come from a second review of the revised plan. T1 to T7 come from a third review, of the change that registers each configuration word before its type is read and gives the report output two registers. U1 to U5 come from a fourth review, of the change of the top's scan order that puts the top's own flops behind ``u_part3``. P1 to P3 come from a fifth review, of the change that feeds the top's grid at the bump points in sign-off and doubles the density of its M7, M8 and M9 straps. V1 to V5 come from a sixth review, of the change that times the partition's ``scan_in`` for hold only in mode ``func`` and gives it 4,500 ps in mode ``shift``. W1 to W6 come from a seventh review, of ECO 1, which drops filler words in the decoder's port register of release 1.1 (*Cleome-MPS design*, section ECO 1: filler words). X1 to X7 come from an eighth review, of release 2.0's compact outline and of timing ``scan_en`` in mode ``shift`` (*Cleome-MPS design*, section Release 2.0: compact outline and timed scan enable). Y1 to Y7 come from a ninth review, of release 2.0's output load of 45 fF and of the partition's timing views held to its input budgets (*Cleome-MPS design*, section Partition ports). Each row gives the failing case, its severity, the fix now in *Cleome-MPS design* and *Cleome-MPS interface* (or the reason for none), and the testbench run, model test or sign-off check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -251,4 +251,39 @@ The plan was reviewed against the requirements before design work began, by work
      - The plan's count of ``scan_en`` loads cited a trial that the plan did not contain.
      - minor
      - The plan names the trial that counted them (the placement trial at 142.776 um).
+     - Plan text
+   * - Y1
+     - The views are raised with the period and budgets of mode ``func`` and serve mode ``shift`` too. There the top's check with a setup constraint of 227.0 ps lets ``rst_n`` or ``dl_in`` arrive 9,459 ps after the mean, and ``scan_en`` about 9,359 ps, against budgets of 400 and 4,500 ps, so the statement that the top's own timing of a pin is its budget fails in mode ``shift``.
+     - major
+     - The plan states that the top is held to each input's budget of mode ``func`` in both modes. Every input but ``scan_en`` and ``scan_in`` has the same paths and budget in both modes, so it is held there too. The 4,500 ps budgets of ``scan_en`` and ``scan_in`` in mode ``shift`` are checked by flat timing alone, since sign-off takes one view a corner for both modes.
+     - Flat timing, budgets of mode ``shift`` at each copy's pins
+   * - Y2
+     - A 45 fF load contradicts the rule that the last stage and the last scan flop drive their pins directly. An ``SDFHx1`` at SS gives about 11 ps/fF, so into 45 fF it would take about 555 ps against the 181 ps inside of ``dl_out``.
+     - major
+     - The plan states that every output is its register followed by a port buffer that the flow sizes for 45 fF, and that the register feeds it through no logic beyond a ``QN`` inverter and hold buffers. The inside of ``dl_out`` is the clock-to-output into the buffer and the buffer's delay into 45 fF.
+     - Sign-off ``output_setup`` of ``mps_part_compact``; flat timing, budgets of ``dl_out``
+   * - Y3
+     - The plan said that the partition had 166 ps to spare on ``rst_n``, while the view's own arc of -24.3 ps at I = 284.0 ps gives 251.3 ps at the 400 ps budget.
+     - minor
+     - The 165.8 ps is the setup slack that flat timing read on the path, with OCV and the top's launch clock. The plan names it so.
+     - Plan text
+   * - Y4
+     - One insertion I, midway between the early and late means, serves both setup and hold, while flat timing counts the maximum from the late mean and the minimum from the early one. With 5% OCV at SS these differ by about 28 ps, so the views hold the top about 14 ps tighter than the budget on each side.
+     - minor
+     - None. The deviation is on the safe side on both sides, and the top's capture clock, early for setup and late for hold, adds to it. The plan says that the top is held a little tighter than flat timing holds it.
+     - Sign-off ``hold`` of ``mps_top_compact`` (hold buffers); flat timing
+   * - Y5
+     - The setup arc of ``scan_en`` in mode ``func`` is tighter than its 300 ps budget, so the partition misses its own budget there.
+     - minor
+     - None. Sign-off holds ``scan_en`` at 0 in mode ``func`` at both levels, so that arc is never timed there. The plan says why the two ``scan_en`` edges stay.
+     - Sign-off ``mode`` settings of both levels
+   * - Y6
+     - Outputs keep the views' own arcs, so the top may build a hop that uses the sender's unused output budget (up to 239 ps after a ``dl_out`` with 115 ps of clock-to-output, where the budgets leave 143 ps), and a partition rebuilt to its full output budget would then fail in that placement.
+     - minor
+     - Not changed. One Liberty table gives both the early and the late arrival of an output, so raising it to the budget would hide hold at the receiver. The hops of the floorplan are at most about 150 um, and flat timing measures every sender's output and every receiver's input against its budget in each placement. The plan states the limit.
+     - Flat timing, budgets of ``dl_out``, ``dl_in``, ``scan_out``, ``scan_in``
+   * - Y7
+     - The evidence for the load is ``scan_out[6]`` in mode ``func``, whose budget protects nothing there, since no copy reads ``SI`` in that mode.
+     - minor
+     - The plan gives the loads of ``dl_out`` (26.3 fF) and ``cl_data`` (20.1 fF) as well, and keeps the ``func`` budget of ``scan_out``, since the partition is timed into the load that it drives.
      - Plan text

@@ -284,7 +284,7 @@ Each budget is the share of the cycle that the outside of a port may use, counte
 
 The top's worst hold path ends at a data pin of a sample buffer SRAM, whose timing view is typical only, so that figure is an estimate.
 
-Inside the block each partition's outputs feed the next copy or the top's reader, and the partition's budgets are set so that a sender that just meets its output budget still meets the receiver's input budget (*Cleome-MPS design*, section Partition ports). In release 2.0 a partition output must hold until 18 ps after the sending copy's mean clock (output minimum -10 ps), which the receiver's input minimum of -35 ps covers across 46 ps of clock difference. The frozen constraints of releases 1.0 and 1.1 keep an output minimum of +10 ps, which does not cover it by itself. Their hops meet hold on the real pins, and flat timing of both releases (run 019, equal figures) measured the worst hold slack at FF of the paths that leave each copy:
+Inside the block each partition's outputs feed the next copy or the top's reader, and the partition's budgets are set so that a sender that just meets its output budget still meets the receiver's input budget (*Cleome-MPS design*, section Partition ports). In release 2.0 a partition output must hold until 18 ps after the sending copy's mean clock (output minimum -10 ps), which the receiver's input minimum of -35 ps covers across 46 ps of clock difference. Each output is timed into 45 fF, which covers the wire of every hop and of the top's readers, and the partition's timing views by which the top is timed carry each input's budget where it is tighter than the partition's own paths, so that the top delivers every input within its budget. The frozen constraints of releases 1.0 and 1.1 keep an output minimum of +10 ps, which does not cover it by itself. Their hops meet hold on the real pins, and flat timing of both releases (run 019, equal figures) measured the worst hold slack at FF of the paths that leave each copy:
 
 .. list-table:: Hold across the partition hops of releases 1.0 and 1.1 at FF (run 019)
    :header-rows: 1

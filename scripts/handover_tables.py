@@ -398,11 +398,12 @@ def tables(arguments):
     flat = read_flat(flat_log)
     clocks = {corner: read_clock(reports, corner) for corner in CORNERS}
     cells = {level: read_cells(reports, level) for level in ["mps_part", "mps_top"]}
-    signoff = {level: read_signoff(Path(arguments.signoff_dir), level) for level in ["mps_part", "mps_top"]}
+    suffix = arguments.suffix
+    signoff = {level: read_signoff(Path(arguments.signoff_dir), level + suffix) for level in ["mps_part", "mps_top"]}
     root = Path(arguments.root)
     tree = read_tree(root / "flow/mps_top/htree.tcl", Path(arguments.tree_log) if arguments.tree_log else reports / "build.log")
-    top_config = root / "signoff/mps_top.toml"
-    part_config = root / "signoff/mps_part.toml"
+    top_config = root / f"signoff/mps_top{suffix}.toml"
+    part_config = root / f"signoff/mps_part{suffix}.toml"
     top_rows = config_rows(top_config, "timing.port", root)
     part_rows = config_rows(part_config, "timing.port", root)
     if not top_rows:
@@ -542,6 +543,7 @@ def main():
     parser.add_argument("--out", help="file to write, else standard output")
     parser.add_argument("--flat-log", help="log of flat timing (default: REPORTS/flat_timing.log)")
     parser.add_argument("--tree-log", help="log of the top's clock-tree stage (default: REPORTS/build.log)")
+    parser.add_argument("--suffix", default="", help='suffix of the levels\' sign-off names, "_compact" for release 2.0')
     parser.add_argument("--root", default=str(ROOT),
                         help="checkout that the run was built from, for its sign-off configurations and H-tree script (default: this one)")
     arguments = parser.parse_args()
