@@ -180,6 +180,38 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 910 "Clock buffers under strap pairs: [llength $moved]."
 
+# Move each output's last buffer beside its pin where outputs are timed
+# into more than 5 fF (release 2.0). The placer leaves it near its input,
+# up to 50 um inside, and into the 45 fF of a hop that wire's resistance
+# cost up to 90 ps (run 021's clock stage)
+if {[info exists ::env(PART_OUTPUT_LOAD)] && $::env(PART_OUTPUT_LOAD) ne "" && $::env(PART_OUTPUT_LOAD) > 5} {
+  set core [$block getCoreArea]
+  set port_moves 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set driver ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      utl::warn FLW 912 "Output [$bterm getName] has no buffer as its driver; left in place."
+      continue
+    }
+    set pin [$bterm getBBox]
+    set box [$driver getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2 - $height / 2}]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - $height))}]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    incr port_moves
+  }
+  utl::info FLW 913 "Output buffers moved beside their pins: $port_moves."
+}
+
 # Repair setup and hold, then legalize and connect the new cells
 estimate_parasitics -placement
 repair_timing_helper
