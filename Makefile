@@ -143,6 +143,10 @@ endef
 # its ECO stage swaps threshold voltages below 15 ps of setup slack, up to
 # 15 ps
 mps_part_compact_eco_settings := ECO_SETUP_TRIGGER=15 ECO_SETUP_MARGIN=15
+# The compact top's ECO stage adds and resizes cells where its extraction
+# reads a miss, and routes the level again: run 021's top missed hold by
+# 6.55 ps at FF (SRAM ce_in of the sample buffer), which swaps cannot mend
+mps_top_compact_eco_settings := ECO_REROUTE=1
 
 mps_top_eco_after := mps_part/abstract.done mps_part/eco.done
 mps_top_compact_eco_after := mps_part_compact/abstract.done mps_part_compact/eco.done
