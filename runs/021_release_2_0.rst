@@ -1,0 +1,100 @@
+Run 021: release 2.0 with outputs timed into their hop loads and views held to the input budgets
+================================================================================================
+
+Run 020's flat timing found two budget misses at the copies' pins. ``scan_out[6]`` left ``u_part1`` 34.3 ps after its 700 ps output budget of mode ``func``, because the partition was timed into 5 fF while the top put up to 35.8 fF of wire on its outputs, and the flow had sized and placed its port buffers for 5 fF. ``rst_n`` reached ``u_part2`` 23.2 ps after its 400 ps input budget, because the top is timed by the partition's views, which carry the partition's own constraints, and the partition had 165.8 ps to spare on that path. Run 021 carries three changes:
+
+- Every partition output is timed into 45 fF in release 2.0 (``PART_OUTPUT_LOAD``), which covers the hop wires and the receiving pins (commit 0887c29).
+- The abstract stage raises each input's setup and hold constraint in the partition's views to what its budget asks (``scripts/view_budgets.py``, commit 0887c29).
+- The partition's clock stage moves each output's last buffer beside its pin before its repair (commit 17e1b9f).
+
+How it ran
+----------
+
+``SIGNOFF_RECORD=1 make signoff NUM_CORES=12`` in a clean clone, into an empty build. The first start, at 0887c29, was stopped after the partition's clock stage: its repair ended at -17.6 ps on ``dl_out_sample[2]`` with 30 outputs below zero, because the placer had left the port buffers up to 50 um inside, and that wire's resistance before 45 fF cost up to 90 ps. The second start, at 17e1b9f, ran in the same build. Synthesis, floorplan and placement kept their databases, since their inputs' content was unchanged, and every stage from the partition's clock stage on ran again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``mps_part_compact``
+     - ``mps_top_compact``
+   * - synthesis
+     - 109 s (first start)
+     - 31 s
+   * - floorplan
+     - 42 s (first start)
+     - 21 s
+   * - global placement
+     - 278 s (first start)
+     - 122 s
+   * - clock tree
+     - 152 s (1,227 hold endpoints, 2,066 hold buffers)
+     - 196 s (2,820 hold endpoints, 3,184 hold buffers)
+   * - global route
+     - 394 s
+     - 189 s
+   * - detailed route
+     - 2,545 s (0 violations, 23.3 GB)
+     - 1,359 s (0 violations, 15.6 GB)
+
+With the buffers moved, the partition's clock stage ended at +13.1 ps of setup (placement estimate). The top's clock stage repaired ``u_part0/rst_n`` to +4.1 ps against the raised view, where run 020's top had 165.8 ps of real slack and missed the budget. The abstract stage raised 84 of 86 setup edges and all 102 hold edges of the slow view of the routed partition (insertion 288.7 ps).
+
+The flow's own figures
+----------------------
+
+.. code-block:: text
+
+   mps_part_compact  FLW-0972 ECO: worst setup slack 7.15, hold 9.61 on extracted wires.
+   mps_part_compact  FLW-0977 ECO: worst hold slack from scan_en 33.79 at the fast corner, at u_collector.group_sums[377]$_DFF_P_/SE, on extracted wires.
+   mps_part_compact  FLW-0973 ECO: worst setup slack 8.70 after 1 swaps.
+   mps_top_compact   FLW-0972 ECO: worst setup slack 25.50, hold -6.55 on extracted wires.
+   mps_top_compact   FLW-0977 ECO: worst hold slack from scan_en 7.15 at the fast corner, at u_sample_input.chip[31]$_DFF_P_/SE, on extracted wires.
+   mps_top_compact   FLW-0974 ECO: misses are left that need new or resized cells; ECO_REROUTE=1 repairs them and routes the level again.
+
+Sign-off of the second start
+----------------------------
+
+.. code-block:: text
+
+   SIGNOFF PASS mps_part_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL  slack        34 of 36 items passed
+           fail hold/func/FF: -0.006547 ns (at least 0), u_sample_buffer.enable[1]$_DFF_P_/QN to u_sample_buffer.g_ram[1].u_ram.u_ram/ce_in; 1 of 13914 endpoints miss
+           fail hold/shift/FF: -0.006547 ns (at least 0), the same path; 1 of 20462 endpoints miss
+   FAIL  levels       1 of 2 items passed
+           fail pending/*: nothing fails under the pending row mps_top_compact:levels: remove the row
+   SIGNOFF FAIL mps_top_compact (not signed off): 27 passed; failed: slack, levels
+
+The partition passed with setup +8.7 ps and hold +9.6 ps. The top's setup was +25.5 ps, and its one miss is a path of its own, from a sample buffer register through an inverter to an SRAM's chip enable, which the ECO stage read at the same -6.55 ps but could not mend by swaps alone. Its ``levels`` item failed only on the pending row of run 020, whose cause is gone. Flat timing, on these databases:
+
+.. code-block:: text
+
+   check setup SS  worst 8.7 ps  total 0.0 ps  failing endpoints 0  PASS
+   check hold  SS  worst 27.6 ps  total 0.0 ps  failing endpoints 0  PASS
+   check hold  FF  worst -6.5 ps  total -6.5 ps  failing endpoints 1  FAIL
+   budgets u_part0: PASS   budgets u_part1: PASS   budgets u_part2: PASS   budgets u_part3: PASS
+   shift budgets u_part0: PASS   ...   shift budgets u_part3: PASS
+
+Every copy now meets every budget of both modes:
+
+.. list-table:: Worst budget margins of the copies, ps, latest pin at SS / earliest at FF
+   :header-rows: 1
+
+   * - Pins
+     - Run 020 with the partition's ECO
+     - Run 021, second start
+   * - ``scan_out``
+     - -34.3 / +43.4
+     - +39.2 / +30.9
+   * - ``rst_n``
+     - -23.2 / +194.6
+     - +75.9 / +101.0
+   * - ``dl_out_sample``
+     - +26.1 / +36.6
+     - +36.7 / +38.2
+
+The own clock report found the clock insertion at 599.0 ps at SS to the latest register of ``u_part0``, 4.0 ps over the 595 ps target. The taps arrive at 236.8 to 238.6 ps and the partition's latest register (``u_collector.group_sums[407]``) 360.4 ps after its tap, against 334.9 ps in run 020, whose partition was placed for 5 fF outputs. The taps match within 1.8 ps and skew is 89.6 ps, within their limits.
+
+The top's ECO stage with new cells
+----------------------------------
+
+Commit 40ee065 gives the compact top's ECO stage ``ECO_REROUTE=1``, which adds and resizes cells where its own extraction reads a miss and routes the top again from its guides. ``make signoff`` was run again in the same build, where only the top's ECO stage and what follows ran again.
