@@ -15,7 +15,7 @@ Nothing else changes for the SoC. The outline, the pins and their order, the clo
 Release 2.0
 -----------
 
-Release 2.0 has the function of release 1.1 in a smaller outline, built again from the sources (*Cleome-MPS design*, section Release 2.0: compact outline and timed scan enable). It is not signed off yet: in its second build (run 020) the partition passes sign-off only after its ECO stage was run again on a copy, the top's sign-off on that copy did not judge its levels, power and drop, and flat timing misses the partition's budgets at ``scan_out[6]`` and ``rst_n`` in some copies, so you integrate release 1.1 until 2.0 is signed off. What changes for the SoC when they come:
+Release 2.0 has the function of release 1.1 in a smaller outline, built again from the sources (*Cleome-MPS design*, section Release 2.0: compact outline and timed scan enable). In run 021 both levels gave SIGNOFF PASS and flat timing across both levels passed in modes ``func`` and ``shift``, with every copy within the partition's budgets. Its clock insertion of 598.4 ps at SS misses the 595 ps target by 3.4 ps, so check your clock budget against that figure before you take 2.0 in place of release 1.1. What changes for the SoC:
 
 .. list-table::
    :header-rows: 1

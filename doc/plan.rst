@@ -526,7 +526,7 @@ The outside of an output is the wire, the receiving side's inside and setup, and
 - ``cl_``: 30 ps + 36 ps + 46 ps = 112 ps, within 600 ps, with 281 ps inside.
 - Minimum: an output minimum of -10 ps holds the output until 8 + 10 = 18 ps after the sending copy's mean clock arrival. At a receiver clocked up to 46 ps later, that is -28 ps, which its input minimum of -35 ps covers, and at the top's reader of ``cl_`` it is covered in the same way by the top's own hold timing. The clock-to-output of 40 ps at FF covers the 18 ps. Releases 1.0 and 1.1 keep the frozen +10 ps, which only asks the output to hold until -2 ps, so a partition that just meets it could present new data at -48 ps of the receiver's mean, 13 ps earlier than the receiver's budget allows. Their hops are met because each output is a flop whose clock-to-output is about 40 ps, and flat timing measures them (*Cleome-MPS integration*, section Port budgets).
 
-Each budget holds with the partition's driver on every input, a ``BUFx4_ASAP7_75t_R``, and with a load on every output. In release 2.0 that load is 45 fF, which covers the top's wire of a hop or of the reader of ``cl_`` and the receiving side's pin and inner wire: in run 020 the top's wire reached 35.8 fF on ``scan_out`` of ``u_part1`` (its hop to ``u_part2`` runs about 150 um, because mirroring reverses the order of the scan pins), 26.3 fF on ``dl_out`` and 20.1 fF on ``cl_data``. Every output is its register followed by a port buffer that the flow sizes for that load. Timed into 5 fF, as in 1.x, the flow left ``BUFx2`` port buffers about 30 um from their pins and, behind hold buffers, drove ``scan_out[6]`` from a ``BUFx2``, and flat timing of run 020 found that pin 34.3 ps past its 700 ps budget of mode ``func`` in ``u_part1``. No copy reads ``scan_out`` in mode ``func``, since ``scan_en`` at 0 deselects every ``SI`` pin, but ``dl_out`` and ``cl_`` carry the same loads, and the partition is timed into the load that it drives. Releases 1.0 and 1.1 keep their frozen 5 fF. Their flat timing measures every pin under its real load.
+Each budget holds with the partition's driver on every input, a ``BUFx4_ASAP7_75t_R``, and with a load on every output. In release 2.0 that load is 45 fF, which covers the top's wire of a hop or of the reader of ``cl_`` and the receiving side's pin and inner wire: in run 020 the top's wire reached 35.8 fF on ``scan_out`` of ``u_part1`` (its hop to ``u_part2`` runs about 150 um, because mirroring reverses the order of the scan pins), 26.3 fF on ``dl_out`` and 20.1 fF on ``cl_data``. Every output is its register followed by a port buffer that the flow sizes for that load and that the clock stage moves beside its pin before its repair, because into 45 fF the wire from a buffer left near its input, up to 50 um inside, cost up to 90 ps (run 021's first clock stage). Timed into 5 fF, as in 1.x, the flow left ``BUFx2`` port buffers about 30 um from their pins and, behind hold buffers, drove ``scan_out[6]`` from a ``BUFx2``, and flat timing of run 020 found that pin 34.3 ps past its 700 ps budget of mode ``func`` in ``u_part1``. No copy reads ``scan_out`` in mode ``func``, since ``scan_en`` at 0 deselects every ``SI`` pin, but ``dl_out`` and ``cl_`` carry the same loads, and the partition is timed into the load that it drives. Releases 1.0 and 1.1 keep their frozen 5 fF. Their flat timing measures every pin under its real load.
 
 The top is timed by the partition's timing views, which ``write_timing_model`` gives the constraints of the partition's own paths. Where the partition has slack inside, the top could then deliver an input later or earlier than its budget, and the budget would not hold in that placement: run 020's top brought ``rst_n`` to ``u_part2`` 23.2 ps after its 400 ps budget, while flat timing read 165.8 ps of setup slack on that path inside the partition. In release 2.0 the abstract stage therefore raises each input's setup and hold constraint in every view to what its budget of mode ``func`` asks, where that is tighter (``scripts/view_budgets.py``). With I the view's insertion (the partition's mean clock arrival at its registers from its clock pin, midway between early and late, at that corner), P = 941 ps, 30 ps of setup and 8 ps of hold uncertainty, an input with budget [min, max] gets a setup constraint of at least P - 30 - I - max and a hold constraint of at least I + min - 8, relative to the clock pin. The top then times each input against its budget of mode ``func``, a little tighter than flat timing does, because the top takes the capture clock early for setup and late for hold and I lies midway between the partition's early and late means. On run 020's slow view (I = 284.0 ps) that raised 84 of the 86 setup edges (``rst_n`` from -24.3 to 227.0 ps) and all 102 hold edges. The two that stayed are ``scan_en``'s, whose setup in mode ``func`` is not judged, since sign-off holds ``scan_en`` at 0 there. In mode ``shift`` the views are the same, so the top's own timing holds every input only to its budget of mode ``func``, which the mode's equal paths meet for every input but ``scan_en`` and ``scan_in``. Their budgets of 4,500 ps in mode ``shift`` are checked by flat timing alone. Outputs keep the views' own arcs, because one Liberty table serves both the early and the late arrival, and raising it to the budget would hide hold at the receiver. The top could thus build a hop longer than the budgets leave after a sender at its full output budget, which flat timing shows as a miss at the receiver's pin. The hops of the floorplan are at most about 150 um.
 

@@ -10,7 +10,7 @@ Run 020's flat timing found two budget misses at the copies' pins. ``scan_out[6]
 How it ran
 ----------
 
-``SIGNOFF_RECORD=1 make signoff NUM_CORES=12`` in a clean clone, into an empty build. The first start, at 0887c29, was stopped after the partition's clock stage: its repair ended at -17.6 ps on ``dl_out_sample[2]`` with 30 outputs below zero, because the placer had left the port buffers up to 50 um inside, and that wire's resistance before 45 fF cost up to 90 ps. The second start, at 17e1b9f, ran in the same build. Synthesis, floorplan and placement kept their databases, since their inputs' content was unchanged, and every stage from the partition's clock stage on ran again.
+``SIGNOFF_RECORD=1 make signoff NUM_CORES=12`` in a clean clone, into an empty build, from 17:13. The first start, at 0887c29, was stopped after the partition's clock stage: its repair ended at -17.6 ps on ``dl_out_sample[2]`` with 30 outputs below zero, because the placer had left the port buffers up to 50 um inside, and that wire's resistance before 45 fF cost up to 90 ps. The second start, at 17e1b9f, ran in the same build from 17:33 to 19:30. Synthesis, floorplan and placement kept their databases, since their inputs' content was unchanged, and every stage from the partition's clock stage on ran again.
 
 .. list-table::
    :header-rows: 1
@@ -97,4 +97,52 @@ The own clock report found the clock insertion at 599.0 ps at SS to the latest r
 The top's ECO stage with new cells
 ----------------------------------
 
-Commit 40ee065 gives the compact top's ECO stage ``ECO_REROUTE=1``, which adds and resizes cells where its own extraction reads a miss and routes the top again from its guides. ``make signoff`` was run again in the same build, where only the top's ECO stage and what follows ran again.
+Commit 40ee065 gives the compact top's ECO stage ``ECO_REROUTE=1``, which adds and resizes cells where its own extraction reads a miss and routes the top again from its guides. ``make signoff`` was run again in the same build, from 19:36 to 21:02, where only the top's ECO stage and what follows ran again (the partition's sign-off ran again on its unchanged database, with the same result).
+
+.. code-block:: text
+
+   mps_top_compact   FLW-0970 ECO: 18 cells added, 0 swapped in place, 36 nets touched.
+   [INFO DRT-0199]   Number of violations = 0.
+
+   VERDICT signoff mps_part_compact   PASS
+   VERDICT clocks_mps_top_compact     FAIL  check insertion  FAIL  max 598.4 ps at the latest register of u_part0, limit 595 ps
+   VERDICT signoff mps_top_compact    PASS
+   VERDICT flat_timing_compact        PASS  FLAT PASS
+
+Every other own check passed (reset, scan of both levels, function, targets, channels, grid). The top passed all 29 judged items with setup +21.5 ps and hold +9.8 ps at FF, after the pending row of run 020 was removed. Flat timing passed in both modes:
+
+.. list-table:: Flat timing and budgets, run 021
+   :header-rows: 1
+
+   * - Figure
+     - Second start
+     - After the top's ECO stage
+   * - Setup at SS, mode ``func``
+     - +8.7 ps
+     - +8.7 ps
+   * - Hold at SS / FF
+     - +27.6 / -6.5 ps
+     - +27.6 / +9.8 ps
+   * - ``scan_en`` setup at SS / hold at FF
+     - +4,825.0 / +27.9 ps
+     - +4,798.2 / +39.8 ps
+   * - Worst budget margin of the copies, SS / FF
+     - +36.7 / +30.9 ps
+     - +36.7 / +30.9 ps
+   * - ``rst_n`` margin, SS / FF
+     - +75.9 / +101.0 ps
+     - +73.2 / +100.0 ps
+
+The clock insertion stays over its target, at 598.4 ps (taps 236.6 to 238.0 ps). It is the one target of the requirements that run 021 misses, and ``signoff/pending`` lists it. The final databases are ``mps_part_compact`` 6c500791... and ``mps_top_compact`` 4b196f05...; the partition's synthesized netlist is again cf914967.... ``runs/signoff.csv`` holds the figures of the final sign-off of both levels, and ``runs/mps_top_compact_routed_021.png`` is the picture of the top's GDS (``make picture-gds``).
+
+Release bars and hand-off
+-------------------------
+
+RELEASE_PLACEHOLDER
+
+What was not done
+-----------------
+
+- The run is not one uninterrupted ``make signoff``. Its partition's synthesis, floorplan and placement databases are those of the first start, kept because their inputs' content did not change, and the top's ECO stage was set after the second start's sign-off. A rebuild from an empty build at the final commit runs the same stages with the same inputs, but was not run.
+- The clock insertion target (595 ps) is missed by 3.4 ps, and no fix was tried.
+- The shift budgets of ``scan_en`` and ``scan_in`` are held by flat timing only, since the views serve both modes (*Cleome-MPS design review*, Y1).

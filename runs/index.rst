@@ -285,3 +285,12 @@ Each run that decided something has a record beside this table. Timing is OpenRO
      - 0
      - 0 violations
      - 9,191 um2 partition
+   * - 021
+     - ``mps_part_compact``, ``mps_top_compact``
+     - ``make signoff`` of 2.0 from an empty ``build/``, outputs timed into 45 fF and the partition's views held to its input budgets, started at 0887c29, again at 17e1b9f (port buffers beside their pins) and at 40ee065 (the top's ECO stage with new cells): SIGNOFF PASS at both levels, flat timing PASS with every copy within every budget in both modes; clock insertion 598.4 ps against 595 ps, not met; record ``021_release_2_0.rst``
+     - +8.7 ps partition, +21.5 ps top (sign-off), +8.7 ps flat
+     - 0
+     - +9.6 ps partition, +9.8 ps top (sign-off, FF), +9.8 ps flat
+     - 0
+     - 0 violations
+     - 9,203 um2 partition

@@ -15,18 +15,18 @@ mps_part,timed_endpoints,28856
 mps_part,wire_length_um,400775
 mps_part_compact,bench_cycles,2125
 mps_part_compact,bench_hypotheses_per_cycle,128
-mps_part_compact,cell_area_um2,9190.71
+mps_part_compact,cell_area_um2,9203.23
 mps_part_compact,core_area_um2,17793.4
 mps_part_compact,die_area_um2,18376.6
 mps_part_compact,excepted_endpoints,8
 mps_part_compact,exceptions,2
-mps_part_compact,hold_slack_ns,0.006797
+mps_part_compact,hold_slack_ns,0.009606
 mps_part_compact,period_ns,0.941
-mps_part_compact,power_mw,48.412
-mps_part_compact,setup_slack_ns,-0.003955
+mps_part_compact,power_mw,48.6133
+mps_part_compact,setup_slack_ns,0.008697
 mps_part_compact,synth_cells,67432
 mps_part_compact,timed_endpoints,35981
-mps_part_compact,wire_length_um,427242
+mps_part_compact,wire_length_um,427875
 mps_top,bench_cycles,2125
 mps_top,bench_hypotheses_per_cycle,128
 mps_top,cell_area_um2,5187.4
@@ -43,18 +43,18 @@ mps_top,timed_endpoints,27914
 mps_top,wire_length_um,230256
 mps_top_compact,bench_cycles,2125
 mps_top_compact,bench_hypotheses_per_cycle,128
-mps_top_compact,cell_area_um2,5180.24
+mps_top_compact,cell_area_um2,5196.36
 mps_top_compact,core_area_um2,105299
 mps_top_compact,die_area_um2,108126
 mps_top_compact,excepted_endpoints,0
 mps_top_compact,exceptions,1
-mps_top_compact,hold_slack_ns,0.000463
+mps_top_compact,hold_slack_ns,0.009753
 mps_top_compact,period_ns,0.941
-mps_top_compact,power_mw,253.016
-mps_top_compact,setup_slack_ns,0.028855
+mps_top_compact,power_mw,254.151
+mps_top_compact,setup_slack_ns,0.021545
 mps_top_compact,synth_cells,32857
 mps_top_compact,timed_endpoints,34462
-mps_top_compact,wire_length_um,222769
+mps_top_compact,wire_length_um,223956
 mps_top_eco1,bench_cycles,2125
 mps_top_eco1,bench_hypotheses_per_cycle,128
 mps_top_eco1,cell_area_um2,5187.59

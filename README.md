@@ -2,9 +2,9 @@
 
 Cleome-MPS is the multipath searcher of a WCDMA base-station baseband SoC. It buffers antenna samples, correlates them against the uplink long scrambling code at 4 x 32 chip offsets per cycle in four copies of one hardened correlator partition (`mps_part`), adds the energies of each offset noncoherently, and reports the strongest paths to the RAKE finger manager. The top (`mps_top`) holds the sample buffer, the code generators, the configuration decoder, the peak sorter and the finger assignment. It is built in ASAP7 at 1.0625 GHz (941 ps) with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed top of release 2.0 (run 020, with the partition's ECO stage run again): the four partitions 2 x 2 around the 96.12 um band, the sample buffer SRAMs at the band's west end, the path table at its east end, and the 9.72 um channel between the partition columns](runs/mps_top_compact_routed_020.png)
+![Routed top of release 2.0 (run 021): the four partitions 2 x 2 around the 96.12 um band, the sample buffer SRAMs at the band's west end, the path table at its east end, and the 9.72 um channel between the partition columns](runs/mps_top_compact_routed_021.png)
 
-The picture is drawn from the merged GDS of release 2.0 (`make picture-gds`), with the partitions' routed layout in their four instances. Run 017's picture stays in `runs/mps_top_compact_routed_017.png`. Release 1.1's picture stays in `runs/mps_top_routed_014.png`.
+The picture is drawn from the merged GDS of release 2.0 (`make picture-gds`), with the partitions' routed layout in their four instances. Runs 017 and 020 have their pictures in `runs/mps_top_compact_routed_017.png` and `runs/mps_top_compact_routed_020.png`. Release 1.1's picture stays in `runs/mps_top_routed_014.png`.
 
 ## Releases
 
@@ -12,7 +12,7 @@ The picture is drawn from the merged GDS of release 2.0 (`make picture-gds`), wi
 |---|---|---|---|
 | 1.0 | 779e80b, run 012; rebuilt in runs 013, 014, 015, 018 and 019 | both levels from the RTL to GDS | SIGNOFF PASS at both levels in runs 012 to 015, 018 and 019; the top's final database of run 019 is byte for byte that of run 012 |
 | 1.1 | c337d01, run 015; rebuilt in runs 018 and 019 | ECO 1 on the routed top of 1.0: a configuration word of type 0 is a filler word, dropped without a report (*Cleome-MPS interface*, section Filler words) | SIGNOFF PASS on all three configurations and `--release` in run 015; in runs 018 and 019 the ECO's database is byte for byte run 015's, and all three pass again; run 019's flat timing times `scan_en` in mode `shift` and passes (see the targets below) |
-| 2.0 | 82731c1, run 020, with the partition's ECO stage of 73c502b | 1.1's function in the compact outline, `scan_en` timed in mode `shift`, output hold budgets that cover the input budgets they feed | not signed off: the partition gives SIGNOFF PASS after its ECO stage, run again on a copy of run 020's build; the top's sign-off on that copy passed 26 items but was started before the partition's report existed, so `levels`, `power` and `ir` were not judged; flat timing misses the copies' budgets at `scan_out[6]` and `rst_n` (see Status) |
+| 2.0 | 40ee065, run 021 | 1.1's function in the compact outline, `scan_en` timed in mode `shift`, output hold budgets that cover the input budgets they feed, outputs timed into 45 fF, and the partition's views held to its input budgets | SIGNOFF PASS at both levels and flat timing PASS in run 021, with every copy within the partition's budgets in both modes; the clock insertion of 598.4 ps misses its 595 ps target by 3.4 ps (see Status) |
 
 ## Release 2.0
 
@@ -22,37 +22,36 @@ Release 2.0 implements release 1.1 again from the sources: the same RTL (`rtl/` 
 - The pins keep their order and edges, at new positions along the shorter west and east edges of the band; the LEF is that of the new outline.
 - `scan_en` is an input of mode `shift` with the 4.0 ns budget of every port there, timed for setup and hold at 100 MHz to every scan-enable pin in each level's sign-off and in flat timing. In releases 1.0 and 1.1 only flat timing times it, with the same budget and rule (*Cleome-MPS integration*, section Scan).
 - A partition output must hold until 18 ps after the sending copy's mean clock (output minimum -10 ps), so that the output budgets cover the input minimum of -35 ps of whatever they feed. The frozen constraints of 1.x keep +10 ps, and their hops are measured in flat timing (*Cleome-MPS integration*, section Port budgets).
+- A partition output is timed into 45 fF, which covers the wire of every hop and of the top's readers, and is driven from a buffer beside its pin. The partition's timing views by which the top is timed carry each input's budget where it is tighter than the partition's own paths, so the top delivers every input within budget (*Cleome-MPS design*, section Partition ports). 1.x keeps its frozen 5 fF.
 
-`runs/016_outline_trials.rst` records how the outline was chosen, `runs/017_release_2_0.rst` the first build and sign-off of 2.0, and `runs/020_release_2_0.rst` the second.
+`runs/016_outline_trials.rst` records how the outline was chosen, `runs/017_release_2_0.rst` the first build and sign-off of 2.0, `runs/020_release_2_0.rst` the second, and `runs/021_release_2_0.rst` the third, in which both levels and flat timing passed.
 
 ## Status
 
-Release 2.0 is not signed off. Run 020 rebuilt it from an empty build with `scan_en`'s hold repaired in both levels' flows and the partition's output minimum at -10 ps. Its open items, which `signoff/pending` lists with their figures:
+Run 021 rebuilt release 2.0 with `SIGNOFF_RECORD=1 make signoff NUM_CORES=12` (commit 40ee065 for its last stages, see the run record for its two starts and the top's ECO stage). Both levels gave SIGNOFF PASS (partition setup +8.7 ps, hold +9.6 ps at FF; top setup +21.5 ps, hold +9.8 ps at FF), and flat timing across both levels passed in modes `func` and `shift` with `scan_en` timed: setup +8.7 ps at SS, hold +27.6 ps at SS and +9.8 ps at FF, and every copy within every partition budget of both modes. Open items, which `signoff/pending` lists:
 
-- The partition's `make signoff` result was SIGNOFF FAIL on one output: `scan_out[6]` missed setup in mode `func` by 4.0 ps, behind two hold buffers that the -10 ps output minimum brought, where the flow's extraction read +4.0 ps. Both hold misses of run 017 are gone (hold +6.8 ps at FF). The ECO stage now swaps threshold voltages below 15 ps of setup on its own extraction (commit 73c502b). Run again on a copy of run 020's build, it swapped one hold buffer, and the partition then gave SIGNOFF PASS (setup +11.5 ps, hold +6.8 ps at FF). This is not one `make signoff` from an empty build.
-- The top's sign-off on that copy (its database is run 020's, unchanged by its ECO stage) ended in SIGNOFF FAIL because it was started before the partition's report existed: `levels`, `power` and `ir` stopped with an error for that missing file, and `record` missed the power figure. Its other 26 items passed, among them setup (+31.5 ps), hold (+5.6 ps at FF), DRC and LVS. The top is therefore not signed off.
-- Flat timing of that copy passes setup (+15.9 ps) and hold (+5.6 ps at FF) in both modes, with `scan_en` timed (hold +30.4 ps at FF), but fails its check of the copies' pins against the partition's budgets: `scan_out[6]` misses its 700 ps output budget of mode `func` by up to 34.3 ps (in `u_part1`), because the pin drives the hop's wire rather than the budget's 5 fF, and `rst_n` reaches `u_part2` 23.2 ps after its 400 ps input budget.
-- `--release` has not been run on 2.0, and its hand-off views have not been written from run 020. Release 1.1's views (`make handoff-1.1`) are the ones to integrate.
+- The own clock report reads the clock insertion at 598.4 ps at SS to the latest register of `u_part0`, 3.4 ps over the 595 ps target. The taps match within 1.4 ps and skew is 89.4 ps. The partition placed for 45 fF outputs put its latest register 25 ps later behind its tap than run 020's did. Not met.
+- The release bars (`signoff run --release`) and the hand-off views of run 021: see below.
 
 Open from 1.x: the top's mutant survivors 1, 18 and 28 (on release 1.0's RTL, and the same three on ECO 1's, which CI now runs) are argued out of reach of legal inputs, not proved; the SRAMs have typical timing views only, so their paths and the power figures are estimates; the ECO script's hold repair is shown on a copy only.
 
 ## Targets against measured results
 
-Timing is the sign-off command's at SS with 5% OCV and 30 ps setup uncertainty, hold at FF, on extracted parasitics. The figures are release 2.0's, from run 020 with the partition's ECO stage run again (partition and flat timing) or from run 017 where marked, with release 1.1's (run 019) in parentheses.
+Timing is the sign-off command's at SS with 5% OCV and 30 ps setup uncertainty, hold at FF, on extracted parasitics. The figures are release 2.0's, from run 021, with release 1.1's (run 019) in parentheses.
 
 | Target (requirements) | Measured, 2.0 (1.1) |
 |---|---|
 | 128 hypotheses per cycle, sustained at N >= 64 | 128 (128) |
-| Setup at SS | partition +11.5 ps, top +31.5 ps (+19.8 ps, +17.7 ps) |
-| Hold at SS and FF | partition +26.5 ps at SS, +6.8 ps at FF; top +5.6 ps at FF; flat +29.7 ps, +5.6 ps (partition +9.5 ps, top +8.6 ps at FF) |
-| Input 420/470 ps, output 380 ps; one set of port budgets in all four placements | flat timing of 2.0 passes setup and hold in modes `func` and `shift` with `scan_en` timed (`scan_en` setup +4,683.1 ps at SS, hold +30.4 ps at FF), but the copies miss the partition's budgets at `scan_out[6]` (up to -34.3 ps) and `rst_n` (-23.2 ps), not met (1.1: passes in both modes, with `scan_en` timed in mode `shift`: setup +4,928.3 ps at SS, hold +106.2 ps at SS and +67.1 ps at FF) |
+| Setup at SS | partition +8.7 ps, top +21.5 ps, flat +8.7 ps (+19.8 ps, +17.7 ps) |
+| Hold at SS and FF | partition +9.6 ps at FF; top +9.8 ps at FF; flat +27.6 ps at SS, +9.8 ps at FF (partition +9.5 ps, top +8.6 ps at FF) |
+| Input 420/470 ps, output 380 ps; one set of port budgets in all four placements | flat timing passes in modes `func` and `shift`, and every copy meets every partition budget of both modes, by at least 36.7 ps at SS and 30.9 ps at FF; `scan_en` setup +4,798.2 ps at SS, hold +39.8 ps at FF (1.1: passes in both modes, with `scan_en` timed in mode `shift`: setup +4,928.3 ps at SS, hold +106.2 ps at SS and +67.1 ps at FF) |
 | SLVT at most 25% of cells | 0% at both levels (0%) |
-| Taps within 15 ps, insertion at most 595 ps, skew at most 100 ps | run 017: 2.3 ps, 572.2 ps, 67.3 ps at SS (5.9 ps, 550.5 ps, 80.2 ps) |
-| Hold buffers at most 10% of cell area | run 017: top 4.39% (partition 2.56%, top 4.84%) |
-| Static IR drop at most 3% (partition 0.5%, top 2.5%) | partition 0.343%, top 2.359% in run 017 (0.337%, 1.965%) |
+| Taps within 15 ps, insertion at most 595 ps, skew at most 100 ps | 1.4 ps, 598.4 ps (not met, 3.4 ps over), 89.4 ps at SS (5.9 ps, 550.5 ps, 80.2 ps) |
+| Hold buffers at most 10% of cell area | partition 2.28%, top 4.61% (partition 2.56%, top 4.84%) |
+| Static IR drop at most 3% (partition 0.5%, top 2.5%) | partition 0.407%, top 2.370% (0.337%, 1.965%) |
 | Channel at most 12 um, aspect ratio 1.0 to 1.2 | 9.72 um, 1.125 (9.99 um, 1.001) |
-| Layers M1-M5 partition, M1-M7 top, M8-M9 power | both levels routed with no violation; DRC and LVS pass at both levels (run 020 with the partition's ECO) |
-| Power (estimate) | 48.41 mW a partition, 253.02 mW for the block at TT in run 017 (48.17 mW, 252.35 mW) |
+| Layers M1-M5 partition, M1-M7 top, M8-M9 power | both levels routed with no violation; DRC and LVS pass at both levels |
+| Power (estimate) | 48.61 mW a partition, 254.15 mW for the block at TT (48.17 mW, 252.35 mW) |
 
 ## Using the repository
 
