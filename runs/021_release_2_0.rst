@@ -133,6 +133,8 @@ Every other own check passed (reset, scan of both levels, function, targets, cha
      - +75.9 / +101.0 ps
      - +73.2 / +100.0 ps
 
+The flow's own hold figure from ``scan_en`` at FF agrees with sign-off at the same flop: the partition's ECO stage read +33.79 ps at ``u_collector.group_sums[377]$_DFF_P_/SE``, and the partition's sign-off, mode ``shift`` at FF, +39.7 ps there, its worst from ``scan_en``. The top's ECO stage read +7.15 ps at ``u_sample_input.chip[31]$_DFF_P_/SE`` before its repair (margin 10 ps), and the top's sign-off +20.8 ps at that flop after it.
+
 The clock insertion stays over its target, at 598.4 ps (taps 236.6 to 238.0 ps). It is the one target of the requirements that run 021 misses, and ``signoff/pending`` lists it. The final databases are ``mps_part_compact`` 6c500791... and ``mps_top_compact`` 4b196f05...; the partition's synthesized netlist is again cf914967.... ``runs/signoff.csv`` holds the figures of the final sign-off of both levels, and ``runs/mps_top_compact_routed_021.png`` is the picture of the top's GDS (``make picture-gds``).
 
 Release bars and hand-off
