@@ -140,7 +140,15 @@ The clock insertion stays over its target, at 598.4 ps (taps 236.6 to 238.0 ps).
 Release bars and hand-off
 -------------------------
 
-RELEASE_PLACEHOLDER
+On the same build, ``signoff run signoff/mps_part_compact.toml --release -j 8`` and ``signoff run signoff/mps_top_compact.toml --release -j 8 -D partrun=build/signoff/mps_part_compact`` ran side by side from 21:01, with ``make handoff HANDOFF_RUN="run 021"`` beside them. The top's run read the partition's sign-off run of the same GDS and RTL for its ``levels`` item, not the partition's release run that ``make release`` would give it, so that both could run at once.
+
+.. code-block:: text
+
+   SIGNOFF PASS mps_part_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mps_top_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   HANDOFF PASS: 32 views in build/handoff-2.0, listed in build/handoff-2.0/MANIFEST.txt
+
+The manifest names run 021 and commit 5ee0a9c, marked dirty for ``runs/signoff.csv``, which the sign-off's ``--record`` had rewritten in that checkout. ``make release`` as a whole was not run.
 
 What was not done
 -----------------

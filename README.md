@@ -31,7 +31,8 @@ Release 2.0 implements release 1.1 again from the sources: the same RTL (`rtl/` 
 Run 021 rebuilt release 2.0 with `SIGNOFF_RECORD=1 make signoff NUM_CORES=12` (commit 40ee065 for its last stages, see the run record for its two starts and the top's ECO stage). Both levels gave SIGNOFF PASS (partition setup +8.7 ps, hold +9.6 ps at FF; top setup +21.5 ps, hold +9.8 ps at FF), and flat timing across both levels passed in modes `func` and `shift` with `scan_en` timed: setup +8.7 ps at SS, hold +27.6 ps at SS and +9.8 ps at FF, and every copy within every partition budget of both modes. Open items, which `signoff/pending` lists:
 
 - The own clock report reads the clock insertion at 598.4 ps at SS to the latest register of `u_part0`, 3.4 ps over the 595 ps target. The taps match within 1.4 ps and skew is 89.4 ps. The partition placed for 45 fF outputs put its latest register 25 ps later behind its tap than run 020's did. Not met.
-- The release bars (`signoff run --release`) and the hand-off views of run 021: see below.
+
+`signoff run --release` passed on both levels of run 021 (the top's run reading the partition's sign-off run for `levels`), and `make handoff` wrote release 2.0's views from run 021 (`HANDOFF PASS`, 32 views). `make release` as one command was not run.
 
 Open from 1.x: the top's mutant survivors 1, 18 and 28 (on release 1.0's RTL, and the same three on ECO 1's, which CI now runs) are argued out of reach of legal inputs, not proved; the SRAMs have typical timing views only, so their paths and the power figures are estimates; the ECO script's hold repair is shown on a copy only.
 
