@@ -156,3 +156,8 @@ What was not done
 - The run is not one uninterrupted ``make signoff``. Its partition's synthesis, floorplan and placement databases are those of the first start, kept because their inputs' content did not change, and the top's ECO stage was set after the second start's sign-off. A rebuild from an empty build at the final commit runs the same stages with the same inputs, but was not run.
 - The clock insertion target (595 ps) is missed by 3.4 ps, and no fix was tried.
 - The shift budgets of ``scan_en`` and ``scan_in`` are held by flat timing only, since the views serve both modes (*Cleome-MPS design review*, Y1).
+
+CI
+--
+
+``.ci/run`` with an empty environment passed 18 of 18 steps at commit cdd70fa (16.8 min, beside the top's sign-off) and at 73e3641 (12.2 min, beside the top's release run).
