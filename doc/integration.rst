@@ -261,7 +261,7 @@ Each budget is the share of the cycle that the outside of a port may use, counte
      - 4,000 ps
      - 0
 
-``scan_en`` is held at 0 in mode ``func``, so its row of that mode is not used. In release 2.0 it is timed in mode ``shift`` with the budget of that mode, and in releases 1.0 and 1.1 it is held at 1 there (see Scan). ``scan_in`` is timed for hold only in mode ``func``, because it is read only while ``scan_en`` is 1, and its setup budget is that of mode ``shift``.
+``scan_en`` is held at 0 in mode ``func``, so its row of that mode is not used. In release 2.0 it is timed in mode ``shift`` with the budget of that mode, and in releases 1.0 and 1.1 by flat timing alone (see Scan). ``scan_in`` is timed for hold only in mode ``func``, because it is read only while ``scan_en`` is 1, and its setup budget is that of mode ``shift``.
 
 .. list-table:: Port figures of mps_top at sign-off, mode func (run 012)
    :header-rows: 1

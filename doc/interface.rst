@@ -161,7 +161,7 @@ In release 1.0 a word of type 0 was a word of an unknown type. It was dropped wi
 Jobs
 ----
 
-A job replays chips S to S + N x M - 1, one per cycle, W times. Each replay is a pass, and each pass consists of M coherent rounds of N chips. Passes follow each other with no idle cycle. A pending job starts in the cycle after the running job's last chip, with no idle cycle, when all of these hold:
+A job replays chips S to S + N x M - 1, one per cycle, W times. Each replay is a pass, and each pass consists of M coherent rounds of N chips. Passes follow each other with no idle cycle. A pending job starts only when all of these hold:
 
 - The job before it did not ask for a profile, or its last profile report has been transferred.
 - No earlier job that uses the same path-table slot still has reports to send.
@@ -223,7 +223,7 @@ Bits outside the listed fields are 0.
 
 The cycle stamp is a 24-bit count of cycles since reset, taken in the cycle in which a chip is presented at ``dl_in`` of ``u_part0``. A job's first and last chips are those of its first and last passes, so for a job with no idle cycle, last minus first is W x N x M - 1, and the first chip of the next job is stamped one after the last of this one.
 
-Reports of one job keep the order above. Jobs are reported in the order they started, and every report of a job is sent before any report of the next job. An error report is transferred ahead of every path, profile or job-end report, except at most two that are transferred after the edge that ends the decode cycle of its word. The order between error reports and the reports of a job is otherwise free. No report is lost or overwritten while ``rpt_ready`` is 0, however long it stays 0, and only a reset drops reports.
+Reports of one job keep the order above. Jobs are reported in the order they started, and every report of a job is sent before any report of the next job. An error report is transferred ahead of every path, profile or job-end report, except at most two that are transferred after the edge that ends the decode cycle of its word. The order between error reports and the reports of a job is otherwise free. The latency from a word's decode cycle, or from a job's last chip, to its reports is free. No report is lost or overwritten while ``rpt_ready`` is 0, however long it stays 0, and only a reset drops reports.
 
 Partition ports
 ---------------

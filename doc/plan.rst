@@ -184,7 +184,7 @@ Jobs and configuration
 
 You configure a job with packet words on ``cfg_``: a seed-state and a seed-position word for each partition, a job-window word, a job-paths word and a start word. The formats, the checks and their error codes are given in *Cleome-MPS interface*, section Configuration words. Words of types 1 to 4 go into the staging set, and a later word of the same type and partition replaces an earlier one. A start word is checked against the whole staging set, and the first check that fails gives the error code. A start word that passes makes the job pending. Its window, paths word and seeds are copied out of the staging set at the check, the seeds into each code generator's own pending registers one cycle later, when no word can enter the staging set. Words for the next job can therefore follow the start word at once, and none of them changes the pending or the running job. A start word that fails sends one error report and starts nothing. Either way the staging set is marked empty, and the next start needs a complete set again. ``cfg_ready`` is 0 while an error report waits to be sent, and no word behind the one that gave it is decoded until it has left, so at most one error report is outstanding.
 
-At most one job runs and one is pending. A pending job starts in the cycle after the running job's last chip when both of these hold, and otherwise with the latency given in *Cleome-MPS interface*, section Jobs:
+At most one job runs and one is pending. A pending job starts only when both of these hold, with the latency given in *Cleome-MPS interface*, section Jobs:
 
 - The running job did not ask for a profile, or its last profile report has been transferred, because the next job rewrites the banks.
 - No earlier job that uses the same path-table slot still has reports to send.
